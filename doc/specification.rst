@@ -133,7 +133,9 @@ result is zero. Otherwise, with k the index of the most significant one,
 
 ``fadd(a, b)``:
 
-1. If a is zero the result is b, and if b is zero the result is a.
+1. If a is zero the result is b, and if b is zero the result is a. A zero
+   result is written as the canonical zero, so an operand with ``exp`` = 0
+   and a nonzero sign or fraction never passes through unchanged.
 2. Let x be the operand of larger magnitude and y the other. If the
    magnitudes are equal, x is a.
 3. If the magnitudes are equal and the signs differ, the result is zero.
@@ -439,8 +441,39 @@ different words of one bank in one cycle.
 6.8 Stage Table
 ---------------
 
-The stage table is given by the pipe's RTL and is measured by the pipe
-testbench (``FIGURE pipe_latency_cycles``).
+The pipe's stages are listed below for ``FILTER_TEXELS`` = 2. Cycle 0 is the
+cycle of ``in_valid``, and stage n holds the pixel in cycle n.
+
+=====  ===============================================================
+Stage  Operation
+=====  ===============================================================
+1      input registers, descriptor captured with the pixel
+2      Ac x i2f(i) as a 17x6 product
+3      add: compare, swap and align
+4      add: mantissa sum
+5      add: normalize, giving s, t and q
+6      seed T[k]
+7      error term m x y0
+8      Newton step y1
+9      pack r, first halves of s x r and t x r
+10     u and v, lambda, clamp, l0, l1 and wl
+11     tofix, footprint held for level l1 and the second row
+12     level size, x0, x1, fx, y0, y1, fy and level base
+13     wrap or clamp, quad words, bank select into the SRAM input flops
+14     SRAM access
+15     read data captured with no logic ahead
+16     texel select and expansion, blank gives zero
+17     horizontal lerp
+18     vertical lerp
+19     level-0 result held
+20-22  level lerp or pass-through, output register
+=====  ===============================================================
+
+The latency is 22 cycles at ``FILTER_TEXELS`` = 2 and 20 cycles at 4, for
+both modes. At width 2 the filter takes one row of a footprint per cycle and
+holds the upper row, and a bilinear pixel waits so that both modes leave at
+the same time. The pipe testbench measures the figure
+(``FIGURE pipe_latency_cycles``).
 
 7 Stepper, Credits and Merge
 ============================
@@ -734,3 +767,100 @@ Port                    Dir    Bits  Function
 
 The descriptor inputs are constant while the pipe holds a pixel. A bank
 write happens only while the pipe holds no pixel.
+
+12 Floorplan
+============
+
+12.1 Pipe
+---------
+
+The pipe is a rectangle with two banks along its north edge and two along its
+south edge. The north banks (``u_bank0`` at the west, ``u_bank1`` at the east)
+are placed R0, which puts their pins on the macro's south side. The south
+banks (``u_bank2`` and ``u_bank3``) are placed MX, so their pins face north.
+Every bank's pins therefore face one central logic band, which holds the whole
+datapath. The read-capture flops lie along each bank's pin edge.
+
+The pipe's width is set by two banks side by side. The outline follows from
+the measured standard-cell area A_cells at 53% starting utilization, as the
+table shows.
+
+=========================  =====================================  ============
+Quantity                   Derivation                             Value
+=========================  =====================================  ============
+bank                       RM_IHPSG13_1P_256x64_c2_bm_bist        784.48 x 118.78 um
+banks                      4 x 93,180.53 um2                      372,722 um2
+core width                 2 x 784.48 um + halos                  about 1,600 um
+core area                  (A_cells + 372,722 um2) / 0.53
+core height                core area / core width                 about 860 um at 350,000 um2
+=========================  =====================================  ============
+
+Inputs are on Metal3 along the west edge and outputs along the east edge,
+within the logic band. Signals are routed on Metal1 to Metal5. The power grid
+is Metal1 rails, Metal5 straps that also cross the banks' Metal4 supply pins,
+and TopMetal1 straps, which are the pipe's supply pins.
+
+12.2 Top
+--------
+
+The floorplan follows the data flow from west to east. The four pipes are
+stacked in one column with ``u_pipe0`` at the north, separated by plain
+channels of at most 40 um. A west spine of top logic lies along their west
+edges and an east spine along their east edges, so no pipe port faces another
+pipe.
+
+The west spine holds, from north to south, the AHB slave, the registers and
+the AXI reader at the north edge, the span skid buffer within 100 um of the
+``span_`` pins at mid-height, span setup and the stepper, and one dispatch and
+load register stage beside each pipe's west edge. The east spine holds each
+pipe's return FIFO beside its east edge and the merge and ``pix_`` output
+registers at mid-height. The channels carry only the credit return,
+configuration, clock, reset and scan nets between the spines, with repeaters.
+
+The top routes signals on Metal1 to TopMetal1, with TopMetal2 straps for power
+that join each pipe's TopMetal1 straps. TopMetal2 lines wider than 5 um keep
+5 um to a parallel neighbour where they run side by side for more than 50 um
+(TM2.bR).
+
+12.3 Read Budget
+----------------
+
+Bank read data is captured in flops with no logic ahead of them. The budget
+at the slow corner is listed below.
+
+===============================  ========
+Item                             ns
+===============================  ========
+period                           7.299
+setup uncertainty                -0.220
+SRAM clock to output, slow       -5.460
+5% late derate on that arc       -0.273
+capture flop setup               -0.150
+left for wire and clock skew     1.196
+===============================  ========
+
+The SRAM's inputs need up to about 1 ns of hold at the slow corner, so their
+launching flops get hold buffering near the pins.
+
+13 Clock Tree and Power
+=======================
+
+The clock trees and the load broadcast use buffers up to ``sg13g2_buf_8``
+with at most 8 loads each, the library's fanout limit. Each pipe has its own
+tree from its ``core_clk`` pin. The top's tree balances its registers against
+the pipes' clock pins plus their insertion delay. ``scan_en`` gets a buffer
+tree in both levels.
+
+Static IR drop is shared out as 2.0% of the supply inside a pipe and 1.0% in
+the top, 3% in all.
+
+14 Restricted Cells
+===================
+
+The approved cell list is derived from the installed standard-cell library by
+removal only. It removes tri-state buffers and inverters (``ebufn``,
+``einvn``), latches other than the clock gates ``lgcp`` and ``slgcp``, flops
+with asynchronous set (``sdfbbp``), ``mux4``, 16x buffers and inverters, and
+the bus-hold cell ``sighold``. Synthesis and every placement and repair step
+take the removed cells as dont-use, and each level's final netlist and GDS are
+checked against the list.

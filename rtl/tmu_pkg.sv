@@ -6,7 +6,7 @@
 package tmu_pkg;
 
   // Filter width, texels per cycle (4 or 2)
-  localparam int FILTER_TEXELS = 4;
+  localparam int FILTER_TEXELS = 2;
 
   // Issue spacing after a pixel, in cycles
   localparam int BILINEAR_SPACING  = 4 / FILTER_TEXELS;
