@@ -178,6 +178,9 @@ linear between them. For zero it is -2048.
 8. sign = q.sign. If e < 1 the result is the smallest magnitude of that sign
    (``exp`` = 1, ``frac`` = 0), so that the level stays defined.
 
+Over all 65,536 fractions the largest relative error of ``recip`` is
+1.26e-4, about 2^-12.95.
+
 3.6 Float to Fixed
 ------------------
 
@@ -338,7 +341,11 @@ pixels run at the full rate.
 
 For each pixel the stepper sends the pipe s0, t0, q0, the x derivatives As,
 At, Aq, the pixel index i, the span log term L, the mode and the blank flag
-(window invalid), together with the active descriptor.
+(window invalid), together with the active descriptor. The pipe reads these
+inputs only in a cycle with ``in_valid`` high. The first pixel may follow the
+pipe's reset release by four cycles and the last bank write of a load by one
+cycle. A core reset drops every pixel in flight and keeps the bank contents.
+The issue spacing of section 6.7 applies to blank pixels too.
 
 6.2 Per-Pixel Arithmetic
 ------------------------
