@@ -1,0 +1,234 @@
+# ============================================================================
+# tools.mk
+# Tool invocations for cells, synthesis, layout and equivalence
+# ============================================================================
+
+PDK_ROOT   ?= /opt/pdk
+FLOW_HOME  ?= /opt/orfs/flow
+PYTHON_EXE ?= /opt/eda/bin/python
+export PDK_ROOT FLOW_HOME PYTHON_EXE
+
+GATESYN ?= gatesyn
+LAYPNR  ?= laypnr
+EQCHECK ?= eqcheck
+
+BUILD       := build
+STAMP       := scripts/content_stamp.sh
+STD_LIBS    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+SRAM_LIBS   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+SLOW_LIB    := $(STD_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib
+BANK_CELL   := RM_IHPSG13_1P_256x64_c2_bm_bist
+BANK_SLOW   := $(SRAM_LIBS)/$(BANK_CELL)_slow_1p08V_125C.lib
+
+.PHONY: FORCE
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Approved cells
+# ----------------------------------------------------------------------------
+
+CELLS_DIR := $(BUILD)/cells
+DONT_USE  := $(CELLS_DIR)/dont_use.txt
+
+.PHONY: cells check-cells-bad
+cells: $(DONT_USE)
+
+$(BUILD)/stamps/cells.stamp: FORCE
+	@$(STAMP) $@ scripts/approved_cells.tcl $(SLOW_LIB)
+
+$(DONT_USE): $(BUILD)/stamps/cells.stamp
+	tclsh scripts/approved_cells.tcl $(SLOW_LIB) $(CELLS_DIR)
+
+# The list check must fail on a netlist and on a GDS that hold removed cells.
+CHECK_CELLS := $(PYTHON_EXE) scripts/check_cells.py --approved $(CELLS_DIR)/approved.txt --macro $(BANK_CELL)
+
+check-cells-bad: $(DONT_USE)
+	$(PYTHON_EXE) tests/cases/check_cells_bad_gds.py $(CELLS_DIR)/check_cells_bad.gds
+	@if $(CHECK_CELLS) --netlist tests/cases/check_cells_bad.v; then \
+	    echo "check-cells-bad: the netlist check passed a bad netlist"; exit 1; fi
+	@if $(CHECK_CELLS) --gds $(CELLS_DIR)/check_cells_bad.gds; then \
+	    echo "check-cells-bad: the GDS check passed a bad GDS"; exit 1; fi
+	@echo "check-cells-bad: both bad inputs failed, as they must"
+
+# ----------------------------------------------------------------------------
+# Synthesis with gatesyn
+# ----------------------------------------------------------------------------
+
+PIPE_DIR  := $(BUILD)/tmu_pipe
+TOP_ONLY  := tmu_ahb_slave tmu_regs tmu_span_in tmu_span_setup tmu_stepper \
+             tmu_axi_reader tmu_merge pegasus_tmu
+PIPE_PKGS := rtl/tmu_pkg.sv $(filter-out rtl/tmu_pkg.sv,$(sort $(wildcard rtl/*_pkg.sv)))
+PIPE_RTL  := $(PIPE_PKGS) \
+             $(filter-out $(PIPE_PKGS) $(addprefix rtl/,$(addsuffix .sv,$(TOP_ONLY))),$(sort $(wildcard rtl/*.sv)))
+
+# FILTER_TEXELS=N synthesizes a build-time copy of the package with that
+# width into its own folder; the committed package is never changed.
+ifneq ($(FILTER_TEXELS),)
+PIPE_SYNTH := $(PIPE_DIR)/synth_filter$(FILTER_TEXELS)
+PIPE_PKG   := $(PIPE_SYNTH)/rtl/tmu_pkg.sv
+else
+PIPE_SYNTH := $(PIPE_DIR)/synth
+PIPE_PKG   := rtl/tmu_pkg.sv
+endif
+PIPE_SOURCES := $(PIPE_PKG) $(filter-out rtl/tmu_pkg.sv,$(PIPE_RTL))
+PIPE_NETLIST := $(PIPE_SYNTH)/tmu_pipe.v
+PIPE_FLOW_SDC := constraints/tmu_pipe_flow.sdc
+
+.PHONY: synth-tmu_pipe
+synth-tmu_pipe: $(PIPE_NETLIST)
+
+$(PIPE_SYNTH)/rtl/tmu_pkg.sv: rtl/tmu_pkg.sv
+	mkdir -p $(dir $@)
+	sed -E 's/(localparam int FILTER_TEXELS *= *)[0-9]+;/\1$(FILTER_TEXELS);/' $< > $@
+	grep -q 'FILTER_TEXELS = $(FILTER_TEXELS);' $@
+
+$(PIPE_SYNTH)/inputs.stamp: FORCE
+	@$(STAMP) $@ tools/synth.tcl $(PIPE_FLOW_SDC) $(DONT_USE) $(PIPE_RTL)
+
+$(PIPE_NETLIST): $(PIPE_SYNTH)/inputs.stamp $(DONT_USE) $(PIPE_SOURCES)
+	rm -rf $(PIPE_SYNTH)/stages
+	$(GATESYN) tools/synth.tcl tmu_pipe $(PIPE_FLOW_SDC) $(PIPE_SYNTH) $(DONT_USE) \
+	    $(PIPE_SOURCES) > $(PIPE_SYNTH)/synth.log 2>&1 \
+	    || { tail -20 $(PIPE_SYNTH)/synth.log; exit 1; }
+	grep -E 'FLOW-040|FLOW-042|PROOF-001' $(PIPE_SYNTH)/synth.log
+
+# ----------------------------------------------------------------------------
+# Layout with laypnr
+# ----------------------------------------------------------------------------
+
+# Each stage loads the previous checkpoint and writes its own .odb and .def.
+# The stage scripts take the level from LEVEL, so the top reuses them.
+PIPE_STAGES := floorplan scan_replace pdn pins place_initial scan_stitch placed
+PIPE_SCRIPT_floorplan     := flow/tmu_pipe/floorplan.tcl
+PIPE_SCRIPT_scan_replace  := flow/common/scan_replace.tcl
+PIPE_SCRIPT_pdn           := flow/tmu_pipe/pdn.tcl
+PIPE_SCRIPT_pins          := flow/tmu_pipe/pins.tcl
+PIPE_SCRIPT_place_initial := flow/common/place.tcl
+PIPE_SCRIPT_scan_stitch   := flow/common/scan_stitch.tcl
+PIPE_SCRIPT_placed        := flow/common/place.tcl
+
+PIPE_ENV = LEVEL=tmu_pipe STAGE_DIR=$(PIPE_DIR) SDC=$(PIPE_FLOW_SDC) \
+           DONT_USE=$(DONT_USE) NETLIST=$(PIPE_NETLIST)
+
+# Messages that end a stage although laypnr carries on: a constraint that
+# names nothing (STA-0363, STA-0366 and the like) or does nothing (STA-0473).
+LAYPNR_FATAL := \[WARNING STA-[0-9]+\] .*(not found|does nothing)|^Error
+
+define pipe_stage
+$(PIPE_DIR)/stamps/$(1).stamp: FORCE
+	@$(STAMP) $$@ $(PIPE_SCRIPT_$(1)) flow/common/libraries.tcl $(PIPE_FLOW_SDC) $(DONT_USE)
+
+$(PIPE_DIR)/$(1).odb: $(PIPE_DIR)/stamps/$(1).stamp $(2)
+	mkdir -p $(PIPE_DIR)/logs
+	$(PIPE_ENV) STAGE_IN=$(basename $(notdir $(2))) STAGE_OUT=$(1) \
+	    $(LAYPNR) -exit $(PIPE_SCRIPT_$(1)) > $(PIPE_DIR)/logs/$(1).log 2>&1 \
+	    || { tail -30 $(PIPE_DIR)/logs/$(1).log; exit 1; }
+	@if grep -E -n '$(LAYPNR_FATAL)' $(PIPE_DIR)/logs/$(1).log; then \
+	    echo "$(1): failed, see $(PIPE_DIR)/logs/$(1).log"; rm -f $$@; exit 1; fi
+	@grep -E '^(floorplan|pdn|pins|place|scan):' $(PIPE_DIR)/logs/$(1).log || true
+endef
+
+$(eval $(call pipe_stage,floorplan,$(PIPE_NETLIST)))
+$(eval $(call pipe_stage,scan_replace,$(PIPE_DIR)/floorplan.odb))
+$(eval $(call pipe_stage,pdn,$(PIPE_DIR)/scan_replace.odb))
+$(eval $(call pipe_stage,pins,$(PIPE_DIR)/pdn.odb))
+$(eval $(call pipe_stage,place_initial,$(PIPE_DIR)/pins.odb))
+$(eval $(call pipe_stage,scan_stitch,$(PIPE_DIR)/place_initial.odb))
+$(eval $(call pipe_stage,placed,$(PIPE_DIR)/scan_stitch.odb))
+
+.PHONY: floorplan-tmu_pipe place-tmu_pipe
+floorplan-tmu_pipe: $(PIPE_DIR)/floorplan.odb
+place-tmu_pipe: $(PIPE_DIR)/placed.odb
+
+$(PIPE_DIR)/placed.v $(PIPE_DIR)/placed.noscan.v &: $(PIPE_DIR)/placed.odb flow/common/write_netlist.tcl
+	$(PIPE_ENV) STAGE_IN=placed $(LAYPNR) -exit flow/common/write_netlist.tcl \
+	    > $(PIPE_DIR)/logs/write_netlist.log 2>&1 \
+	    || { tail -20 $(PIPE_DIR)/logs/write_netlist.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Placed timing, mode func
+# ----------------------------------------------------------------------------
+
+.PHONY: timing-tmu_pipe
+timing-tmu_pipe: $(PIPE_DIR)/placed.odb
+	$(PIPE_ENV) SDC=constraints/tmu_pipe_func.sdc STAGE_IN=placed \
+	    $(LAYPNR) -exit flow/common/report_timing.tcl > $(PIPE_DIR)/logs/timing_func.log 2>&1 \
+	    || { tail -20 $(PIPE_DIR)/logs/timing_func.log; exit 1; }
+	grep -E '^timing:' $(PIPE_DIR)/logs/timing_func.log
+
+# ----------------------------------------------------------------------------
+# Equivalence with eqcheck
+# ----------------------------------------------------------------------------
+
+# eqcheck refuses paths through a symbolic link and inputs in its working
+# folder, so it runs in the real folder with its inputs one folder below.
+# The proof is of the mode func: scan_en and test_mode are held low. With
+# test_mode free, the reset bypass mux, which synthesis builds of gates
+# (MAP-008), ends the job as a control hazard (exit 2); the bypass is
+# covered by the scan shift simulation instead.
+EQ_DIR := $(PIPE_DIR)/eqcheck
+
+.PHONY: eqcheck-tmu_pipe
+eqcheck-tmu_pipe: $(PIPE_DIR)/placed.noscan.v $(PIPE_NETLIST)
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	$(GATESYN) ref --top tmu_pipe --lib $(SLOW_LIB) --lib $(BANK_SLOW) --remove-port scan_out \
+	    --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(PIPE_SOURCES) \
+	    > $(EQ_DIR)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
+	cp $(PIPE_DIR)/placed.noscan.v $(EQ_DIR)/in/net.v
+	cp -r $(PIPE_SYNTH)/stages $(EQ_DIR)/in/stages
+	printf '%s\n' \
+	    "input_paths:" \
+	    "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	    "  - ['in/net.v', 'in/ref.v.boxes']" \
+	    "verilog_design1_top: 'tmu_pipe'" \
+	    "verilog_design2_top: 'tmu_pipe'" \
+	    "liberty_files: ['$(SLOW_LIB)', '$(BANK_SLOW)']" \
+	    "mode: replace" \
+	    "golden_x: free" \
+	    "coarse_cells: true" \
+	    "clock: ['core_clk']" \
+	    "constants: {scan_en: 0, test_mode: 0}" \
+	    "hints: ['in/stages']" \
+	    "threads: 4" \
+	    "budget_wall_s: 1800" \
+	    "report_json: 'report.json'" \
+	    "log_file: 'eqcheck.log'" > $(EQ_DIR)/job.yaml
+	cd $$(realpath $(EQ_DIR)) && $(EQCHECK) --config job.yaml > run.log 2>&1; \
+	    status=$$?; tail -5 run.log; \
+	    if [ $$status -ne 0 ]; then echo "eqcheck-tmu_pipe: exit $$status, not proved"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# The pipe through global placement. Its stages stop on an unconstrained
+# endpoint, a constraint that matches nothing, a macro that is loose, off the
+# grid, outside the core or overlapping, and a supply pin on no net.
+.PHONY: ci-tmu_pipe ci-bad-sdc
+ci-tmu_pipe: cells check-cells-bad place-tmu_pipe timing-tmu_pipe eqcheck-tmu_pipe
+	$(CHECK_CELLS) --netlist $(PIPE_DIR)/placed.v
+	signoff run signoff/tmu_pipe.toml --early $(PIPE_DIR)/placed.def
+
+# A stage must stop on a constraint that matches nothing.
+ci-bad-sdc: $(PIPE_DIR)/floorplan.odb
+	rm -rf $(PIPE_DIR)/bad_sdc
+	mkdir -p $(PIPE_DIR)/bad_sdc/logs
+	cp $(PIPE_DIR)/floorplan.odb $(PIPE_DIR)/bad_sdc/
+	@if $(MAKE) -f tools/tools.mk --no-print-directory $(PIPE_DIR)/bad_sdc/scan_replace.odb \
+	        PIPE_DIR=$(PIPE_DIR)/bad_sdc PIPE_FLOW_SDC=tests/cases/tmu_pipe_unmatched.sdc \
+	        -o $(PIPE_DIR)/bad_sdc/floorplan.odb; then \
+	    echo "ci-bad-sdc: a stage passed a constraint that matches nothing"; exit 1; fi
+	@echo "ci-bad-sdc: the stage stopped on the unmatched constraint, as it must"
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+
+# laypnr draws no picture, so OpenROAD reads the placed DEF.
+.PHONY: picture-tmu_pipe
+picture-tmu_pipe: $(PIPE_DIR)/placed.odb
+	QT_QPA_PLATFORM=offscreen STAGE_DIR=$(PIPE_DIR) STAGE_IN=placed \
+	    openroad -exit flow/common/picture.tcl > $(PIPE_DIR)/logs/picture.log 2>&1 \
+	    || { tail -20 $(PIPE_DIR)/logs/picture.log; exit 1; }
+	@echo "picture: $(PIPE_DIR)/placed.png"
