@@ -1,0 +1,13 @@
+# ============================================================================
+# picture.tcl
+# Layout picture of a placed stage
+# ============================================================================
+
+set layout_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
+
+read_lef $layout_lef/sg13g2_tech.lef
+read_lef $layout_lef/sg13g2_stdcell.lef
+read_lef $layout_lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+read_def $::env(STAGE_DIR)/$::env(STAGE_IN).def
+
+save_image -resolution 1.0 $::env(STAGE_DIR)/$::env(STAGE_IN).png

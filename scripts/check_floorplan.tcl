@@ -1,0 +1,417 @@
+# ============================================================================
+# check_floorplan.tcl
+# Placed design against floorplan and scan targets
+# ============================================================================
+#
+# Usage: CHECK_LEVEL=tmu_pipe|pegasus_tmu CHECK_DEF=FILE.odb|FILE.def [PIPE_LEF=FILE]
+#        with the placer's Tcl shell or openroad
+
+set level    $::env(CHECK_LEVEL)
+set def_file $::env(CHECK_DEF)
+set platform $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set failures 0
+
+proc fail {message} {
+    puts "check_floorplan: FAIL $message"
+    incr ::failures
+}
+
+proc pass {message} {
+    puts "check_floorplan: ok   $message"
+}
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+set targets {
+    tmu_pipe {
+        utilization   {0.45 0.70}
+        keep_out      10.0
+        chains        4
+        limits        signoff/tmu_pipe.limits.toml
+    }
+    pegasus_tmu {
+        utilization   {0.00 0.70}
+        keep_out      3.84
+        chains        20
+        limits        signoff/pegasus_tmu.limits.toml
+        channel_max   40.0
+        side_window   150.0
+    }
+}
+if {![dict exists $targets $level]} {
+    puts "check_floorplan: FAIL unknown level $level"
+    exit 1
+}
+set target [dict get $targets $level]
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+# A database carries its own views, a DEF is read over the kit's LEFs.
+if {[file extension $def_file] eq ".odb"} {
+    read_db $def_file
+} else {
+    read_lef $platform/sg13g2_stdcell/lef/sg13g2_tech.lef
+    read_lef $platform/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+    read_lef $platform/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+    if {$level eq "pegasus_tmu"} {
+        read_lef $::env(PIPE_LEF)
+    }
+    read_def $def_file
+}
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+
+proc microns {value} {
+    expr {double($value) / $::dbu}
+}
+
+set die  [$block getDieArea]
+set core [$block getCoreArea]
+set macros {}
+set cells  {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    } elseif {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+        lappend cells $inst
+    }
+}
+if {[llength $cells] == 0 || [llength $macros] == 0} {
+    fail "no cells or no macros in $def_file"
+}
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+
+# The flow's own setting must stop at the limits file's top layer.
+set channel [open [dict get $target limits] r]
+set limits [read $channel]
+close $channel
+if {![regexp {top_layer\s*=\s*"(\w+)"} $limits -> top_layer]} {
+    fail "no top_layer in [dict get $target limits]"
+    set top_layer none
+}
+set settings {}
+foreach script [concat [glob -nocomplain flow/$level/*.tcl] [glob -nocomplain flow/common/*.tcl]] {
+    set channel [open $script r]
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {^\s*set_routing_layers\s.*-signal\s+(\w+)-(\w+)} $line -> low high]} {
+            lappend settings [list $script $high]
+        }
+    }
+    close $channel
+}
+if {[llength $settings] == 0} {
+    fail "routing layers: no set_routing_layers -signal in flow/$level or flow/common"
+}
+foreach setting $settings {
+    lassign $setting script high
+    if {$high ne $top_layer} {
+        fail "routing layers: $script routes signals up to $high, limit $top_layer"
+    } else {
+        pass "routing layers: $script up to $high"
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Utilization
+# ----------------------------------------------------------------------------
+
+proc area_of {inst} {
+    set master [$inst getMaster]
+    expr {double([$master getWidth]) * [$master getHeight] / $::dbu / $::dbu}
+}
+
+proc overlap_area {box x1 y1 x2 y2} {
+    set width  [expr {min([$box xMax], $x2) - max([$box xMin], $x1)}]
+    set height [expr {min([$box yMax], $y2) - max([$box yMin], $y1)}]
+    if {$width <= 0 || $height <= 0} { return 0.0 }
+    expr {double($width) * $height / $::dbu / $::dbu}
+}
+
+lassign [dict get $target utilization] low high
+if {$level eq "tmu_pipe"} {
+    set used 0.0
+    foreach inst [concat $cells $macros] { set used [expr {$used + [area_of $inst]}] }
+    set utilization [expr {$used / ([microns [$core dx]] * [microns [$core dy]])}]
+    set spans [list core $utilization]
+} else {
+    # Density of each spine, from the core's edges to the pipes' keep-outs
+    set column_west [tcl::mathfunc::min {*}[lmap inst $macros {[$inst getBBox] xMin}]]
+    set column_east [tcl::mathfunc::max {*}[lmap inst $macros {[$inst getBBox] xMax}]]
+    set gap [expr {round([dict get $target keep_out] * $dbu)}]
+    set spines [list west [list [$core xMin] [$core yMin] [expr {$column_west - $gap}] [$core yMax]] \
+                     east [list [expr {$column_east + $gap}] [$core yMin] [$core xMax] [$core yMax]]]
+    set spans {}
+    foreach {name box} $spines {
+        lassign $box x1 y1 x2 y2
+        set used 0.0
+        foreach inst $cells { set used [expr {$used + [overlap_area [$inst getBBox] $x1 $y1 $x2 $y2]}] }
+        lappend spans "$name spine" [expr {$used * $dbu * $dbu / (double($x2 - $x1) * ($y2 - $y1))}]
+    }
+}
+foreach {name value} $spans {
+    if {$value < $low || $value > $high} {
+        fail [format "utilization: %s %.1f%% outside %.0f%% to %.0f%%" $name [expr {100 * $value}] [expr {100 * $low}] [expr {100 * $high}]]
+    } else {
+        pass [format "utilization: %s %.1f%%" $name [expr {100 * $value}]]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Keep-outs
+# ----------------------------------------------------------------------------
+
+set gap [expr {round(([dict get $target keep_out] - 0.01) * $dbu)}]
+foreach macro $macros {
+    set box [$macro getBBox]
+    set x1 [expr {[$box xMin] - $gap}]
+    set y1 [expr {[$box yMin] - $gap}]
+    set x2 [expr {[$box xMax] + $gap}]
+    set y2 [expr {[$box yMax] + $gap}]
+    set inside {}
+    foreach inst $cells {
+        if {[overlap_area [$inst getBBox] $x1 $y1 $x2 $y2] > 0} { lappend inside [$inst getName] }
+    }
+    if {[llength $inside]} {
+        fail "keep-out: [llength $inside] cells within [dict get $target keep_out] um of [$macro getName], such as [lindex $inside 0]"
+    } else {
+        pass "keep-out: [$macro getName] clear for [dict get $target keep_out] um"
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Macro orientation by pin position
+# ----------------------------------------------------------------------------
+
+# Centre of the first shape of a macro pin, in the design's coordinates
+proc pin_centre {inst pin} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} { return {} }
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+if {$level eq "tmu_pipe"} {
+    # Every bank's A_CLK must face the logic band between the bank rows.
+    set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+    foreach macro $macros {
+        set box [$macro getBBox]
+        set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+        set pin [pin_centre $macro A_CLK]
+        if {$pin eq {}} {
+            fail "orientation: [$macro getName] has no A_CLK pin"
+            continue
+        }
+        set faces_band [expr {($centre > $middle) == ([lindex $pin 1] < $centre)}]
+        if {!$faces_band} {
+            fail "orientation: A_CLK of [$macro getName] ([$macro getOrient]) faces away from the logic band"
+        } else {
+            pass "orientation: A_CLK of [$macro getName] faces the logic band"
+        }
+    }
+} else {
+    # Every pipe takes its inputs from the west spine and drives the east one.
+    foreach macro $macros {
+        set box [$macro getBBox]
+        set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+        set input  [pin_centre $macro in_valid]
+        set output [pin_centre $macro out_valid]
+        if {$input eq {} || $output eq {}} {
+            fail "orientation: [$macro getName] lacks in_valid or out_valid"
+        } elseif {[lindex $input 0] >= $centre || [lindex $output 0] <= $centre} {
+            fail "orientation: [$macro getName] ([$macro getOrient]) has its inputs off the west side"
+        } else {
+            pass "orientation: [$macro getName] inputs west, outputs east"
+        }
+    }
+
+    # One column, u_pipe0 at the north, channels no wider than the limit
+    set column {}
+    foreach index {0 1 2 3} {
+        set inst [$block findInst u_pipe$index]
+        if {$inst eq "NULL"} {
+            fail "column: no u_pipe$index"
+            continue
+        }
+        lappend column $inst
+    }
+    for {set index 1} {$index < [llength $column]} {incr index} {
+        set upper [[lindex $column [expr {$index - 1}]] getBBox]
+        set lower [[lindex $column $index] getBBox]
+        set channel [microns [expr {[$upper yMin] - [$lower yMax]}]]
+        if {[$upper xMin] != [$lower xMin]} {
+            fail "column: u_pipe$index is not below u_pipe[expr {$index - 1}] in one column"
+        } elseif {$channel <= 0} {
+            fail "column: u_pipe$index is not south of u_pipe[expr {$index - 1}]"
+        } elseif {$channel > [dict get $target channel_max]} {
+            fail [format "channel: %.2f um between u_pipe%d and u_pipe%d, limit %.0f" $channel [expr {$index - 1}] $index [dict get $target channel_max]]
+        } else {
+            pass [format "channel: %.2f um between u_pipe%d and u_pipe%d" $channel [expr {$index - 1}] $index]
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Pin sides
+# ----------------------------------------------------------------------------
+
+# Side of the die that a port's pin lies on
+proc pin_side {bterm} {
+    set sides {}
+    foreach pin [$bterm getBPins] {
+        set box [$pin getBBox]
+        set die $::die
+        if {[$box xMin] <= [$die xMin]} { lappend sides west }
+        if {[$box xMax] >= [$die xMax]} { lappend sides east }
+        if {[$box yMin] <= [$die yMin]} { lappend sides south }
+        if {[$box yMax] >= [$die yMax]} { lappend sides north }
+    }
+    lsort -unique $sides
+}
+
+if {$level eq "tmu_pipe"} {
+    set rules {
+        {^(out_|scan_out)} east
+        {.}                west
+    }
+} else {
+    set rules {
+        {^span_}                                 west
+        {^pix_}                                  east
+        {^(axi_|ahb_|core_clk|core_rst_n|fabric_)} north
+        {^(scan_|test_mode)}                     south
+    }
+}
+set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+set misplaced {}
+set counted 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    set want ""
+    foreach {pattern side} $rules {
+        if {[regexp $pattern $name]} { set want $side; break }
+    }
+    incr counted
+    if {$want eq "" || [pin_side $bterm] ne $want} {
+        lappend misplaced "$name ([pin_side $bterm], wants $want)"
+        continue
+    }
+    if {$level eq "pegasus_tmu" && $want in {west east}} {
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set offset [microns [expr {abs(([$box yMin] + [$box yMax]) / 2 - $middle)}]]
+        if {$offset > [dict get $target side_window]} {
+            lappend misplaced "$name ([format %.0f $offset] um from mid-height)"
+        }
+    }
+}
+if {$counted == 0} {
+    fail "pins: no signal ports"
+} elseif {[llength $misplaced]} {
+    fail "pins: [llength $misplaced] of $counted ports misplaced, such as [lrange $misplaced 0 4]"
+} else {
+    pass "pins: $counted ports on their edges"
+}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# Every register is a scan flop, and every chain runs from scan_in[i] to
+# scan_out[i] through at most 1,200 of them.
+set plain {}
+set scan_flops 0
+foreach inst $cells {
+    set name [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_sdfrbp} $name]} {
+        incr scan_flops
+    } elseif {[regexp {^sg13g2_(dfrbp|dfrbpq|sdfbbp|dl)} $name]} {
+        lappend plain [$inst getName]
+    }
+}
+if {[llength $plain]} {
+    fail "scan: [llength $plain] registers are no scan flops, such as [lindex $plain 0]"
+} else {
+    pass "scan: $scan_flops scan flops, no plain register"
+}
+
+# The next stop of a chain on a net: a scan data pin, a pipe's chain input or
+# the chain's output port, looking through buffers and delay cells.
+proc chain_next {net {depth 0}} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SCD"} { return [list flop [$iterm getInst]] }
+        if {[string match scan_in* $pin]} { return [list block [$iterm getInst] $pin] }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} { return [list port [$bterm getName]] }
+    }
+    if {$depth > 8} { return {} }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock] || ![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} continue
+        foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                set found [chain_next [$out getNet] [expr {$depth + 1}]]
+                if {$found ne {}} { return $found }
+            }
+        }
+    }
+    return {}
+}
+
+set chains [dict get $target chains]
+for {set index 0} {$index < $chains} {incr index} {
+    set port [$block findBTerm "scan_in\[$index\]"]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+        fail "scan: chain $index has no input port"
+        continue
+    }
+    set net [$port getNet]
+    set length 0
+    set end ""
+    while {1} {
+        set stop [chain_next $net]
+        if {$stop eq {}} break
+        lassign $stop kind inst pin
+        if {$kind eq "port"} { set end $inst; break }
+        if {$kind eq "block"} {
+            set out [$inst findITerm [string map {scan_in scan_out} $pin]]
+            set net [$out getNet]
+        } else {
+            incr length
+            set net [[$inst findITerm Q] getNet]
+        }
+        if {$net eq "NULL" || $length > 100000} break
+    }
+    if {$length == 0} {
+        fail "scan: chain $index holds no flop"
+    } elseif {$end ne "scan_out\[$index\]"} {
+        fail "scan: chain $index does not reach scan_out\[$index\] ($length flops traced)"
+    } elseif {$length > 1200} {
+        fail "scan: chain $index holds $length flops, limit 1200"
+    } else {
+        pass "scan: chain $index holds $length flops"
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+
+if {$failures} {
+    puts "check_floorplan: $level FAIL ($failures)"
+    exit 1
+}
+puts "check_floorplan: $level PASS"
+exit 0
