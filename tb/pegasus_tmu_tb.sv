@@ -1,0 +1,1851 @@
+// ============================================================================
+// pegasus_tmu_tb.sv
+// Self-checking testbench of the texture unit top
+// ============================================================================
+
+module pegasus_tmu_tb;
+
+  import tmu_pkg::*;
+  import tmu_model_pkg::*;
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+
+  localparam logic [7:0] REG_CONTROL     = 8'h00;
+  localparam logic [7:0] REG_STATUS      = 8'h04;
+  localparam logic [7:0] REG_ERROR       = 8'h08;
+  localparam logic [7:0] REG_TEX_BASE    = 8'h0C;
+  localparam logic [7:0] REG_TEX_FORMAT  = 8'h10;
+  localparam logic [7:0] REG_PIXEL_COUNT = 8'h14;
+  localparam logic [7:0] REG_SPAN_COUNT  = 8'h18;
+  localparam logic [7:0] REG_LOAD_COUNT  = 8'h1C;
+
+  localparam int ERROR_BUS      = 0;
+  localparam int ERROR_BURST    = 1;
+  localparam int ERROR_REJECTED = 2;
+  localparam int ERROR_INVALID  = 3;
+  localparam int ERROR_BAD_BEAT = 4;
+
+  localparam int FAULT_NONE   = 0;
+  localparam int FAULT_SLVERR = 1;
+  localparam int FAULT_SHORT  = 2;
+  localparam int FAULT_LONG   = 3;
+
+  localparam int RESPONSE_OKAY    = 0;
+  localparam int RESPONSE_ERROR   = 1;
+  localparam int RESPONSE_ABORTED = 2;
+
+  localparam int PHASE_NONE      = 0;
+  localparam int PHASE_BILINEAR  = 1;
+  localparam int PHASE_TRILINEAR = 2;
+
+  localparam realtime RESET_LENGTH = 100.0;
+
+  // ==========================================================================
+  // Ports
+  // ==========================================================================
+
+  logic         core_clk;
+  logic         core_rst_n;
+  logic         fabric_clk;
+  logic         fabric_rst_n;
+
+  logic         span_valid;
+  logic         span_ready;
+  logic [127:0] span_data;
+
+  logic         pix_valid;
+  logic         pix_ready;
+  logic [159:0] pix_data;
+  logic [3:0]   pix_mask;
+  logic         pix_end;
+
+  logic         axi_arvalid;
+  logic         axi_arready;
+  logic [31:0]  axi_araddr;
+  logic [7:0]   axi_arlen;
+  logic [2:0]   axi_arsize;
+  logic [1:0]   axi_arburst;
+  logic [2:0]   axi_arprot;
+  logic [3:0]   axi_arcache;
+  logic         axi_rvalid;
+  logic         axi_rready;
+  logic [63:0]  axi_rdata;
+  logic [1:0]   axi_rresp;
+  logic         axi_rlast;
+
+  logic         ahb_hsel;
+  logic [7:0]   ahb_haddr;
+  logic [1:0]   ahb_htrans;
+  logic         ahb_hwrite;
+  logic [2:0]   ahb_hsize;
+  logic [31:0]  ahb_hwdata;
+  logic         ahb_hready;
+  logic         ahb_hreadyout;
+  logic         ahb_hresp;
+  logic [31:0]  ahb_hrdata;
+
+  logic [TOP_SCAN_CHAINS-1:0] scan_in;
+  logic [TOP_SCAN_CHAINS-1:0] scan_out;
+  logic         scan_en;
+  logic         test_mode;
+
+  // Single slave on the AHB segment
+  assign ahb_hready = ahb_hreadyout;
+
+  pegasus_tmu dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .fabric_clk    (fabric_clk),
+    .fabric_rst_n  (fabric_rst_n),
+    .span_valid    (span_valid),
+    .span_ready    (span_ready),
+    .span_data     (span_data),
+    .pix_valid     (pix_valid),
+    .pix_ready     (pix_ready),
+    .pix_data      (pix_data),
+    .pix_mask      (pix_mask),
+    .pix_end       (pix_end),
+    .axi_arvalid   (axi_arvalid),
+    .axi_arready   (axi_arready),
+    .axi_araddr    (axi_araddr),
+    .axi_arlen     (axi_arlen),
+    .axi_arsize    (axi_arsize),
+    .axi_arburst   (axi_arburst),
+    .axi_arprot    (axi_arprot),
+    .axi_arcache   (axi_arcache),
+    .axi_rvalid    (axi_rvalid),
+    .axi_rready    (axi_rready),
+    .axi_rdata     (axi_rdata),
+    .axi_rresp     (axi_rresp),
+    .axi_rlast     (axi_rlast),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .ahb_hrdata    (ahb_hrdata),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode)
+  );
+
+  // ==========================================================================
+  // Run control
+  // ==========================================================================
+
+  string       test_name;
+  int unsigned seed;
+  real         core_period;
+  real         fabric_period;
+  int          failures;
+  longint      core_cycle;
+  int          beats_checked;
+  int          bursts_checked;
+  int          transfers_checked;
+
+  function automatic void fail(input string message);
+    $display("BENCH FAIL at %0t: %s", $realtime, message);
+    failures++;
+  endfunction
+
+
+  // ==========================================================================
+  // Stimulus source
+  // ==========================================================================
+
+  // Random words come from the bench's own generator, so every simulator draws the same stimulus
+  class stimulus_source;
+
+    logic [31:0] random_state;
+
+    function new(input int unsigned seed);
+      random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101);
+      if (random_state == 32'd0)
+        random_state = 32'd1;
+    endfunction
+
+    function logic [31:0] random_word();
+      random_state = random_state ^ (random_state << 13);
+      random_state = random_state ^ (random_state >> 17);
+      random_state = random_state ^ (random_state << 5);
+      return random_state;
+    endfunction
+
+    function int random_below(input int limit);
+      return int'(random_word() % 32'(limit));
+    endfunction
+
+    function int random_range(input int low, input int high);
+      return low + random_below(high - low + 1);
+    endfunction
+
+    function logic chance(input int percent);
+      return random_below(100) < percent;
+    endfunction
+
+    function logic [23:0] to_float(input real value);
+      real magnitude;
+      int  exponent;
+      logic sign;
+
+      if (value == 0.0)
+        return 24'd0;
+      sign      = value < 0.0;
+      magnitude = sign ? -value : value;
+      exponent  = 0;
+      while (magnitude >= 2.0) begin
+        magnitude = magnitude / 2.0;
+        exponent++;
+      end
+      while (magnitude < 1.0) begin
+        magnitude = magnitude * 2.0;
+        exponent--;
+      end
+      return {sign, 7'(exponent + 63), 16'($rtoi((magnitude - 1.0) * 65536.0))};
+    endfunction
+
+    function logic [127:0] plane_beat(input int coord, input logic [23:0] a, input logic [23:0] b,
+                                      input logic [23:0] c);
+      logic [127:0] beat;
+
+      beat           = {random_word(), random_word(), random_word(), random_word()};
+      beat[127:126]  = BEAT_PLANE;
+      beat[125:124]  = 2'(coord);
+      beat[71:0]     = {a, b, c};
+      return beat;
+    endfunction
+
+    // Bits 125:124 of a SPAN are ignored by the unit and carry the bench's phase tag
+    function logic [127:0] span_beat(input int x, input int y, input int pixels, input logic trilinear,
+                                               input int phase);
+      logic [127:0] beat;
+
+      beat          = {random_word(), random_word(), random_word(), random_word()};
+      beat[127:126] = BEAT_SPAN;
+      beat[125:124] = 2'(phase);
+      beat[30:0]    = {trilinear, 6'(pixels - 1), 12'(y), 12'(x)};
+      return beat;
+    endfunction
+
+    function logic [23:0] random_slope(input int low_log, input int high_log);
+      logic [31:0] fraction;
+
+      fraction = random_word();
+      return {chance(50), 7'(63 + random_range(low_log, high_log)), fraction[15:0]};
+    endfunction
+
+    function void random_planes(output logic [23:0] coef [3][3]);
+      coef[0][0] = random_slope(-9, -2);
+      coef[0][1] = random_slope(-9, -2);
+      coef[0][2] = to_float(real'(random_range(-2000, 2000)) / 1000.0);
+      coef[1][0] = random_slope(-9, -2);
+      coef[1][1] = random_slope(-9, -2);
+      coef[1][2] = to_float(real'(random_range(-2000, 2000)) / 1000.0);
+      coef[2][0] = random_slope(-14, -10);
+      coef[2][1] = random_slope(-14, -10);
+      coef[2][2] = to_float(real'(random_range(500, 2000)) / 1000.0);
+
+      // Edge planes now and then: zero q, zero slopes, large values
+      case (random_below(12))
+        0: for (int k = 0; k < 3; k++) coef[2][k] = 24'd0;
+        1: begin
+          coef[0][0] = 24'd0;
+          coef[1][0] = 24'd0;
+        end
+        2: coef[2][2] = {1'b1, coef[2][2][22:0]};
+        3: coef[0][2] = {1'b0, 7'd100, coef[0][0][15:0]};
+        default: ;
+      endcase
+    endfunction
+
+  endclass
+
+  stimulus_source source;
+
+  function automatic logic [31:0] random_word();
+    return source.random_word();
+  endfunction
+
+  function automatic int random_below(input int limit);
+    return source.random_below(limit);
+  endfunction
+
+  function automatic int random_range(input int low, input int high);
+    return source.random_range(low, high);
+  endfunction
+
+  function automatic logic chance(input int percent);
+    return source.chance(percent);
+  endfunction
+
+  function automatic logic [23:0] to_float(input real value);
+    return source.to_float(value);
+  endfunction
+
+  function automatic logic [127:0] plane_beat(input int coord, input logic [23:0] a, input logic [23:0] b,
+                                              input logic [23:0] c);
+    return source.plane_beat(coord, a, b, c);
+  endfunction
+
+  function automatic logic [127:0] span_beat(input int x, input int y, input int pixels, input logic trilinear,
+                                             input int phase);
+    return source.span_beat(x, y, pixels, trilinear, phase);
+  endfunction
+
+  function automatic void random_planes(output logic [23:0] coef [3][3]);
+    source.random_planes(coef);
+  endfunction
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  realtime core_rise_time;
+
+  // Split each period into whole picoseconds so that the mean period is exact
+  task automatic run_clock(input real period, input real phase, input bit is_core);
+    longint period_ps;
+    longint high_ps;
+
+    period_ps = longint'(period * 1000.0);
+    high_ps   = period_ps / 2;
+    #(phase);
+    forever begin
+      if (is_core) begin
+        core_rise_time = $realtime;
+        core_clk       = 1'b1;
+      end else
+        fabric_clk = 1'b1;
+      #(real'(high_ps) / 1000.0);
+      if (is_core)
+        core_clk = 1'b0;
+      else
+        fabric_clk = 1'b0;
+      #(real'(period_ps - high_ps) / 1000.0);
+    end
+  endtask
+
+  always @(posedge core_clk)
+    core_cycle <= core_cycle + 1;
+
+  // ==========================================================================
+  // Reset checks
+  // ==========================================================================
+
+  int   core_release_cycles;
+  logic core_reset_acted;
+
+  // Outputs stay quiet in reset and for two core cycles after its release.
+  // From a random start a flop may only reset at the first clock edge, so judging begins after it.
+  always @(posedge core_clk) begin
+    if (!core_rst_n)
+      core_release_cycles <= 0;
+    else if (core_release_cycles < 3)
+      core_release_cycles <= core_release_cycles + 1;
+    if (!core_rst_n)
+      core_reset_acted <= 1'b1;
+
+    if (core_reset_acted && (!core_rst_n || core_release_cycles < 2)) begin
+      if (span_ready)
+        fail("span_ready high in core reset or in the two cycles after it");
+      if (axi_arvalid)
+        fail("axi_arvalid high in core reset or in the two cycles after it");
+      if (axi_rready)
+        fail("axi_rready high in core reset or in the two cycles after it");
+      if (pix_valid)
+        fail("pix_valid high in core reset or in the two cycles after it");
+    end
+  end
+
+  // ==========================================================================
+  // Texture memory image
+  // ==========================================================================
+
+  logic [63:0] memory_image [logic [28:0]];
+
+  function automatic logic [63:0] memory_word(input logic [28:0] address);
+    if (memory_image.exists(address))
+      return memory_image[address];
+    return {3'b101, address, 3'b011, ~address};
+  endfunction
+
+  function automatic void store_texture(input m_desc_t desc, input int texture_seed);
+    for (int w = 0; w < m_chain_words(desc); w++)
+      memory_image[desc.base + 29'(w)] = m_texture_word(desc, w, texture_seed);
+  endfunction
+
+  // Level geometry of specification sections 6.3 and 6.4
+  function automatic int level_log(input int side_log, input int level);
+    return (side_log - level < 0) ? 0 : side_log - level;
+  endfunction
+
+  function automatic int level_quads(input int side_log, input int level);
+    int side;
+
+    side = 1 << level_log(side_log, level);
+    return (side < 2) ? 1 : side / 2;
+  endfunction
+
+  function automatic int level_first_word(input m_desc_t desc, input int level);
+    int words;
+
+    words = 0;
+    for (int k = 0; k < level; k++)
+      words += level_quads(desc.log_width, k) * level_quads(desc.log_height, k);
+    return words;
+  endfunction
+
+  // Texel distinct per level and position, for the memory order test
+  function automatic logic [15:0] indexed_texel(input int level, input int x, input int y);
+    return {3'(level), 6'(y), 6'(x), 1'b1};
+  endfunction
+
+  // Texture in the quad order of section 8.1, written without the model
+  function automatic void store_indexed_texture(input m_desc_t desc);
+    int first;
+    int width;
+    int height;
+    int quads_wide;
+    int quads_high;
+    logic [63:0] word;
+    int x;
+    int y;
+
+    for (int level = 0; level < int'(desc.levels); level++) begin
+      first      = level_first_word(desc, level);
+      width      = 1 << level_log(desc.log_width, level);
+      height     = 1 << level_log(desc.log_height, level);
+      quads_wide = level_quads(desc.log_width, level);
+      quads_high = level_quads(desc.log_height, level);
+      for (int quad_y = 0; quad_y < quads_high; quad_y++)
+        for (int quad_x = 0; quad_x < quads_wide; quad_x++) begin
+          for (int field = 0; field < 4; field++) begin
+            x = 2 * quad_x + field % 2;
+            y = 2 * quad_y + field / 2;
+            if (x < width && y < height)
+              word[16 * field +: 16] = indexed_texel(level, x, y);
+            else
+              word[16 * field +: 16] = 16'h0000;
+          end
+          memory_image[desc.base + 29'(first + quad_y * quads_wide + quad_x)] = word;
+        end
+    end
+  endfunction
+
+  // ==========================================================================
+  // Beats and floats
+  // ==========================================================================
+
+
+  function automatic logic [23:0] power_float(input int exponent, input logic [15:0] fraction);
+    return {1'b0, 7'(exponent + 63), fraction};
+  endfunction
+
+
+
+  function automatic logic [127:0] load_beat(input m_desc_t desc);
+    logic [127:0] beat;
+
+    beat          = {random_word(), random_word(), random_word(), random_word()};
+    beat[127:126] = BEAT_LOAD;
+    beat[44:0]    = {desc.clamp_v, desc.clamp_u, desc.levels, desc.log_height, desc.log_width, desc.format,
+                     desc.base, 3'b000};
+    return beat;
+  endfunction
+
+  function automatic m_desc_t make_desc(input logic [28:0] base, input int format, input int log_width,
+                                        input int log_height, input int levels, input logic clamp_u,
+                                        input logic clamp_v);
+    m_desc_t desc;
+
+    desc.base       = base;
+    desc.format     = 2'(format);
+    desc.log_width  = 3'(log_width);
+    desc.log_height = 3'(log_height);
+    desc.levels     = 3'(levels);
+    desc.clamp_u    = clamp_u;
+    desc.clamp_v    = clamp_v;
+    return desc;
+  endfunction
+
+  // Valid descriptor of random shape, base away from 2 KiB alignment
+  function automatic m_desc_t random_desc(input logic [28:0] base);
+    m_desc_t desc;
+
+    do begin
+      desc = make_desc(base, random_below(2), random_below(7), random_below(7), 1, chance(50), chance(50));
+      desc.levels = 3'(random_range(1, 1 + ((desc.log_width > desc.log_height) ? desc.log_width : desc.log_height)));
+    end while (m_desc_rejected(desc));
+    return desc;
+  endfunction
+
+  // ==========================================================================
+  // Span driver
+  // ==========================================================================
+
+  logic [127:0] span_queue [$];
+  int           span_gap_percent;
+  int           span_gap;
+  logic         hold_active;
+
+  always @(posedge core_clk) begin
+    logic taken;
+
+    taken = span_valid && span_ready;
+    if (taken) begin
+      if (hold_active)
+        fail("span beat accepted while CONTROL.hold is set");
+      execute_beat(span_data);
+      void'(span_queue.pop_front());
+      if (span_gap_percent > 0 && chance(span_gap_percent))
+        span_gap = random_range(1, 6);
+    end
+
+    // Valid holds its beat until taken
+    if (taken || !span_valid) begin
+      if (span_gap > 0) begin
+        span_gap--;
+        span_valid <= 1'b0;
+      end else if (span_queue.size() > 0) begin
+        span_valid <= 1'b1;
+        span_data  <= span_queue[0];
+      end else
+        span_valid <= 1'b0;
+    end
+  end
+
+  function automatic void send(input logic [127:0] beat);
+    span_queue.push_back(beat);
+  endfunction
+
+  function automatic void send_planes(input logic [23:0] coef [3][3]);
+    for (int c = 0; c < 3; c++)
+      send(plane_beat(c, coef[c][0], coef[c][1], coef[c][2]));
+  endfunction
+
+  // ==========================================================================
+  // Scoreboard
+  // ==========================================================================
+
+  typedef struct packed {
+    logic [159:0] data;
+    logic [3:0]   mask;
+    logic         last;
+    logic [1:0]   phase;
+  } pixel_beat_t;
+
+  typedef struct packed {
+    logic [31:0] address;
+    logic [7:0]  length;
+    logic [1:0]  fault;
+    logic [8:0]  fault_beat;
+  } burst_t;
+
+  typedef struct packed {
+    logic [1:0]         fault;
+    logic [7:0]         fault_burst;
+    logic [8:0]         fault_beat;
+    logic signed [15:0] image;
+  } load_plan_t;
+
+  pixel_beat_t expected_pixels [$];
+  burst_t      expected_bursts [$];
+  load_plan_t  load_plans [$];
+
+  logic [23:0] shadow [3][3];
+  m_desc_t     active_desc;
+  logic        window_valid;
+  logic [4:0]  error_expected;
+  logic [31:0] pixel_count_expected;
+  logic [31:0] span_count_expected;
+  logic [31:0] load_count_expected;
+  logic [31:0] tex_base_expected;
+  logic [31:0] tex_format_expected;
+  logic [31:0] tex_base_seen [$];
+  logic [31:0] control_expected;
+
+  function automatic void scoreboard_reset();
+    for (int c = 0; c < 3; c++)
+      for (int k = 0; k < 3; k++)
+        shadow[c][k] = 24'd0;
+    active_desc          = '0;
+    window_valid         = 1'b0;
+    error_expected       = 5'd0;
+    pixel_count_expected = 32'd0;
+    span_count_expected  = 32'd0;
+    load_count_expected  = 32'd0;
+    tex_base_expected    = 32'd0;
+    tex_format_expected  = 32'd0;
+    control_expected     = 32'd0;
+    hold_active          = 1'b0;
+    expected_pixels.delete();
+    expected_bursts.delete();
+    tex_base_seen.delete();
+    tex_base_seen.push_back(32'd0);
+  endfunction
+
+  function automatic void execute_span(input logic [127:0] beat);
+    m_span_t     setup;
+    pixel_beat_t expected;
+    int          x;
+    int          y;
+    int          pixels;
+    logic        trilinear;
+    int          index;
+
+    x         = int'(beat[11:0]);
+    y         = int'(beat[23:12]);
+    pixels    = int'(beat[29:24]) + 1;
+    trilinear = beat[30];
+    span_count_expected++;
+    if (!window_valid)
+      error_expected[ERROR_INVALID] = 1'b1;
+
+    setup = m_span_setup(shadow, x, y, pixels, active_desc);
+    for (int step = 0; step < (pixels + 3) / 4; step++) begin
+      expected       = '0;
+      expected.phase = beat[125:124];
+      expected.last  = (step == (pixels + 3) / 4 - 1);
+      for (index = 4 * step; index < pixels && index < 4 * step + 4; index++) begin
+        expected.mask[index % 4]            = 1'b1;
+        expected.data[40 * (index % 4) +: 40] = m_pixel(setup, index, trilinear, !window_valid, active_desc);
+      end
+      expected_pixels.push_back(expected);
+    end
+  endfunction
+
+  function automatic void execute_load(input logic [127:0] beat);
+    m_desc_t    desc;
+    load_plan_t plan;
+    burst_t     burst;
+    int         words;
+    int         word;
+    int         beats;
+    int         burst_index;
+    logic [28:0] address;
+
+    desc = m_desc_from_beat(beat);
+    if (load_plans.size() == 0) begin
+      fail("LOAD accepted with no plan in the bench");
+      plan = '0;
+    end else
+      plan = load_plans.pop_front();
+    load_count_expected++;
+    window_valid = 1'b0;
+
+    if (m_desc_rejected(desc)) begin
+      error_expected[ERROR_REJECTED] = 1'b1;
+      return;
+    end
+
+    // Texture image: a seed of the model's texture, the indexed texture, or what memory holds
+    if (plan.image > 0)
+      store_texture(desc, int'(plan.image));
+    else if (plan.image < 0)
+      store_indexed_texture(desc);
+
+    active_desc         = desc;
+    tex_base_expected   = {desc.base, 3'b000};
+    tex_format_expected = {19'd0, desc.clamp_v, desc.clamp_u, desc.levels, desc.log_height, desc.log_width,
+                           desc.format};
+    tex_base_seen.push_back(tex_base_expected);
+
+    // Bursts of section 8.2
+    words       = m_chain_words(desc);
+    word        = 0;
+    burst_index = 0;
+    while (word < words) begin
+      address = desc.base + 29'(word);
+      beats   = 256 - int'(address[7:0]);
+      if (words - word < beats)
+        beats = words - word;
+      burst.address    = {address, 3'b000};
+      burst.length     = 8'(beats - 1);
+      burst.fault      = (burst_index == int'(plan.fault_burst)) ? plan.fault : 2'(FAULT_NONE);
+      burst.fault_beat = plan.fault_beat;
+      expected_bursts.push_back(burst);
+      if (burst.fault != 2'(FAULT_NONE)) begin
+        error_expected[(burst.fault == 2'(FAULT_SLVERR)) ? ERROR_BUS : ERROR_BURST] = 1'b1;
+        return;
+      end
+      word += beats;
+      burst_index++;
+    end
+
+    for (int w = 0; w < words; w++)
+      m_window_write(m_word_target(desc, w), memory_word(desc.base + 29'(w)));
+    window_valid = 1'b1;
+  endfunction
+
+  function automatic void execute_beat(input logic [127:0] beat);
+    case (beat[127:126])
+      BEAT_PLANE: begin
+        if (beat[125:124] == 2'd3)
+          error_expected[ERROR_BAD_BEAT] = 1'b1;
+        else begin
+          shadow[beat[125:124]][0] = beat[71:48];
+          shadow[beat[125:124]][1] = beat[47:24];
+          shadow[beat[125:124]][2] = beat[23:0];
+        end
+      end
+      BEAT_SPAN: execute_span(beat);
+      BEAT_LOAD: execute_load(beat);
+      default:   error_expected[ERROR_BAD_BEAT] = 1'b1;
+    endcase
+  endfunction
+
+  // Core reset clears the unit, so the bench forgets what it expected
+  always @(negedge core_rst_n)
+    scoreboard_reset();
+
+  // ==========================================================================
+  // Pixel sink
+  // ==========================================================================
+
+  int          pix_ready_percent;
+  logic        pix_held;
+  logic [164:0] pix_held_value;
+  longint      phase_first [3];
+  longint      phase_last [3];
+  longint      phase_pixels [3];
+
+  always @(posedge core_clk) begin
+    pixel_beat_t expected;
+
+    // Valid holds its beat until taken
+    if (core_rst_n && pix_held) begin
+      if (!pix_valid)
+        fail("pix_valid dropped before pix_ready");
+      else if ({pix_data, pix_mask, pix_end} !== pix_held_value)
+        fail("pixel beat changed before pix_ready");
+    end
+    pix_held       <= core_rst_n && pix_valid && !pix_ready;
+    pix_held_value <= {pix_data, pix_mask, pix_end};
+
+    if (core_rst_n && pix_valid && pix_ready) begin
+      if (expected_pixels.size() == 0)
+        fail($sformatf("pixel beat with none expected: mask %b data %h", pix_mask, pix_data));
+      else begin
+        expected = expected_pixels.pop_front();
+        beats_checked++;
+        if (pix_mask !== expected.mask || pix_end !== expected.last || pix_data !== expected.data)
+          fail($sformatf("pixel beat: mask %b end %b data %h, expected mask %b end %b data %h", pix_mask, pix_end,
+                         pix_data, expected.mask, expected.last, expected.data));
+        for (int lane = 0; lane < 4; lane++)
+          pixel_count_expected += 32'(expected.mask[lane]);
+        if (phase_first[expected.phase] < 0)
+          phase_first[expected.phase] = core_cycle;
+        phase_last[expected.phase] = core_cycle;
+        phase_pixels[expected.phase] += $countones(expected.mask);
+      end
+    end
+
+    pix_ready <= (pix_ready_percent >= 100) || chance(pix_ready_percent);
+  end
+
+  // ==========================================================================
+  // AXI read slave
+  // ==========================================================================
+
+  int          arready_percent;
+  int          rvalid_percent;
+  logic        burst_active;
+  burst_t      burst;
+  int          burst_beat;
+  int          burst_total;
+  int          burst_delay;
+  int          beats_taken;
+  logic        ar_held;
+  logic [39:0] ar_held_value;
+
+  task automatic present_beat();
+    logic last;
+
+    axi_rvalid <= 1'b1;
+    axi_rdata  <= memory_word(burst.address[31:3] + 29'(burst_beat));
+    axi_rresp  <= (burst.fault == 2'(FAULT_SLVERR) && burst_beat == int'(burst.fault_beat)) ? 2'b10 : 2'b00;
+    last        = (burst_beat == burst_total - 1);
+    axi_rlast  <= last;
+  endtask
+
+  always @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      axi_arready  <= 1'b0;
+      axi_rvalid   <= 1'b0;
+      axi_rlast    <= 1'b0;
+      axi_rresp    <= 2'b00;
+      burst_active  = 1'b0;
+      ar_held      <= 1'b0;
+    end else begin
+
+      // Address held until taken
+      if (ar_held && (!axi_arvalid || {axi_araddr, axi_arlen} !== ar_held_value))
+        fail("AR request changed before axi_arready");
+      ar_held       <= axi_arvalid && !axi_arready;
+      ar_held_value <= {axi_araddr, axi_arlen};
+
+      // Data beat taken
+      if (axi_rvalid && axi_rready) begin
+        beats_taken++;
+        axi_rvalid <= 1'b0;
+        if (axi_rlast !== (burst_beat == burst_total - 1))
+          fail("bench AXI slave lost its beat count");
+        burst_beat++;
+        if (burst_beat == burst_total)
+          burst_active = 1'b0;
+      end
+
+      // Request taken
+      if (axi_arvalid && axi_arready) begin
+        if (burst_active)
+          fail("second AXI burst requested before RLAST of the first");
+        if (axi_arsize !== 3'd3 || axi_arburst !== 2'd1 || axi_arprot !== 3'd0 || axi_arcache !== 4'd0)
+          fail($sformatf("AR attributes size %0d burst %0d prot %0d cache %0d", axi_arsize, axi_arburst,
+                         axi_arprot, axi_arcache));
+        if (axi_araddr[2:0] !== 3'd0 || int'(axi_araddr[10:3]) + int'(axi_arlen) > 255)
+          fail($sformatf("AR burst at %h length %0d crosses a 2 KiB boundary", axi_araddr, axi_arlen));
+        if (expected_bursts.size() == 0) begin
+          fail($sformatf("unexpected AR burst at %h length %0d", axi_araddr, axi_arlen));
+          burst = '0;
+        end else begin
+          burst = expected_bursts.pop_front();
+          bursts_checked++;
+          if (axi_araddr !== burst.address || axi_arlen !== burst.length)
+            fail($sformatf("AR burst at %h length %0d, expected %h length %0d", axi_araddr, axi_arlen,
+                           burst.address, burst.length));
+        end
+        burst.address = axi_araddr;
+        burst.length  = axi_arlen;
+        burst_active  = 1'b1;
+        burst_beat    = 0;
+        burst_delay   = random_below(4);
+        case (int'(burst.fault))
+          FAULT_SHORT: burst_total = int'(burst.fault_beat) + 1;
+          FAULT_LONG:  burst_total = int'(burst.length) + 3;
+          default:     burst_total = int'(burst.length) + 1;
+        endcase
+      end
+
+      // Next data beat
+      if (burst_active && !(axi_rvalid && !axi_rready)) begin
+        if (burst_delay > 0)
+          burst_delay--;
+        else if (chance(rvalid_percent))
+          present_beat();
+      end
+
+      axi_arready <= chance(arready_percent);
+    end
+  end
+
+  // ==========================================================================
+  // AHB-Lite master
+  // ==========================================================================
+
+  logic ahb_busy;
+
+  task automatic ahb_idle();
+    ahb_hsel   = 1'b0;
+    ahb_htrans = 2'b00;
+  endtask
+
+  // One single transfer; a fabric reset abandons it as HRESETn does for every master.
+  // Inputs change on the falling edge and outputs are sampled on the rising edge.
+  logic        request_pending;
+  logic        request_write;
+  logic [7:0]  request_address;
+  logic [2:0]  request_size;
+  logic [31:0] request_data;
+  int          reply_response;
+  logic [31:0] reply_data;
+
+  task automatic ahb_transfer(input logic write, input logic [7:0] address, input logic [2:0] size,
+                              input logic [31:0] write_data, output int response, output logic [31:0] read_data);
+    int   waited;
+    logic error_first;
+
+    response  = RESPONSE_ABORTED;
+    read_data = 32'd0;
+
+    @(negedge fabric_clk);
+    if (fabric_rst_n) begin
+
+      // Address phase
+      ahb_hsel   = 1'b1;
+      ahb_htrans = 2'b10;
+      ahb_haddr  = address;
+      ahb_hwrite = write;
+      ahb_hsize  = size;
+      waited = 0;
+      do begin
+        @(posedge fabric_clk);
+        waited++;
+      end while (fabric_rst_n && !ahb_hready && waited < 400);
+      @(negedge fabric_clk);
+      ahb_idle();
+      ahb_hwdata = write ? write_data : random_word();
+
+      // Data phase
+      error_first = 1'b0;
+      if (fabric_rst_n && waited < 400) begin
+        waited = 0;
+        forever begin
+          @(posedge fabric_clk);
+          if (!fabric_rst_n)
+            break;
+          if (ahb_hreadyout) begin
+            if (ahb_hresp) begin
+              if (!error_first)
+                fail($sformatf("ERROR response to %h without its first cycle", address));
+              response = RESPONSE_ERROR;
+            end else begin
+              if (error_first)
+                fail($sformatf("ERROR response to %h ended with OKAY", address));
+              response  = RESPONSE_OKAY;
+              read_data = ahb_hrdata;
+            end
+            break;
+          end
+          if (ahb_hresp)
+            error_first = 1'b1;
+          else if (error_first)
+            fail($sformatf("ERROR response to %h dropped in its first cycle", address));
+          waited++;
+          if (waited > 400) begin
+            fail($sformatf("AHB transfer to %h never completed", address));
+            break;
+          end
+        end
+      end else if (waited >= 400)
+        fail("AHB address phase never taken");
+    end
+  endtask
+
+  initial begin
+    request_pending = 1'b0;
+    forever begin
+      wait (request_pending);
+      ahb_transfer(request_write, request_address, request_size, request_data, reply_response, reply_data);
+      request_pending = 1'b0;
+    end
+  end
+
+  // Callers take turns on the one master
+  task automatic ahb_access(input logic write, input logic [7:0] address, input logic [2:0] size,
+                            input logic [31:0] write_data, output int response, output logic [31:0] read_data);
+    while (ahb_busy)
+      @(posedge fabric_clk);
+    ahb_busy        = 1'b1;
+    request_write   = write;
+    request_address = address;
+    request_size    = size;
+    request_data    = write_data;
+    request_pending = 1'b1;
+    wait (!request_pending);
+    response  = reply_response;
+    read_data = reply_data;
+    ahb_busy  = 1'b0;
+    transfers_checked++;
+  endtask
+
+  always @(negedge fabric_rst_n)
+    ahb_idle();
+
+  task automatic ahb_write(input logic [7:0] address, input logic [31:0] data, output int response);
+    logic [31:0] unused;
+
+    ahb_access(1'b1, address, 3'd2, data, response, unused);
+  endtask
+
+  task automatic ahb_read(input logic [7:0] address, output int response, output logic [31:0] data);
+    ahb_access(1'b0, address, 3'd2, 32'd0, response, data);
+  endtask
+
+  // Retry while the fabric side still sees a reset, then expect OKAY
+  task automatic ahb_read_okay(input logic [7:0] address, output logic [31:0] data);
+    int response;
+
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      ahb_read(address, response, data);
+      if (response == RESPONSE_OKAY)
+        return;
+      repeat (4) @(posedge fabric_clk);
+    end
+    fail($sformatf("read of %h never answered OKAY", address));
+  endtask
+
+  task automatic ahb_write_okay(input logic [7:0] address, input logic [31:0] data);
+    int response;
+
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      ahb_write(address, data, response);
+      if (response == RESPONSE_OKAY)
+        return;
+      repeat (4) @(posedge fabric_clk);
+    end
+    fail($sformatf("write of %h never answered OKAY", address));
+  endtask
+
+  task automatic expect_register(input logic [7:0] address, input logic [31:0] expected, input string name);
+    logic [31:0] data;
+
+    ahb_read_okay(address, data);
+    if (data !== expected)
+      fail($sformatf("%s reads %h, expected %h", name, data, expected));
+  endtask
+
+  task automatic expect_error_response(input logic write, input logic [7:0] address, input logic [2:0] size);
+    int          response;
+    logic [31:0] data;
+
+    ahb_access(write, address, size, random_word(), response, data);
+    if (response == RESPONSE_OKAY)
+      fail($sformatf("access to %h size %0d write %0b not answered ERROR", address, size, write));
+  endtask
+
+  // ==========================================================================
+  // Quiet points
+  // ==========================================================================
+
+  task automatic wait_quiet();
+    int guard;
+
+    guard = 0;
+    while ((span_queue.size() != 0 || span_valid || expected_pixels.size() != 0 || expected_bursts.size() != 0
+            || burst_active) && guard < 20000) begin
+      @(posedge core_clk);
+      guard++;
+    end
+    if (guard >= 20000)
+      fail($sformatf("unit not idle: %0d beats to send, %0d pixel beats and %0d bursts expected",
+                     span_queue.size(), expected_pixels.size(), expected_bursts.size()));
+    repeat (40) @(posedge core_clk);
+  endtask
+
+  // Every register in offset order
+  task automatic check_registers();
+    logic [31:0] expected [8];
+    string       names [8];
+
+    expected = '{control_expected, {28'd0, control_expected[0], 2'b00, window_valid}, {27'd0, error_expected},
+                 tex_base_expected, tex_format_expected, pixel_count_expected, span_count_expected,
+                 load_count_expected};
+    names    = '{"CONTROL", "STATUS", "ERROR", "TEX_BASE", "TEX_FORMAT", "PIXEL_COUNT", "SPAN_COUNT", "LOAD_COUNT"};
+    for (int k = 0; k < 8; k++)
+      expect_register(8'(4 * k), expected[k], names[k]);
+  endtask
+
+  task automatic clear_errors();
+    ahb_write_okay(REG_ERROR, 32'h1F);
+    error_expected = 5'd0;
+    expect_register(REG_ERROR, 32'd0, "ERROR after clear");
+  endtask
+
+  task automatic quiet_check();
+    wait_quiet();
+    check_registers();
+  endtask
+
+  // ==========================================================================
+  // Random register traffic
+  // ==========================================================================
+
+  logic traffic_on;
+  logic traffic_done;
+
+  int      core_resets;
+  realtime core_release_time;
+
+  always @(negedge core_rst_n)
+    core_resets++;
+
+  always @(posedge core_rst_n)
+    core_release_time = $realtime;
+
+  // A transfer must be answered OKAY when no core reset came near it
+  function automatic logic core_settled(input int resets_at_start, input realtime start);
+    return core_rst_n && core_resets == resets_at_start && start - core_release_time > 300.0;
+  endfunction
+
+  task automatic register_traffic();
+    int          response;
+    logic [31:0] data;
+    logic [31:0] last_count [3];
+    logic [31:0] bound;
+    logic [7:0]  address;
+    int          counter;
+    int          resets_at_start;
+    int          resets_seen;
+    realtime     start;
+
+    traffic_done = 1'b0;
+    resets_seen  = core_resets;
+    for (int k = 0; k < 3; k++)
+      last_count[k] = 32'd0;
+    while (traffic_on) begin
+      repeat (random_range(0, 12)) @(posedge fabric_clk);
+      if (core_resets != resets_seen)
+        for (int k = 0; k < 3; k++)
+          last_count[k] = 32'd0;
+      resets_seen     = core_resets;
+      resets_at_start = core_resets;
+      start           = $realtime;
+      case (random_below(9))
+        0: begin
+          ahb_read(REG_CONTROL, response, data);
+          if (response == RESPONSE_OKAY && data !== control_expected && core_resets == resets_at_start)
+            fail($sformatf("CONTROL reads %h, expected %h", data, control_expected));
+          if (response == RESPONSE_ERROR && core_settled(resets_at_start, start))
+            fail("read of CONTROL answered ERROR");
+        end
+        1: begin
+          ahb_write(REG_CONTROL, control_expected, response);
+          if (response == RESPONSE_ERROR && core_settled(resets_at_start, start))
+            fail("write of CONTROL answered ERROR");
+        end
+        2: begin
+          ahb_read(REG_STATUS, response, data);
+          if (response == RESPONSE_OKAY && data[31:3] !== 29'd0)
+            fail($sformatf("STATUS reads %h with hold clear", data));
+        end
+        3: begin
+          ahb_read(REG_TEX_BASE, response, data);
+          if (response == RESPONSE_OKAY && core_resets == resets_at_start && !(data inside {tex_base_seen}))
+            fail($sformatf("TEX_BASE reads %h, never a loaded base", data));
+        end
+        4: begin
+          ahb_write(random_below(2) ? REG_TEX_BASE : REG_STATUS, random_word(), response);
+          if (response == RESPONSE_ERROR && core_settled(resets_at_start, start))
+            fail("write of a read-only register answered ERROR");
+        end
+        5: begin
+          address = 8'(32 + 4 * random_below(56));
+          expect_error_response(random_below(2), address, 3'd2);
+        end
+        6: expect_error_response(random_below(2), 8'(4 * random_below(8) + random_range(1, 3)), 3'd2);
+        7: expect_error_response(random_below(2), 8'(4 * random_below(8)), 3'(random_below(2)));
+        default: begin
+          counter = random_below(3);
+          address = REG_PIXEL_COUNT + 8'(4 * counter);
+          ahb_read(address, response, data);
+          bound = (counter == 0) ? pixel_count_expected : (counter == 1) ? span_count_expected : load_count_expected;
+          if (response == RESPONSE_OKAY && core_resets == resets_at_start) begin
+            if (data < last_count[counter] || data > bound)
+              fail($sformatf("counter %h reads %0d, outside %0d to %0d", address, data, last_count[counter], bound));
+            last_count[counter] = data;
+          end
+        end
+      endcase
+    end
+    traffic_done = 1'b1;
+  endtask
+
+  task automatic start_traffic();
+    traffic_on = 1'b1;
+    fork
+      register_traffic();
+    join_none
+  endtask
+
+  task automatic stop_traffic();
+    traffic_on = 1'b0;
+    wait (traffic_done);
+  endtask
+
+  // ==========================================================================
+  // Stimulus helpers
+  // ==========================================================================
+
+  // Load a texture and record how its bursts are to fail
+  function automatic void send_load(input m_desc_t desc, input int fault, input int fault_burst, input int fault_beat,
+                                    input int image = 0);
+    load_plan_t plan;
+
+    plan.fault       = 2'(fault);
+    plan.fault_burst = 8'(fault_burst);
+    plan.fault_beat  = 9'(fault_beat);
+    plan.image       = 16'(image);
+    load_plans.push_back(plan);
+    send(load_beat(desc));
+  endfunction
+
+  function automatic void load_texture(input m_desc_t desc, input int texture_seed);
+    send_load(desc, FAULT_NONE, 0, 0, texture_seed);
+  endfunction
+
+
+
+  function automatic void random_spans(input int count, input int shortest, input int longest, input int trilinear_percent);
+    for (int k = 0; k < count; k++)
+      send(span_beat(random_below(1000), random_below(700), random_range(shortest, longest), chance(trilinear_percent),
+                     PHASE_NONE));
+  endfunction
+
+  function automatic void random_primitives(input int count, input int spans);
+    logic [23:0] coef [3][3];
+
+    for (int k = 0; k < count; k++) begin
+      random_planes(coef);
+      send_planes(coef);
+      random_spans(spans, 1, 64, 50);
+    end
+  endfunction
+
+  // A reset edge on a clock edge would leave the bench's sampling to chance, so move it off
+  task automatic leave_core_edge();
+    if (core_clk && $realtime == core_rise_time)
+      #(0.5);
+  endtask
+
+  task automatic core_reset(input realtime length);
+    leave_core_edge();
+    core_rst_n = 1'b0;
+    #(length);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic fabric_reset(input realtime length);
+    fabric_rst_n = 1'b0;
+    #(length);
+    fabric_rst_n = 1'b1;
+  endtask
+
+  task automatic both_resets(input realtime length);
+    leave_core_edge();
+    core_rst_n   = 1'b0;
+    fabric_rst_n = 1'b0;
+    #(length);
+    core_rst_n   = 1'b1;
+    fabric_rst_n = 1'b1;
+  endtask
+
+  // ==========================================================================
+  // Test: workload
+  // ==========================================================================
+
+  function automatic void workload_phase(input logic trilinear, input int phase);
+    logic [23:0] coef [3][3];
+
+    for (int shape = 0; shape < 8; shape++) begin
+      coef[0][0] = to_float(0.004 + 0.002 * shape);
+      coef[0][1] = to_float(0.003);
+      coef[0][2] = to_float(0.125 * shape);
+      coef[1][0] = to_float(-0.002);
+      coef[1][1] = to_float(0.006 + 0.001 * shape);
+      coef[1][2] = to_float(0.25);
+      coef[2][0] = to_float(0.0002);
+      coef[2][1] = to_float(-0.0001);
+      coef[2][2] = to_float(1.0 + 0.05 * shape);
+      send_planes(coef);
+      for (int row = 0; row < 8; row++)
+        send(span_beat(16 * shape, 8 * shape + row, 64, trilinear, phase));
+    end
+  endfunction
+
+  task automatic test_workload();
+    int bilinear_rate;
+    int trilinear_rate;
+
+    load_texture(make_desc(29'h0001_2340, 0, 6, 5, 7, 1'b0, 1'b0), 11);
+    quiet_check();
+
+    workload_phase(1'b0, PHASE_BILINEAR);
+    workload_phase(1'b1, PHASE_TRILINEAR);
+    quiet_check();
+
+    bilinear_rate  = int'(phase_pixels[PHASE_BILINEAR] * 1000 / (phase_last[PHASE_BILINEAR] - phase_first[PHASE_BILINEAR] + 1));
+    trilinear_rate = int'(phase_pixels[PHASE_TRILINEAR] * 1000 / (phase_last[PHASE_TRILINEAR] - phase_first[PHASE_TRILINEAR] + 1));
+    $display("FIGURE bilinear_pixels_per_kcycle %0d", bilinear_rate);
+    $display("FIGURE trilinear_pixels_per_kcycle %0d", trilinear_rate);
+    $display("FIGURE filter_texels %0d", FILTER_TEXELS);
+    if (phase_pixels[PHASE_BILINEAR] != 4096 || phase_pixels[PHASE_TRILINEAR] != 4096)
+      fail("workload pixels missing");
+    if (bilinear_rate < 950 * FILTER_TEXELS)
+      fail($sformatf("bilinear rate %0d per kcycle below %0d", bilinear_rate, 950 * FILTER_TEXELS));
+    if (trilinear_rate < 475 * FILTER_TEXELS)
+      fail($sformatf("trilinear rate %0d per kcycle below %0d", trilinear_rate, 475 * FILTER_TEXELS));
+  endtask
+
+  // ==========================================================================
+  // Test: backpressure
+  // ==========================================================================
+
+  task automatic test_backpressure();
+    pix_ready_percent = 55;
+    span_gap_percent  = 30;
+    arready_percent   = 40;
+    rvalid_percent    = 60;
+    load_texture(random_desc(29'h0000_4000 + 29'(random_below(4096))), 21);
+    random_primitives(10, 8);
+    load_texture(random_desc(29'h0002_0000 + 29'(random_below(4096))), 22);
+    random_primitives(10, 8);
+    quiet_check();
+    pix_ready_percent = 20;
+    random_primitives(3, 6);
+    quiet_check();
+  endtask
+
+  // ==========================================================================
+  // Test: reload under register traffic
+  // ==========================================================================
+
+  task automatic test_reload();
+    pix_ready_percent = 80;
+    span_gap_percent  = 10;
+    start_traffic();
+    load_texture(make_desc(29'h0000_8010, 1, 5, 5, 6, 1'b1, 1'b1), 31);
+    random_primitives(3, 6);
+    load_texture(make_desc(29'h0001_00F0, 0, 6, 4, 7, 1'b0, 1'b0), 32);
+    random_primitives(3, 6);
+    load_texture(make_desc(29'h0000_8010, 1, 5, 5, 6, 1'b1, 1'b1), 31);
+    random_primitives(2, 6);
+    wait_quiet();
+    stop_traffic();
+    check_registers();
+
+    // Hold stops the span port
+    ahb_write_okay(REG_CONTROL, 32'd1);
+    control_expected = 32'd1;
+    repeat (20) @(posedge core_clk);
+    hold_active = 1'b1;
+    expect_register(REG_STATUS, 32'h8 | 32'(window_valid), "STATUS with hold");
+    random_primitives(1, 4);
+    repeat (60) @(posedge core_clk);
+    hold_active = 1'b0;
+    ahb_write_okay(REG_CONTROL, 32'd0);
+    control_expected = 32'd0;
+    wait_quiet();
+
+    // Counters are writable
+    ahb_write_okay(REG_PIXEL_COUNT, 32'hFFFF_FFF0);
+    pixel_count_expected = 32'hFFFF_FFF0;
+    ahb_write_okay(REG_SPAN_COUNT, 32'h1234_5678);
+    span_count_expected = 32'h1234_5678;
+    ahb_write_okay(REG_LOAD_COUNT, 32'h0000_0100);
+    load_count_expected = 32'h0000_0100;
+    random_primitives(1, 4);
+    quiet_check();
+  endtask
+
+  // ==========================================================================
+  // Test: short spans
+  // ==========================================================================
+
+  task automatic test_short_spans();
+    logic [23:0] coef [3][3];
+
+    load_texture(random_desc(29'h0000_3F80), 41);
+    wait_quiet();
+    for (int group = 0; group < 12; group++) begin
+      random_planes(coef);
+      send_planes(coef);
+      for (int k = 0; k < 24; k++)
+        send(span_beat(random_below(2000), random_below(2000), random_range(1, 8), k % 2 == group % 2, PHASE_NONE));
+    end
+    quiet_check();
+    pix_ready_percent = 70;
+    for (int k = 0; k < 100; k++)
+      send(span_beat(random_below(2000), random_below(2000), random_range(1, 8), k % 2, PHASE_NONE));
+    quiet_check();
+  endtask
+
+  // ==========================================================================
+  // Test: AXI errors and rejected descriptors
+  // ==========================================================================
+
+  task automatic test_axi_errors();
+    m_desc_t     good;
+    m_desc_t     rejected;
+    logic [23:0] coef [3][3];
+
+    arready_percent = 50;
+    rvalid_percent  = 70;
+    random_planes(coef);
+    send_planes(coef);
+
+    // Span before the first LOAD, with a LOAD queued behind it
+    good = make_desc(29'h0000_10C0, 0, 6, 5, 7, 1'b0, 1'b1);
+    send(span_beat(10, 20, 13, 1'b1, PHASE_NONE));
+    send_load(good, FAULT_NONE, 0, 0, 51);
+    random_spans(6, 1, 64, 50);
+    quiet_check();
+    clear_errors();
+
+    // Slave error, short burst and long burst
+    send_load(good, FAULT_SLVERR, 1, 17);
+    random_spans(3, 1, 64, 50);
+    quiet_check();
+    clear_errors();
+    send_load(good, FAULT_SLVERR, 2, 0);
+    random_spans(2, 1, 64, 50);
+    send_load(good, FAULT_SHORT, 0, 5);
+    random_spans(2, 1, 64, 50);
+    quiet_check();
+    clear_errors();
+    send_load(good, FAULT_LONG, 1, 0);
+    random_spans(3, 1, 64, 50);
+    quiet_check();
+    clear_errors();
+
+    // Good load after the errors
+    send_load(good, FAULT_NONE, 0, 0);
+    random_spans(6, 1, 64, 50);
+    quiet_check();
+
+    // Rejected descriptors
+    rejected = make_desc(29'h0003_0000, 0, 6, 6, 2, 1'b0, 1'b0);
+    send_load(rejected, FAULT_NONE, 0, 0);
+    random_spans(2, 1, 64, 50);
+    quiet_check();
+    clear_errors();
+    send_load(good, FAULT_NONE, 0, 0);
+    rejected = make_desc(29'h0003_0000, 2, 3, 3, 1, 1'b0, 1'b0);
+    send_load(rejected, FAULT_NONE, 0, 0);
+    random_spans(2, 1, 64, 50);
+    rejected.format = 2'd3;
+    send_load(rejected, FAULT_NONE, 0, 0);
+    rejected = make_desc(29'h0003_0000, 0, 7, 2, 1, 1'b0, 1'b0);
+    send_load(rejected, FAULT_NONE, 0, 0);
+    rejected = make_desc(29'h0003_0000, 1, 2, 3, 0, 1'b0, 1'b0);
+    send_load(rejected, FAULT_NONE, 0, 0);
+    rejected = make_desc(29'h0003_0000, 1, 2, 3, 5, 1'b0, 1'b0);
+    send_load(rejected, FAULT_NONE, 0, 0);
+    random_spans(2, 1, 64, 50);
+    quiet_check();
+    clear_errors();
+
+    // Beats of no type and a PLANE of no coordinate
+    send_load(good, FAULT_SLVERR, 3, m_chain_words(good) - 577);
+    send_load(good, FAULT_NONE, 0, 0);
+    send({2'd3, 126'h5A5A});
+    send(plane_beat(3, 24'h3F0000, 24'h3F0000, 24'h3F0000));
+    random_spans(4, 1, 64, 50);
+    quiet_check();
+    clear_errors();
+  endtask
+
+  // ==========================================================================
+  // Test: texel order in memory
+  // ==========================================================================
+
+  logic [40 + $bits(m_span_t):0] pending_texels [$];
+
+  // Texel expansion of section 6.5
+  function automatic logic [39:0] expand_texel(input logic [15:0] texel, input logic [1:0] format);
+    if (format == FORMAT_RGB565)
+      return {10'h3FF, texel[15:11], texel[15:11], texel[10:5], texel[10:7], texel[4:0], texel[4:0]};
+    return {texel[15:12], texel[15:12], texel[15:14], texel[11:8], texel[11:8], texel[11:10],
+            texel[7:4], texel[7:4], texel[7:6], texel[3:0], texel[3:0], texel[3:2]};
+  endfunction
+
+  // Find s so that the pixel's U lands on the centre of texel position x
+  function automatic logic [23:0] centre_coordinate(input int position, input int side_log, input logic [23:0] r);
+    /* verilator no_inline_task */
+    logic signed [23:0] target;
+    logic [23:0] value;
+
+    target = 24'((2 * position + 1) << (13 - side_log));
+    value  = to_float(real'(target) / 16384.0);
+    for (int step = 0; step < 256; step++) begin
+      if (m_tofix(m_fmul(value, r)) == target)
+        return value;
+      value = value + 24'd1;
+    end
+    return 24'd0;
+  endfunction
+
+  function automatic void sample_texel(input m_desc_t desc, input int level, input int x, input int y, input logic trilinear);
+    logic [23:0] coef [3][3];
+    logic [23:0] r;
+    logic [39:0] texel_pixel;
+    m_span_t     setup;
+    int          width_log;
+    int          height_log;
+
+    width_log  = level_log(desc.log_width, level);
+    height_log = level_log(desc.log_height, level);
+    r          = m_recip(power_float(0, 16'h0000));
+
+    // dsdx sets the span log term so that the level is exactly the wanted one
+    coef[0][0] = power_float(level - int'(desc.log_width), 16'h2000);
+    coef[0][1] = 24'd0;
+    coef[0][2] = centre_coordinate(x, width_log, r);
+    coef[1][0] = 24'd0;
+    coef[1][1] = 24'd0;
+    coef[1][2] = centre_coordinate(y, height_log, r);
+    coef[2][0] = 24'd0;
+    coef[2][1] = 24'd0;
+    coef[2][2] = power_float(0, 16'h0000);
+    if (coef[0][2] == 24'd0 || coef[1][2] == 24'd0)
+      fail("no plane value reaches a texel centre");
+
+    // The model must give the texel itself
+    setup       = m_span_setup(coef, 0, 0, 1, desc);
+    texel_pixel = expand_texel(indexed_texel(level, x, y), desc.format);
+    send(plane_beat(0, coef[0][0], coef[0][1], coef[0][2]));
+    send(plane_beat(1, coef[1][0], coef[1][1], coef[1][2]));
+    send(span_beat(0, 0, 1, trilinear, PHASE_NONE));
+    pending_texels.push_back({texel_pixel, setup, trilinear});
+  endfunction
+
+  function automatic void check_texel_model(input m_desc_t desc);
+    logic [39:0] texel_pixel;
+    logic [39:0] model_pixel;
+    m_span_t     setup;
+    logic        trilinear;
+
+    while (pending_texels.size() > 0) begin
+      {texel_pixel, setup, trilinear} = pending_texels.pop_front();
+      model_pixel = m_pixel(setup, 0, trilinear, 1'b0, desc);
+      if (model_pixel !== texel_pixel)
+        fail($sformatf("model pixel %h at a texel centre, texel expands to %h", model_pixel, texel_pixel));
+    end
+  endfunction
+
+  function automatic void sample_texture(input m_desc_t desc);
+    int width;
+    int height;
+    int x;
+    int y;
+
+    for (int level = 0; level < int'(desc.levels); level++) begin
+      width  = 1 << level_log(desc.log_width, level);
+      height = 1 << level_log(desc.log_height, level);
+      // Every texel of a small level, corners and random texels of a large one
+      for (int k = 0; k < ((width * height <= 48) ? width * height : 48); k++) begin
+        if (width * height <= 48) begin
+          x = k % width;
+          y = k / width;
+        end else if (k < 4) begin
+          x = (k % 2) * (width - 1);
+          y = (k / 2) * (height - 1);
+        end else begin
+          x = random_below(width);
+          y = random_below(height);
+        end
+        sample_texel(desc, level, x, y, (x + y + k) % 2);
+      end
+    end
+  endfunction
+
+  task automatic test_quad_order();
+    m_desc_t desc;
+
+    pix_ready_percent = 90;
+    for (int texture = 0; texture < 2; texture++) begin
+      desc = texture ? make_desc(29'h0000_5000, 1, 4, 6, 7, 1'b1, 1'b1) : make_desc(29'h0000_2080, 0, 6, 5, 7, 1'b0, 1'b0);
+      if (m_chain_words(desc) != level_first_word(desc, 7))
+        fail($sformatf("model chain of %0d words, section 8.1 gives %0d", m_chain_words(desc),
+                       level_first_word(desc, 7)));
+      send_load(desc, FAULT_NONE, 0, 0, -1);
+      wait_quiet();
+      sample_texture(desc);
+      check_texel_model(desc);
+      quiet_check();
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: resets
+  // ==========================================================================
+
+  // Reset the core after a given number of beats of the running load
+  task automatic reset_during_load(input int beat, input m_desc_t desc);
+    load_texture(desc, 61 + beat);
+    beats_taken = 0;
+    wait ((beats_taken >= beat && (burst_active || beat > 0)) || (span_queue.size() == 0 && !span_valid
+                                                                  && expected_bursts.size() == 0 && !burst_active));
+    #(real'(random_range(300, 6900)) / 1000.0);
+    if (expected_bursts.size() == 0 && !burst_active)
+      fail($sformatf("load ended before the reset at beat %0d", beat));
+    core_reset(RESET_LENGTH);
+  endtask
+
+  task automatic test_resets();
+    m_desc_t     desc;
+    int          response;
+    logic [31:0] data;
+    logic [23:0] coef [3][3];
+    int          reset_beats [6];
+
+    reset_beats = '{0, 1, 100, 255, 256, 600};
+    desc = make_desc(29'h0000_0F00, 0, 6, 5, 7, 1'b0, 1'b0);
+    pix_ready_percent = 70;
+    rvalid_percent    = 80;
+
+    // Core reset at several beats of a load, then a span and a load at release
+    for (int k = 0; k < 6; k++) begin
+      reset_during_load(reset_beats[k], desc);
+      random_planes(coef);
+      send_planes(coef);
+      send(span_beat(5, 6, 9, k % 2, PHASE_NONE));
+      load_texture(desc, 71);
+      random_spans(3, 1, 64, 50);
+      quiet_check();
+      clear_errors();
+    end
+
+    // Core reset in mid-pixel traffic
+    random_primitives(2, 8);
+    repeat (random_range(30, 80)) @(posedge core_clk);
+    core_reset(RESET_LENGTH);
+    random_planes(coef);
+    send_planes(coef);
+    load_texture(desc, 72);
+    random_primitives(1, 6);
+    quiet_check();
+
+    // Fabric reset alone during transfers, pixels unharmed
+    random_primitives(3, 8);
+    start_traffic();
+    for (int k = 0; k < 6; k++) begin
+      repeat (random_range(5, 40)) @(posedge fabric_clk);
+      #(real'(random_below(10000)) / 1000.0);
+      fabric_reset(RESET_LENGTH);
+      ahb_read(REG_CONTROL, response, data);
+      if (response == RESPONSE_OKAY && data !== control_expected)
+        fail("CONTROL read in the first cycle after a fabric reset");
+    end
+    wait_quiet();
+    stop_traffic();
+    check_registers();
+
+    // Core reset alone during transfers
+    start_traffic();
+    random_primitives(2, 6);
+    for (int k = 0; k < 4; k++) begin
+      repeat (random_range(20, 200)) @(posedge core_clk);
+      #(real'(random_below(7000)) / 1000.0);
+      core_reset(RESET_LENGTH);
+    end
+    stop_traffic();
+
+    // Access while the core is in reset
+    fork
+      core_reset(3.0 * RESET_LENGTH);
+      begin
+        #(RESET_LENGTH / 2.0);
+        ahb_read(REG_CONTROL, response, data);
+        if (response != RESPONSE_ERROR)
+          fail("read while the core is in reset not answered ERROR");
+        ahb_write(REG_CONTROL, 32'd1, response);
+        if (response != RESPONSE_ERROR)
+          fail("write while the core is in reset not answered ERROR");
+      end
+    join
+    ahb_read_okay(REG_CONTROL, data);
+    if (data !== 32'd0)
+      fail("CONTROL written while the core was in reset");
+
+    // Both resets together at their minimum length
+    load_texture(desc, 73);
+    random_primitives(2, 8);
+    start_traffic();
+    repeat (random_range(100, 400)) @(posedge core_clk);
+    both_resets(RESET_LENGTH);
+    stop_traffic();
+    send(span_beat(0, 0, 64, 1'b0, PHASE_NONE));
+    load_texture(desc, 74);
+    random_primitives(2, 6);
+    quiet_check();
+    clear_errors();
+  endtask
+
+  // ==========================================================================
+  // Test: reset sweep across one bridge transfer
+  // ==========================================================================
+
+  int sweep_outcomes [3];
+
+  task automatic sweep_transfer(input logic core_side, input logic write, input realtime offset);
+    int          response;
+    logic [31:0] data;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] span_value;
+
+    old_value  = random_word();
+    new_value  = ~old_value;
+    span_value = random_word();
+    ahb_write_okay(REG_PIXEL_COUNT, old_value);
+    ahb_write_okay(REG_SPAN_COUNT, span_value);
+    @(posedge fabric_clk);
+
+    fork
+      begin
+        if (write)
+          ahb_write(REG_PIXEL_COUNT, new_value, response);
+        else
+          ahb_read(REG_PIXEL_COUNT, response, data);
+      end
+      begin
+        #(10.0 + offset);
+        if (core_side)
+          core_reset(RESET_LENGTH);
+        else
+          fabric_reset(RESET_LENGTH);
+      end
+    join
+    sweep_outcomes[response]++;
+    repeat (3) @(posedge fabric_clk);
+
+    if (!write && response == RESPONSE_OKAY && data !== old_value)
+      fail($sformatf("read OKAY with %h, register held %h (reset at %0.1f ns)", data, old_value, offset));
+    ahb_read_okay(REG_PIXEL_COUNT, data);
+    if (core_side) begin
+      if (data !== 32'd0)
+        fail($sformatf("PIXEL_COUNT %h after a core reset at %0.1f ns", data, offset));
+    end else begin
+      if (write && response == RESPONSE_OKAY && data !== new_value)
+        fail($sformatf("write answered OKAY but PIXEL_COUNT is %h (reset at %0.1f ns)", data, offset));
+      if (data !== old_value && data !== (write ? new_value : old_value))
+        fail($sformatf("PIXEL_COUNT %h, neither %h nor %h (reset at %0.1f ns)", data, old_value, new_value,
+                       offset));
+      expect_register(REG_SPAN_COUNT, span_value, "SPAN_COUNT after the sweep");
+    end
+  endtask
+
+  task automatic test_bridge_sweep();
+    for (int side = 0; side < 2; side++)
+      for (int write = 0; write < 2; write++) begin
+        sweep_outcomes = '{0, 0, 0};
+        for (int step = 0; step < 40; step++)
+          sweep_transfer(side, write, 4.5 * step);
+
+        // The sweep must start inside the transfer and end after it
+        $display("sweep %s reset, %s: %0d OKAY, %0d ERROR, %0d abandoned", side ? "core" : "fabric",
+                 write ? "write" : "read", sweep_outcomes[RESPONSE_OKAY], sweep_outcomes[RESPONSE_ERROR],
+                 sweep_outcomes[RESPONSE_ABORTED]);
+        if (sweep_outcomes[RESPONSE_OKAY] == 0 || sweep_outcomes[side ? RESPONSE_ERROR : RESPONSE_ABORTED] == 0)
+          fail("reset sweep missed the transfer");
+      end
+    core_reset(RESET_LENGTH);
+    load_texture(make_desc(29'h0000_0400, 1, 3, 3, 4, 1'b0, 1'b1), 81);
+    random_primitives(1, 4);
+    quiet_check();
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin
+    real fabric_phase;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 7.299;
+
+    source = new(seed);
+    $timeformat(-9, 1, " ns", 0);
+    fabric_period = 10.0 * (1.0 + 0.001 * real'(int'(seed % 9) - 4));
+    fabric_phase  = real'(random_below(10000)) / 1000.0;
+
+    // Port and bench state
+    failures          = 0;
+    beats_checked     = 0;
+    bursts_checked    = 0;
+    transfers_checked = 0;
+    core_cycle        = 0;
+    core_clk          = 1'b0;
+    fabric_clk        = 1'b0;
+    core_rst_n        = 1'b1;
+    fabric_rst_n      = 1'b1;
+    span_valid        = 1'b0;
+    span_data         = '0;
+    pix_ready         = 1'b0;
+    axi_arready       = 1'b0;
+    axi_rvalid        = 1'b0;
+    axi_rdata         = '0;
+    axi_rresp         = 2'b00;
+    axi_rlast         = 1'b0;
+    ahb_hsel          = 1'b0;
+    ahb_haddr         = 8'd0;
+    ahb_htrans        = 2'b00;
+    ahb_hwrite        = 1'b0;
+    ahb_hsize         = 3'd2;
+    ahb_hwdata        = 32'd0;
+    scan_in           = '0;
+    scan_en           = 1'b0;
+    test_mode         = 1'b0;
+    ahb_busy          = 1'b0;
+    traffic_on        = 1'b0;
+    traffic_done      = 1'b1;
+    span_gap          = 0;
+    span_gap_percent  = 0;
+    pix_ready_percent = 100;
+    arready_percent   = 100;
+    rvalid_percent    = 100;
+    burst_active      = 1'b0;
+    beats_taken       = 0;
+    pix_held          = 1'b0;
+    ar_held           = 1'b0;
+    core_release_cycles = 0;
+    core_reset_acted    = 1'b0;
+    core_resets       = 0;
+    core_release_time = 0.0;
+    for (int p = 0; p < 3; p++) begin
+      phase_first[p]  = -1;
+      phase_last[p]   = -1;
+      phase_pixels[p] = 0;
+    end
+    scoreboard_reset();
+
+    fork
+      run_clock(core_period, core_period / 2.0, 1'b1);
+      run_clock(fabric_period, fabric_phase, 1'b0);
+    join_none
+
+    // Watchdog
+    fork
+      begin
+        #(1_500_000.0);
+        fail("watchdog expired");
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+
+    // Both resets at their minimum length, with a falling edge even from a random start
+    #(0.1);
+    both_resets(RESET_LENGTH);
+    repeat (4) @(posedge core_clk);
+
+    $display("test %s seed %0d core %0.3f ns fabric %0.3f ns", test_name, seed, core_period, fabric_period);
+    case (test_name)
+      "workload":     test_workload();
+      "backpressure": test_backpressure();
+      "reload":       test_reload();
+      "short_spans":  test_short_spans();
+      "axi_errors":   test_axi_errors();
+      "quad_order":   test_quad_order();
+      "resets":       test_resets();
+      "bridge_sweep": test_bridge_sweep();
+      default:        fail($sformatf("no test %s", test_name));
+    endcase
+
+    repeat (10) @(posedge core_clk);
+    if (expected_pixels.size() != 0)
+      fail($sformatf("%0d pixel beats never returned", expected_pixels.size()));
+    $display("cycles %0d, pixel beats %0d, bursts %0d, register transfers %0d", core_cycle, beats_checked,
+             bursts_checked, transfers_checked);
+    if (beats_checked == 0 || bursts_checked == 0 || transfers_checked == 0)
+      fail("run checked no pixel beat, burst or register transfer");
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d failures", failures);
+    $finish;
+  end
+
+endmodule
