@@ -49,7 +49,8 @@ Module                     Level  Function
 ``tmu_reset_stage``        both   registered reset with test bypass
 =========================  =====  ================================================================
 
-The package ``tmu_pkg`` holds the shared constants and the localparam
+The ports, beats, registers and reset behaviour seen from outside are given
+in the interface document. The package ``tmu_pkg`` holds the shared constants and the localparam
 ``FILTER_TEXELS``. The package ``tmu_float_pkg`` holds the arithmetic of
 section 3 as functions shared by both levels.
 
@@ -197,103 +198,10 @@ rounds toward zero.
 a + (((b - a) x w + 128) >> 8), with b - a signed. The result lies between a
 and b.
 
-4 Span Port
-===========
-
-4.1 Beats
----------
-
-The span port carries 128-bit beats under valid/ready. A beat is accepted in
-a cycle where ``span_valid`` and ``span_ready`` are both high. Beats are
-executed in the order they are accepted. The beat type is in bits 127:126, as
-the table shows.
-
-======  ======  =============================================================
-Type    Name    Effect
-======  ======  =============================================================
-0       PLANE   loads the three coefficients of one of s, t or q
-1       SPAN    paints one span of 1 to 64 pixels
-2       LOAD    loads a texture descriptor and the texture window
-3       none    ignored, sets ERROR.bad_beat
-======  ======  =============================================================
-
-Bits that the tables below do not name are ignored.
-
-The PLANE beat fields are listed below. A coordinate is c(x, y) = A x + B y
-+ C, evaluated at the integer pixel position.
-
-========  ======  ==========================================================
-Bits      Field   Meaning
-========  ======  ==========================================================
-125:124   coord   0 = s, 1 = t, 2 = q; 3 is ignored and sets ERROR.bad_beat
-71:48     A       dc/dx, plane float
-47:24     B       dc/dy, plane float
-23:0      C       c at (0, 0), plane float
-========  ======  ==========================================================
-
-PLANE beats write shadow coefficient registers. A SPAN takes a copy of all
-nine shadow coefficients when it is accepted by span setup, so PLANE beats for
-the next primitive may follow the last SPAN of a primitive without waiting.
-After a core reset the coefficients are zero.
-
-The SPAN beat fields are listed below.
-
-========  =======  ==========================================================
-Bits      Field    Meaning
-========  =======  ==========================================================
-11:0      x        x of the first pixel, unsigned
-23:12     y        y of the span, unsigned
-29:24     length   number of pixels minus one (1 to 64 pixels)
-30        mode     0 = bilinear, 1 = trilinear
-========  =======  ==========================================================
-
-The pixels of a span are x, x+1, ... x+length at row y. Pixel i of the span
-(i from 0) is painted by pipe (i mod 4).
-
-The LOAD beat holds the whole texture descriptor, as listed below.
-
-========  ==========  =====================================================
-Bits      Field       Meaning
-========  ==========  =====================================================
-31:3      base        byte address of the texture in memory, bits 31:3
-33:32     format      0 = RGB565, 1 = ARGB4444, 2 and 3 are rejected
-36:34     log_width   log2 of the level-0 width, 0 to 6 (7 is rejected)
-39:37     log_height  log2 of the level-0 height, 0 to 6 (7 is rejected)
-42:40     levels      number of mip levels, 1 to 7 (0 is rejected)
-43        clamp_u     0 = wrap, 1 = clamp in u
-44        clamp_v     0 = wrap, 1 = clamp in v
-========  ==========  =====================================================
-
-4.2 Descriptor Check
---------------------
-
-A descriptor is rejected when its format is 2 or 3, a log2 side is 7, levels
-is 0, levels exceeds 1 + max(log_width, log_height), or its mip chain holds
-more than 4,096 texels. The texel count is the sum over the levels of
-W_l x H_l, with W_l = max(1, 2^log_width >> l) and H_l likewise. A rejected
-descriptor reads no memory, sets ERROR.desc_rejected, marks the window
-invalid and leaves the registers TEX_BASE and TEX_FORMAT unchanged. The
-previous texture is then unusable until another LOAD completes.
-
-4.3 Execution Order
--------------------
-
-A LOAD waits until every pipe is empty and the stepper is idle. Its
-descriptor is then checked and latched, the window is marked invalid, and the
-AXI reader fills the window of all four pipes at once. The next beat
-executes after the last bank write. A SPAN then paints with the new texture.
-
-A SPAN executes with the descriptor and window current at its turn. When the
-window is invalid (after a core reset, after a rejected descriptor or after a
-load error), every pixel of the span is returned as transparent black (all 40
-bits zero) with the normal order, timing and lane masks, and
-ERROR.invalid_span is set. The unit never stalls on an invalid window, so a
-later LOAD in the stream always executes.
-
-5 Span Setup
+4 Span Setup
 ============
 
-5.1 Evaluation
+4.1 Evaluation
 --------------
 
 For a SPAN at (x, y) with n pixels, span setup computes the values below, in
@@ -315,7 +223,7 @@ Nty         fsub(fmul(Bt, qm), fmul(tm, Bq))
 The x numerators are exact constants along a span. The y numerators vary
 along x, and are taken at the middle pixel (n - 1) >> 1.
 
-5.2 Span Log Term
+4.2 Span Log Term
 -----------------
 
 The span log term L is the largest of the four values below, a 12-bit
@@ -324,19 +232,40 @@ signed level value. Zero numerators give -2048 and take no width term.
 - flog2(Nsx) + 16 x log_width, and flog2(Nsy) + 16 x log_width
 - flog2(Ntx) + 16 x log_height, and flog2(Nty) + 16 x log_height
 
-5.3 Timing
+4.3 Timing
 ----------
 
 Setup takes at most 12 cycles from the acceptance of one SPAN to the
-acceptance of the next, hand-off to the stepper included. Its result is
-double-buffered, so setup of the next span overlaps the stepping of the
-current one. A 64-pixel span steps for 16 cycles (bilinear), so spans of 64
-pixels run at the full rate.
+acceptance of the next, hand-off to the stepper included. The schedule below
+takes 11, with one multiplier (two cycles, product then normalize) and one
+adder (one cycle) for each of s, t and q.
 
-6 Pixel Pipe
+=====  ==================================  ==============================
+Cycle  Multipliers (s, t, q)               Adders
+=====  ==================================  ==============================
+0      coefficient copy, i2f of x, y, m
+1      As xf, At xf, Aq xf
+2      Bs yf, Bt yf, Bq yf
+3      As mf, At mf, Aq mf
+4                                          A xf + B yf
+5                                          c0
+6      As q0, At q0, s0 Aq                 cm
+7      Bs qm, t0 Aq, sm Bq
+8      Bt qm, tm Bq                        Nsx
+9                                          Nsy, Ntx
+10                                         Nty
+11                                         log term, hand-off
+=====  ==================================  ==============================
+
+The result is double-buffered, so setup of the next span overlaps the
+stepping of the current one. A 64-pixel span steps for 32 cycles at
+``FILTER_TEXELS`` = 2 (bilinear), so spans of 64 pixels run at the full
+rate.
+
+5 Pixel Pipe
 ============
 
-6.1 Inputs
+5.1 Inputs
 ----------
 
 For each pixel the stepper sends the pipe s0, t0, q0, the x derivatives As,
@@ -345,9 +274,9 @@ At, Aq, the pixel index i, the span log term L, the mode and the blank flag
 inputs only in a cycle with ``in_valid`` high. The first pixel may follow the
 pipe's reset release by four cycles and the last bank write of a load by one
 cycle. A core reset drops every pixel in flight and keeps the bank contents.
-The issue spacing of section 6.7 applies to blank pixels too.
+The issue spacing of section 5.7 applies to blank pixels too.
 
-6.2 Per-Pixel Arithmetic
+5.2 Per-Pixel Arithmetic
 ------------------------
 
 1. c = fadd(c0, fmul(Ac, i2f(i))) for each of s, t and q.
@@ -360,7 +289,7 @@ The issue spacing of section 6.7 applies to blank pixels too.
    levels - 1), the nearest level.
 6. U = tofix(u) and V = tofix(v).
 
-6.3 Texel Footprint
+5.3 Texel Footprint
 -------------------
 
 For a level l the width is W_l = max(1, 2^log_width >> l) and the height H_l
@@ -374,7 +303,7 @@ likewise, with lw_l = log2 W_l and lh_l = log2 H_l.
 
 The footprint is the four texels (x0, y0), (x1, y0), (x0, y1) and (x1, y1).
 
-6.4 Texture Window
+5.4 Texture Window
 ------------------
 
 The window holds 1,024 quads of 2x2 texels, 256 in each of four banks. A quad
@@ -407,7 +336,7 @@ clamp the four texels of a footprint therefore lie in one word, or in
 different words of different banks, so one footprint is one read of each
 bank. A chain of 4,096 texels or fewer needs at most 256 words of a bank.
 
-6.5 Texel Expansion
+5.5 Texel Expansion
 -------------------
 
 Texels expand to ARGB 10:10:10:10 by repeating their high bits, as listed
@@ -421,7 +350,7 @@ ARGB4444   a = 15:12, r = 11:8, g = 7:4,  each c = {c, c, c[3:2]}
            b = 3:0
 =========  =============================  ===============================
 
-6.6 Filter
+5.6 Filter
 ----------
 
 For each channel of the footprint at level l, top = lerp(c00, c10, fx),
@@ -429,13 +358,13 @@ bottom = lerp(c01, c11, fx) and p_l = lerp(top, bottom, fy). A bilinear pixel
 is p_l0. A trilinear pixel is lerp(p_l0, p_l1, wl). A pixel of a blank span is
 zero.
 
-6.7 Pipeline and Issue Rule
+5.7 Pipeline and Issue Rule
 ---------------------------
 
 A pipe has no stall. It takes one pixel on ``in_valid`` and returns it on
 ``out_valid`` a fixed number of cycles later, the same for both modes, so
 pixels leave a pipe in issue order. The latency is at most 22 cycles. Its
-measured value is given in the pipe's stage table (section 6.8).
+measured value is given in the pipe's stage table (section 5.8).
 
 With ``FILTER_TEXELS`` = 4 a footprint is read and filtered in one cycle. A
 trilinear pixel reads level l0 in one cycle and level l1 in the next. The
@@ -445,7 +374,7 @@ cycles after a trilinear pixel, whatever the new pixel's mode. With
 pipe input checks the spacing, and an assertion in ``tmu_bank`` fires on two
 different words of one bank in one cycle.
 
-6.8 Stage Table
+5.8 Stage Table
 ---------------
 
 The pipe's stages are listed below for ``FILTER_TEXELS`` = 2. Cycle 0 is the
@@ -459,7 +388,7 @@ Stage  Operation
 3      add: compare, swap and align
 4      add: mantissa sum
 5      add: normalize, giving s, t and q
-6      seed T[k]
+5      seed T[k]
 7      error term m x y0
 8      Newton step y1
 9      pack r, first halves of s x r and t x r
@@ -482,21 +411,21 @@ holds the upper row, and a bilinear pixel waits so that both modes leave at
 the same time. The pipe testbench measures the figure
 (``FIGURE pipe_latency_cycles``).
 
-7 Stepper, Credits and Merge
+6 Stepper, Credits and Merge
 ============================
 
-7.1 Steps
+6.1 Steps
 ---------
 
 The stepper walks a span four pixels at a time. Step k issues pixels 4k to
 4k + 3 to pipes 0 to 3, with a lane mask for the pixels that exist, so the
 last step of a span may have one to four lanes, and every span starts at lane
 0. A step never holds pixels of two spans. The stepper issues a step only when
-every pipe in the lane mask has a credit and the issue rule of section 6.7
+every pipe in the lane mask has a credit and the issue rule of section 5.7
 allows it after the previous step. The spacing is counted from the previous
 step whatever its lanes.
 
-7.2 Credit Loop
+6.2 Credit Loop
 ---------------
 
 Each pipe has a return FIFO in ``tmu_merge`` and a credit counter in the
@@ -518,7 +447,7 @@ The loop is 26 cycles, so each return FIFO has 26 entries of 40 bits and a
 pipe never waits for a credit at one pixel per cycle while ``pix_ready`` is
 high. A pipe of shorter latency needs no change.
 
-7.3 Merge
+6.3 Merge
 ---------
 
 The merge keeps the lane mask and a span-end flag of each issued step in a
@@ -527,40 +456,10 @@ has a pixel at the head of its return FIFO and the output register is free or
 being emptied. The output beat carries the step's pixels in their lanes, zero
 in the lanes outside the mask, the mask and the span-end flag.
 
-8 Texture Load
-==============
-
-8.1 Memory Order
-----------------
-
-A texture is stored in memory as a sequence of 64-bit words, each one quad
-in the order of section 6.4. Level 0 comes first, then level 1 and so on.
-Within a level the quads are in rows, qx fastest, QW_l x QH_l quads per
-level. Word w lies at byte address base + 8w. Software that keeps textures in
-texel rows must convert them to this order before a LOAD.
-
-8.2 Bursts
-----------
-
-The reader issues INCR bursts of 8-byte beats (ARSIZE 3, ARBURST 1, ARPROT 0,
-ARCACHE 0) with at most one burst outstanding. A burst starting at word w has
-min(remaining, 256 - (w' mod 256)) beats, where w' = (base >> 3) + w, so no
-burst crosses a 2 KiB boundary. Each beat is broadcast on the load bus as one
-bank write in all four pipes, to the bank and address of section 6.4.
-
-8.3 Errors
-----------
-
-A beat with RRESP other than OKAY sets ERROR.bus_error. RLAST on a beat
-before the last of its burst, or no RLAST on the last, sets
-ERROR.burst_error. After either error no further burst is issued. The reader
-accepts beats up to RLAST in every case and writes no bank after the error.
-The load then ends with the window invalid.
-
-9 Clocks, Resets and Modes
+7 Clocks, Resets and Modes
 ==========================
 
-9.1 Clocks
+7.1 Clocks
 ----------
 
 The clocks are listed below.
@@ -574,38 +473,24 @@ both           shift   40 ns     0.30 ns     0.05 ns
 =============  ======  ========  ==========  ================
 
 ``fabric_clk`` is asynchronous to ``core_clk``. Only the AHB bridge crosses
-between them (section 10.3).
+between them (interface document, section 5.3).
 
-9.2 Resets
+7.2 Resets
 ----------
 
 ``core_rst_n`` and ``fabric_rst_n`` are asserted low asynchronously and
 released through ``tmu_reset_sync`` in their own domain. Each pipe receives
 the released core reset through one ``tmu_reset_stage`` in the top and
 registers it once more in its own ``tmu_reset_stage``, so a pipe leaves reset
-two cycles after the top. The minimum
-length of each reset, alone or with the other, is 100 ns. This covers the two
-synchronizer stages of the other domain and the bridge handshake, which needs
-at most four fabric cycles and four core cycles to return to idle.
+two cycles after the top. The minimum reset length of 100 ns (interface
+document, section 6) covers the two synchronizer stages of the other domain
+and the bridge handshake, which needs at most three fabric cycles and three
+core cycles to see the other side's reset and return to idle.
 
-While ``core_rst_n`` is low and for two core cycles after its release,
-``span_ready``, ``axi_arvalid`` and ``axi_rready`` are low, every pipe and
-FIFO is empty, the window is invalid, the coefficients and registers return
-to their reset values, and an AHB access to any register gets an ERROR
-response. ``core_rst_n`` is also the AXI link's reset, so no read beat is
-owed across a core reset.
+What each reset does at the ports is given in the interface document
+(section 6).
 
-While ``fabric_rst_n`` is low no AHB transfer starts, because it is the AHB
-segment's HRESETn. The core domain keeps running.
-
-A bridge request in flight when either side resets completes whole or not
-at all. The payload registers of both directions have no reset and change
-only when a new request starts, so a reset never changes a value while the
-other side captures it. A write whose request reached the core before a
-fabric reset is executed whole. A request that the core has not seen when
-it enters reset is dropped, and the fabric side answers ERROR.
-
-9.3 Modes
+7.3 Modes
 ---------
 
 The mode ``func`` is normal operation. In the mode ``shift`` (``scan_en`` = 1,
@@ -621,164 +506,10 @@ to 15 pass through the four pipes, chains 16 to 18 hold core flops only and
 chain 19 holds the fabric domain. No chain ends on the first stage of a
 synchronizer.
 
-10 Registers
+8 Floorplan
 ============
 
-10.1 Register Map
------------------
-
-The registers are 32 bits wide and lie in the core domain. They are accessed
-by 32-bit aligned transfers at the offsets below (``ahb_haddr[7:0]``). Any
-other offset, size or alignment gets an ERROR response.
-
-======  ===========  ======  ===============================================
-Offset  Name         Access  Fields
-======  ===========  ======  ===============================================
-0x00    CONTROL      RW      [0] hold: the span port stops accepting beats
-0x04    STATUS       RO      [0] window_valid, [1] loading, [2] busy, [3] held
-0x08    ERROR        RW1C    [0] bus_error, [1] burst_error, [2] desc_rejected,
-                             [3] invalid_span, [4] bad_beat
-0x0C    TEX_BASE     RO      [31:3] base of the last accepted descriptor
-0x10    TEX_FORMAT   RO      [1:0] format, [4:2] log_width, [7:5] log_height,
-                             [10:8] levels, [11] clamp_u, [12] clamp_v
-0x14    PIXEL_COUNT  RW      pixels returned on the pixel port (mask bits of
-                             accepted beats), modulo 2^32
-0x18    SPAN_COUNT   RW      SPAN beats executed, modulo 2^32
-0x1C    LOAD_COUNT   RW      LOAD beats executed, rejected ones included
-======  ===========  ======  ===============================================
-
-Every register resets to zero. Writes to RO registers are ignored with an
-OKAY response. STATUS.busy is set while any pixel is in setup, the stepper, a
-pipe or the merge. STATUS.held is set while CONTROL.hold is 1 and the skid
-buffer holds no beat.
-
-10.2 Simultaneous Updates
--------------------------
-
-When an AHB write and a hardware update meet on one register in one cycle the
-outcome is as listed below.
-
-=============  ========================================================
-Register       Outcome
-=============  ========================================================
-ERROR          a hardware set wins over a write of one to clear it
-counters       the written value is loaded, and that cycle's increment
-               is lost
-CONTROL.hold   a beat already in the skid buffer still executes
-=============  ========================================================
-
-10.3 Bridge
------------
-
-An AHB transfer is taken in its address phase and held in the data phase with
-HREADYOUT low. The fabric side raises a request level with the address, write
-flag and write data in payload registers. The core side sees the request
-through ``tmu_sync``, performs the access, loads the read data and an error
-flag into its own payload registers and raises the acknowledge. The fabric
-side sees the acknowledge through ``tmu_sync``, ends the transfer with OKAY or
-a two-cycle ERROR, and drops the request. The core drops the acknowledge when
-it sees the request low. A transfer takes about eight fabric cycles. While
-the fabric side sees the core reset through its synchronizer, it drops the
-request and answers every transfer with ERROR.
-
-11 Ports
-========
-
-11.1 Top
---------
-
-The ports of ``pegasus_tmu`` are listed below by interface.
-
-======================  =====  ====  ==========================================
-Port                    Dir    Bits  Function
-======================  =====  ====  ==========================================
-``core_clk``            in     1     core clock
-``core_rst_n``          in     1     core reset, low active, also the AXI reset
-``fabric_clk``          in     1     AHB clock
-``fabric_rst_n``        in     1     AHB reset (HRESETn), low active
-``span_valid``          in     1     span beat valid
-``span_ready``          out    1     span beat ready, from a flop
-``span_data``           in     128   span beat
-``pix_valid``           out    1     pixel beat valid
-``pix_ready``           in     1     pixel beat ready
-``pix_data``            out    160   four pixels, lane k in bits 40k+39:40k
-``pix_mask``            out    4     lanes that hold a pixel
-``pix_end``             out    1     last beat of a span
-``axi_arvalid``         out    1     AR channel
-``axi_arready``         in     1
-``axi_araddr``          out    32
-``axi_arlen``           out    8
-``axi_arsize``          out    3     always 3
-``axi_arburst``         out    2     always INCR
-``axi_arprot``          out    3     always 0
-``axi_arcache``         out    4     always 0
-``axi_rvalid``          in     1     R channel
-``axi_rready``          out    1
-``axi_rdata``           in     64
-``axi_rresp``           in     2
-``axi_rlast``           in     1
-``ahb_hsel``            in     1     AHB-Lite slave
-``ahb_haddr``           in     8
-``ahb_htrans``          in     2
-``ahb_hwrite``          in     1
-``ahb_hsize``           in     3
-``ahb_hwdata``          in     32
-``ahb_hready``          in     1
-``ahb_hreadyout``       out    1
-``ahb_hresp``           out    1
-``ahb_hrdata``          out    32
-``scan_in``             in     20    chain inputs
-``scan_out``            out    20    chain outputs
-``scan_en``             in     1     shift enable
-``test_mode``           in     1     reset bypass and test clocking
-======================  =====  ====  ==========================================
-
-11.2 Pipe
----------
-
-The ports of ``tmu_pipe`` are listed below. Inputs are on the west edge and
-outputs on the east edge.
-
-======================  =====  ====  ==========================================
-Port                    Dir    Bits  Function
-======================  =====  ====  ==========================================
-``core_clk``            in     1     core clock
-``core_rst_n``          in     1     registered core reset, low active
-``in_valid``            in     1     pixel valid
-``in_s0``               in     24    s at pixel 0 of the span
-``in_t0``               in     24    t at pixel 0
-``in_q0``               in     24    q at pixel 0
-``in_dsdx``             in     24    As
-``in_dtdx``             in     24    At
-``in_dqdx``             in     24    Aq
-``in_index``            in     6     pixel index i in the span
-``in_log_term``         in     12    span log term L
-``in_trilinear``        in     1     mode
-``in_blank``            in     1     window invalid, return zero
-``in_format``           in     1     0 = RGB565, 1 = ARGB4444
-``in_log_width``        in     3     descriptor log_width
-``in_log_height``       in     3     descriptor log_height
-``in_levels``           in     3     descriptor levels
-``in_clamp_u``          in     1     descriptor clamp_u
-``in_clamp_v``          in     1     descriptor clamp_v
-``ld_valid``            in     1     bank write
-``ld_addr``             in     10    bank in bits 9:8, word address in 7:0
-``ld_data``             in     64    quad
-``out_valid``           out    1     pixel valid
-``out_pixel``           out    40    filtered pixel
-``scan_in``             in     4     chain inputs
-``scan_out``            out    4     chain outputs
-``scan_en``             in     1     shift enable
-``test_mode``           in     1     reset bypass
-======================  =====  ====  ==========================================
-
-The descriptor inputs are constant while the pipe holds a pixel. A bank
-write happens only while the pipe holds no pixel.
-
-12 Floorplan
-============
-
-12.1 Pipe
+8.1 Pipe
 ---------
 
 The pipe is a rectangle with two banks along its north edge and two along its
@@ -807,7 +538,7 @@ within the logic band. Signals are routed on Metal1 to Metal5. The power grid
 is Metal1 rails, Metal5 straps that also cross the banks' Metal4 supply pins,
 and TopMetal1 straps, which are the pipe's supply pins.
 
-12.2 Top
+8.2 Top
 --------
 
 The floorplan follows the data flow from west to east. The four pipes are
@@ -829,7 +560,7 @@ that join each pipe's TopMetal1 straps. TopMetal2 lines wider than 5 um keep
 5 um to a parallel neighbour where they run side by side for more than 50 um
 (TM2.bR).
 
-12.3 Read Budget
+8.3 Read Budget
 ----------------
 
 Bank read data is captured in flops with no logic ahead of them. The budget
@@ -849,7 +580,7 @@ left for wire and clock skew     1.196
 The SRAM's inputs need up to about 1 ns of hold at the slow corner, so their
 launching flops get hold buffering near the pins.
 
-13 Clock Tree and Power
+9 Clock Tree and Power
 =======================
 
 The clock trees and the load broadcast use buffers up to ``sg13g2_buf_8``
@@ -861,7 +592,7 @@ tree in both levels.
 Static IR drop is shared out as 2.0% of the supply inside a pipe and 1.0% in
 the top, 3% in all.
 
-14 Restricted Cells
+10 Restricted Cells
 ===================
 
 The approved cell list is derived from the installed standard-cell library by

@@ -381,7 +381,7 @@ module pegasus_tmu_tb;
       memory_image[desc.base + 29'(w)] = m_texture_word(desc, w, texture_seed);
   endfunction
 
-  // Level geometry of specification sections 6.3 and 6.4
+  // Level geometry of specification sections 5.3 and 5.4
   function automatic int level_log(input int side_log, input int level);
     return (side_log - level < 0) ? 0 : side_log - level;
   endfunction
@@ -407,7 +407,7 @@ module pegasus_tmu_tb;
     return {3'(level), 6'(y), 6'(x), 1'b1};
   endfunction
 
-  // Texture in the quad order of section 8.1, written without the model
+  // Texture in the quad order of interface section 4.1, written without the model
   function automatic void store_indexed_texture(input m_desc_t desc);
     int first;
     int width;
@@ -657,7 +657,7 @@ module pegasus_tmu_tb;
                            desc.format};
     tex_base_seen.push_back(tex_base_expected);
 
-    // Bursts of section 8.2
+    // Bursts of interface section 4.2
     words       = m_chain_words(desc);
     word        = 0;
     burst_index = 0;
@@ -1437,7 +1437,7 @@ module pegasus_tmu_tb;
 
   logic [40 + $bits(m_span_t):0] pending_texels [$];
 
-  // Texel expansion of section 6.5
+  // Texel expansion of specification section 5.5
   function automatic logic [39:0] expand_texel(input logic [15:0] texel, input logic [1:0] format);
     if (format == FORMAT_RGB565)
       return {10'h3FF, texel[15:11], texel[15:11], texel[10:5], texel[10:7], texel[4:0], texel[4:0]};
@@ -1542,7 +1542,7 @@ module pegasus_tmu_tb;
     for (int texture = 0; texture < 2; texture++) begin
       desc = texture ? make_desc(29'h0000_5000, 1, 4, 6, 7, 1'b1, 1'b1) : make_desc(29'h0000_2080, 0, 6, 5, 7, 1'b0, 1'b0);
       if (m_chain_words(desc) != level_first_word(desc, 7))
-        fail($sformatf("model chain of %0d words, section 8.1 gives %0d", m_chain_words(desc),
+        fail($sformatf("model chain of %0d words, interface section 4.1 gives %0d", m_chain_words(desc),
                        level_first_word(desc, 7)));
       send_load(desc, FAULT_NONE, 0, 0, -1);
       wait_quiet();

@@ -1,0 +1,87 @@
+=================================
+Pegasus-TMU Design Review Results
+=================================
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements by working concrete cases
+through it. Each finding below was shown with a failing case, fixed in the
+plan or the design, and is covered by a named testbench run, assertion or
+flow run. Runs named ``top:`` belong to the top-level testbench, runs named
+``pipe:`` to the pipe testbench, and both are run by the sign-off's bench
+check in every build.
+
+The findings on the plan are listed below.
+
+====  ========  ============================================  ==============================================  =============================================
+No.   Severity  Failing case                                  Fix                                             Covered by
+====  ========  ============================================  ==============================================  =============================================
+R1    serious   4 x 26 x 40 bits of return FIFO in scan       merge budgeted at 7,500 cells, east spine       synthesis cell report of ``tmu_merge`` (9,704
+                flops overfill a 100 um east spine            widened, die about 1,960 um wide                cells); top floorplan check of spine density
+R2    serious   23 credits on a 25-cycle loop give 92% of     FIFO depth equals the credit loop, 26           ``top: workload`` (2000 bilinear pixels per
+                the pixel rate                                                                                kcycle, 100%); stepper assertion that no pixel
+                                                                                                              issues without a credit
+R3    serious   an AHB write of the texture layout while      descriptor carried by the LOAD beat, latched    ``top: reload`` (LOAD A, spans, LOAD B, spans,
+                pixels of the old texture are in flight       in the core domain, read-only over AHB          A again, AHB traffic at random cycles)
+R4    serious   a texture side that is not a power of two     sides are powers of two, chains over 4,096      ``pipe: seams`` (every level size, wrap and
+                puts two quads of a footprint in one bank     texels rejected, bank conflict assertion        clamp seams); ``tmu_bank`` assertion;
+                                                                                                              ``top: axi_errors`` (rejected descriptors)
+R5    serious   a bilinear pixel issued one cycle after a     issue spacing by the previous pixel's mode,     ``top: short_spans``; ``pipe: mode_change``;
+                trilinear one meets it in the banks           asserted at the pipe input                      pipe input spacing assertion
+R6    serious   a core reset during a burst leaves owed R     ``core_rst_n`` is the AXI link's reset, RLAST   ``top: resets`` (core reset at beats 0, 1,
+                beats that shift every later LOAD             and RRESP checked, errors invalidate the        100, 255, 256 and 600 of a load);
+                                                              window                                          ``top: axi_errors``
+R7    serious   a fabric reset completes lost writes and      ``fabric_rst_n`` is HRESETn, requests in        ``top: resets``; ``top: bridge_sweep``
+                reset-value reads with OKAY                   flight dropped, core registers answer ERROR
+                                                              while the core is in reset
+R8    serious   scan data shifted into reset register         every reset pin driven from its port through    scan shift simulation of each level's final
+                stages clears a pipe during shift             a test-mode bypass                              netlist; sign-off timing in the mode shift
+R9    minor     16 setup cycles per 64-pixel span give 94.1%  setup in at most 12 cycles (11 built),          ``top: workload`` with PLANE beats between
+                                                              double-buffered, PLANE beats without stall      primitives
+R10   minor     mirrored north banks put their pins on the    north banks R0, south banks MX, pin side        floorplan check of each bank's A_CLK position;
+                pipe's outer edge                             checked by query                                pipe global route
+R11   minor     one scan chain must cross clock domains       twenty top chains and four pipe chains, one     scan shift simulation; floorplan check of
+                                                              domain each, at most 1,200 flops                chain count per domain
+R12   minor     ``FILTER_TEXELS`` as a parameter can differ   one localparam in ``tmu_pkg``, no parameter     sign-off levels check; ``top: workload``
+                between the levels                            port on ``tmu_pipe``                            prints ``filter_texels``
+====  ========  ============================================  ==============================================  =============================================
+
+2 Further Cases
+===============
+
+A second reading of the plan found the cases below. Each held for the plan
+and is fixed in the specification.
+
+====  ========  ============================================  ==============================================  =============================================
+No.   Severity  Failing case                                  Fix                                             Covered by
+====  ========  ============================================  ==============================================  =============================================
+C1    serious   a SPAN after a failed LOAD, with another      a SPAN on an invalid window returns             ``top: axi_errors`` (SPAN before the first
+                LOAD queued behind it, can hang the unit      transparent black pixels and sets               LOAD, SPAN after load errors and rejected
+                or lose pixel beats                           ERROR.invalid_span; a rejected descriptor       descriptors, LOAD behind them)
+                                                              also invalidates the window
+C2    serious   a fabric reset clears write data while the    bridge payload registers have no reset and      ``top: bridge_sweep`` (reset stepped across
+                core captures it                              change only for a new request                   one write and one read, both directions)
+C3    serious   a texture in texel rows is scrambled by the   memory holds quads, in the order of the         ``top: quad_order`` (distinct texels sampled at
+                quad-wide load path                           specification's memory order section            texel centres on every level)
+====  ========  ============================================  ==============================================  =============================================
+
+3 Findings During Implementation
+================================
+
+Implementation found the cases below.
+
+====  ========  ============================================  ==============================================  =============================================
+No.   Severity  Failing case                                  Fix                                             Covered by
+====  ========  ============================================  ==============================================  =============================================
+D1    serious   the return FIFO head select crossed the east  registered FIFO head beside each pipe           top placement timing
+                spine to the merge in one cycle (placed
+                slack -10.86 ns)
+D2    minor     the pipe latency at ``FILTER_TEXELS`` = 2 is  none: the bound holds, with no spare cycle      ``pipe:`` every run measures the latency
+                22 cycles, the bound itself
+D3    minor     the top's logic is 29,600 cells against the   spines sized from measured area                 top synthesis report; floorplan check
+                planned 17,500 (span setup 12,400 against
+                4,000)
+D4    minor     a transfer started right after HRESETn rises  HREADYOUT held low while the fabric side is     ``top: resets`` (access in the first cycle
+                meets a slave still in reset                  in reset, so the transfer waits                 after each reset)
+====  ========  ============================================  ==============================================  =============================================

@@ -1,0 +1,370 @@
+=============================
+Pegasus-TMU Interface
+=============================
+
+The Pegasus-TMU takes span beats from the rasterizer on its west edge,
+returns filtered pixels to the blend unit on its east edge, reads textures
+over AXI4 and gives register access over AHB-Lite on its north edge. This
+document gives what is seen at those ports and in the registers. The
+arithmetic behind each pixel is in the specification.
+
+1 Ports
+========
+
+1.1 Top
+--------
+
+The ports of ``pegasus_tmu`` are listed below by interface.
+
+======================  =====  ====  ==========================================
+Port                    Dir    Bits  Function
+======================  =====  ====  ==========================================
+``core_clk``            in     1     core clock
+``core_rst_n``          in     1     core reset, low active, also the AXI reset
+``fabric_clk``          in     1     AHB clock
+``fabric_rst_n``        in     1     AHB reset (HRESETn), low active
+``span_valid``          in     1     span beat valid
+``span_ready``          out    1     span beat ready, from a flop
+``span_data``           in     128   span beat
+``pix_valid``           out    1     pixel beat valid
+``pix_ready``           in     1     pixel beat ready
+``pix_data``            out    160   four pixels, lane k in bits 40k+39:40k
+``pix_mask``            out    4     lanes that hold a pixel
+``pix_end``             out    1     last beat of a span
+``axi_arvalid``         out    1     AR channel
+``axi_arready``         in     1
+``axi_araddr``          out    32
+``axi_arlen``           out    8
+``axi_arsize``          out    3     always 3
+``axi_arburst``         out    2     always INCR
+``axi_arprot``          out    3     always 0
+``axi_arcache``         out    4     always 0
+``axi_rvalid``          in     1     R channel
+``axi_rready``          out    1
+``axi_rdata``           in     64
+``axi_rresp``           in     2
+``axi_rlast``           in     1
+``ahb_hsel``            in     1     AHB-Lite slave
+``ahb_haddr``           in     8
+``ahb_htrans``          in     2
+``ahb_hwrite``          in     1
+``ahb_hsize``           in     3
+``ahb_hwdata``          in     32
+``ahb_hready``          in     1
+``ahb_hreadyout``       out    1
+``ahb_hresp``           out    1
+``ahb_hrdata``          out    32
+``scan_in``             in     20    chain inputs
+``scan_out``            out    20    chain outputs
+``scan_en``             in     1     shift enable
+``test_mode``           in     1     reset bypass and test clocking
+======================  =====  ====  ==========================================
+
+1.2 Pipe
+---------
+
+The ports of ``tmu_pipe`` are listed below. Inputs are on the west edge and
+outputs on the east edge.
+
+======================  =====  ====  ==========================================
+Port                    Dir    Bits  Function
+======================  =====  ====  ==========================================
+``core_clk``            in     1     core clock
+``core_rst_n``          in     1     registered core reset, low active
+``in_valid``            in     1     pixel valid
+``in_s0``               in     24    s at pixel 0 of the span
+``in_t0``               in     24    t at pixel 0
+``in_q0``               in     24    q at pixel 0
+``in_dsdx``             in     24    As
+``in_dtdx``             in     24    At
+``in_dqdx``             in     24    Aq
+``in_index``            in     6     pixel index i in the span
+``in_log_term``         in     12    span log term L
+``in_trilinear``        in     1     mode
+``in_blank``            in     1     window invalid, return zero
+``in_format``           in     1     0 = RGB565, 1 = ARGB4444
+``in_log_width``        in     3     descriptor log_width
+``in_log_height``       in     3     descriptor log_height
+``in_levels``           in     3     descriptor levels
+``in_clamp_u``          in     1     descriptor clamp_u
+``in_clamp_v``          in     1     descriptor clamp_v
+``ld_valid``            in     1     bank write
+``ld_addr``             in     10    bank in bits 9:8, word address in 7:0
+``ld_data``             in     64    quad
+``out_valid``           out    1     pixel valid
+``out_pixel``           out    40    filtered pixel
+``scan_in``             in     4     chain inputs
+``scan_out``            out    4     chain outputs
+``scan_en``             in     1     shift enable
+``test_mode``           in     1     reset bypass
+======================  =====  ====  ==========================================
+
+The descriptor inputs are constant while the pipe holds a pixel. A bank
+write happens only while the pipe holds no pixel.
+
+2 Span Port
+===========
+
+2.1 Beats
+---------
+
+The span port carries 128-bit beats under valid/ready. A beat is accepted in
+a cycle where ``span_valid`` and ``span_ready`` are both high. Beats are
+executed in the order they are accepted. The beat type is in bits 127:126, as
+the table shows.
+
+======  ======  =============================================================
+Type    Name    Effect
+======  ======  =============================================================
+0       PLANE   loads the three coefficients of one of s, t or q
+1       SPAN    paints one span of 1 to 64 pixels
+2       LOAD    loads a texture descriptor and the texture window
+3       none    ignored, sets ERROR.bad_beat
+======  ======  =============================================================
+
+Bits that the tables below do not name are ignored. Once ``span_valid`` is
+high, it and ``span_data`` hold until the beat is accepted.
+
+The PLANE beat fields are listed below. A coordinate is c(x, y) = A x + B y
++ C, evaluated at the integer pixel position.
+
+========  ======  ==========================================================
+Bits      Field   Meaning
+========  ======  ==========================================================
+125:124   coord   0 = s, 1 = t, 2 = q; 3 is ignored and sets ERROR.bad_beat
+71:48     A       dc/dx, plane float
+47:24     B       dc/dy, plane float
+23:0      C       c at (0, 0), plane float
+========  ======  ==========================================================
+
+PLANE beats write shadow coefficient registers. A SPAN takes a copy of all
+nine shadow coefficients when it is accepted by span setup, so PLANE beats for
+the next primitive may follow the last SPAN of a primitive without waiting.
+After a core reset the coefficients are zero.
+
+The SPAN beat fields are listed below.
+
+========  =======  ==========================================================
+Bits      Field    Meaning
+========  =======  ==========================================================
+11:0      x        x of the first pixel, unsigned
+23:12     y        y of the span, unsigned
+29:24     length   number of pixels minus one (1 to 64 pixels)
+30        mode     0 = bilinear, 1 = trilinear
+========  =======  ==========================================================
+
+The pixels of a span are x, x+1, ... x+length at row y. Pixel i of the span
+(i from 0) is painted by pipe (i mod 4).
+
+The LOAD beat holds the whole texture descriptor, as listed below.
+
+========  ==========  =====================================================
+Bits      Field       Meaning
+========  ==========  =====================================================
+31:3      base        byte address of the texture in memory, bits 31:3
+33:32     format      0 = RGB565, 1 = ARGB4444, 2 and 3 are rejected
+36:34     log_width   log2 of the level-0 width, 0 to 6 (7 is rejected)
+39:37     log_height  log2 of the level-0 height, 0 to 6 (7 is rejected)
+42:40     levels      number of mip levels, 1 to 7 (0 is rejected)
+43        clamp_u     0 = wrap, 1 = clamp in u
+44        clamp_v     0 = wrap, 1 = clamp in v
+========  ==========  =====================================================
+
+2.2 Descriptor Check
+--------------------
+
+A descriptor is rejected when its format is 2 or 3, a log2 side is 7, levels
+is 0, levels exceeds 1 + max(log_width, log_height), or its mip chain holds
+more than 4,096 texels. The texel count is the sum over the levels of
+W_l x H_l, with W_l = max(1, 2^log_width >> l) and H_l likewise. A rejected
+descriptor reads no memory, sets ERROR.desc_rejected, marks the window
+invalid and leaves the registers TEX_BASE and TEX_FORMAT unchanged. The
+previous texture is then unusable until another LOAD completes.
+
+2.3 Execution Order
+-------------------
+
+A LOAD waits until every pipe is empty and the stepper is idle. Its
+descriptor is then checked and latched, the window is marked invalid, and the
+AXI reader fills the window of all four pipes at once. The next beat
+executes after the last bank write. A SPAN then paints with the new texture.
+
+A SPAN executes with the descriptor and window current at its turn. When the
+window is invalid (after a core reset, after a rejected descriptor or after a
+load error), every pixel of the span is returned as transparent black (all 40
+bits zero) with the normal order, timing and lane masks, and
+ERROR.invalid_span is set. The unit never stalls on an invalid window, so a
+later LOAD in the stream always executes.
+
+
+A SPAN counts as executed when span setup accepts it. SPAN_COUNT,
+ERROR.invalid_span and the blank flag of its pixels are taken then. A LOAD
+counts as executed when it is handed to the AXI reader, before the descriptor
+check, so LOAD_COUNT includes rejected descriptors. Every beat after a LOAD,
+PLANE beats included, waits for the LOAD to end.
+
+3 Pixel Port
+============
+
+The pixel port returns one beat for each step of a span, in span order. A
+beat holds one to four pixels under its lane mask, and never pixels of two
+spans. Lane k holds pixel 4n + k of the span for the n-th beat of the span,
+in ``pix_data[40k+39:40k]``, and lanes outside ``pix_mask`` are zero. The
+last beat of a span has ``pix_end`` set. Once ``pix_valid`` is high, it and
+the beat hold until ``pix_ready`` is high. ``pix_ready`` may stay low for any
+time. The unit then stops issuing pixels when a pipe's credits run out (the
+specification, section 6.2), and loses none.
+
+4 Texture Load
+==============
+
+4.1 Memory Order
+----------------
+
+A texture is stored in memory as a sequence of 64-bit words, each one quad
+in the order of the specification's section 5.4. Level 0 comes first, then
+level 1 and so on.
+Within a level the quads are in rows, qx fastest, QW_l x QH_l quads per
+level. Word w lies at byte address base + 8w. Software that keeps textures in
+texel rows must convert them to this order before a LOAD.
+
+4.2 Bursts
+----------
+
+The reader issues INCR bursts of 8-byte beats (ARSIZE 3, ARBURST 1, ARPROT 0,
+ARCACHE 0) with at most one burst outstanding. A burst starting at word w has
+min(remaining, 256 - (w' mod 256)) beats, where w' = (base >> 3) + w, so no
+burst crosses a 2 KiB boundary. Each beat is broadcast on the load bus as one
+bank write in all four pipes, to the bank and address of the specification's
+section 5.4.
+
+4.3 Errors
+----------
+
+A beat with RRESP other than OKAY sets ERROR.bus_error. RLAST on a beat
+before the last of its burst, or no RLAST on the last, sets
+ERROR.burst_error. After either error no further burst is issued. The reader
+accepts beats up to RLAST in every case and writes no bank after the error.
+The beat that carries the error is not written. Only the first error of a
+load is reported. The load then ends with the window invalid.
+
+``axi_rready`` is high from the AR handshake until the RLAST handshake. An AR
+handshake in the same cycle as the previous burst's RLAST counts as one burst
+outstanding.
+
+5 Register Port
+================
+
+5.1 Register Map
+-----------------
+
+The registers are 32 bits wide and lie in the core domain. They are accessed
+by 32-bit aligned transfers at the offsets below (``ahb_haddr[7:0]``). Any
+other offset, size or alignment gets an ERROR response.
+
+======  ===========  ======  ===============================================
+Offset  Name         Access  Fields
+======  ===========  ======  ===============================================
+0x00    CONTROL      RW      [0] hold: the span port stops accepting beats
+0x04    STATUS       RO      [0] window_valid, [1] loading, [2] busy, [3] held
+0x08    ERROR        RW1C    [0] bus_error, [1] burst_error, [2] desc_rejected,
+                             [3] invalid_span, [4] bad_beat
+0x0C    TEX_BASE     RO      [31:3] base of the last accepted descriptor
+0x10    TEX_FORMAT   RO      [1:0] format, [4:2] log_width, [7:5] log_height,
+                             [10:8] levels, [11] clamp_u, [12] clamp_v
+0x14    PIXEL_COUNT  RW      pixels returned on the pixel port (mask bits of
+                             accepted beats), modulo 2^32
+0x18    SPAN_COUNT   RW      SPAN beats executed, modulo 2^32
+0x1C    LOAD_COUNT   RW      LOAD beats executed, rejected ones included
+======  ===========  ======  ===============================================
+
+Every register resets to zero, and unnamed bits read zero. Writes to RO
+registers are ignored with an OKAY response. Size and alignment errors are
+decided in the fabric domain and unmapped offsets (0x20 and above) in the
+core domain. An ERROR response has no side effect, and a write returns zero
+on ``ahb_hrdata``. STATUS.busy is set while any pixel is in setup, the stepper, a
+pipe or the merge. STATUS.held is set while CONTROL.hold is 1 and the skid
+buffer holds no beat.
+
+5.2 Simultaneous Updates
+-------------------------
+
+When an AHB write and a hardware update meet on one register in one cycle the
+outcome is as listed below.
+
+=============  ========================================================
+Register       Outcome
+=============  ========================================================
+ERROR          a hardware set wins over a write of one to clear it
+counters       the written value is loaded, and that cycle's increment
+               is lost
+CONTROL.hold   a beat already in the skid buffer still executes
+=============  ========================================================
+
+5.3 Bridge
+-----------
+
+An AHB transfer is taken in its address phase and held in the data phase with
+HREADYOUT low. The fabric side raises a request level with the address, write
+flag and write data in payload registers. The core side sees the request
+through ``tmu_sync``, performs the access, loads the read data and an error
+flag into its own payload registers and raises the acknowledge. The fabric
+side sees the acknowledge through ``tmu_sync``, ends the transfer with OKAY or
+a two-cycle ERROR, and drops the request. The core drops the acknowledge when
+it sees the request low. A transfer takes about eight fabric cycles. While
+the fabric side sees the core reset through its synchronizer, it drops the
+request and answers every transfer with ERROR.
+
+6 Resets
+========
+
+The minimum length of each reset, alone or with the other, is 100 ns.
+
+While ``core_rst_n`` is low and for two core cycles after its release,
+``span_ready``, ``axi_arvalid`` and ``axi_rready`` are low, every pipe and
+FIFO is empty, the window is invalid, and the coefficients and registers
+return to their reset values. ``core_rst_n`` is also the AXI link's reset, so
+no read beat is owed across a core reset. An AHB access gets an ERROR
+response from the time the fabric side sees the core reset through its
+synchronizer until it sees the release, which is three core cycles and two
+fabric cycles after ``core_rst_n`` rises.
+
+While ``fabric_rst_n`` is low no AHB transfer starts, because it is the AHB
+segment's HRESETn. The core domain keeps running and keeps its registers.
+``ahb_hreadyout`` is low while the fabric side is in reset, and for two
+fabric cycles after ``fabric_rst_n`` rises, so a transfer started in the
+first cycle after the reset waits and then completes normally.
+
+A bridge request in flight when either side resets completes whole or not at
+all. The payload registers of both directions have no reset and change only
+when a new request starts, so a reset never changes a value while the other
+side captures it. A write whose request reached the core before a fabric
+reset is executed whole. A request that the core has not seen when it enters
+reset is dropped, and the fabric side answers ERROR. A read answered OKAY
+carries the value from before any core reset.
+
+7 Requests That Meet
+====================
+
+The table below gives the outcome wherever two requests can meet on one
+resource.
+
+==============================  ================================================
+Requests                        Outcome
+==============================  ================================================
+AHB write and hardware update   as section 5.2
+on one register
+LOAD behind SPANs               the LOAD waits until every pipe is empty, and
+                                the SPANs paint with the old texture
+SPAN behind a LOAD              the SPAN waits for the last bank write and
+                                paints with the new texture
+SPAN on an invalid window       pixels return as transparent black, in order
+PLANE beats during a span       they load the shadow registers, and the span in
+                                setup keeps its own copy
+``pix_ready`` low and credits   issue stops when a pipe has no credit, and no
+                                pixel is lost
+AHB transfer during either      section 6
+reset
+Bank write and pixel read       never meet, because a load waits for empty
+                                pipes
+==============================  ================================================
