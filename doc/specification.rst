@@ -464,13 +464,13 @@ in the lanes outside the mask, the mask and the span-end flag.
 
 The clocks are listed below.
 
-=============  ======  ========  ==========  ================
-Clock          Mode    Period    Setup unc.  Hold uncertainty
-=============  ======  ========  ==========  ================
-``core_clk``   func    7.299 ns  0.22 ns     0.05 ns
-``fabric_clk`` func    10.0 ns   0.30 ns     0.05 ns
-both           shift   40 ns     0.30 ns     0.05 ns
-=============  ======  ========  ==========  ================
+==============  ======  ========  ==========  ================
+Clock           Mode    Period    Setup unc.  Hold uncertainty
+==============  ======  ========  ==========  ================
+``core_clk``    func    7.299 ns  0.22 ns     0.05 ns
+``fabric_clk``  func    10.0 ns   0.30 ns     0.05 ns
+both            shift   40 ns     0.30 ns     0.05 ns
+==============  ======  ========  ==========  ================
 
 ``fabric_clk`` is asynchronous to ``core_clk``. Only the AHB bridge crosses
 between them (interface document, section 5.3).
