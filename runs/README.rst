@@ -1,0 +1,18 @@
+========
+Runs
+========
+
+Each run that decided something is listed below, with a record of its own.
+Timing is at the slow corner in the mode ``func`` unless a record says
+otherwise. A dash marks a figure that the stage does not give.
+
+======  ===========  ========  ==========  =========  ============  =========  ========  =====  ==============
+Run     Level        Commit    Stage       WNS (ns)   TNS (ns)      Hold (ns)  Overflow  DRC    Area (um2)
+======  ===========  ========  ==========  =========  ============  =========  ========  =====  ==============
+R01     tmu_pipe     a6ecc2a   synthesis   +0.09      0             -          -         -      641,565
+R02     tmu_pipe     a6ecc2a   placement   +0.932     0             -0.680     -         -      346,841 cells
+R03     pegasus_tmu  ca686df   placement   -10.86     -3,211.75     -          -         -      601,379 cells
+======  ===========  ========  ==========  =========  ============  =========  ========  =====  ==============
+
+R01 is the width-2 synthesis, and R02 the width-4 placement made before the
+width was set.
