@@ -1,0 +1,197 @@
+# ============================================================================
+# checks.mk
+# Four-state reset, TopMetal2 spacing and flat timing checks
+# ============================================================================
+
+# Included after tools.mk and pegasus_tmu.mk, whose variables it uses.
+
+POPPY      ?= poppy
+CHECKS_DIR := $(BUILD)/checks
+
+.PHONY: checks checks-bad
+checks: xprop tm2-spacing-pegasus_tmu flat-timing
+checks-bad: xprop-bad tm2-spacing-bad flat-timing-bad
+
+# ----------------------------------------------------------------------------
+# Four-state reset check with poppy
+# ----------------------------------------------------------------------------
+
+# poppy simulates in four states, so a control output that a missing reset
+# leaves unknown stays X in the bench's samples.
+XPROP_DIR    := $(CHECKS_DIR)/xprop
+XPROP_LEVELS := pegasus_tmu tmu_pipe
+
+.PHONY: xprop xprop-bad
+xprop: $(addprefix xprop-,$(XPROP_LEVELS))
+
+define xprop_level
+.PHONY: xprop-$(1)
+xprop-$(1):
+	mkdir -p $(XPROP_DIR)
+	$(POPPY) sim -f tests/xprop/$(1)_xprop.f --top $(1)_xprop_tb --seed 1 --threads 1 \
+	    > $(XPROP_DIR)/$(1).log 2>&1; status=$$$$?; \
+	grep -E -m 25 'XPROP' $(XPROP_DIR)/$(1).log; \
+	if [ $$$$status -ne 0 ] || grep -q '^ERROR' $(XPROP_DIR)/$(1).log \
+	        || ! grep -q '^XPROP PASS $(1):' $(XPROP_DIR)/$(1).log; then \
+	    echo "xprop-$(1): failed (exit $$$$status), see $(XPROP_DIR)/$(1).log"; exit 1; fi
+endef
+
+$(foreach level,$(XPROP_LEVELS),$(eval $(call xprop_level,$(level))))
+
+# The skid buffer's count flop loses its reset in a build-time copy, so
+# span_ready stays unknown after reset.
+XPROP_BAD := $(XPROP_DIR)/bad
+
+xprop-bad:
+	rm -rf $(XPROP_BAD)
+	mkdir -p $(XPROP_BAD)
+	patch -s -r - -o - rtl/tmu_span_in.sv tests/cases/xprop_span_in_no_reset.patch > $(XPROP_BAD)/tmu_span_in.sv
+	! cmp -s rtl/tmu_span_in.sv $(XPROP_BAD)/tmu_span_in.sv
+	sed 's#^rtl/tmu_span_in.sv$$#$(XPROP_BAD)/tmu_span_in.sv#' tests/xprop/pegasus_tmu_xprop.f \
+	    > $(XPROP_BAD)/pegasus_tmu_xprop.f
+	grep -q '^$(XPROP_BAD)/tmu_span_in.sv$$' $(XPROP_BAD)/pegasus_tmu_xprop.f
+	@if $(POPPY) sim -f $(XPROP_BAD)/pegasus_tmu_xprop.f --top pegasus_tmu_xprop_tb --seed 1 --threads 1 \
+	        > $(XPROP_BAD)/pegasus_tmu.log 2>&1; then \
+	    echo "xprop-bad: the check passed a flop without reset"; exit 1; fi
+	@grep -E -m 6 'XPROP' $(XPROP_BAD)/pegasus_tmu.log
+	@grep -q 'XPROP FAIL pegasus_tmu: [1-9]' $(XPROP_BAD)/pegasus_tmu.log \
+	    || { echo "xprop-bad: the run failed, but not on an unknown output"; exit 1; }
+	@echo "xprop-bad: the check failed on the flop without reset, as it must"
+
+# ----------------------------------------------------------------------------
+# TopMetal2 spacing with KLayout
+# ----------------------------------------------------------------------------
+
+# The layer comes from the kit's LEF/DEF layer map at run time. A DEF can
+# stand in for the GDS (DEF=path), read over the layout platform's
+# technology LEF.
+TM2_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+GDS     ?= $(TOP_DIR)/pegasus_tmu.gds
+
+ifneq ($(DEF),)
+TM2_INPUT := --def $(DEF) --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+             --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --lef $(PLATFORM_DIR)/lef/$(BANK_CELL).lef
+else
+TM2_INPUT := --gds $(GDS)
+endif
+
+.PHONY: tm2-spacing-pegasus_tmu tm2-spacing-bad
+tm2-spacing-pegasus_tmu:
+	$(PYTHON_EXE) scripts/check_tm2_spacing.py $(TM2_INPUT) --map $(TM2_MAP) --top pegasus_tmu
+
+# Two of the generated pairs break the rule and three pass, so exactly two
+# violations are expected.
+tm2-spacing-bad:
+	mkdir -p $(CHECKS_DIR)
+	$(PYTHON_EXE) tests/cases/tm2_spacing_bad_gds.py $(CHECKS_DIR)/tm2_spacing_bad.gds
+	@if $(PYTHON_EXE) scripts/check_tm2_spacing.py --gds $(CHECKS_DIR)/tm2_spacing_bad.gds --map $(TM2_MAP) \
+	        > $(CHECKS_DIR)/tm2_spacing_bad.log 2>&1; then \
+	    cat $(CHECKS_DIR)/tm2_spacing_bad.log; echo "tm2-spacing-bad: the check passed a bad GDS"; exit 1; fi
+	@cat $(CHECKS_DIR)/tm2_spacing_bad.log
+	@grep -q '^tm2_spacing: 2 violations below' $(CHECKS_DIR)/tm2_spacing_bad.log \
+	    || { echo "tm2-spacing-bad: expected exactly two violations"; exit 1; }
+	@echo "tm2-spacing-bad: the check failed on the bad GDS, as it must"
+
+# ----------------------------------------------------------------------------
+# Flat timing with laypnr
+# ----------------------------------------------------------------------------
+
+# Both levels' netlists linked into one, each pipe instance annotated with
+# the pipe's own SPEF. A laypnr session takes seconds, an openroad session
+# (FLAT_TIMING_EXE=openroad) over a minute. CORNER in a SPEF path stands
+# for slow or fast.
+FLAT_DIR          := $(CHECKS_DIR)/flat_timing
+FLAT_TIMING_EXE   ?= $(LAYPNR)
+FLAT_MODES        := func shift
+FLAT_CORNERS      := slow fast
+FLAT_PIPES        := u_pipe0 u_pipe1 u_pipe2 u_pipe3
+FLAT_TOP_NETLIST  ?= $(TOP_DIR)/final.v
+FLAT_PIPE_NETLIST ?= $(PIPE_DIR)/final.v
+FLAT_TOP_SPEF     ?= $(TOP_DIR)/final_CORNER.spef
+FLAT_PIPE_SPEF    ?= $(PIPE_DIR)/final_CORNER.spef
+FLAT_LEFS         := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+                     $(PLATFORM_DIR)/lef/$(BANK_CELL).lef
+FLAT_LIBS_slow    := $(SLOW_LIB) $(BANK_SLOW)
+FLAT_LIBS_fast    := $(STD_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                     $(SRAM_LIBS)/$(BANK_CELL)_fast_1p32V_m55C.lib
+
+# Until the top is routed, the placed or synthesized netlists without
+# parasitics exercise the script. Its figures are estimates.
+FLAT_PLACED_TOP  ?= $(firstword $(wildcard $(TOP_DIR)/placed.v) $(TOP_NETLIST))
+FLAT_PLACED_PIPE ?= $(firstword $(wildcard $(PIPE_DIR)/placed.v) $(PIPE_NETLIST))
+
+# Input sets: final, placed, and missing (a top SPEF that does not exist)
+FLAT_BAD := $(FLAT_DIR)/bad
+
+FLAT_PARASITICS_final := spef
+FLAT_TOP_final        := $(FLAT_TOP_NETLIST)
+FLAT_PIPE_final       := $(FLAT_PIPE_NETLIST)
+FLAT_TOP_SPEF_final   := $(FLAT_TOP_SPEF)
+FLAT_PIPE_SPEF_final  := $(FLAT_PIPE_SPEF)
+
+FLAT_PARASITICS_placed := none
+FLAT_TOP_placed        := $(FLAT_PLACED_TOP)
+FLAT_PIPE_placed       := $(FLAT_PLACED_PIPE)
+
+FLAT_PARASITICS_missing := spef
+FLAT_TOP_missing        := $(FLAT_PLACED_TOP)
+FLAT_PIPE_missing       := $(FLAT_PLACED_PIPE)
+FLAT_TOP_SPEF_missing   := $(FLAT_BAD)/absent_CORNER.spef
+FLAT_PIPE_SPEF_missing  := $(FLAT_PIPE_SPEF)
+
+# One session: $(1) input set, $(2) log folder, $(3) mode label, $(4) corner,
+# $(5) SDC. A failed session sets status and the others still run.
+define flat_session
+FLAT_MODE=$(3) FLAT_CORNER=$(4) FLAT_SDC=$(5) FLAT_PARASITICS=$(FLAT_PARASITICS_$(1)) \
+    FLAT_TOP_NETLIST=$(FLAT_TOP_$(1)) FLAT_PIPE_NETLIST=$(FLAT_PIPE_$(1)) FLAT_PIPES="$(FLAT_PIPES)" \
+    FLAT_TOP_SPEF=$(subst CORNER,$(4),$(FLAT_TOP_SPEF_$(1))) \
+    FLAT_PIPE_SPEF=$(subst CORNER,$(4),$(FLAT_PIPE_SPEF_$(1))) \
+    FLAT_LEFS="$(FLAT_LEFS)" FLAT_LIBS="$(FLAT_LIBS_$(4))" \
+    $(FLAT_TIMING_EXE) -exit scripts/flat_timing.tcl > $(2)/$(3)_$(4).log 2>&1 || status=1; \
+grep -E '^flat_timing:' $(2)/$(3)_$(4).log || echo "flat_timing: $(3)/$(4): no result, see $(2)/$(3)_$(4).log"; \
+if grep -E -n '$(LAYPNR_FATAL)' $(2)/$(3)_$(4).log; then status=1; fi; \
+grep -q '^flat_timing: $(3)/$(4): PASS$$$$' $(2)/$(3)_$(4).log || status=1;
+endef
+
+.PHONY: flat-timing flat-timing-placed flat-timing-bad
+flat-timing:
+	rm -rf $(FLAT_DIR)/final
+	mkdir -p $(FLAT_DIR)/final
+	@status=0; \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_session,final,$(FLAT_DIR)/final,$(mode),$(corner),constraints/pegasus_tmu_$(mode).sdc))) \
+	if [ $$status -ne 0 ]; then echo "flat-timing: failed, logs in $(FLAT_DIR)/final"; exit 1; fi; \
+	echo "flat-timing: every mode and corner passed"
+
+flat-timing-placed:
+	rm -rf $(FLAT_DIR)/placed
+	mkdir -p $(FLAT_DIR)/placed
+	@status=0; \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_session,placed,$(FLAT_DIR)/placed,$(mode),$(corner),constraints/pegasus_tmu_$(mode).sdc))) \
+	if [ $$status -ne 0 ]; then echo "flat-timing-placed: failed, logs in $(FLAT_DIR)/placed"; exit 1; fi; \
+	echo "flat-timing-placed: every mode and corner passed"
+
+# Three broken inputs, each of which must fail for its own reason: the
+# shift clock on core_clk cut from 40 to 4 ns (the mode whose setup passes
+# on the placed netlists), the pixel outputs left without output delay, and
+# a top SPEF that does not exist.
+flat-timing-bad:
+	rm -rf $(FLAT_BAD)
+	mkdir -p $(FLAT_BAD)
+	sed -E 's/^(create_clock -name core_clk +-period) 40\.0 /\1 4.0 /' constraints/pegasus_tmu_shift.sdc \
+	    > $(FLAT_BAD)/period.sdc
+	grep -q '^create_clock -name core_clk *-period 4.0 ' $(FLAT_BAD)/period.sdc
+	grep -v '^set_output_delay .*\$$pix_outputs$$' constraints/pegasus_tmu_func.sdc > $(FLAT_BAD)/unconstrained.sdc
+	! grep -q '^set_output_delay .*pix_outputs$$' $(FLAT_BAD)/unconstrained.sdc
+	@status=0; \
+	$(call flat_session,placed,$(FLAT_BAD),period,slow,$(FLAT_BAD)/period.sdc) \
+	$(call flat_session,placed,$(FLAT_BAD),unconstrained,slow,$(FLAT_BAD)/unconstrained.sdc) \
+	$(call flat_session,missing,$(FLAT_BAD),missing,slow,constraints/pegasus_tmu_func.sdc) \
+	if [ $$status -eq 0 ]; then echo "flat-timing-bad: a broken input passed"; exit 1; fi
+	@grep -q '^flat_timing: FAIL: period/slow: .*setup WNS -' $(FLAT_BAD)/period_slow.log \
+	    || { echo "flat-timing-bad: the cut period did not fail on setup"; exit 1; }
+	@grep -q '^flat_timing: FAIL: unconstrained/slow: .*[1-9][0-9]* unconstrained endpoints' \
+	    $(FLAT_BAD)/unconstrained_slow.log \
+	    || { echo "flat-timing-bad: the missing output delays did not fail"; exit 1; }
+	@grep -q '^flat_timing: FAIL: missing/slow: FLAT_TOP_SPEF: missing or empty' $(FLAT_BAD)/missing_slow.log \
+	    || { echo "flat-timing-bad: the missing SPEF did not fail"; exit 1; }
+	@echo "flat-timing-bad: every broken input failed for its own reason, as it must"
