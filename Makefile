@@ -9,6 +9,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include tools/pegasus_tmu.mk
+include tools/checks.mk
 
 LEVELS := tmu_pipe pegasus_tmu
 
