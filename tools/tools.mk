@@ -106,9 +106,21 @@ PIPE_SCRIPT_pins          := flow/tmu_pipe/pins.tcl
 PIPE_SCRIPT_place_initial := flow/common/place.tcl
 PIPE_SCRIPT_scan_stitch   := flow/common/scan_stitch.tcl
 PIPE_SCRIPT_placed        := flow/common/place.tcl
+PIPE_SCRIPT_cts           := flow/common/cts.tcl
+PIPE_SCRIPT_repaired      := flow/common/repair.tcl
+PIPE_SCRIPT_global_route  := flow/common/global_route.tcl
+PIPE_SCRIPT_routed        := flow/common/detail_route.tcl
+PIPE_SCRIPT_eco           := flow/common/eco.tcl
+PIPE_SCRIPT_final         := flow/common/final.tcl
 
+# Every stage times and repairs at the slow and the fast corner. laypnr's
+# tree builder balances for skew alone with -no_timing (timing-driven, it
+# built twice the buffers and a 2.7 ns deep tree), within 260 ps, which its
+# CTS-0911 gave as the bound that leaves room.
+PIPE_CTS_OPTIONS := -max_skew 0.26 -no_timing -no_inverters
 PIPE_ENV = LEVEL=tmu_pipe STAGE_DIR=$(PIPE_DIR) SDC=$(PIPE_FLOW_SDC) \
-           DONT_USE=$(DONT_USE) NETLIST=$(PIPE_NETLIST)
+           DONT_USE=$(DONT_USE) NETLIST=$(PIPE_NETLIST) CORNERS="slow fast" \
+           CTS_OPTIONS="$(PIPE_CTS_OPTIONS)"
 
 # Messages that end a stage although laypnr carries on: a constraint that
 # names nothing (STA-0363, STA-0366 and the like) or does nothing (STA-0473).
@@ -116,7 +128,8 @@ LAYPNR_FATAL := \[WARNING STA-[0-9]+\] .*(not found|does nothing)|^Error
 
 define pipe_stage
 $(PIPE_DIR)/stamps/$(1).stamp: FORCE
-	@$(STAMP) $$@ $(PIPE_SCRIPT_$(1)) flow/common/libraries.tcl $(PIPE_FLOW_SDC) $(DONT_USE)
+	@$(STAMP) $$@ $(PIPE_SCRIPT_$(1)) flow/common/libraries.tcl flow/tmu_pipe/layers.tcl \
+	    $(PIPE_FLOW_SDC) $(DONT_USE)
 
 $(PIPE_DIR)/$(1).odb: $(PIPE_DIR)/stamps/$(1).stamp $(2)
 	mkdir -p $(PIPE_DIR)/logs
@@ -125,7 +138,7 @@ $(PIPE_DIR)/$(1).odb: $(PIPE_DIR)/stamps/$(1).stamp $(2)
 	    || { tail -30 $(PIPE_DIR)/logs/$(1).log; exit 1; }
 	@if grep -E -n '$(LAYPNR_FATAL)' $(PIPE_DIR)/logs/$(1).log; then \
 	    echo "$(1): failed, see $(PIPE_DIR)/logs/$(1).log"; rm -f $$@; exit 1; fi
-	@grep -E '^(floorplan|pdn|pins|place|scan):' $(PIPE_DIR)/logs/$(1).log || true
+	@grep -E '^(floorplan|pdn|pins|place|scan|cts|repair|route|antenna|eco|final):' $(PIPE_DIR)/logs/$(1).log || true
 endef
 
 $(eval $(call pipe_stage,floorplan,$(PIPE_NETLIST)))
@@ -135,15 +148,111 @@ $(eval $(call pipe_stage,pins,$(PIPE_DIR)/pdn.odb))
 $(eval $(call pipe_stage,place_initial,$(PIPE_DIR)/pins.odb))
 $(eval $(call pipe_stage,scan_stitch,$(PIPE_DIR)/place_initial.odb))
 $(eval $(call pipe_stage,placed,$(PIPE_DIR)/scan_stitch.odb))
+$(eval $(call pipe_stage,cts,$(PIPE_DIR)/placed.odb))
+$(eval $(call pipe_stage,repaired,$(PIPE_DIR)/cts.odb))
+$(eval $(call pipe_stage,global_route,$(PIPE_DIR)/repaired.odb))
+$(eval $(call pipe_stage,routed,$(PIPE_DIR)/global_route.odb))
+$(eval $(call pipe_stage,eco,$(PIPE_DIR)/routed.odb))
+$(eval $(call pipe_stage,final,$(PIPE_DIR)/eco.odb))
 
-.PHONY: floorplan-tmu_pipe place-tmu_pipe
+.PHONY: floorplan-tmu_pipe place-tmu_pipe cts-tmu_pipe route-tmu_pipe final-tmu_pipe
 floorplan-tmu_pipe: $(PIPE_DIR)/floorplan.odb
 place-tmu_pipe: $(PIPE_DIR)/placed.odb
+cts-tmu_pipe: $(PIPE_DIR)/repaired.odb
+route-tmu_pipe: $(PIPE_DIR)/routed.odb
+final-tmu_pipe: $(PIPE_DIR)/final.odb
 
-$(PIPE_DIR)/placed.v $(PIPE_DIR)/placed.noscan.v &: $(PIPE_DIR)/placed.odb flow/common/write_netlist.tcl
-	$(PIPE_ENV) STAGE_IN=placed $(LAYPNR) -exit flow/common/write_netlist.tcl \
-	    > $(PIPE_DIR)/logs/write_netlist.log 2>&1 \
-	    || { tail -20 $(PIPE_DIR)/logs/write_netlist.log; exit 1; }
+$(PIPE_DIR)/%.v $(PIPE_DIR)/%.noscan.v &: $(PIPE_DIR)/%.odb flow/common/write_netlist.tcl
+	$(PIPE_ENV) STAGE_IN=$* $(LAYPNR) -exit flow/common/write_netlist.tcl \
+	    > $(PIPE_DIR)/logs/write_netlist_$*.log 2>&1 \
+	    || { tail -20 $(PIPE_DIR)/logs/write_netlist_$*.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# GDS with KLayout
+# ----------------------------------------------------------------------------
+
+# The routed DEF streamed over the layout platform's LEFs and layer map, with
+# the cells' and banks' own layouts merged in. The bank's GDS holds bit-cell
+# frames that are empty by design.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+PIPE_GDS     := $(PIPE_DIR)/tmu_pipe.gds
+BANK_EMPTY   := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+.PHONY: gds-tmu_pipe gds-bad-tmu_pipe
+gds-tmu_pipe: $(PIPE_GDS)
+
+$(PIPE_GDS): $(PIPE_DIR)/final.odb flow/common/gds_merge.py
+	$(PYTHON_EXE) flow/common/gds_merge.py --def $(PIPE_DIR)/final.def \
+	    --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	    --lef $(PLATFORM_DIR)/lef/$(BANK_CELL).lef \
+	    --gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds --gds $(PLATFORM_DIR)/gds/$(BANK_CELL).gds \
+	    --map $(PLATFORM_DIR)/sg13g2.map --allow-empty '$(BANK_EMPTY)' --out $@
+	$(CHECK_CELLS) --gds $@
+
+# The merge must stop when a cell keeps only its abstract: here the banks,
+# whose GDS is left out.
+gds-bad-tmu_pipe: $(PIPE_DIR)/final.odb
+	@if $(PYTHON_EXE) flow/common/gds_merge.py --def $(PIPE_DIR)/final.def \
+	        --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	        --lef $(PLATFORM_DIR)/lef/$(BANK_CELL).lef --gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
+	        --map $(PLATFORM_DIR)/sg13g2.map --out $(PIPE_DIR)/gds_bad.gds; then \
+	    echo "gds-bad-tmu_pipe: the merge passed banks without layout"; exit 1; fi
+	@echo "gds-bad-tmu_pipe: the merge stopped on the missing bank layout, as it must"
+
+# ----------------------------------------------------------------------------
+# Hand-off views with laypnr
+# ----------------------------------------------------------------------------
+
+# The views for the top, all from the final routed database: abstract,
+# Liberty and parasitics of each corner (one laypnr session a corner),
+# netlists with and without scan, constraints and GDS.
+HANDOFF_DIR     := $(PIPE_DIR)/views
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_SDC     := $(HANDOFF_DIR)/tmu_pipe.sdc
+
+.PHONY: handoff-tmu_pipe
+handoff-tmu_pipe: $(HANDOFF_DIR)/handoff.stamp
+
+$(HANDOFF_DIR)/handoff.stamp: $(PIPE_DIR)/final.odb $(PIPE_DIR)/final.v $(PIPE_GDS) \
+                              $(PIPE_FLOW_SDC) flow/tmu_pipe/views.tcl
+	mkdir -p $(HANDOFF_DIR)/logs
+	grep -v '^ *set_driving_cell' $(PIPE_FLOW_SDC) > $(HANDOFF_SDC)
+	! grep -q 'set_driving_cell' $(HANDOFF_SDC)
+	for corner in $(HANDOFF_CORNERS); do \
+	    CORNER=$$corner VIEWS_DIR=$(HANDOFF_DIR) STAGE_DB=$(PIPE_DIR)/final.odb VIEW_SDC=$(HANDOFF_SDC) \
+	        $(LAYPNR) -exit flow/tmu_pipe/views.tcl > $(HANDOFF_DIR)/logs/$$corner.log 2>&1 \
+	        || { tail -30 $(HANDOFF_DIR)/logs/$$corner.log; exit 1; }; \
+	    if grep -E -n '$(LAYPNR_FATAL)' $(HANDOFF_DIR)/logs/$$corner.log; then exit 1; fi; \
+	    test -s $(HANDOFF_DIR)/tmu_pipe_$$corner.lib; \
+	    test -s $(HANDOFF_DIR)/tmu_pipe_$$corner.spef; \
+	done
+	test -s $(HANDOFF_DIR)/tmu_pipe.lef
+	cp $(PIPE_GDS) $(HANDOFF_DIR)/tmu_pipe.gds
+	cp $(PIPE_DIR)/final.v $(HANDOFF_DIR)/tmu_pipe.v
+	cp $(PIPE_DIR)/final.noscan.v $(HANDOFF_DIR)/tmu_pipe.noscan.v
+	$(CHECK_CELLS) --netlist $(HANDOFF_DIR)/tmu_pipe.v
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Scan shift simulation with Icarus Verilog
+# ----------------------------------------------------------------------------
+
+# Every chain of the final netlist shifts all zeros and then 0011 in the mode
+# shift, with cell models from the slow Liberty. The bad case cuts one chain
+# of a copy and must fail.
+SCAN_SHIFT = $(PYTHON_EXE) scripts/scan_shift.py --top tmu_pipe --liberty $(SLOW_LIB) \
+             --macro-liberty $(BANK_SLOW) --max-chain 1200
+
+.PHONY: scan-shift-tmu_pipe scan-shift-bad-tmu_pipe
+scan-shift-tmu_pipe: $(PIPE_DIR)/final.v
+	$(SCAN_SHIFT) --netlist $< --work $(PIPE_DIR)/scan_shift
+
+scan-shift-bad-tmu_pipe: $(PIPE_DIR)/final.v
+	mkdir -p $(PIPE_DIR)/scan_shift_bad
+	$(PYTHON_EXE) tests/cases/scan_shift_cut.py $< $(PIPE_DIR)/scan_shift_bad/cut.v
+	@if $(SCAN_SHIFT) --netlist $(PIPE_DIR)/scan_shift_bad/cut.v --work $(PIPE_DIR)/scan_shift_bad; then \
+	    echo "scan-shift-bad-tmu_pipe: a netlist with a cut chain passed"; exit 1; fi
+	@echo "scan-shift-bad-tmu_pipe: the cut chain failed, as it must"
 
 # ----------------------------------------------------------------------------
 # Placed timing, mode func
@@ -225,10 +334,18 @@ ci-bad-sdc: $(PIPE_DIR)/floorplan.odb
 # Picture
 # ----------------------------------------------------------------------------
 
-# laypnr draws no picture, so OpenROAD reads the placed DEF.
-.PHONY: picture-tmu_pipe
+# laypnr draws no picture, so OpenROAD reads the DEF. The routed picture is
+# drawn at 3 um a pixel, which keeps it under 300 kB.
+.PHONY: picture-tmu_pipe picture-final-tmu_pipe
 picture-tmu_pipe: $(PIPE_DIR)/placed.odb
 	QT_QPA_PLATFORM=offscreen STAGE_DIR=$(PIPE_DIR) STAGE_IN=placed \
 	    openroad -exit flow/common/picture.tcl > $(PIPE_DIR)/logs/picture.log 2>&1 \
 	    || { tail -20 $(PIPE_DIR)/logs/picture.log; exit 1; }
 	@echo "picture: $(PIPE_DIR)/placed.png"
+
+picture-final-tmu_pipe: $(PIPE_DIR)/final.odb
+	QT_QPA_PLATFORM=offscreen STAGE_DIR=$(PIPE_DIR) STAGE_IN=final RESOLUTION=3.0 \
+	    openroad -exit flow/common/picture.tcl > $(PIPE_DIR)/logs/picture_final.log 2>&1 \
+	    || { tail -20 $(PIPE_DIR)/logs/picture_final.log; exit 1; }
+	test $$(stat -c %s $(PIPE_DIR)/final.png) -lt 307200
+	@echo "picture: $(PIPE_DIR)/final.png"
