@@ -4,9 +4,11 @@ design = "designs/tmu_pipe.json"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# The router's databases are read as DEF.
 [files]
 synth = "build/tmu_pipe/synth/tmu_pipe.v"
-def   = "build/tmu_pipe/placed.def"
+def   = "build/tmu_pipe/final.def"
+gds   = "build/tmu_pipe/tmu_pipe.gds"
 
 [[mode]]
 name = "func"
@@ -30,3 +32,7 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after global placement"
+
+# Activity for power comes from the bench's sustained workload.
+[power]
+workload = "test=workload"

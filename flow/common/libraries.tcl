@@ -21,8 +21,19 @@ read_lef $layout_lef/sg13g2_tech.lef
 read_lef $layout_lef/sg13g2_stdcell.lef
 read_lef $layout_lef/$bank_cell.lef
 
-read_liberty $platform/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $platform/sg13g2_sram/lib/${bank_cell}_slow_1p08V_125C.lib
+# CORNERS names the corners that a stage times and repairs; the banks'
+# fast view is characterized at -55 C, the cells' at -40 C.
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "slow"}]
+set cell_corner_names {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+set bank_corner_names {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
+
+define_corners {*}$corners
+foreach corner $corners {
+    read_liberty -corner $corner \
+        $platform/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $cell_corner_names $corner].lib
+    read_liberty -corner $corner \
+        $platform/sg13g2_sram/lib/${bank_cell}_[dict get $bank_corner_names $corner].lib
+}
 
 # ----------------------------------------------------------------------------
 # Approved cells
@@ -39,11 +50,34 @@ if {[llength $dont_use] == 0} {
 # Stage checkpoints
 # ----------------------------------------------------------------------------
 
+proc apply_settings {} {
+    set_dont_use $::dont_use
+    # The slow Liberty marks sg13g2_slgcp_1 dont_use, but the RTL's clock
+    # gates are that cell, so it is freed to keep repair from swapping them.
+    unset_dont_use sg13g2_slgcp_1
+    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+    if {[file exists flow/$::level/layers.tcl]} {
+        source flow/$::level/layers.tcl
+    }
+}
+
+# Behind the tree, ::clock_tree_built makes the constraints count the port
+# budgets from the registers' mean clock arrival.
 proc open_stage {name} {
     read_db $::stage_dir/$name.odb
     read_sdc $::env(SDC)
-    set_dont_use $::dont_use
-    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
+    apply_settings
+}
+
+proc report_slack {label} {
+    puts [format "%s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns (%s)" $label \
+        [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+        [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+        [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+        [sta::time_sta_ui [sta::total_negative_slack_cmd min]] $::corners]
 }
 
 proc save_stage {name} {

@@ -1,6 +1,6 @@
 # ============================================================================
 # picture.tcl
-# Layout picture of a placed stage
+# Layout picture of a placed or routed stage
 # ============================================================================
 
 set layout_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
@@ -10,4 +10,6 @@ read_lef $layout_lef/sg13g2_stdcell.lef
 read_lef $layout_lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 read_def $::env(STAGE_DIR)/$::env(STAGE_IN).def
 
-save_image -resolution 1.0 $::env(STAGE_DIR)/$::env(STAGE_IN).png
+# Microns a pixel: the routed picture is kept small enough to commit.
+set resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 1.0}]
+save_image -resolution $resolution $::env(STAGE_DIR)/$::env(STAGE_IN).png

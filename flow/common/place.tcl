@@ -31,6 +31,12 @@ if {$placed_before} {
 }
 
 estimate_parasitics -placement
+
+# Every switching port gets its own buffer, so the top sees one known pin
+# load and drive. The chains' ports take theirs once they are stitched.
+if {$placed_before} {
+    buffer_ports
+}
 repair_design
 
 # ----------------------------------------------------------------------------

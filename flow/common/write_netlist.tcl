@@ -8,7 +8,9 @@ open_stage $::env(STAGE_IN)
 
 set block [ord::get_db_block]
 
-write_verilog $stage_dir/$::env(STAGE_IN).v
+# Filler cells hold no logic and stay out of the netlists.
+set fillers {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+write_verilog -remove_cells $fillers $stage_dir/$::env(STAGE_IN).v
 
 # ----------------------------------------------------------------------------
 # Equivalence copy
@@ -28,5 +30,5 @@ foreach bterm [$block getBTerms] {
 if {$removed == 0} {
     error "write_netlist: no scan_out port found"
 }
-write_verilog $stage_dir/$::env(STAGE_IN).noscan.v
+write_verilog -remove_cells $fillers $stage_dir/$::env(STAGE_IN).noscan.v
 puts "netlist: $::env(STAGE_IN).v and a copy without $removed scan outputs"

@@ -8,8 +8,6 @@ source flow/common/libraries.tcl
 read_verilog $::env(NETLIST)
 link_design tmu_pipe
 read_sdc $::env(SDC)
-set_dont_use $dont_use
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
@@ -98,6 +96,8 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 }
 make_tracks TopMetal1 -x_offset 1.14 -x_pitch 2.28 -y_offset 1.14 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.00 -x_pitch 4.00 -y_offset 2.00 -y_pitch 4.00
+
+apply_settings
 
 # ----------------------------------------------------------------------------
 # Bank placement

@@ -1,0 +1,113 @@
+# ============================================================================
+# eco.tcl
+# Timing ECO on the routed database
+# ============================================================================
+
+set ::clock_tree_built 1
+source flow/common/libraries.tcl
+open_stage $::env(STAGE_IN)
+
+set block   [ord::get_db_block]
+set reports $stage_dir/reports
+set rules   $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+file mkdir $reports
+set_thread_count 8
+
+proc extract_all {} {
+    extract_parasitics -ext_model_file $::rules
+    write_spef $::stage_dir/eco.spef
+    foreach corner $::corners {
+        read_spef -corner $corner $::stage_dir/eco.spef
+    }
+}
+
+# Cells, places and masters on each signal net, to find the nets whose
+# wires an edit has made stale
+proc net_pins {} {
+    set pins [dict create]
+    foreach net [$::block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set members {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend members [list [$inst getName] [[$iterm getMTerm] getName] \
+                [$inst getLocation] [[$inst getMaster] getName]]
+        }
+        dict set pins [$net getName] [lsort $members]
+    }
+    return $pins
+}
+
+# ----------------------------------------------------------------------------
+# Extracted timing
+# ----------------------------------------------------------------------------
+
+extract_all
+report_slack eco
+
+set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 0.05}]
+# ECO_SETUP_TARGET asks a round for setup slack above zero, as when the
+# sign-off's extraction reads a path later than this one.
+set setup_target [expr {[info exists ::env(ECO_SETUP_TARGET)] ? $::env(ECO_SETUP_TARGET) : 0.0}]
+set failing [expr {[sta::worst_slack_cmd max] < $setup_target || [sta::worst_slack_cmd min] < 0}]
+if {!$failing} {
+    puts "eco: nothing to fix"
+}
+
+# ----------------------------------------------------------------------------
+# Repair round
+# ----------------------------------------------------------------------------
+
+proc repair_round {} {
+    global block reports hold_margin setup_target
+    # Standing cells are locked, so that only new and resized cells move, and
+    # only nets whose pins changed are routed again.
+    remove_fillers
+    set before [net_pins]
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin [expr {max(0.02, $setup_target)}]
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
+    set after [net_pins]
+    set touched 0
+    dict for {name members} $after {
+        if {[dict exists $before $name] && [dict get $before $name] eq $members} continue
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr touched
+    }
+    puts "eco: $touched nets routed again"
+    global_route -end_incremental
+
+    detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+    set antenna_nets [check_antennas -report_file $reports/antenna_eco.rpt]
+    puts "antenna: $antenna_nets violations after the ECO"
+
+    filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+    global_connect
+    check_placement -verbose
+
+    extract_all
+    report_slack eco
+}
+
+if {$failing} {
+    repair_round
+}
+
+save_stage $::env(STAGE_OUT)
