@@ -12,6 +12,7 @@ Run     Level        Commit    Stage       WNS (ns)   TNS (ns)      Hold (ns)  O
 R01     tmu_pipe     a6ecc2a   synthesis   +0.09      0             -          -         -      641,565
 R02     tmu_pipe     a6ecc2a   placement   +0.932     0             -0.680     -         -      346,841 cells
 R03     pegasus_tmu  ca686df   placement   -10.86     -3,211.75     -          -         -      601,379 cells
+R04     tmu_pipe     db86287   sign-off    +1.197     0             +0.050     1 edge    0      340,990 cells
 ======  ===========  ========  ==========  =========  ============  =========  ========  =====  ==============
 
 R01 is the width-2 synthesis, and R02 the width-4 placement made before the
