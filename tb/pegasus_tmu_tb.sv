@@ -308,6 +308,7 @@ module pegasus_tmu_tb;
   // ==========================================================================
 
   realtime core_rise_time;
+  logic    core_clock_stopped;
 
   // Split each period into whole picoseconds so that the mean period is exact
   task automatic run_clock(input real period, input real phase, input bit is_core);
@@ -318,6 +319,8 @@ module pegasus_tmu_tb;
     high_ps   = period_ps / 2;
     #(phase);
     forever begin
+      if (is_core && core_clock_stopped)
+        wait (!core_clock_stopped);
       if (is_core) begin
         core_rise_time = $realtime;
         core_clk       = 1'b1;
@@ -344,6 +347,7 @@ module pegasus_tmu_tb;
 
   // Outputs stay quiet in reset and for two core cycles after its release.
   // From a random start a flop may only reset at the first clock edge, so judging begins after it.
+  // Test mode bypasses the reset stages, so there only the reset itself is judged.
   always @(posedge core_clk) begin
     if (!core_rst_n)
       core_release_cycles <= 0;
@@ -352,7 +356,7 @@ module pegasus_tmu_tb;
     if (!core_rst_n)
       core_reset_acted <= 1'b1;
 
-    if (core_reset_acted && (!core_rst_n || core_release_cycles < 2)) begin
+    if (core_reset_acted && (!core_rst_n || (core_release_cycles < 2 && !test_mode))) begin
       if (span_ready)
         fail("span_ready high in core reset or in the two cycles after it");
       if (axi_arvalid)
@@ -761,7 +765,9 @@ module pegasus_tmu_tb;
   int          burst_beat;
   int          burst_total;
   int          burst_delay;
+  int          burst_delay_limit;
   int          beats_taken;
+  int          bursts_ended;
   logic        ar_held;
   logic [39:0] ar_held_value;
 
@@ -800,6 +806,8 @@ module pegasus_tmu_tb;
         burst_beat++;
         if (burst_beat == burst_total)
           burst_active = 1'b0;
+        if (axi_rlast)
+          bursts_ended++;
       end
 
       // Request taken
@@ -825,7 +833,7 @@ module pegasus_tmu_tb;
         burst.length  = axi_arlen;
         burst_active  = 1'b1;
         burst_beat    = 0;
-        burst_delay   = random_below(4);
+        burst_delay   = random_below(burst_delay_limit);
         case (int'(burst.fault))
           FAULT_SHORT: burst_total = int'(burst.fault_beat) + 1;
           FAULT_LONG:  burst_total = int'(burst.length) + 3;
@@ -1211,6 +1219,17 @@ module pegasus_tmu_tb;
     core_rst_n = 1'b1;
   endtask
 
+  // No core clock edge falls inside this reset, so only the asynchronous reset clears the core
+  task automatic core_reset_clock_stopped(input realtime length);
+    leave_core_edge();
+    core_clock_stopped = 1'b1;
+    core_rst_n         = 1'b0;
+    #(length);
+    core_rst_n = 1'b1;
+    #(core_period / 2.0);
+    core_clock_stopped = 1'b0;
+  endtask
+
   task automatic fabric_reset(input realtime length);
     fabric_rst_n = 1'b0;
     #(length);
@@ -1297,6 +1316,11 @@ module pegasus_tmu_tb;
   // ==========================================================================
 
   task automatic test_reload();
+    m_desc_t     corner;
+    logic [23:0] flat [3][3];
+    logic [31:0] spans;
+    logic [31:0] data;
+
     pix_ready_percent = 80;
     span_gap_percent  = 10;
     start_traffic();
@@ -1332,6 +1356,44 @@ module pegasus_tmu_tb;
     load_count_expected = 32'h0000_0100;
     random_primitives(1, 4);
     quiet_check();
+
+    // Busy while a span is in setup and the stepper has not started.
+    // With pix_ready low the span's pixels stay in the unit, so busy holds past the read.
+    for (int delay = 0; delay < 4; delay++) begin
+      wait_quiet();
+      pix_ready_percent = 0;
+      spans = span_count_expected;
+      send(span_beat(random_below(1000), random_below(700), 64, 1'b0, PHASE_NONE));
+      wait (span_count_expected != spans);
+      #(2.5 * real'(delay));
+      ahb_read_okay(REG_STATUS, data);
+      if (data[2] !== 1'b1)
+        fail($sformatf("STATUS reads %h with a span in setup", data));
+      pix_ready_percent = 80;
+    end
+    wait_quiet();
+
+    // A LOAD right behind a span waits for the pipes to empty. Every pixel
+    // takes texel (0, 0), the first word that a fast load rewrites. A span of
+    // one pixel leaves only lane 0 with a credit out.
+    arready_percent   = 100;
+    rvalid_percent    = 100;
+    burst_delay_limit = 1;
+    for (int c = 0; c < 3; c++)
+      for (int k = 0; k < 3; k++)
+        flat[c][k] = 24'd0;
+    flat[2][2] = power_float(0, 16'h0000);
+    corner = make_desc(29'h0000_7000, 0, 3, 3, 1, 1'b1, 1'b1);
+    load_texture(corner, 33);
+    send_planes(flat);
+    for (int k = 0; k < 4; k++) begin
+      send(span_beat(random_below(1000), random_below(700), (k < 2) ? 1 : 64, k[0], PHASE_NONE));
+      corner.base = 29'h0000_6000 + 29'(k * 'h400);
+      load_texture(corner, 34 + k);
+    end
+    send(span_beat(random_below(1000), random_below(700), 64, 1'b0, PHASE_NONE));
+    quiet_check();
+    burst_delay_limit = 4;
   endtask
 
   // ==========================================================================
@@ -1574,6 +1636,7 @@ module pegasus_tmu_tb;
     logic [31:0] data;
     logic [23:0] coef [3][3];
     int          reset_beats [6];
+    int          bursts;
 
     reset_beats = '{0, 1, 100, 255, 256, 600};
     desc = make_desc(29'h0000_0F00, 0, 6, 5, 7, 1'b0, 1'b0);
@@ -1656,6 +1719,27 @@ module pegasus_tmu_tb;
     random_primitives(2, 6);
     quiet_check();
     clear_errors();
+
+    // Test mode takes every reset straight from the port: a core reset in
+    // mid-traffic, then one with the clock stopped right after an RLAST beat
+    test_mode = 1'b1;
+    load_texture(make_desc(29'h0000_0A00, 1, 4, 4, 3, 1'b0, 1'b0), 75);
+    wait_quiet();
+    random_primitives(2, 8);
+    repeat (random_range(30, 80)) @(posedge core_clk);
+    core_reset(RESET_LENGTH);
+    random_planes(coef);
+    send_planes(coef);
+    send(span_beat(9, 4, 40, 1'b1, PHASE_NONE));
+    bursts = bursts_ended;
+    load_texture(desc, 76);
+    wait (bursts_ended != bursts);
+    #(1.0);
+    core_reset_clock_stopped(RESET_LENGTH);
+    load_texture(desc, 77);
+    random_primitives(2, 6);
+    quiet_check();
+    test_mode = 1'b0;
   endtask
 
   // ==========================================================================
@@ -1787,7 +1871,10 @@ module pegasus_tmu_tb;
     arready_percent   = 100;
     rvalid_percent    = 100;
     burst_active      = 1'b0;
+    burst_delay_limit = 4;
     beats_taken       = 0;
+    bursts_ended      = 0;
+    core_clock_stopped = 1'b0;
     pix_held          = 1'b0;
     ar_held           = 1'b0;
     core_release_cycles = 0;

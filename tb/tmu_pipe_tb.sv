@@ -75,11 +75,15 @@ module tmu_pipe_tb;
     .test_mode     (test_mode)
   );
 
+  // The clock stops low while clock_stopped is set
+  logic clock_stopped = 1'b0;
+
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     forever begin
       #(period_ns / 2.0);
-      core_clk = ~core_clk;
+      if (core_clk || !clock_stopped)
+        core_clk = ~core_clk;
     end
   end
 
@@ -272,6 +276,23 @@ module tmu_pipe_tb;
     issue_queue.delete();
     idle(cycles);
     core_rst_n = 1'b1;
+    idle(4);
+  endtask
+
+  // No clock edge falls inside this reset, so only the asynchronous reset can drop the pixels in flight
+  task automatic apply_reset_clock_stopped();
+    @(negedge core_clk);
+    #(period_ns / 4.0);
+    clock_stopped = 1'b1;
+    core_rst_n = 1'b0;
+    in_valid = 1'b0;
+    ld_valid = 1'b0;
+    expected_queue.delete();
+    issue_queue.delete();
+    #(100.0 + period_ns);
+    core_rst_n = 1'b1;
+    #(period_ns);
+    clock_stopped = 1'b0;
     idle(4);
   endtask
 
@@ -613,6 +634,21 @@ module tmu_pipe_tb;
       apply_reset(reset_cycles);
       random_spans(6, 50);
     end
+
+    // Test mode takes the reset straight from the port, with the clock running and stopped.
+    // Bilinear pixels at the full rate fill every other stage, so two phases cover them all.
+    test_mode = 1'b1;
+    for (int window = 0; window < 6; window++) begin
+      load_window(random_descriptor(), 20 + window);
+      random_spans(3, 0);
+      idle(window % 2);
+      if (window < 2)
+        apply_reset(reset_cycles);
+      else
+        apply_reset_clock_stopped();
+      random_spans(3, 50);
+    end
+    test_mode = 1'b0;
   endtask
 
   task automatic run_random();
