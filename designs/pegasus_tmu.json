@@ -25,14 +25,35 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 7.299, "target_ns": 7.299},
-    {"port": "fabric_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 7.299,
+      "target_ns": 7.299
+    },
+    {
+      "port": "fabric_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "fabric_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "fabric_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "pegasus_tmu_tb",
-    "files": ["model/tmu_model_pkg.sv", "tb/pegasus_tmu_tb.sv"],
+    "files": [
+      "model/tmu_model_pkg.sv",
+      "tb/pegasus_tmu_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 6,
@@ -51,9 +72,20 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/tmu_model_pkg.sv",
-  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "tmu_pipe"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": null,
+  "flow": {
+    "config": "tools/pegasus_tmu.mk",
+    "sdc": [
+      "constraints/pegasus_tmu_func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -211,7 +211,8 @@ beat holds one to four pixels under its lane mask, and never pixels of two
 spans. Lane k holds pixel 4n + k of the span for the n-th beat of the span,
 in ``pix_data[40k+39:40k]``, and lanes outside ``pix_mask`` are zero. The
 last beat of a span has ``pix_end`` set. Once ``pix_valid`` is high, it and
-the beat hold until ``pix_ready`` is high. ``pix_ready`` may stay low for any
+the beat hold until ``pix_ready`` is high. ``pix_data`` has no reset value and is
+defined only while ``pix_valid`` is high. ``pix_ready`` may stay low for any
 time. The unit then stops issuing pixels when a pipe's credits run out (the
 specification, section 6.2), and loses none.
 
@@ -297,7 +298,9 @@ Register       Outcome
 =============  ========================================================
 ERROR          a hardware set wins over a write of one to clear it
 counters       the written value is loaded, and that cycle's increment
-               is lost
+               is lost. PIXEL_COUNT counts a pixel beat one cycle after
+               its acceptance, so the beat lost is the one accepted in
+               the cycle before the write takes effect
 CONTROL.hold   a beat already in the skid buffer still executes
 =============  ========================================================
 
@@ -320,13 +323,17 @@ request and answers every transfer with ERROR.
 
 The minimum length of each reset, alone or with the other, is 100 ns.
 
-While ``core_rst_n`` is low and for two core cycles after its release,
-``span_ready``, ``axi_arvalid`` and ``axi_rready`` are low, every pipe and
-FIFO is empty, the window is invalid, and the coefficients and registers
-return to their reset values. ``core_rst_n`` is also the AXI link's reset, so
+While ``core_rst_n`` is low, ``span_ready``, ``axi_arvalid`` and
+``axi_rready`` are low, every pipe and FIFO is empty, the window is invalid,
+and the coefficients and registers return to their reset values. Counting
+the first rising edge of ``core_clk`` after ``core_rst_n`` rises as edge 1,
+``span_ready`` rises at edge 4, or at edge 5 when the release falls within
+the synchronizer's setup window, and the other outputs stay low at least as
+long. With ``test_mode`` = 1 the reset synchronizer and stages are bypassed,
+and ``span_ready`` may rise at edge 1. ``core_rst_n`` is also the AXI link's reset, so
 no read beat is owed across a core reset. An AHB access gets an ERROR
 response from the time the fabric side sees the core reset through its
-synchronizer until it sees the release, which is three core cycles and two
+synchronizer until it sees the release, at most four core cycles and three
 fabric cycles after ``core_rst_n`` rises.
 
 While ``fabric_rst_n`` is low no AHB transfer starts, because it is the AHB

@@ -430,31 +430,44 @@ step whatever its lanes.
 
 Each pipe has a return FIFO in ``tmu_merge`` and a credit counter in the
 stepper that starts at the FIFO depth. A credit is taken when a pixel is
-issued, and returned one cycle after the FIFO entry is popped. The loop,
-counted cycle by cycle, is listed below for a pipe latency of 22.
+issued. The loop, counted cycle by cycle for a pipe latency of 22, is listed
+below.
 
-=========================================  ======
-Step                                       Cycles
-=========================================  ======
-stepper issue into the dispatch register   1
-pipe, ``in_valid`` to ``out_valid``        22
-return FIFO write                          1
-pop to the output register                 1
-registered credit return                   1
-=========================================  ======
+======  ============================================================
+Cycle   Event
+======  ============================================================
+0       stepper issue, credit taken
+1       dispatch register, ``in_valid`` at the pipe
+23      ``out_valid``
+24      pixel stored in the return FIFO
+25      pixel in the lane's head register, pop decided in the centre
+26      credit register
+27      credit usable by the stepper
+======  ============================================================
 
-The loop is 26 cycles, so each return FIFO has 26 entries of 40 bits and a
-pipe never waits for a credit at one pixel per cycle while ``pix_ready`` is
-high. A pipe of shorter latency needs no change.
+The loop is 27 cycles. At ``FILTER_TEXELS`` = 2 a pipe takes a pixel at most
+every second cycle, so it needs 14 credits for the full rate, and the FIFO of
+26 entries of 40 bits leaves 12 spare. At ``FILTER_TEXELS`` = 4 the same FIFO
+would give 26/27 of the rate, 96%. The head-register cycle was added to keep
+the 26-to-1 select out of the paths across the east spine (design review,
+finding D1).
 
 6.3 Merge
 ---------
 
+Each lane's return FIFO lies beside its pipe's east edge. Its entries are
+written through one clock gate each, and a one-hot read pointer selects the
+entry that fills the lane's two head registers. Every path from a lane to
+the merge centre at mid-height runs from register to register. The centre
+takes a lane's first head register, or its second while the pop for that
+lane is still one cycle away.
+
 The merge keeps the lane mask and a span-end flag of each issued step in a
 step FIFO of 26 entries. It pops the oldest step when every pipe in its mask
-has a pixel at the head of its return FIFO and the output register is free or
-being emptied. The output beat carries the step's pixels in their lanes, zero
-in the lanes outside the mask, the mask and the span-end flag.
+has a pixel in its head register. A skid register ahead of the output
+register keeps ``pix_ready`` out of the pop decision. The output beat carries
+the step's pixels in their lanes, zero in the lanes outside the mask, the
+mask and the span-end flag.
 
 7 Clocks, Resets and Modes
 ==========================
@@ -481,8 +494,12 @@ between them (interface document, section 5.3).
 ``core_rst_n`` and ``fabric_rst_n`` are asserted low asynchronously and
 released through ``tmu_reset_sync`` in their own domain. Each pipe receives
 the released core reset through one ``tmu_reset_stage`` in the top and
-registers it once more in its own ``tmu_reset_stage``, so a pipe leaves reset
-two cycles after the top. The minimum reset length of 100 ns (interface
+registers it once more in its own ``tmu_reset_stage``. The released core
+reset reaches about 9,000 flops, so it is registered once more in the top
+before it reaches them: ``u_north_reset`` serves the AHB bridge's core side,
+the registers and the AXI reader, and ``u_span_reset`` the span input, setup,
+stepper and merge. The pipes' reset stages take ``u_span_reset``'s output, so
+a pipe leaves reset two cycles after the logic that feeds it. The minimum reset length of 100 ns (interface
 document, section 6) covers the two synchronizer stages of the other domain
 and the bridge handshake, which needs at most three fabric cycles and three
 core cycles to see the other side's reset and return to idle.

@@ -62,6 +62,8 @@ module pegasus_tmu
   // The assertions sample the reset
   /* verilator lint_off SYNCASYNCNET */
   logic                    core_reset_n;
+  logic                    north_reset_n;
+  logic                    span_reset_n;
   /* verilator lint_on SYNCASYNCNET */
   logic                    fabric_reset_n;
   logic [LANES-1:0]        pipe_reset_n;
@@ -182,30 +184,46 @@ module pegasus_tmu
     .rst_sync_n (fabric_reset_n)
   );
 
-  tmu_reset_stage u_pipe0_reset (
+  // The released core reset reaches about 9,000 flops. One register stage
+  // per spine region keeps each recovery path inside its region.
+  tmu_reset_stage u_north_reset (
     .clk         (core_clk),
     .rst_n       (core_reset_n),
+    .test_mode   (test_mode),
+    .rst_stage_n (north_reset_n)
+  );
+
+  tmu_reset_stage u_span_reset (
+    .clk         (core_clk),
+    .rst_n       (core_reset_n),
+    .test_mode   (test_mode),
+    .rst_stage_n (span_reset_n)
+  );
+
+  tmu_reset_stage u_pipe0_reset (
+    .clk         (core_clk),
+    .rst_n       (span_reset_n),
     .test_mode   (test_mode),
     .rst_stage_n (pipe_reset_n[0])
   );
 
   tmu_reset_stage u_pipe1_reset (
     .clk         (core_clk),
-    .rst_n       (core_reset_n),
+    .rst_n       (span_reset_n),
     .test_mode   (test_mode),
     .rst_stage_n (pipe_reset_n[1])
   );
 
   tmu_reset_stage u_pipe2_reset (
     .clk         (core_clk),
-    .rst_n       (core_reset_n),
+    .rst_n       (span_reset_n),
     .test_mode   (test_mode),
     .rst_stage_n (pipe_reset_n[2])
   );
 
   tmu_reset_stage u_pipe3_reset (
     .clk         (core_clk),
-    .rst_n       (core_reset_n),
+    .rst_n       (span_reset_n),
     .test_mode   (test_mode),
     .rst_stage_n (pipe_reset_n[3])
   );
@@ -241,13 +259,9 @@ module pegasus_tmu
   // Registers
   // ==========================================================================
 
-  assign pixel_increment = (pix_valid && pix_ready)
-                         ? 3'(pix_mask[0]) + 3'(pix_mask[1]) + 3'(pix_mask[2]) + 3'(pix_mask[3])
-                         : 3'd0;
-
   tmu_regs u_regs (
     .clk                (core_clk),
-    .rst_n              (core_reset_n),
+    .rst_n              (north_reset_n),
     .bridge_request     (bridge_request),
     .bridge_address     (bridge_address),
     .bridge_write       (bridge_write),
@@ -279,7 +293,7 @@ module pegasus_tmu
 
   tmu_span_in u_span_in (
     .clk        (core_clk),
-    .rst_n      (core_reset_n),
+    .rst_n      (span_reset_n),
     .hold       (hold),
     .span_valid (span_valid),
     .span_ready (span_ready),
@@ -292,7 +306,7 @@ module pegasus_tmu
 
   tmu_span_setup u_span_setup (
     .clk             (core_clk),
-    .rst_n           (core_reset_n),
+    .rst_n           (span_reset_n),
     .beat_valid      (beat_valid),
     .beat_ready      (beat_ready),
     .beat_data       (beat_data),
@@ -330,7 +344,7 @@ module pegasus_tmu
 
   tmu_stepper u_stepper (
     .clk             (core_clk),
-    .rst_n           (core_reset_n),
+    .rst_n           (span_reset_n),
     .span_valid      (setup_valid),
     .span_ready      (setup_ready),
     .span_s0         (setup_s0),
@@ -379,7 +393,7 @@ module pegasus_tmu
 
   tmu_axi_reader u_axi_reader (
     .clk             (core_clk),
-    .rst_n           (core_reset_n),
+    .rst_n           (north_reset_n),
     .load_start      (load_start),
     .load_base       (load_base),
     .load_format     (load_format),
@@ -554,21 +568,23 @@ module pegasus_tmu
   // ==========================================================================
 
   tmu_merge u_merge (
-    .clk           (core_clk),
-    .rst_n         (core_reset_n),
-    .scan_en       (scan_en),
-    .return_valid  (return_valid),
-    .return_pixel  (return_pixel),
-    .step_valid    (step_valid),
-    .step_mask     (step_mask),
-    .step_end      (step_end),
-    .pix_valid     (pix_valid),
-    .pix_ready     (pix_ready),
-    .pix_data      (pix_data),
-    .pix_mask      (pix_mask),
-    .pix_end       (pix_end),
-    .credit_return (credit_return),
-    .busy          (merge_busy)
+    .clk             (core_clk),
+    .rst_n           (core_reset_n),
+    .test_mode       (test_mode),
+    .scan_en         (scan_en),
+    .return_valid    (return_valid),
+    .return_pixel    (return_pixel),
+    .step_valid      (step_valid),
+    .step_mask       (step_mask),
+    .step_end        (step_end),
+    .pix_valid       (pix_valid),
+    .pix_ready       (pix_ready),
+    .pix_data        (pix_data),
+    .pix_mask        (pix_mask),
+    .pix_end         (pix_end),
+    .credit_return   (credit_return),
+    .pixel_increment (pixel_increment),
+    .busy            (merge_busy)
   );
 
 endmodule

@@ -8,6 +8,7 @@ module tmu_merge
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    test_mode,
   input  logic                    scan_en,
 
   // Pipe returns
@@ -28,6 +29,7 @@ module tmu_merge
 
   // Credits and state
   output logic [LANES-1:0]        credit_return,
+  output logic [2:0]              pixel_increment,
   output logic                    busy
 );
 
@@ -37,29 +39,68 @@ module tmu_merge
   localparam logic [POINTER_BITS-1:0] LAST_ENTRY = POINTER_BITS'(RETURN_DEPTH - 1);
   localparam logic [COUNT_BITS-1:0]   FULL_COUNT = COUNT_BITS'(RETURN_DEPTH);
 
-  // Return FIFOs
+  // Lane side, beside each pipe
+  // The assertions sample the reset
+  /* verilator lint_off SYNCASYNCNET */
+  logic [LANES-1:0]        lane_reset_n;
+  logic                    merge_reset_n;
+  /* verilator lint_on SYNCASYNCNET */
   logic [39:0]             return_entry   [LANES][RETURN_DEPTH];
   logic [POINTER_BITS-1:0] return_write   [LANES];
-  logic [POINTER_BITS-1:0] return_read    [LANES];
-  logic [COUNT_BITS-1:0]   return_count   [LANES];
-  logic [LANES-1:0]        return_present;
-  logic [LANES-1:0]        return_pop;
-  logic [39:0]             return_head    [LANES];
+  logic [RETURN_DEPTH-1:0] read_select    [LANES];
+  logic [39:0]             stored_head    [LANES];
+  logic [COUNT_BITS-1:0]   return_stored  [LANES];
+  logic [LANES-1:0]        stored_take;
+  logic [LANES-1:0]        first_valid;
+  logic [LANES-1:0]        second_valid;
+  logic [39:0]             first_pixel    [LANES];
+  logic [39:0]             second_pixel   [LANES];
+  logic [LANES-1:0]        returned;
+
+  // Centre, at mid-height
+  logic [COUNT_BITS-1:0]   lane_count     [LANES];
+  logic [LANES-1:0]        lane_present;
+  logic [LANES-1:0]        lane_pop;
+  logic [LANES-1:0]        popped;
+  logic [39:0]             lane_head      [LANES];
 
   // Step FIFO
   logic [LANES:0]          step_entry     [RETURN_DEPTH];
   logic [POINTER_BITS-1:0] step_write;
   logic [POINTER_BITS-1:0] step_read;
-  logic [COUNT_BITS-1:0]   step_count;
+  logic [COUNT_BITS-1:0]   step_stored;
+  logic                    step_load;
+  logic                    step_head_valid;
   logic [LANES-1:0]        head_mask;
   logic                    head_end;
-  logic                    step_present;
 
+  // Output register and skid register
   logic                    pop;
+  logic                    output_free;
+  logic [159:0]            beat_data;
+  logic                    skid_valid;
+  logic [159:0]            skid_data;
+  logic [LANES-1:0]        skid_mask;
+  logic                    skid_end;
 
-  // Return entries
-  // Each entry has its own clock gate and no hold multiplexer.
+  // ==========================================================================
+  // Lanes
+  // ==========================================================================
+
+  // Each lane shows its two oldest pixels in the first and second head
+  // registers. The centre takes the first, or the second while a pop of the
+  // lane is on its way (popped), so both directions across the spine run
+  // from register to register and the 26-entry select stays in the lane.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+
+    tmu_reset_stage u_reset (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .test_mode   (test_mode),
+      .rst_stage_n (lane_reset_n[lane])
+    );
+
+    // Entries, each behind its own clock gate and without a hold multiplexer
     for (genvar entry = 0; entry < RETURN_DEPTH; entry++) begin : g_entry
       logic        entry_clk;
 
@@ -79,30 +120,106 @@ module tmu_merge
       assign return_entry[lane][entry] = stored;
     end
 
-    assign return_present[lane] = (return_count[lane] != '0);
-    assign return_head[lane]    = return_entry[lane][return_read[lane]];
-    assign return_pop[lane]     = pop && head_mask[lane];
+    // Oldest stored entry, by a one-hot read pointer
+    always_comb begin
+      stored_head[lane] = 40'd0;
+      for (int entry = 0; entry < RETURN_DEPTH; entry++) begin
+        stored_head[lane] = stored_head[lane] | ({40{read_select[lane][entry]}} & return_entry[lane][entry]);
+      end
+    end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        return_write[lane] <= '0;
-        return_read[lane]  <= '0;
-        return_count[lane] <= '0;
+    // The entries refill whichever head register is free once the pop on
+    // its way has moved the second pixel forward.
+    assign stored_take[lane] = (return_stored[lane] != '0) && (popped[lane] || !second_valid[lane]);
+
+    // Head registers
+    always_ff @(posedge clk) begin
+      if (popped[lane]) begin
+        if (second_valid[lane]) begin
+          first_pixel[lane] <= second_pixel[lane];
+          second_pixel[lane] <= stored_head[lane];
+        end else begin
+          first_pixel[lane] <= stored_head[lane];
+        end
+      end else if (!first_valid[lane]) begin
+        first_pixel[lane] <= stored_head[lane];
+      end else if (!second_valid[lane]) begin
+        second_pixel[lane] <= stored_head[lane];
+      end
+    end
+
+    // Pointers and head flags
+    always_ff @(posedge clk or negedge lane_reset_n[lane]) begin
+      if (!lane_reset_n[lane]) begin
+        return_write[lane]  <= '0;
+        read_select[lane]   <= RETURN_DEPTH'(1);
+        return_stored[lane] <= '0;
+        first_valid[lane]   <= 1'b0;
+        second_valid[lane]  <= 1'b0;
+        returned[lane]      <= 1'b0;
       end else begin
         if (return_valid[lane]) begin
           return_write[lane] <= (return_write[lane] == LAST_ENTRY) ? '0 : return_write[lane] + 1'b1;
         end
-        if (return_pop[lane]) begin
-          return_read[lane] <= (return_read[lane] == LAST_ENTRY) ? '0 : return_read[lane] + 1'b1;
+        if (stored_take[lane]) begin
+          read_select[lane] <= {read_select[lane][RETURN_DEPTH-2:0], read_select[lane][RETURN_DEPTH-1]};
         end
-        return_count[lane] <= return_count[lane] + COUNT_BITS'(return_valid[lane]) - COUNT_BITS'(return_pop[lane]);
+        return_stored[lane] <= return_stored[lane] + COUNT_BITS'(return_valid[lane]) - COUNT_BITS'(stored_take[lane]);
+        if (popped[lane]) begin
+          if (second_valid[lane]) begin
+            second_valid[lane] <= stored_take[lane];
+          end else begin
+            first_valid[lane] <= stored_take[lane];
+          end
+        end else if (!first_valid[lane]) begin
+          first_valid[lane] <= stored_take[lane];
+        end else if (!second_valid[lane]) begin
+          second_valid[lane] <= stored_take[lane];
+        end
+        returned[lane] <= return_valid[lane];
       end
     end
 
     always_ff @(posedge clk) begin
-      if (rst_n) begin
-        assert (!(return_valid[lane] && return_count[lane] == FULL_COUNT && !return_pop[lane]));
-        assert (!(return_pop[lane] && !return_present[lane]));
+      if (lane_reset_n[lane]) begin
+        assert (!(return_valid[lane] && return_stored[lane] == FULL_COUNT));
+        assert (!(popped[lane] && !first_valid[lane]));
+        assert (!(second_valid[lane] && !first_valid[lane]));
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Centre
+  // ==========================================================================
+
+  tmu_reset_stage u_reset (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .rst_stage_n (merge_reset_n)
+  );
+
+  // Pixels known to be in a lane. A return is counted one cycle after its
+  // FIFO write, by which time it has reached a head register.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_count
+    assign lane_present[lane] = (lane_count[lane] != '0);
+    assign lane_pop[lane]     = pop && head_mask[lane];
+    assign lane_head[lane]    = popped[lane] ? second_pixel[lane] : first_pixel[lane];
+
+    always_ff @(posedge clk or negedge merge_reset_n) begin
+      if (!merge_reset_n) begin
+        lane_count[lane] <= '0;
+        popped[lane]     <= 1'b0;
+      end else begin
+        lane_count[lane] <= lane_count[lane] + COUNT_BITS'(returned[lane]) - COUNT_BITS'(lane_pop[lane]);
+        popped[lane]     <= lane_pop[lane];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (merge_reset_n) begin
+        assert (!(lane_pop[lane] && !(popped[lane] ? second_valid[lane] : first_valid[lane])));
       end
     end
   end
@@ -114,64 +231,113 @@ module tmu_merge
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      step_write <= '0;
-      step_read  <= '0;
-      step_count <= '0;
+  assign step_load = (!step_head_valid || pop) && (step_stored != '0);
+
+  always_ff @(posedge clk) begin
+    if (step_load) begin
+      {head_end, head_mask} <= step_entry[step_read];
+    end
+  end
+
+  always_ff @(posedge clk or negedge merge_reset_n) begin
+    if (!merge_reset_n) begin
+      step_write      <= '0;
+      step_read       <= '0;
+      step_stored     <= '0;
+      step_head_valid <= 1'b0;
     end else begin
       if (step_valid) begin
         step_write <= (step_write == LAST_ENTRY) ? '0 : step_write + 1'b1;
       end
-      if (pop) begin
+      if (step_load) begin
         step_read <= (step_read == LAST_ENTRY) ? '0 : step_read + 1'b1;
       end
-      step_count <= step_count + COUNT_BITS'(step_valid) - COUNT_BITS'(pop);
+      step_stored <= step_stored + COUNT_BITS'(step_valid) - COUNT_BITS'(step_load);
+      if (step_load) begin
+        step_head_valid <= 1'b1;
+      end else if (pop) begin
+        step_head_valid <= 1'b0;
+      end
     end
   end
 
-  assign step_present = (step_count != '0);
-  assign head_mask    = step_entry[step_read][LANES-1:0];
-  assign head_end     = step_entry[step_read][LANES];
+  // Pop
+  // The skid register takes the beat popped while the output is held, so
+  // pix_ready reaches only the output stage and never the lanes.
+  assign pop = step_head_valid
+            && ((lane_present & head_mask) == head_mask)
+            && !skid_valid;
 
-  // Output pop
-  assign pop = step_present
-            && ((return_present & head_mask) == head_mask)
-            && (!pix_valid || pix_ready);
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      beat_data[40*lane +: 40] = head_mask[lane] ? lane_head[lane] : 40'd0;
+    end
+  end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  assign output_free = !pix_valid || pix_ready;
+
+  // Output and skid registers
+  // pix_data has no reset, because pix_valid qualifies it and its 160 reset
+  // pins made the recovery path the longest of the merge.
+  always_ff @(posedge clk or negedge merge_reset_n) begin
+    if (!merge_reset_n) begin
       pix_valid     <= 1'b0;
       pix_mask      <= '0;
       pix_end       <= 1'b0;
+      skid_valid    <= 1'b0;
       credit_return <= '0;
     end else begin
-      if (pop) begin
-        pix_valid <= 1'b1;
-        pix_mask  <= head_mask;
-        pix_end   <= head_end;
-      end else if (pix_ready) begin
-        pix_valid <= 1'b0;
+      if (output_free) begin
+        pix_valid <= skid_valid || pop;
+        if (skid_valid) begin
+          pix_mask <= skid_mask;
+          pix_end  <= skid_end;
+        end else if (pop) begin
+          pix_mask <= head_mask;
+          pix_end  <= head_end;
+        end
+        skid_valid <= 1'b0;
+      end else if (pop) begin
+        skid_valid <= 1'b1;
       end
-      credit_return <= return_pop;
+      credit_return <= lane_pop;
     end
   end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pix_data <= '0;
-    end else if (pop) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        pix_data[40*lane +: 40] <= head_mask[lane] ? return_head[lane] : 40'd0;
-      end
-    end
-  end
-
-  assign busy = step_present || pix_valid;
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(step_valid && step_count == FULL_COUNT && !pop));
+    if (output_free && skid_valid) begin
+      pix_data <= skid_data;
+    end else if (output_free && pop) begin
+      pix_data <= beat_data;
+    end
+  end
+
+  // Pixels taken by the port, registered beside it, because pix_ready
+  // arrives late and the counter lies at the far end of the die.
+  always_ff @(posedge clk or negedge merge_reset_n) begin
+    if (!merge_reset_n) begin
+      pixel_increment <= 3'd0;
+    end else if (pix_valid && pix_ready) begin
+      pixel_increment <= 3'(pix_mask[0]) + 3'(pix_mask[1]) + 3'(pix_mask[2]) + 3'(pix_mask[3]);
+    end else begin
+      pixel_increment <= 3'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!output_free && pop) begin
+      skid_data <= beat_data;
+      skid_mask <= head_mask;
+      skid_end  <= head_end;
+    end
+  end
+
+  assign busy = (step_stored != '0) || step_head_valid || skid_valid || pix_valid;
+
+  always_ff @(posedge clk) begin
+    if (merge_reset_n) begin
+      assert (!(step_valid && step_stored == FULL_COUNT));
+      assert (!(pop && skid_valid));
     end
   end
 

@@ -68,6 +68,7 @@ module tmu_regs (
   logic [4:0]  error_bits;
   logic [4:0]  error_set;
   logic [31:0] pixel_count;
+  logic        pixel_written;
   logic [31:0] span_count;
   logic [31:0] load_count;
   logic        held;
@@ -167,16 +168,21 @@ module tmu_regs (
   end
 
   // Counters
-  // A write loads the counter and that cycle's increment is lost.
+  // A write loads the counter and that cycle's increment is lost. The pixel
+  // increment arrives one cycle late, so the one after a write is dropped
+  // and the count runs one cycle behind the port.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pixel_count <= 32'd0;
-      span_count  <= 32'd0;
-      load_count  <= 32'd0;
+      pixel_written <= 1'b0;
+      pixel_count   <= 32'd0;
+      span_count    <= 32'd0;
+      load_count    <= 32'd0;
     end else begin
+      pixel_written <= write_strobe && offset == OFFSET_PIXEL_COUNT;
+
       if (write_strobe && offset == OFFSET_PIXEL_COUNT) begin
         pixel_count <= bridge_write_data;
-      end else begin
+      end else if (!pixel_written) begin
         pixel_count <= pixel_count + {29'd0, pixel_increment};
       end
 

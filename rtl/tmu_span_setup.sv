@@ -91,6 +91,7 @@ module tmu_span_setup
 
   // Schedule
   logic [3:0]  step;
+  logic [11:0] step_is [3];
   logic        handoff;
   logic        engine_free;
 
@@ -102,6 +103,8 @@ module tmu_span_setup
   logic        stage_zero     [3];
   logic        stage_sign     [3];
   logic [7:0]  stage_exp_sum  [3];
+  logic [24:0] stage_low      [3];
+  logic [25:0] stage_high     [3];
   logic [33:0] stage_product  [3];
   logic [23:0] product        [3];
 
@@ -241,70 +244,93 @@ module tmu_span_setup
     end
   end
 
+  // One-hot copies of step, one for each lane
+  // The operand and adder selects take their step from these copies, so
+  // that no decode of step lies ahead of the multipliers and adders, and
+  // each copy drives one lane's 48 select bits.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int lane = 0; lane < 3; lane++) begin
+        step_is[lane] <= 12'd1;
+      end
+    end else begin
+      for (int lane = 0; lane < 3; lane++) begin
+        if (accept_span) begin
+          step_is[lane] <= 12'd2;
+        end else if (handoff) begin
+          step_is[lane] <= 12'd1;
+        end else if (!step_is[lane][0] && !step_is[lane][LAST_STEP]) begin
+          step_is[lane] <= step_is[lane] << 1;
+        end
+      end
+    end
+  end
+
   // ==========================================================================
   // Multipliers
   // ==========================================================================
 
   always_comb begin
     for (int lane = 0; lane < 3; lane++) begin
-      multiply_issue[lane] = 1'b0;
-      multiply_a[lane]     = coef_a[lane];
-      multiply_b[lane]     = x_float;
-      case (step)
-        4'd1: begin
-          multiply_issue[lane] = 1'b1;
-        end
-        4'd2: begin
-          multiply_issue[lane] = 1'b1;
-          multiply_a[lane]     = coef_b[lane];
-          multiply_b[lane]     = y_float;
-        end
-        4'd3: begin
-          multiply_issue[lane] = 1'b1;
-          multiply_b[lane]     = middle_float;
-        end
-        default: begin
-        end
-      endcase
+      multiply_issue[lane] = step_is[lane][1] || step_is[lane][2] || step_is[lane][3];
+      multiply_a[lane]     = step_is[lane][2] ? coef_b[lane] : coef_a[lane];
+      multiply_b[lane]     = step_is[lane][2] ? y_float : (step_is[lane][3] ? middle_float : x_float);
     end
 
-    case (step)
-      4'd6: begin
-        multiply_issue[S] = 1'b1;
-        multiply_a[S]     = coef_a[S];
-        multiply_b[S]     = start[Q];
-        multiply_issue[T] = 1'b1;
-        multiply_a[T]     = coef_a[T];
-        multiply_b[T]     = start[Q];
-        multiply_issue[Q] = 1'b1;
-        multiply_a[Q]     = start[S];
-        multiply_b[Q]     = coef_a[Q];
-      end
-      4'd7: begin
-        multiply_issue[S] = 1'b1;
-        multiply_a[S]     = coef_b[S];
-        multiply_b[S]     = middle[Q];
-        multiply_issue[T] = 1'b1;
-        multiply_a[T]     = start[T];
-        multiply_b[T]     = coef_a[Q];
-        multiply_issue[Q] = 1'b1;
-        multiply_a[Q]     = middle[S];
-        multiply_b[Q]     = coef_b[Q];
-      end
-      4'd8: begin
-        multiply_issue[S] = 1'b1;
-        multiply_a[S]     = coef_b[T];
-        multiply_b[S]     = middle[Q];
-        multiply_issue[Q] = 1'b1;
-        multiply_a[Q]     = middle[T];
-        multiply_b[Q]     = coef_b[Q];
-      end
-      default: begin
-      end
-    endcase
+    if (step_is[S][6]) begin
+      multiply_issue[S] = 1'b1;
+      multiply_a[S]     = coef_a[S];
+      multiply_b[S]     = start[Q];
+    end
+    if (step_is[T][6]) begin
+      multiply_issue[T] = 1'b1;
+      multiply_a[T]     = coef_a[T];
+      multiply_b[T]     = start[Q];
+    end
+    if (step_is[Q][6]) begin
+      multiply_issue[Q] = 1'b1;
+      multiply_a[Q]     = start[S];
+      multiply_b[Q]     = coef_a[Q];
+    end
+
+    if (step_is[S][7]) begin
+      multiply_issue[S] = 1'b1;
+      multiply_a[S]     = coef_b[S];
+      multiply_b[S]     = middle[Q];
+    end
+    if (step_is[T][7]) begin
+      multiply_issue[T] = 1'b1;
+      multiply_a[T]     = start[T];
+      multiply_b[T]     = coef_a[Q];
+    end
+    if (step_is[Q][7]) begin
+      multiply_issue[Q] = 1'b1;
+      multiply_a[Q]     = middle[S];
+      multiply_b[Q]     = coef_b[Q];
+    end
+
+    if (step_is[S][8]) begin
+      multiply_issue[S] = 1'b1;
+      multiply_a[S]     = coef_b[T];
+      multiply_b[S]     = middle[Q];
+    end
+    if (step_is[Q][8]) begin
+      multiply_issue[Q] = 1'b1;
+      multiply_a[Q]     = middle[T];
+      multiply_b[Q]     = coef_b[Q];
+    end
   end
 
-  // Mantissa product, then normalize
+  // Mantissa product in two halves of the second operand, then sum and
+  // normalize
+  // The halves split the 17x17 product over both cycles of the multiplier,
+  // whose operand select already takes a third of the first.
+  always_comb begin
+    for (int lane = 0; lane < 3; lane++) begin
+      stage_product[lane] = {stage_high[lane], 8'd0} + 34'(stage_low[lane]);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int lane = 0; lane < 3; lane++) begin
@@ -323,7 +349,8 @@ module tmu_span_setup
         stage_zero[lane]    <= (multiply_a[lane][22:16] == 7'd0) || (multiply_b[lane][22:16] == 7'd0);
         stage_sign[lane]    <= multiply_a[lane][23] ^ multiply_b[lane][23];
         stage_exp_sum[lane] <= {1'b0, multiply_a[lane][22:16]} + {1'b0, multiply_b[lane][22:16]};
-        stage_product[lane] <= 34'({1'b1, multiply_a[lane][15:0]}) * 34'({1'b1, multiply_b[lane][15:0]});
+        stage_low[lane]     <= 25'({1'b1, multiply_a[lane][15:0]}) * 25'(multiply_b[lane][7:0]);
+        stage_high[lane]    <= 26'({1'b1, multiply_a[lane][15:0]}) * 26'({1'b1, multiply_b[lane][15:8]});
       end
       if (stage_valid[lane]) begin
         product[lane] <= fmul_pack(stage_zero[lane], stage_sign[lane], stage_exp_sum[lane], stage_product[lane]);
@@ -337,27 +364,23 @@ module tmu_span_setup
 
   always_comb begin
     for (int lane = 0; lane < 3; lane++) begin
-      case (step)
-        4'd4: begin
-          add_a[lane] = held[lane];
-          add_b[lane] = product[lane];
-        end
-        4'd5: begin
-          add_a[lane] = partial[lane];
-          add_b[lane] = coef_c[lane];
-        end
-        4'd6: begin
-          add_a[lane] = start[lane];
-          add_b[lane] = product[lane];
-        end
-        default: begin
-          add_a[lane] = product[lane];
-          add_b[lane] = {~product[Q][23], product[Q][22:0]};
-        end
-      endcase
+      add_a[lane] = product[lane];
+      add_b[lane] = {~product[Q][23], product[Q][22:0]};
+      if (step_is[lane][4]) begin
+        add_a[lane] = held[lane];
+        add_b[lane] = product[lane];
+      end
+      if (step_is[lane][5]) begin
+        add_a[lane] = partial[lane];
+        add_b[lane] = coef_c[lane];
+      end
+      if (step_is[lane][6]) begin
+        add_a[lane] = start[lane];
+        add_b[lane] = product[lane];
+      end
     end
 
-    if (step == 4'd9) begin
+    if (step_is[T][9]) begin
       add_a[T] = held[T];
       add_b[T] = {~product[T][23], product[T][22:0]};
     end

@@ -8,7 +8,6 @@
 
 set level    $::env(CHECK_LEVEL)
 set def_file $::env(CHECK_DEF)
-set platform $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set failures 0
 
 proc fail {message} {
@@ -50,13 +49,15 @@ set target [dict get $targets $level]
 # Design
 # ----------------------------------------------------------------------------
 
-# A database carries its own views, a DEF is read over the kit's LEFs.
+# A database carries its own views, a DEF is read over the layout
+# platform's LEFs, whose via rules the flow's grid uses.
 if {[file extension $def_file] eq ".odb"} {
     read_db $def_file
 } else {
-    read_lef $platform/sg13g2_stdcell/lef/sg13g2_tech.lef
-    read_lef $platform/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-    read_lef $platform/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+    set layout_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
+    read_lef $layout_lef/sg13g2_tech.lef
+    read_lef $layout_lef/sg13g2_stdcell.lef
+    read_lef $layout_lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
     if {$level eq "pegasus_tmu"} {
         read_lef $::env(PIPE_LEF)
     }
@@ -255,6 +256,20 @@ if {$level eq "tmu_pipe"} {
         } else {
             pass [format "channel: %.2f um between u_pipe%d and u_pipe%d" $channel [expr {$index - 1}] $index]
         }
+
+        # A channel holds repeaters of the nets between the spines and no logic.
+        set logic {}
+        foreach inst $cells {
+            if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} continue
+            if {[overlap_area [$inst getBBox] [$lower xMin] [$lower yMax] [$lower xMax] [$upper yMin]] > 0} {
+                lappend logic [$inst getName]
+            }
+        }
+        if {[llength $logic]} {
+            fail "channel: [llength $logic] logic cells between u_pipe[expr {$index - 1}] and u_pipe$index, such as [lindex $logic 0]"
+        } else {
+            pass "channel: only repeaters between u_pipe[expr {$index - 1}] and u_pipe$index"
+        }
     }
 }
 
@@ -344,31 +359,63 @@ if {[llength $plain]} {
 }
 
 # The next stop of a chain on a net: a scan data pin, a pipe's chain input or
-# the chain's output port, looking through buffers and delay cells.
-proc chain_next {net {depth 0}} {
+# the chain's output port, looking through buffers, inverters and delay
+# cells, whose inversions are counted.
+proc chain_next {net {depth 0} {inversions 0}} {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set pin [[$iterm getMTerm] getName]
-        if {$pin eq "SCD"} { return [list flop [$iterm getInst]] }
-        if {[string match scan_in* $pin]} { return [list block [$iterm getInst] $pin] }
+        if {$pin eq "SCD"} { return [list flop [$iterm getInst] $pin $inversions] }
+        if {[string match scan_in* $pin]} { return [list block [$iterm getInst] $pin $inversions] }
     }
     foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "OUTPUT"} { return [list port [$bterm getName]] }
+        if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+            return [list port [$bterm getName] {} $inversions]
+        }
     }
-    if {$depth > 8} { return {} }
+    if {$depth > 24} { return {} }
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        if {[[$inst getMaster] isBlock] || ![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} continue
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isBlock] || ![regexp {^sg13g2_(buf|inv|dlygate)} $master]} continue
+        set inverting [string match sg13g2_inv* $master]
         foreach out [$inst getITerms] {
             if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-                set found [chain_next [$out getNet] [expr {$depth + 1}]]
+                set found [chain_next [$out getNet] [expr {$depth + 1}] [expr {$inversions + $inverting}]]
                 if {$found ne {}} { return $found }
             }
         }
     }
     return {}
 }
+
+# Port that clocks a flop, looking back through buffers, inverters and
+# clock gates
+proc clock_root {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+        if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} break
+        set master [[$driver getMaster] getName]
+        if {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+            set net [[$driver findITerm A] getNet]
+        } elseif {[regexp {^sg13g2_(slgcp|lgcp)} $master]} {
+            set net [[$driver findITerm CLK] getNet]
+        } else {
+            break
+        }
+    }
+    return ""
+}
+
+# A chain through a pipe counts the pipe's own chain, whose length the
+# pipe's check gives in PIPE_CHAINS.
+set pipe_chains [expr {[info exists ::env(PIPE_CHAINS)] ? $::env(PIPE_CHAINS) : {}}]
 
 set chains [dict get $target chains]
 for {set index 0} {$index < $chains} {incr index} {
@@ -379,29 +426,52 @@ for {set index 0} {$index < $chains} {incr index} {
     }
     set net [$port getNet]
     set length 0
+    set own 0
     set end ""
+    set last ""
+    set clocks {}
+    set inversions 0
+    set blocked ""
     while {1} {
         set stop [chain_next $net]
         if {$stop eq {}} break
-        lassign $stop kind inst pin
+        lassign $stop kind inst pin inverted
+        incr inversions $inverted
         if {$kind eq "port"} { set end $inst; break }
         if {$kind eq "block"} {
+            regexp {\[(\d+)\]} $pin -> inner
+            if {[llength $pipe_chains] <= $inner} {
+                set blocked "no length given for [$inst getName] chain $inner"
+            } else {
+                incr length [lindex $pipe_chains $inner]
+            }
             set out [$inst findITerm [string map {scan_in scan_out} $pin]]
             set net [$out getNet]
         } else {
             incr length
+            incr own
+            set last $inst
+            set root [clock_root $inst]
+            if {$root ni $clocks} { lappend clocks $root }
             set net [[$inst findITerm Q] getNet]
         }
         if {$net eq "NULL" || $length > 100000} break
     }
-    if {$length == 0} {
-        fail "scan: chain $index holds no flop"
+    if {$own == 0} {
+        fail "scan: chain $index holds no flop of its own"
     } elseif {$end ne "scan_out\[$index\]"} {
         fail "scan: chain $index does not reach scan_out\[$index\] ($length flops traced)"
+    } elseif {$blocked ne ""} {
+        fail "scan: chain $index, $blocked"
     } elseif {$length > 1200} {
         fail "scan: chain $index holds $length flops, limit 1200"
+    } elseif {[llength $clocks] != 1 || [lindex $clocks 0] eq ""} {
+        fail "scan: chain $index is clocked from [llength $clocks] roots ([join $clocks {, }])"
+    } elseif {[regexp {[./]stage1(\$|$)} [$last getName]]} {
+        fail "scan: chain $index ends on the synchronizer stage [$last getName]"
     } else {
-        pass "scan: chain $index holds $length flops"
+        pass [format "scan: chain %d holds %d flops (%d here), clock %s, %d inversions" \
+            $index $length $own [lindex $clocks 0] $inversions]
     }
 }
 

@@ -5,13 +5,16 @@
 
 source flow/common/libraries.tcl
 
-read_lef     $::env(PIPE_LEF)
-read_liberty $::env(PIPE_LIB)
+read_lef $::env(PIPE_LEF)
+foreach corner $corners {
+    read_liberty -corner $corner [string map [list _slow.lib _$corner.lib] $::env(PIPE_LIB)]
+}
 
 read_verilog $::env(NETLIST)
 link_design pegasus_tmu
 read_sdc $::env(SDC)
 set_dont_use $dont_use
+unset_dont_use sg13g2_slgcp_1
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 
 set block [ord::get_db_block]
@@ -22,13 +25,22 @@ set dbu   [$block getDefUnits]
 # ----------------------------------------------------------------------------
 
 # The east spine holds the output merge with its return FIFOs, and the west
-# spine everything else of the top.
+# spine everything else of the top. Every flop is counted at the size of its
+# scan twin, which replaces it before placement.
 set pipe_cell    tmu_pipe
 set east_pattern {^u_merge[./]}
+set scan_twin    {sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+                  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
+
+set db [ord::get_db]
+proc master_area {master} {
+    expr {double([$master getWidth]) * [$master getHeight] / $::dbu / $::dbu}
+}
 
 set pipes      {}
 set west_area  0.0
 set east_area  0.0
+set flop_count 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getName] eq $pipe_cell} {
@@ -39,11 +51,14 @@ foreach inst [$block getInsts] {
     if {[$master isBlock]} {
         error "floorplan: unexpected macro [$inst getName] ([$master getName])"
     }
-    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[dict exists $scan_twin [$master getName]]} {
+        set master [$db findMaster [dict get $scan_twin [$master getName]]]
+        incr flop_count
+    }
     if {[regexp $east_pattern [$inst getName]]} {
-        set east_area [expr {$east_area + $area}]
+        set east_area [expr {$east_area + [master_area $master]}]
     } else {
-        set west_area [expr {$west_area + $area}]
+        set west_area [expr {$west_area + [master_area $master]}]
     }
 }
 if {[lsort $pipes] ne {u_pipe0 u_pipe1 u_pipe2 u_pipe3}} {
@@ -60,17 +75,17 @@ set pipe_height [expr {double([$pipe_master getHeight]) / $dbu}]
 # Outline
 # ----------------------------------------------------------------------------
 
-# Each spine is sized for its cells after the tree, scan and repairs at a
-# density that leaves room for the channel buffers and the broadcast nets.
-# The west spine is at least as wide as its north edge pins need.
+# Each spine is sized for its scan netlist plus the tree and repair buffers
+# at a density that still routes. The west spine is at least as wide as its
+# north edge pins need.
 set row_height     3.78
 set site_width     0.48
 set core_margin    10.08
 set core_margin_y  11.34
 set halo           3.84
 set channel        40.0
-set growth         0.20
-set spine_density  0.55
+set growth         0.15
+set spine_density  0.60
 set north_pin_room 120.0
 
 proc snap_up {value pitch} {
@@ -79,7 +94,7 @@ proc snap_up {value pitch} {
 
 # Pipes stack from the south edge of the core, each channel a whole number of
 # rows and never wider than the channel limit.
-set pipe_step  [snap_up [expr {$pipe_height + $channel - $row_height}] $row_height]
+set pipe_step   [snap_up [expr {$pipe_height + $channel - $row_height}] $row_height]
 set core_height [snap_up [expr {3 * $pipe_step + $pipe_height}] $row_height]
 
 set west_width [snap_up [expr {max($north_pin_room,
@@ -90,10 +105,12 @@ set core_width [snap_up [expr {$west_width + $halo + $pipe_width + $halo + $east
 set die_width  [expr {$core_width  + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 
-puts [format "floorplan: top cells         %10.0f um2 west, %10.0f um2 east" $west_area $east_area]
+puts [format "floorplan: top cells         %10.0f um2 west, %.0f um2 east, %d scan flops" $west_area $east_area $flop_count]
 puts [format "floorplan: pipe              %10.2f x %.2f um" $pipe_width $pipe_height]
-puts [format "floorplan: spines            %10.2f um west, %.2f um east" $west_width $east_width]
+puts [format "floorplan: spines            %10.2f um west, %.2f um east, at %.0f%% with %.0f%% growth" \
+    $west_width $east_width [expr {100 * $spine_density}] [expr {100 * $growth}]]
 puts [format "floorplan: channels          %10.2f um" [expr {$pipe_step - $pipe_height}]]
+puts [format "floorplan: core              %10.2f x %.2f um" $core_width $core_height]
 puts [format "floorplan: die               %10.2f x %.2f um" $die_width $die_height]
 
 initialize_floorplan -site CoreSite \
@@ -108,7 +125,7 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
 make_tracks TopMetal2 -x_offset 2.0  -x_pitch 4.0  -y_offset 2.0  -y_pitch 4.0
 
-set_routing_layers -signal Metal2-TopMetal1
+source flow/pegasus_tmu/layers.tcl
 
 # ----------------------------------------------------------------------------
 # Pipe column

@@ -41,14 +41,14 @@ dict for {index box} $pipe_boxes {
         [$block findInst u_pipe$index]
 }
 
-# The channels carry only the nets between the spines. A soft blockage keeps
-# the placer's logic out of them and still admits repeaters and tree buffers.
+# The channels carry only the nets between the spines, which are registered
+# at both ends. A hard blockage keeps every cell out of them, so their wires
+# find free tracks and the repeaters sit at the channel mouths.
 foreach upper {0 1 2} {
     set lower [expr {$upper + 1}]
     lassign [dict get $pipe_boxes $lower] x1 lower_bottom x2 lower_top
     set upper_bottom [lindex [dict get $pipe_boxes $upper] 1]
-    set channel_blockage [odb::dbBlockage_create $block \
+    odb::dbBlockage_create $block \
         [to_dbu [expr {$x1 - $halo}]] [to_dbu [expr {$lower_top + $halo}]] \
-        [to_dbu [expr {$x2 + $halo}]] [to_dbu [expr {$upper_bottom - $halo}]]]
-    $channel_blockage setSoft
+        [to_dbu [expr {$x2 + $halo}]] [to_dbu [expr {$upper_bottom - $halo}]]
 }
