@@ -13,7 +13,10 @@ R01     tmu_pipe     a6ecc2a   synthesis   +0.09      0             -          -
 R02     tmu_pipe     a6ecc2a   placement   +0.932     0             -0.680     -         -      346,841 cells
 R03     pegasus_tmu  ca686df   placement   -10.86     -3,211.75     -          -         -      601,379 cells
 R04     tmu_pipe     db86287   sign-off    +1.197     0             +0.050     1 edge    0      340,990 cells
+R05     tmu_pipe     e02fbf4   sign-off    +1.197     0             +0.050     -         0      340,986 cells
 ======  ===========  ========  ==========  =========  ============  =========  ========  =====  ==============
 
-R01 is the width-2 synthesis, and R02 the width-4 placement made before the
+``signoff.csv`` is written by the sign-off command's ``--record`` option and
+holds the figures of the last recorded whole run of each level. R01 is the
+width-2 synthesis, and R02 the width-4 placement made before the
 width was set.
