@@ -66,7 +66,7 @@ xprop-bad:
 # stand in for the GDS (DEF=path), read over the layout platform's
 # technology LEF.
 TM2_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
-GDS     ?= $(TOP_DIR)/pegasus_tmu.gds
+GDS     ?= $(TOP_GDS)
 
 ifneq ($(DEF),)
 TM2_INPUT := --def $(DEF) --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
@@ -106,9 +106,9 @@ FLAT_MODES        := func shift
 FLAT_CORNERS      := slow fast
 FLAT_PIPES        := u_pipe0 u_pipe1 u_pipe2 u_pipe3
 FLAT_TOP_NETLIST  ?= $(TOP_DIR)/final.v
-FLAT_PIPE_NETLIST ?= $(PIPE_DIR)/final.v
+FLAT_PIPE_NETLIST ?= $(PIPE_VIEWS)/tmu_pipe.v
 FLAT_TOP_SPEF     ?= $(TOP_DIR)/final_CORNER.spef
-FLAT_PIPE_SPEF    ?= $(PIPE_DIR)/final_CORNER.spef
+FLAT_PIPE_SPEF    ?= $(PIPE_VIEWS)/tmu_pipe_CORNER.spef
 FLAT_LEFS         := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
                      $(PLATFORM_DIR)/lef/$(BANK_CELL).lef
 FLAT_LIBS_slow    := $(SLOW_LIB) $(BANK_SLOW)
@@ -150,7 +150,7 @@ FLAT_MODE=$(3) FLAT_CORNER=$(4) FLAT_SDC=$(5) FLAT_PARASITICS=$(FLAT_PARASITICS_
     $(FLAT_TIMING_EXE) -exit scripts/flat_timing.tcl > $(2)/$(3)_$(4).log 2>&1 || status=1; \
 grep -E '^flat_timing:' $(2)/$(3)_$(4).log || echo "flat_timing: $(3)/$(4): no result, see $(2)/$(3)_$(4).log"; \
 if grep -E -n '$(LAYPNR_FATAL)' $(2)/$(3)_$(4).log; then status=1; fi; \
-grep -q '^flat_timing: $(3)/$(4): PASS$$$$' $(2)/$(3)_$(4).log || status=1;
+grep -q '^flat_timing: $(3)/$(4): PASS$$' $(2)/$(3)_$(4).log || status=1;
 endef
 
 .PHONY: flat-timing flat-timing-placed flat-timing-bad

@@ -7,42 +7,21 @@
 
 TOP_DIR      := $(BUILD)/pegasus_tmu
 TOP_SDC      := constraints/pegasus_tmu_func.sdc
+
+# ----------------------------------------------------------------------------
+# Pipe views
+# ----------------------------------------------------------------------------
+
+# The top reads the pipe's hand-off views, made from its routed database.
+# CORNER in a view's name stands for slow, typ or fast.
 PIPE_VIEWS   := $(PIPE_DIR)/views
+PIPE_HANDOFF := $(PIPE_VIEWS)/handoff.stamp
 PIPE_LEF     := $(PIPE_VIEWS)/tmu_pipe.lef
 PIPE_LIB     := $(PIPE_VIEWS)/tmu_pipe_slow.lib
-PIPE_VIEW_DB ?= $(PIPE_DIR)/placed.odb
+PIPE_LIBS    := $(PIPE_VIEWS)/tmu_pipe_CORNER.lib
+PIPE_GDS_VIEW := $(PIPE_VIEWS)/tmu_pipe.gds
 
-# ----------------------------------------------------------------------------
-# Pipe views with laypnr
-# ----------------------------------------------------------------------------
-
-# The views come from the pipe's latest database, one laypnr session per
-# corner, and from its constraints without set_driving_cell.
-PIPE_CORNERS := slow typ fast
-PIPE_VIEW_SDC := $(PIPE_VIEWS)/tmu_pipe_views.sdc
-
-.PHONY: views-tmu_pipe
-views-tmu_pipe: $(PIPE_LEF) $(foreach corner,$(PIPE_CORNERS),$(PIPE_VIEWS)/tmu_pipe_$(corner).lib)
-
-$(PIPE_VIEW_SDC): $(PIPE_FLOW_SDC)
-	mkdir -p $(dir $@)
-	grep -v '^ *set_driving_cell' $< > $@
-	! grep -q 'set_driving_cell' $@
-
-define pipe_view
-$(PIPE_VIEWS)/tmu_pipe_$(1).lib: $(PIPE_VIEW_DB) $(PIPE_VIEW_SDC) flow/pegasus_tmu/pipe_views.tcl
-	mkdir -p $(PIPE_VIEWS)/logs
-	CORNER=$(1) VIEWS_DIR=$(PIPE_VIEWS) PIPE_DB=$(PIPE_VIEW_DB) VIEW_SDC=$(PIPE_VIEW_SDC) \
-	    $(LAYPNR) -exit flow/pegasus_tmu/pipe_views.tcl > $(PIPE_VIEWS)/logs/$(1).log 2>&1 \
-	    || { tail -30 $(PIPE_VIEWS)/logs/$(1).log; exit 1; }
-	@if grep -E -n '$(LAYPNR_FATAL)' $(PIPE_VIEWS)/logs/$(1).log; then \
-	    echo "views $(1): failed, see $(PIPE_VIEWS)/logs/$(1).log"; rm -f $$@; exit 1; fi
-	test -s $$@
-endef
-
-$(foreach corner,$(PIPE_CORNERS),$(eval $(call pipe_view,$(corner))))
-
-$(PIPE_LEF): $(PIPE_VIEWS)/tmu_pipe_slow.lib
+$(PIPE_LEF) $(PIPE_LIB) $(PIPE_GDS_VIEW): $(PIPE_HANDOFF)
 	test -s $@
 
 # ----------------------------------------------------------------------------
@@ -72,7 +51,7 @@ $(TOP_SYNTH)/inputs.stamp: FORCE
 # default effort left 0.26 ns short (FLOW-044).
 TOP_LAYOUT_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 
-$(TOP_NETLIST): $(TOP_SYNTH)/inputs.stamp $(DONT_USE) $(PIPE_LIB) $(PIPE_LEF) $(TOP_SOURCES)
+$(TOP_NETLIST): $(TOP_SYNTH)/inputs.stamp $(DONT_USE) $(PIPE_HANDOFF) $(TOP_SOURCES)
 	mkdir -p $(TOP_SYNTH)
 	rm -rf $(TOP_SYNTH)/stages
 	$(GATESYN) -e "set_thread_count 4" \
@@ -102,51 +81,218 @@ $(TOP_NETLIST): $(TOP_SYNTH)/inputs.stamp $(DONT_USE) $(PIPE_LIB) $(PIPE_LEF) $(
 # Layout with laypnr
 # ----------------------------------------------------------------------------
 
-TOP_STAGES := floorplan scan_replace regions pdn pins place_initial scan_stitch placed
+TOP_STAGES := floorplan scan_replace pdn pins place_initial scan_stitch placed \
+              cts repaired antennas global_route routed eco final
 TOP_SCRIPT_floorplan     := flow/pegasus_tmu/floorplan.tcl
 TOP_SCRIPT_scan_replace  := flow/common/scan_replace.tcl
-TOP_SCRIPT_regions       := flow/pegasus_tmu/regions.tcl
 TOP_SCRIPT_pdn           := flow/pegasus_tmu/pdn.tcl
 TOP_SCRIPT_pins          := flow/pegasus_tmu/pins.tcl
 TOP_SCRIPT_place_initial := flow/pegasus_tmu/place.tcl
 TOP_SCRIPT_scan_stitch   := flow/pegasus_tmu/scan_stitch.tcl
 TOP_SCRIPT_placed        := flow/pegasus_tmu/place.tcl
+TOP_SCRIPT_cts           := flow/common/cts.tcl
+TOP_SCRIPT_repaired      := flow/common/repair.tcl
+TOP_SCRIPT_antennas      := flow/pegasus_tmu/antennas.tcl
+TOP_SCRIPT_global_route  := flow/common/global_route.tcl
+TOP_SCRIPT_routed        := flow/common/detail_route.tcl
+TOP_SCRIPT_eco           := flow/common/eco.tcl
+TOP_SCRIPT_final         := flow/common/final.tcl
 
 # A stage reruns when its own script, a script that it sources or the
 # constraints change.
 TOP_SOURCED_floorplan := flow/pegasus_tmu/pipes.tcl
 
-# Placement times at the slow corner and reads hold at the fast one.
+# Every stage times and repairs at the slow and the fast corner, with the
+# pipes by their hand-off views. The tree is balanced for skew alone, as at
+# the pipe, and laypnr's tree builder counts the pipes' clock insertion delay
+# from their views (max_clock_tree_path) into the balance.
+TOP_CTS_OPTIONS := -max_skew 0.30 -no_timing -no_inverters
+
+# The nets that cross the channels between the pipes run 1.6 mm without a
+# repeater. The ECO round keeps slew and load 20% inside the limits, so that
+# they stay inside them in the sign-off's extraction.
+TOP_REPAIR_MARGIN := 20
 TOP_ENV = LEVEL=pegasus_tmu STAGE_DIR=$(TOP_DIR) SDC=$(TOP_SDC) DONT_USE=$(DONT_USE) \
-          NETLIST=$(TOP_NETLIST) PIPE_LEF=$(PIPE_LEF) PIPE_LIB=$(PIPE_LIB) CORNERS="slow fast"
+          NETLIST=$(TOP_NETLIST) MACRO_LEFS=$(PIPE_LEF) MACRO_LIBS=$(PIPE_LIBS) \
+          CORNERS="slow fast" CTS_OPTIONS="$(TOP_CTS_OPTIONS)" \
+          REPAIR_MARGIN=$(TOP_REPAIR_MARGIN)
 
 define top_stage
 $(TOP_DIR)/stamps/$(1).stamp: FORCE
 	@$(STAMP) $$@ $(TOP_SCRIPT_$(1)) $(TOP_SOURCED_$(1)) flow/pegasus_tmu/layers.tcl \
 	    flow/common/libraries.tcl $(TOP_SDC) $(DONT_USE)
 
-$(TOP_DIR)/$(1).odb: $(TOP_DIR)/stamps/$(1).stamp $(2) $(PIPE_LEF) $(PIPE_VIEWS)/tmu_pipe_fast.lib
+$(TOP_DIR)/$(1).odb: $(TOP_DIR)/stamps/$(1).stamp $(2) $(PIPE_HANDOFF)
 	mkdir -p $(TOP_DIR)/logs
 	$(TOP_ENV) STAGE_IN=$(basename $(notdir $(2))) STAGE_OUT=$(1) \
 	    $(LAYPNR) -exit $(TOP_SCRIPT_$(1)) > $(TOP_DIR)/logs/$(1).log 2>&1 \
 	    || { tail -30 $(TOP_DIR)/logs/$(1).log; exit 1; }
 	@if grep -E -n '$(LAYPNR_FATAL)' $(TOP_DIR)/logs/$(1).log; then \
 	    echo "$(1): failed, see $(TOP_DIR)/logs/$(1).log"; rm -f $$@; exit 1; fi
-	@grep -E '^(floorplan|regions|pdn|pins|place|scan):' $(TOP_DIR)/logs/$(1).log || true
+	@grep -E '^(floorplan|pdn|pins|place|scan|cts|repair|route|antenna|eco|final):' \
+	    $(TOP_DIR)/logs/$(1).log || true
 endef
 
 $(eval $(call top_stage,floorplan,$(TOP_NETLIST)))
 $(eval $(call top_stage,scan_replace,$(TOP_DIR)/floorplan.odb))
-$(eval $(call top_stage,regions,$(TOP_DIR)/scan_replace.odb))
-$(eval $(call top_stage,pdn,$(TOP_DIR)/regions.odb))
+$(eval $(call top_stage,pdn,$(TOP_DIR)/scan_replace.odb))
 $(eval $(call top_stage,pins,$(TOP_DIR)/pdn.odb))
 $(eval $(call top_stage,place_initial,$(TOP_DIR)/pins.odb))
 $(eval $(call top_stage,scan_stitch,$(TOP_DIR)/place_initial.odb))
 $(eval $(call top_stage,placed,$(TOP_DIR)/scan_stitch.odb))
+$(eval $(call top_stage,cts,$(TOP_DIR)/placed.odb))
+$(eval $(call top_stage,repaired,$(TOP_DIR)/cts.odb))
+$(eval $(call top_stage,antennas,$(TOP_DIR)/repaired.odb))
+$(eval $(call top_stage,global_route,$(TOP_DIR)/antennas.odb))
+$(eval $(call top_stage,routed,$(TOP_DIR)/global_route.odb))
+$(eval $(call top_stage,eco,$(TOP_DIR)/routed.odb))
+$(eval $(call top_stage,final,$(TOP_DIR)/eco.odb))
 
-.PHONY: floorplan-pegasus_tmu place-pegasus_tmu
+.PHONY: floorplan-pegasus_tmu place-pegasus_tmu cts-pegasus_tmu route-pegasus_tmu final-pegasus_tmu
 floorplan-pegasus_tmu: $(TOP_DIR)/pins.odb
 place-pegasus_tmu: $(TOP_DIR)/placed.odb
+cts-pegasus_tmu: $(TOP_DIR)/repaired.odb
+route-pegasus_tmu: $(TOP_DIR)/routed.odb
+final-pegasus_tmu: $(TOP_DIR)/final.odb $(TOP_DIR)/final.v
+
+$(TOP_DIR)/%.v $(TOP_DIR)/%.noscan.v &: $(TOP_DIR)/%.odb flow/common/write_netlist.tcl
+	$(TOP_ENV) STAGE_IN=$* $(LAYPNR) -exit flow/common/write_netlist.tcl \
+	    > $(TOP_DIR)/logs/write_netlist_$*.log 2>&1 \
+	    || { tail -20 $(TOP_DIR)/logs/write_netlist_$*.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# GDS with KLayout
+# ----------------------------------------------------------------------------
+
+# The routed top streamed over the LEFs, with the cells', the banks' and the
+# pipe's own layouts merged in; each of the four pipe instances refers to
+# the one pipe cell.
+TOP_GDS := $(TOP_DIR)/pegasus_tmu.gds
+
+.PHONY: gds-pegasus_tmu
+gds-pegasus_tmu: $(TOP_GDS)
+
+$(TOP_GDS): $(TOP_DIR)/final.odb $(PIPE_GDS_VIEW) flow/common/gds_merge.py
+	$(PYTHON_EXE) flow/common/gds_merge.py --def $(TOP_DIR)/final.def \
+	    --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	    --lef $(PLATFORM_DIR)/lef/$(BANK_CELL).lef --lef $(PIPE_LEF) \
+	    --gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds --gds $(PLATFORM_DIR)/gds/$(BANK_CELL).gds \
+	    --gds $(PIPE_GDS_VIEW) \
+	    --map $(PLATFORM_DIR)/sg13g2.map --allow-empty '$(BANK_EMPTY)' --out $@
+	$(CHECK_CELLS) --macro tmu_pipe --gds $@
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+
+# The routed top is drawn at 5 um a pixel, which keeps it under 300 kB.
+.PHONY: picture-final-pegasus_tmu
+picture-final-pegasus_tmu: $(TOP_DIR)/final.odb
+	QT_QPA_PLATFORM=offscreen STAGE_DIR=$(TOP_DIR) STAGE_IN=final RESOLUTION=5.0 MACRO_LEFS=$(PIPE_LEF) \
+	    openroad -exit flow/common/picture.tcl > $(TOP_DIR)/logs/picture_final.log 2>&1 \
+	    || { tail -20 $(TOP_DIR)/logs/picture_final.log; exit 1; }
+	test $$(stat -c %s $(TOP_DIR)/final.png) -lt 307200
+	@echo "picture: $(TOP_DIR)/final.png"
+
+# ----------------------------------------------------------------------------
+# Hand-off views with laypnr
+# ----------------------------------------------------------------------------
+
+# The same views as the pipe's, all from the final routed database, one
+# laypnr session a corner.
+TOP_HANDOFF_DIR := $(TOP_DIR)/views
+TOP_HANDOFF_SDC := $(TOP_HANDOFF_DIR)/pegasus_tmu.sdc
+
+.PHONY: handoff-pegasus_tmu
+handoff-pegasus_tmu: $(TOP_HANDOFF_DIR)/handoff.stamp
+
+$(TOP_HANDOFF_DIR)/handoff.stamp: $(TOP_DIR)/final.odb $(TOP_DIR)/final.v $(TOP_GDS) \
+                                  $(TOP_SDC) flow/pegasus_tmu/views.tcl
+	mkdir -p $(TOP_HANDOFF_DIR)/logs
+	grep -v '^ *set_driving_cell' $(TOP_SDC) > $(TOP_HANDOFF_SDC)
+	! grep -q 'set_driving_cell' $(TOP_HANDOFF_SDC)
+	for corner in $(HANDOFF_CORNERS); do \
+	    CORNER=$$corner VIEWS_DIR=$(TOP_HANDOFF_DIR) STAGE_DB=$(TOP_DIR)/final.odb \
+	    VIEW_SDC=$(TOP_HANDOFF_SDC) MACRO_LIBS=$(PIPE_LIBS) \
+	        $(LAYPNR) -exit flow/pegasus_tmu/views.tcl > $(TOP_HANDOFF_DIR)/logs/$$corner.log 2>&1 \
+	        || { tail -30 $(TOP_HANDOFF_DIR)/logs/$$corner.log; exit 1; }; \
+	    if grep -E -n '$(LAYPNR_FATAL)' $(TOP_HANDOFF_DIR)/logs/$$corner.log; then exit 1; fi; \
+	    test -s $(TOP_HANDOFF_DIR)/pegasus_tmu_$$corner.lib; \
+	    test -s $(TOP_HANDOFF_DIR)/pegasus_tmu_$$corner.spef; \
+	done
+	test -s $(TOP_HANDOFF_DIR)/pegasus_tmu.lef
+	cp $(TOP_GDS) $(TOP_HANDOFF_DIR)/pegasus_tmu.gds
+	cp $(TOP_DIR)/final.v $(TOP_HANDOFF_DIR)/pegasus_tmu.v
+	cp $(TOP_DIR)/final.noscan.v $(TOP_HANDOFF_DIR)/pegasus_tmu.noscan.v
+	$(CHECK_CELLS) --macro tmu_pipe --netlist $(TOP_HANDOFF_DIR)/pegasus_tmu.v
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Scan shift simulation with Icarus Verilog
+# ----------------------------------------------------------------------------
+
+# Every chain of the top's final netlist, through the pipes' own final
+# netlist, shifts all zeros and then 0011 in the mode shift.
+.PHONY: scan-shift-pegasus_tmu
+scan-shift-pegasus_tmu: $(TOP_DIR)/final.v $(PIPE_HANDOFF)
+	$(PYTHON_EXE) scripts/scan_shift.py --top pegasus_tmu --liberty $(SLOW_LIB) \
+	    --macro-liberty $(BANK_SLOW) --max-chain 1200 \
+	    --netlist $(TOP_DIR)/final.v --netlist $(PIPE_VIEWS)/tmu_pipe.v --work $(TOP_DIR)/scan_shift
+
+# ----------------------------------------------------------------------------
+# Equivalence with eqcheck
+# ----------------------------------------------------------------------------
+
+# The synthesized top against its RTL, the pipes black boxes by their slow
+# view, in the mode func. With two clocks the control rule is off, so
+# glitches and crossings are left to the crossings check.
+TOP_EQ_DIR := $(TOP_DIR)/eqcheck
+
+.PHONY: eqcheck-pegasus_tmu
+eqcheck-pegasus_tmu: $(TOP_NETLIST) $(PIPE_LIB)
+	rm -rf $(TOP_EQ_DIR)
+	mkdir -p $(TOP_EQ_DIR)/in
+	$(GATESYN) ref --top pegasus_tmu --lib $(SLOW_LIB) --lib $(PIPE_LIB) \
+	    --findings $(TOP_EQ_DIR)/in/findings.txt -o $(TOP_EQ_DIR)/in/ref.v $(TOP_SOURCES) \
+	    > $(TOP_EQ_DIR)/ref.log 2>&1 || { tail -20 $(TOP_EQ_DIR)/ref.log; exit 1; }
+	cp $(TOP_NETLIST) $(TOP_EQ_DIR)/in/net.v
+	cp $(PIPE_LIB) $(TOP_EQ_DIR)/in/tmu_pipe.lib
+	cp -r $(TOP_SYNTH)/stages $(TOP_EQ_DIR)/in/stages
+	printf '%s\n' \
+	    "input_paths:" \
+	    "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	    "  - ['in/net.v', 'in/ref.v.boxes']" \
+	    "verilog_design1_top: 'pegasus_tmu'" \
+	    "verilog_design2_top: 'pegasus_tmu'" \
+	    "liberty_files: ['$(SLOW_LIB)', 'in/tmu_pipe.lib']" \
+	    "mode: replace" \
+	    "golden_x: free" \
+	    "coarse_cells: true" \
+	    "clock: ['core_clk', 'fabric_clk']" \
+	    "control_rule: off" \
+	    "constants: {scan_en: 0, test_mode: 0}" \
+	    "reset: {core_rst_n: 0, fabric_rst_n: 0}" \
+	    "reset_cycles: 4" \
+	    "hints: ['in/stages']" \
+	    "threads: 4" \
+	    "budget_wall_s: 1800" \
+	    "report_json: 'report.json'" \
+	    "log_file: 'eqcheck.log'" > $(TOP_EQ_DIR)/job.yaml
+	cd $$(realpath $(TOP_EQ_DIR)) && $(EQCHECK) --config job.yaml > run.log 2>&1; \
+	    status=$$?; tail -5 run.log; \
+	    if [ $$status -ne 0 ]; then echo "eqcheck-pegasus_tmu: exit $$status, not proved"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Approved cells of both levels
+# ----------------------------------------------------------------------------
+
+# Each level's final netlist and GDS. The top's check stops at the pipe
+# cell, whose own GDS is checked at its level.
+.PHONY: check-cells-final
+check-cells-final: $(PIPE_DIR)/final.v $(PIPE_GDS) $(TOP_DIR)/final.v $(TOP_GDS)
+	$(CHECK_CELLS) --netlist $(PIPE_DIR)/final.v --gds $(PIPE_GDS)
+	$(CHECK_CELLS) --macro tmu_pipe --netlist $(TOP_DIR)/final.v
+	$(CHECK_CELLS) --macro tmu_pipe --gds $(TOP_GDS)
 
 # ----------------------------------------------------------------------------
 # Floorplan check
@@ -169,7 +315,9 @@ check-floorplan: $(PIPE_DIR)/placed.def $(TOP_DIR)/placed.def $(PIPE_LEF)
 	test $$pipe_status -eq 0 -a $$top_status -eq 0
 
 # The check must fail on a pipe floorplan and on a top floorplan that break
-# its rules, and for those reasons, not for a fault of its own.
+# its rules, and for those reasons, not for a fault of its own. The bad pipe
+# holds a plain flop and a latch, which fail, and a hold delay cell, which
+# must not.
 CHECK_BAD_REASONS     := utilization: keep-out: orientation: pins: scan:
 CHECK_TOP_BAD_REASONS := 'channel: 49.74 um' 'channel: 1 logic cells' \
                          'scan: chain 16 ends on the synchronizer' 'scan: chain 19 is clocked from 2 roots'
@@ -185,6 +333,8 @@ check-floorplan-bad: $(PIPE_LEF)
 	    grep -q "^check_floorplan: FAIL $$reason" $(CHECK_DIR)/bad.log \
 	        || { echo "check-floorplan-bad: no pipe failure on $$reason"; exit 1; }; \
 	done
+	grep -q '^check_floorplan: FAIL scan: 2 registers are no scan flops' $(CHECK_DIR)/bad.log \
+	    || { echo "check-floorplan-bad: the plain flop and the latch, and not the delay cell, must fail"; exit 1; }
 	if CHECK_LEVEL=pegasus_tmu CHECK_DEF=tests/cases/check_floorplan_top_bad.def PIPE_LEF=$(PIPE_LEF) \
 	    PIPE_CHAINS="600 600 600 600" \
 	    openroad -exit -no_init scripts/check_floorplan.tcl > $(CHECK_DIR)/top_bad.log 2>&1; then \
