@@ -17,8 +17,12 @@ LEVELS := tmu_pipe pegasus_tmu
 # Builds
 # ----------------------------------------------------------------------------
 
+# Every result from the committed files: the cell list, the pipe through its
+# final database and hand-off views with its scan shift, the top on those
+# views through its own, and the layout picture.
 .PHONY: all
-all: cells place-tmu_pipe views-tmu_pipe place-pegasus_tmu
+all: cells final-tmu_pipe handoff-tmu_pipe scan-shift-tmu_pipe final-pegasus_tmu handoff-pegasus_tmu \
+     picture-final-pegasus_tmu
 
 # ----------------------------------------------------------------------------
 # Tests
@@ -51,10 +55,21 @@ early: $(PIPE_DIR)/placed.def $(TOP_SYNTH)/pegasus_tmu.v
 # Sign-off
 # ----------------------------------------------------------------------------
 
+# The sign-off command on both levels, the pipe first because the top's
+# levels check reads its run, then the project's own checks. Every step runs,
+# and the target fails at the end if any one failed.
+SIGNOFF_JOBS ?= 8
+OWN_CHECKS := checks check-cells-final scan-shift-tmu_pipe scan-shift-pegasus_tmu check-floorplan
+
 .PHONY: signoff
 signoff: all
-	signoff run signoff/tmu_pipe.toml
-	signoff run signoff/pegasus_tmu.toml
+	@status=0; \
+	signoff run signoff/tmu_pipe.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/pegasus_tmu.toml -j $(SIGNOFF_JOBS) || status=1; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
 
 .PHONY: clean
 clean:

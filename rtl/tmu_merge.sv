@@ -74,14 +74,15 @@ module tmu_merge
   logic [LANES-1:0]        head_mask;
   logic                    head_end;
 
-  // Output register and skid register
+  // Output entries
   logic                    pop;
-  logic                    output_free;
   logic [159:0]            beat_data;
-  logic                    skid_valid;
-  logic [159:0]            skid_data;
-  logic [LANES-1:0]        skid_mask;
-  logic                    skid_end;
+  logic [1:0]              entry_valid;
+  logic [159:0]            entry_data     [2];
+  logic [LANES-1:0]        entry_mask     [2];
+  logic                    entry_end      [2];
+  logic                    entry_write;
+  logic                    entry_read;
 
   // ==========================================================================
   // Lanes
@@ -262,11 +263,11 @@ module tmu_merge
   end
 
   // Pop
-  // The skid register takes the beat popped while the output is held, so
-  // pix_ready reaches only the output stage and never the lanes.
+  // A beat is popped while an output entry is free, so pix_ready reaches
+  // only the output stage and never the lanes.
   assign pop = step_head_valid
             && ((lane_present & head_mask) == head_mask)
-            && !skid_valid;
+            && !(&entry_valid);
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -274,43 +275,48 @@ module tmu_merge
     end
   end
 
-  assign output_free = !pix_valid || pix_ready;
-
-  // Output and skid registers
-  // pix_data has no reset, because pix_valid qualifies it and its 160 reset
-  // pins made the recovery path the longest of the merge.
+  // Output entries
+  // Two entries in turn stand in for an output register and a skid
+  // register. The port reads the entry at entry_read through a mux, and
+  // pix_ready moves only the read side, because it leaves 4 ns less its
+  // port delay, too little to reach the enables of 320 data registers.
   always_ff @(posedge clk or negedge merge_reset_n) begin
     if (!merge_reset_n) begin
-      pix_valid     <= 1'b0;
-      pix_mask      <= '0;
-      pix_end       <= 1'b0;
-      skid_valid    <= 1'b0;
+      entry_valid   <= 2'b00;
+      entry_write   <= 1'b0;
+      entry_read    <= 1'b0;
+      entry_mask[0] <= '0;
+      entry_mask[1] <= '0;
+      entry_end[0]  <= 1'b0;
+      entry_end[1]  <= 1'b0;
       credit_return <= '0;
     end else begin
-      if (output_free) begin
-        pix_valid <= skid_valid || pop;
-        if (skid_valid) begin
-          pix_mask <= skid_mask;
-          pix_end  <= skid_end;
-        end else if (pop) begin
-          pix_mask <= head_mask;
-          pix_end  <= head_end;
-        end
-        skid_valid <= 1'b0;
-      end else if (pop) begin
-        skid_valid <= 1'b1;
+      if (pop) begin
+        entry_valid[entry_write] <= 1'b1;
+        entry_mask[entry_write]  <= head_mask;
+        entry_end[entry_write]   <= head_end;
+        entry_write              <= !entry_write;
+      end
+      if (pix_valid && pix_ready) begin
+        entry_valid[entry_read] <= 1'b0;
+        entry_read              <= !entry_read;
       end
       credit_return <= lane_pop;
     end
   end
 
+  // The data has no reset, because pix_valid qualifies it and its 320 reset
+  // pins made the recovery path the longest of the merge.
   always_ff @(posedge clk) begin
-    if (output_free && skid_valid) begin
-      pix_data <= skid_data;
-    end else if (output_free && pop) begin
-      pix_data <= beat_data;
+    if (pop) begin
+      entry_data[entry_write] <= beat_data;
     end
   end
+
+  assign pix_valid = entry_valid[entry_read];
+  assign pix_data  = entry_data[entry_read];
+  assign pix_mask  = entry_mask[entry_read];
+  assign pix_end   = entry_end[entry_read];
 
   // Pixels taken by the port, registered beside it, because pix_ready
   // arrives late and the counter lies at the far end of the die.
@@ -324,20 +330,12 @@ module tmu_merge
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!output_free && pop) begin
-      skid_data <= beat_data;
-      skid_mask <= head_mask;
-      skid_end  <= head_end;
-    end
-  end
-
-  assign busy = (step_stored != '0) || step_head_valid || skid_valid || pix_valid;
+  assign busy = (step_stored != '0) || step_head_valid || (|entry_valid);
 
   always_ff @(posedge clk) begin
     if (merge_reset_n) begin
       assert (!(step_valid && step_stored == FULL_COUNT));
-      assert (!(pop && skid_valid));
+      assert (!(pop && (&entry_valid)));
     end
   end
 

@@ -11,7 +11,7 @@ import subprocess
 import sys
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--netlist", required=True)
+parser.add_argument("--netlist", action="append", required=True, help="netlist, then those of its hardened blocks")
 parser.add_argument("--top", required=True)
 parser.add_argument("--liberty", required=True, help="standard-cell Liberty for the cell models")
 parser.add_argument("--macro-liberty", action="append", default=[], help="Liberty of a macro, modelled as a stub")
@@ -64,11 +64,11 @@ modelled = set(re.findall(r"^module\s+(\w+)", models.read_text(), flags=re.M))
 # Netlist
 # ----------------------------------------------------------------------------
 
-netlist = pathlib.Path(args.netlist).read_text()
-match = re.search(rf"^module\s+{args.top}\s*\((.*?)\);(.*?)^endmodule", netlist, flags=re.S | re.M)
-if not match:
+netlist = "\n".join(pathlib.Path(path).read_text() for path in args.netlist)
+modules = dict(re.findall(r"^module\s+(\w+)\s*\(.*?\);(.*?)^endmodule", netlist, flags=re.S | re.M))
+if args.top not in modules:
     fail(f"no module {args.top} in {args.netlist}")
-body = match.group(2)
+body = modules[args.top]
 
 ports = {}
 for direction, width, names in re.findall(r"^\s*(input|output)\s*(\[\d+:\d+\])?\s*([^;]+);", body, flags=re.M):
@@ -86,11 +86,27 @@ chains = ports["scan_in"][1]
 if ports["scan_out"][1] != chains:
     fail(f"{chains} scan inputs but {ports['scan_out'][1]} scan outputs")
 
-masters = re.findall(r"^\s*([A-Za-z]\w*)\s+(?:\\\S+|\w+)\s*\(", body, flags=re.M)
-unknown = sorted(set(masters) - modelled)
+# Hardened blocks are simulated from their own netlists, so their flops
+# count once for each instance.
+def masters_of(module):
+    return re.findall(r"^\s*([A-Za-z]\w*)\s+(?:\\\S+|\w+)\s*\(", modules[module], flags=re.M)
+
+
+def scan_flops_in(module):
+    count = 0
+    for master in masters_of(module):
+        if master in modules:
+            count += scan_flops_in(master)
+        elif re.match(r"sg13g2_sdfrbp", master):
+            count += 1
+    return count
+
+
+masters = [master for module in modules for master in masters_of(module)]
+unknown = sorted(set(masters) - modelled - set(modules))
 if unknown:
     fail(f"cells without a model: {unknown[:10]}")
-scan_flops = sum(1 for master in masters if re.match(r"sg13g2_sdfrbp", master))
+scan_flops = scan_flops_in(args.top)
 if scan_flops == 0:
     fail("no scan flip-flops in the netlist")
 
@@ -98,16 +114,21 @@ if scan_flops == 0:
 # Testbench
 # ----------------------------------------------------------------------------
 
-# Shift mode: scan_en and test_mode high, so every reset pin follows
-# core_rst_n, which stays released. Other inputs are held low. Zeros flush
-# the chains first, then 0011 repeats; scan_out is printed before each
-# rising edge.
+# Shift mode: scan_en and test_mode high, so every reset pin follows its
+# reset port, which stays released. Every clock port (NAME_clk) carries the
+# tester clock and every reset port (NAME_rst_n) is high. Other inputs are
+# held low. Zeros flush the chains first, then 0011 repeats; scan_out is
+# printed before each rising edge.
 flush = args.max_chain + 16
 pattern_cycles = args.max_chain + 128
 connections = []
 for name, (direction, bits) in ports.items():
     if name in ("core_clk", "core_rst_n", "scan_en", "test_mode", "scan_in", "scan_out"):
         connections.append(f"    .{name}({name})")
+    elif direction == "input" and name.endswith("_clk"):
+        connections.append(f"    .{name}(core_clk)")
+    elif direction == "input" and name.endswith("_rst_n"):
+        connections.append(f"    .{name}(1'b1)")
     elif direction == "input":
         connections.append(f"    .{name}({bits}'d0)")
     else:
@@ -153,7 +174,7 @@ endmodule
 
 binary = work / "scan_shift.vvp"
 result = subprocess.run(["iverilog", "-g2012", "-o", str(binary), "-s", "scan_shift_tb",
-                         str(work / "scan_shift_tb.v"), args.netlist, str(models)],
+                         str(work / "scan_shift_tb.v"), *args.netlist, str(models)],
                         capture_output=True, text=True)
 if result.returncode != 0:
     fail(f"compile: {result.stderr.strip()[-800:]}")

@@ -15,11 +15,12 @@ set dbu   [$block getDefUnits]
 
 # The tree builder would give the banks a macro tree of their own, balanced
 # by guess against the registers. They are taken off the clock and hung on
-# the register tree once it stands.
+# the register tree once it stands. A hardened block of the level keeps its
+# clock pin on the tree, which balances it by the block's insertion delay.
 set clock_root [[$block findBTerm core_clk] getNet]
 set bank_pins {}
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
+    if {[[$inst getMaster] getName] ne $bank_cell} continue
     set pin [$inst findITerm A_CLK]
     if {[$pin getNet] ne $clock_root} {
         error "cts: [$inst getName]/A_CLK is not on core_clk"

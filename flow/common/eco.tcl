@@ -38,6 +38,58 @@ proc net_pins {} {
     return $pins
 }
 
+# Buffers and inverters that drive nothing or that nothing drives, which
+# netlist edits ahead of the tree can leave behind
+proc idle_buffers {} {
+    set idle {}
+    foreach inst [$::block getInsts] {
+        if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} continue
+        foreach iterm [$inst getITerms] {
+            set input [$iterm isInputSignal]
+            if {!$input && ![$iterm isOutputSignal]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                lappend idle $inst
+                break
+            }
+            if {[llength [$net getBTerms]]} continue
+            set others 0
+            foreach other [$net getITerms] {
+                if {$other ne $iterm && ($input ? [$other isOutputSignal] : [$other isInputSignal])} {
+                    incr others
+                }
+            }
+            if {$others == 0} {
+                lappend idle $inst
+                break
+            }
+        }
+    }
+    return $idle
+}
+
+proc remove_idle_buffers {} {
+    set removed 0
+    while {[llength [set idle [idle_buffers]]]} {
+        foreach inst $idle {
+            set nets {}
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+                    lappend nets [$iterm getNet]
+                }
+            }
+            odb::dbInst_destroy $inst
+            foreach net $nets {
+                if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+                    odb::dbNet_destroy $net
+                }
+            }
+            incr removed
+        }
+    }
+    return $removed
+}
+
 # ----------------------------------------------------------------------------
 # Extracted timing
 # ----------------------------------------------------------------------------
@@ -49,7 +101,13 @@ set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 
 # ECO_SETUP_TARGET asks a round for setup slack above zero, as when the
 # sign-off's extraction reads a path later than this one.
 set setup_target [expr {[info exists ::env(ECO_SETUP_TARGET)] ? $::env(ECO_SETUP_TARGET) : 0.0}]
-set failing [expr {[sta::worst_slack_cmd max] < $setup_target || [sta::worst_slack_cmd min] < 0}]
+# REPAIR_MARGIN keeps slew and load that many percent inside their limits,
+# for a level whose long wires the sign-off's extraction reads heavier; only
+# a repair round can meet it, so it asks for one, as do idle buffers.
+set repair_margin [expr {[info exists ::env(REPAIR_MARGIN)] ? $::env(REPAIR_MARGIN) : 0}]
+set idle [llength [idle_buffers]]
+set failing [expr {[sta::worst_slack_cmd max] < $setup_target || [sta::worst_slack_cmd min] < 0
+                   || $repair_margin > 0 || $idle > 0}]
 if {!$failing} {
     puts "eco: nothing to fix"
 }
@@ -59,11 +117,12 @@ if {!$failing} {
 # ----------------------------------------------------------------------------
 
 proc repair_round {} {
-    global block reports hold_margin setup_target
+    global block reports hold_margin setup_target repair_margin
     # Standing cells are locked, so that only new and resized cells move, and
     # only nets whose pins changed are routed again.
     remove_fillers
     set before [net_pins]
+    puts "eco: [remove_idle_buffers] idle buffers removed"
     set locked {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -73,7 +132,7 @@ proc repair_round {} {
     }
 
     global_route -start_incremental
-    repair_design
+    repair_design -slew_margin $repair_margin -cap_margin $repair_margin
     repair_timing -setup -setup_margin [expr {max(0.02, $setup_target)}]
     repair_timing -hold -hold_margin $hold_margin
     detailed_placement

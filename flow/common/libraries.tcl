@@ -21,6 +21,14 @@ read_lef $layout_lef/sg13g2_tech.lef
 read_lef $layout_lef/sg13g2_stdcell.lef
 read_lef $layout_lef/$bank_cell.lef
 
+# Hardened blocks of the level: MACRO_LEFS lists their abstracts, and
+# MACRO_LIBS their timing views, with CORNER standing for the corner's name.
+set macro_lefs [expr {[info exists ::env(MACRO_LEFS)] ? $::env(MACRO_LEFS) : ""}]
+set macro_libs [expr {[info exists ::env(MACRO_LIBS)] ? $::env(MACRO_LIBS) : ""}]
+foreach lef $macro_lefs {
+    read_lef $lef
+}
+
 # CORNERS names the corners that a stage times and repairs; the banks'
 # fast view is characterized at -55 C, the cells' at -40 C.
 set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "slow"}]
@@ -33,6 +41,9 @@ foreach corner $corners {
         $platform/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $cell_corner_names $corner].lib
     read_liberty -corner $corner \
         $platform/sg13g2_sram/lib/${bank_cell}_[dict get $bank_corner_names $corner].lib
+    foreach lib $macro_libs {
+        read_liberty -corner $corner [string map [list CORNER $corner] $lib]
+    }
 }
 
 # ----------------------------------------------------------------------------

@@ -5,11 +5,6 @@
 
 source flow/common/libraries.tcl
 
-read_lef $::env(PIPE_LEF)
-foreach corner $corners {
-    read_liberty -corner $corner [string map [list _slow.lib _$corner.lib] $::env(PIPE_LIB)]
-}
-
 read_verilog $::env(NETLIST)
 link_design pegasus_tmu
 read_sdc $::env(SDC)

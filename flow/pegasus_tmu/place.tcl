@@ -4,11 +4,6 @@
 # ============================================================================
 
 source flow/common/libraries.tcl
-
-# The pipes are timed by their own view of each corner.
-foreach corner $corners {
-    read_liberty -corner $corner [string map [list _slow.lib _$corner.lib] $::env(PIPE_LIB)]
-}
 open_stage $::env(STAGE_IN)
 
 set block [ord::get_db_block]
@@ -28,8 +23,8 @@ foreach inst [$block getInsts] {
     }
 }
 
-# The spines are sized for 60% with room for the tree and repair, and the
-# guides for 55%, so the target sits just above both.
+# The spines are sized for 60% with room for the tree and repair, so the
+# target sits just above.
 set density 0.62
 if {$placed_before} {
     global_placement -incremental -timing_driven -routability_driven -density $density
@@ -37,9 +32,16 @@ if {$placed_before} {
     global_placement -timing_driven -routability_driven -density $density
 }
 
+# Every switching port gets a buffer of its own, which the sign-off's
+# electrical check asks for. The chains' ports take theirs once they are
+# stitched.
+estimate_parasitics -placement
+if {$placed_before} {
+    buffer_ports
+}
+
 # The margins keep slew and load clear of the limits that routing would
 # otherwise reach on the spines' longer nets.
-estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 
 # Weak drivers on the spines' longer nets are sized up here, where the

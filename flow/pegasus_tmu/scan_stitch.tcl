@@ -4,9 +4,6 @@
 # ============================================================================
 
 source flow/common/libraries.tcl
-foreach corner $corners {
-    read_liberty -corner $corner [string map [list _slow.lib _$corner.lib] $::env(PIPE_LIB)]
-}
 open_stage $::env(STAGE_IN)
 
 set block [ord::get_db_block]

@@ -1,45 +1,46 @@
 # ============================================================================
-# pipe_views.tcl
-# Pipe abstract and timing view of one corner
+# views.tcl
+# Top hand-off views of one corner
 # ============================================================================
 
-# One session writes one corner, because with several corners loaded every
-# view takes the slow corner's clock-to-output and hides hold at the top.
+# One corner a session, as for the pipe's views, so that each view keeps
+# its own corner's clock-to-output.
 set corner    $::env(CORNER)
 set views_dir $::env(VIEWS_DIR)
 set platform  $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set bank_cell RM_IHPSG13_1P_256x64_c2_bm_bist
+set rules     $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 
 set_thread_count 4
 
 # ----------------------------------------------------------------------------
-# Corner libraries
+# Corner and database
 # ----------------------------------------------------------------------------
 
 set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
-set bank_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
 
 read_liberty $platform/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
-read_liberty $platform/sg13g2_sram/lib/${bank_cell}_$bank_corner.lib
+read_liberty [string map [list CORNER $corner] $::env(MACRO_LIBS)]
+read_db $::env(STAGE_DB)
 
-# ----------------------------------------------------------------------------
-# Pipe database
-# ----------------------------------------------------------------------------
-
-read_db $::env(PIPE_DB)
-
-# The constraints are the pipe's own without set_driving_cell, which would
-# add the driver's delay to every arc of the view.
+set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $rules
+write_spef $views_dir/pegasus_tmu_$corner.spef
+read_spef $views_dir/pegasus_tmu_$corner.spef
 
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
 
-write_timing_model -library_name tmu_pipe_$corner -cell_name tmu_pipe $views_dir/tmu_pipe_$corner.lib
+write_timing_model -library_name pegasus_tmu_$corner -cell_name pegasus_tmu \
+    $views_dir/pegasus_tmu_$corner.lib
 
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $views_dir/tmu_pipe.lef
+    write_abstract_lef -bloat_occupied_layers $views_dir/pegasus_tmu.lef
 }
