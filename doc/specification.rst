@@ -464,8 +464,9 @@ lane is still one cycle away.
 
 The merge keeps the lane mask and a span-end flag of each issued step in a
 step FIFO of 26 entries. It pops the oldest step when every pipe in its mask
-has a pixel in its head register. A skid register ahead of the output
-register keeps ``pix_ready`` out of the pop decision. The output beat carries
+has a pixel in its head register. The output is a two-entry buffer whose
+entries are written and read in turn, so ``pix_ready`` moves only the read
+side and reaches no data register's enable. The output beat carries
 the step's pixels in their lanes, zero in the lanes outside the mask, the
 mask and the span-end flag.
 
