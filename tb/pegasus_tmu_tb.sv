@@ -345,27 +345,32 @@ module pegasus_tmu_tb;
   int   core_release_cycles;
   logic core_reset_acted;
 
-  // Outputs stay quiet in reset and for two core cycles after its release.
+  // Outputs stay quiet in reset and until the fourth core edge after its
+  // release, where span_ready rises (interface section 6). A sample at edge n
+  // shows the value after edge n-1.
   // From a random start a flop may only reset at the first clock edge, so judging begins after it.
   // Test mode bypasses the reset stages, so there only the reset itself is judged.
   always @(posedge core_clk) begin
     if (!core_rst_n)
       core_release_cycles <= 0;
-    else if (core_release_cycles < 3)
+    else if (core_release_cycles < 5)
       core_release_cycles <= core_release_cycles + 1;
     if (!core_rst_n)
       core_reset_acted <= 1'b1;
 
-    if (core_reset_acted && (!core_rst_n || (core_release_cycles < 2 && !test_mode))) begin
+    if (core_reset_acted && (!core_rst_n || (core_release_cycles < 4 && !test_mode))) begin
       if (span_ready)
-        fail("span_ready high in core reset or in the two cycles after it");
+        fail("span_ready high in core reset or before the fourth edge after it");
       if (axi_arvalid)
-        fail("axi_arvalid high in core reset or in the two cycles after it");
+        fail("axi_arvalid high in core reset or before the fourth edge after it");
       if (axi_rready)
-        fail("axi_rready high in core reset or in the two cycles after it");
+        fail("axi_rready high in core reset or before the fourth edge after it");
       if (pix_valid)
-        fail("pix_valid high in core reset or in the two cycles after it");
+        fail("pix_valid high in core reset or before the fourth edge after it");
     end
+
+    if (core_reset_acted && core_rst_n && core_release_cycles == 4 && !test_mode && !span_ready)
+      fail("span_ready low after the fourth core edge after the reset");
   end
 
   // ==========================================================================
