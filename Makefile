@@ -28,15 +28,16 @@ all: cells final-tmu_pipe handoff-tmu_pipe scan-shift-tmu_pipe final-pegasus_tmu
 # Tests
 # ----------------------------------------------------------------------------
 
-# The benches of both levels in the sign-off's own simulator set-up, then
-# the design files' consistency.
+# The locked limits, design files, benches, mutants and coverage of both
+# levels, in the sign-off command's own simulator set-up.
+BENCH_CHECKS := lock,design,bench,mutants,coverage
+
 .PHONY: test bench
 test: bench
 
 bench:
-	signoff lock
-	signoff run signoff/tmu_pipe.toml --only lock,design,bench --out $(BUILD)/signoff/bench/tmu_pipe
-	signoff run signoff/pegasus_tmu.toml --only lock,design,bench --out $(BUILD)/signoff/bench/pegasus_tmu
+	signoff run signoff/tmu_pipe.toml --only $(BENCH_CHECKS) -j 4 --out $(BUILD)/signoff/bench/tmu_pipe
+	signoff run signoff/pegasus_tmu.toml --only $(BENCH_CHECKS) -j 4 --out $(BUILD)/signoff/bench/pegasus_tmu
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -47,9 +48,9 @@ bench:
 .PHONY: ci early
 ci: bench ci-tmu_pipe early check-floorplan check-floorplan-bad
 
-early: $(PIPE_DIR)/placed.def $(TOP_SYNTH)/pegasus_tmu.v
+early: $(PIPE_DIR)/placed.def $(TOP_DIR)/placed.def
 	signoff run signoff/tmu_pipe.toml --early $(PIPE_DIR)/placed.def --out $(BUILD)/signoff/early/tmu_pipe
-	signoff run signoff/pegasus_tmu.toml --early $(TOP_SYNTH)/pegasus_tmu.v --out $(BUILD)/signoff/early/pegasus_tmu
+	signoff run signoff/pegasus_tmu.toml --early $(TOP_DIR)/placed.def --out $(BUILD)/signoff/early/pegasus_tmu
 
 # ----------------------------------------------------------------------------
 # Sign-off
