@@ -32,23 +32,24 @@ all: cells final-tmu_pipe handoff-tmu_pipe scan-shift-tmu_pipe final-pegasus_tmu
 # levels, in the sign-off command's own simulator set-up.
 BENCH_CHECKS := lock,design,bench,mutants,coverage
 
-.PHONY: test bench
+.PHONY: test bench bench-tmu_pipe bench-pegasus_tmu
 test: bench
+bench: bench-tmu_pipe bench-pegasus_tmu
 
-bench:
-	signoff run signoff/tmu_pipe.toml --only $(BENCH_CHECKS) -j 4 --out $(BUILD)/signoff/bench/tmu_pipe
-	signoff run signoff/pegasus_tmu.toml --only $(BENCH_CHECKS) -j 4 --out $(BUILD)/signoff/bench/pegasus_tmu
+bench-tmu_pipe bench-pegasus_tmu: bench-%:
+	signoff run signoff/$*.toml --only $(BENCH_CHECKS) -j 4 --out $(BUILD)/signoff/bench/$*
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
 # Benches, the pipe flow through global placement with equivalence, the
-# early checks of both levels and the floorplan check.
+# early checks of both levels and the floorplan check. The benches and the
+# flow are independent, so CI runs them side by side (make -j 3).
 .PHONY: ci early
 ci: bench ci-tmu_pipe early check-floorplan check-floorplan-bad
 
-early: $(PIPE_DIR)/placed.def $(TOP_DIR)/placed.def
+early: $(PIPE_DIR)/placed.odb $(TOP_DIR)/placed.odb
 	signoff run signoff/tmu_pipe.toml --early $(PIPE_DIR)/placed.def --out $(BUILD)/signoff/early/tmu_pipe
 	signoff run signoff/pegasus_tmu.toml --early $(TOP_DIR)/placed.def --out $(BUILD)/signoff/early/pegasus_tmu
 
