@@ -82,7 +82,7 @@ $(PIPE_SYNTH)/rtl/tmu_pkg.sv: rtl/tmu_pkg.sv
 	sed -E 's/(localparam int FILTER_TEXELS *= *)[0-9]+;/\1$(FILTER_TEXELS);/' $< > $@
 	grep -q 'FILTER_TEXELS = $(FILTER_TEXELS);' $@
 
-$(PIPE_SYNTH)/inputs.stamp: FORCE
+$(PIPE_SYNTH)/inputs.stamp: FORCE | $(DONT_USE)
 	@$(STAMP) $@ tools/synth.tcl $(PIPE_FLOW_SDC) $(DONT_USE) $(PIPE_RTL)
 
 $(PIPE_NETLIST): $(PIPE_SYNTH)/inputs.stamp $(DONT_USE) $(PIPE_SOURCES)
@@ -127,7 +127,7 @@ PIPE_ENV = LEVEL=tmu_pipe STAGE_DIR=$(PIPE_DIR) SDC=$(PIPE_FLOW_SDC) \
 LAYPNR_FATAL := \[WARNING STA-[0-9]+\] .*(not found|does nothing)|^Error
 
 define pipe_stage
-$(PIPE_DIR)/stamps/$(1).stamp: FORCE
+$(PIPE_DIR)/stamps/$(1).stamp: FORCE | $(DONT_USE)
 	@$(STAMP) $$@ $(PIPE_SCRIPT_$(1)) flow/common/libraries.tcl flow/tmu_pipe/layers.tcl \
 	    $(PIPE_FLOW_SDC) $(DONT_USE)
 
