@@ -13,6 +13,10 @@ include tools/checks.mk
 
 LEVELS := tmu_pipe pegasus_tmu
 
+# Every layout stage writes its DEF beside its database
+$(PIPE_DIR)/%.def: $(PIPE_DIR)/%.odb ;
+$(TOP_DIR)/%.def: $(TOP_DIR)/%.odb ;
+
 # ----------------------------------------------------------------------------
 # Builds
 # ----------------------------------------------------------------------------
