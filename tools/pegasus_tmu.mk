@@ -108,9 +108,9 @@ TOP_SOURCED_floorplan := flow/pegasus_tmu/pipes.tcl
 # from their views (max_clock_tree_path) into the balance.
 TOP_CTS_OPTIONS := -max_skew 0.30 -no_timing -no_inverters
 
-# The nets that cross the channels between the pipes run 1.6 mm without a
-# repeater. The ECO round keeps slew and load 20% inside the limits, so that
-# they stay inside them in the sign-off's extraction.
+# The ECO round keeps slew and load 20% inside the limits, so that the long
+# nets of the spines and channels stay inside them in the sign-off's
+# extraction.
 TOP_REPAIR_MARGIN := 20
 TOP_ENV = LEVEL=pegasus_tmu STAGE_DIR=$(TOP_DIR) SDC=$(TOP_SDC) DONT_USE=$(DONT_USE) \
           NETLIST=$(TOP_NETLIST) MACRO_LEFS=$(PIPE_LEF) MACRO_LIBS=$(PIPE_LIBS) \
