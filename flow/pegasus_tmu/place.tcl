@@ -32,6 +32,40 @@ if {$placed_before} {
     global_placement -timing_driven -routability_driven -density $density
 }
 
+# ----------------------------------------------------------------------------
+# Channel repeaters
+# ----------------------------------------------------------------------------
+
+# A net between the spines crosses a channel of about 1.6 mm. Once the cells
+# are legal with the channels blocked, the channels are opened to the buffers
+# of the first repair, which places them along the nets' routes. The
+# repeaters that then stand in a channel are fixed and left to later repair,
+# and the channel is blocked again around them, so that legalization moves
+# out any other cell and later stages put none there.
+proc overlaps {inst x1 y1 x2 y2} {
+    set cell [$inst getBBox]
+    expr {[$cell xMin] < $x2 && $x1 < [$cell xMax] && [$cell yMin] < $y2 && $y1 < [$cell yMax]}
+}
+
+set channels {}
+if {$placed_before} {
+    detailed_placement
+    foreach blockage [$block getBlockages] {
+        if {[$blockage getInstance] ne "NULL"} continue
+        set box [$blockage getBBox]
+        set rows {}
+        foreach row [$block getRows] {
+            set row_box [$row getBBox]
+            if {[$row_box yMin] >= [$box yMin] && [$row_box yMax] <= [$box yMax]} {
+                lappend rows [$row_box yMin]
+            }
+        }
+        lappend channels [dict create box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \
+                              rows [lsort -integer -unique $rows]]
+        odb::dbBlockage_destroy $blockage
+    }
+}
+
 # Every switching port gets a buffer of its own, which the sign-off's
 # electrical check asks for. The chains' ports take theirs once they are
 # stitched.
@@ -43,6 +77,51 @@ if {$placed_before} {
 # The margins keep slew and load clear of the limits that routing would
 # otherwise reach on the spines' longer nets.
 repair_design -slew_margin 20 -cap_margin 20
+
+if {$placed_before} {
+    detailed_placement
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set repeaters 0
+    foreach channel $channels {
+        lassign [dict get $channel box] x1 y1 x2 y2
+        set spans [dict create]
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock] || ![overlaps $inst $x1 $y1 $x2 $y2]} continue
+            if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} continue
+            $inst setPlacementStatus FIRM
+            $inst setDoNotTouch 1
+            set cell [$inst getBBox]
+            dict lappend spans [$cell yMin] [list [$cell xMin] [$cell xMax]]
+            incr repeaters
+        }
+
+        # One blockage for each row's gaps between repeaters, and one above
+        # and one below the rows
+        foreach row_y [dict get $channel rows] {
+            set left $x1
+            set taken [expr {[dict exists $spans $row_y] ? [dict get $spans $row_y] : {}}]
+            foreach span [lsort -integer -index 0 $taken] {
+                lassign $span start end
+                if {$start > $left} {
+                    odb::dbBlockage_create $block $left $row_y $start [expr {$row_y + $row_height}]
+                }
+                set left [expr {max($left, $end)}]
+            }
+            if {$left < $x2} {
+                odb::dbBlockage_create $block $left $row_y $x2 [expr {$row_y + $row_height}]
+            }
+        }
+        set row_bottom [lindex [dict get $channel rows] 0]
+        set row_top    [expr {[lindex [dict get $channel rows] end] + $row_height}]
+        if {$row_bottom > $y1} {
+            odb::dbBlockage_create $block $x1 $y1 $x2 $row_bottom
+        }
+        if {$row_top < $y2} {
+            odb::dbBlockage_create $block $x1 $row_top $x2 $y2
+        }
+    }
+    puts "place: $repeaters repeaters fixed in the channels"
+}
 
 # Weak drivers on the spines' longer nets are sized up here, where the
 # placement is judged, ahead of the tree.
@@ -80,6 +159,19 @@ if {$keep_out_cells} {
     error "place: $keep_out_cells cells inside keep-outs or channel blockages"
 }
 puts "place: no cell inside a keep-out or channel blockage"
+
+set channel_logic 0
+foreach channel $channels {
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] && [overlaps $inst {*}[dict get $channel box]]
+            && ![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+            incr channel_logic
+        }
+    }
+}
+if {$channel_logic} {
+    error "place: $channel_logic logic cells in the channels"
+}
 
 # ----------------------------------------------------------------------------
 # Constraints
