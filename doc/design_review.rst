@@ -84,4 +84,8 @@ D3    minor     the top's logic is 29,600 cells against the   spines sized from 
                 4,000)
 D4    minor     a transfer started right after HRESETn rises  HREADYOUT held low while the fabric side is     ``top: resets`` (access in the first cycle
                 meets a slave still in reset                  in reset, so the transfer waits                 after each reset)
+D5    minor     nets between the spines crossed a 1.6 mm      the first repair's buffers are admitted to      sign-off electrical check (slew 2.478 ns
+                channel with no repeater (slew 2.707 ns       the channels and fixed there, every other       against 2.507, run R07); floorplan check of
+                against 2.507 ns); about 420 merge cells      cell is kept out                                channel contents
+                sit in the west spine
 ====  ========  ============================================  ==============================================  =============================================
