@@ -1173,7 +1173,7 @@ module pegasus_tmu_tb;
   endtask
 
   // ==========================================================================
-  // Stimulus helpers
+  // Stimulus tasks
   // ==========================================================================
 
   // Load a texture and record how its bursts are to fail
