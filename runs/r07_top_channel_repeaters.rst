@@ -44,8 +44,21 @@ registers was evaluated against the RTL's arithmetic in 6,000 random states
 for each lane, states that no run from reset reaches among them, and matched
 in all. Synthesis with its unknown-value rule set to keep gave the same
 netlist byte for byte, and a provable build changed the netlist but lost
-1.2 ns at placement, so it was not carried to sign-off. The miss stands in
-``signoff/pending``.
+1.2 ns at placement, so it was not carried to sign-off.
+
+Two further checks followed. Equivalence checking of the whole top, with the
+pipes as boxes and the synthesis stages as hints, ended undecided after
+1,076 s (exit 2), naming no span setup register among its open points. A SAT
+check of the netlist's next-state logic for ``product`` of each lane, with
+every flop cut into a free input and output, against the RTL's expression
+for that register, found no difference in any state for all three lanes, and
+found one at once when a bit of the reference was flipped. Neither check is
+part of the project. A reading of the RTL in which the reset arrays
+``stage_valid`` and ``step_is`` become packed wires in reverse lane order,
+while the unreset arrays become memories in lane order, pairs lane 0 with
+lane 2 and reproduces the symptom exactly (lanes 0 and 2 differ, lane 1
+matches). It is suspected, not confirmed, to be how the rtl check reads
+these lines. The miss stands in ``signoff/pending``.
 
 The slew margin is thin: the worst net, a merge FIFO reset from the east
 spine to a cell that placement put in the west spine, runs 1.65 mm through a
