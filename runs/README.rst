@@ -16,6 +16,7 @@ R04  tmu_pipe     db86287  sign-off   +1.197    0          +0.050     1 edge    
 R05  tmu_pipe     e02fbf4  sign-off   +1.197    0          +0.050     -              0    340,986 cells
 R06  pegasus_tmu  fd9216b  sign-off   +0.216    0          +0.110     20,966 tracks  0    951,061 cells
 R07  pegasus_tmu  84a0599  sign-off   +0.118    0          +0.106     20,218 tracks  0    945,079 cells
+R08  both         b0ebdcc  sign-off   +0.118    0          +0.106     -              0    945,079 cells
 ===  ===========  =======  =========  ========  =========  =========  =============  ===  =============
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option and
