@@ -75,3 +75,7 @@ min = 950                          # 95% of four bilinear pixels per cycle at fo
 figure = "trilinear_rate_per_filter_texel"
 value = "bench_trilinear_pixels_per_kcycle / bench_filter_texels"
 min = 475                          # 95% of two trilinear pixels per cycle at four texels per cycle
+
+[[goal]]
+figure = "die_area_um2"
+max = 7104000                      # outline frozen with the RTL: 2,078.88 x 3,417.12 um, channels under 40 um

@@ -30,3 +30,7 @@ min = 372700                       # four 256x64 banks of 93,180.53 um2
 [[goal]]
 figure = "bench_pipe_latency_cycles"
 max = 22                           # the output merge is sized to 22 cycles
+
+[[goal]]
+figure = "die_area_um2"
+max = 1311500                      # outline frozen with the RTL: 1,598.88 x 820.26 um, 53% starting utilization
