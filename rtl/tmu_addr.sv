@@ -88,9 +88,9 @@ module tmu_addr
   logic                  trilinear_texel;
   logic                  blank_texel;
 
-  logic [5:0]            x_folded [2];
-  logic [5:0]            y_folded [2];
-  logic [7:0]            row_addr [2];
+  logic [5:0]            x_folded [1:0];
+  logic [5:0]            y_folded [1:0];
+  logic [7:0]            row_addr [1:0];
   logic [SIDE_WIDTH-1:0] side_texel;
   logic [SIDE_WIDTH-1:0] side_write;
   logic [SIDE_WIDTH-1:0] side_read;

@@ -49,18 +49,18 @@ module tmu_coord
   logic                  clk_partial;
   logic                  clk_result;
 
-  logic [23:0]           base_input [3];
-  logic [23:0]           slope_input [3];
+  logic [23:0]           base_input [2:0];
+  logic [23:0]           slope_input [2:0];
   logic [5:0]            index_input;
   logic [SIDE_WIDTH-1:0] side_input;
-  logic [23:0]           base_product [3];
-  logic [23:0]           step_product [3];
+  logic [23:0]           base_product [2:0];
+  logic [23:0]           step_product [2:0];
   logic [SIDE_WIDTH-1:0] side_product;
-  fadd_align_t           align_align [3];
+  fadd_align_t           align_align [2:0];
   logic [SIDE_WIDTH-1:0] side_align;
-  fadd_sum_t             sum_sum [3];
+  fadd_sum_t             sum_sum [2:0];
   logic [SIDE_WIDTH-1:0] side_sum;
-  logic [23:0]           plane_plane [3];
+  logic [23:0]           plane_plane [2:0];
   logic [SIDE_WIDTH-1:0] side_plane;
 
   logic                  recip_valid;
@@ -72,13 +72,13 @@ module tmu_coord
   logic [16:0]           recip_mantissa;
 
   logic [23:0]           r_partial;
-  logic [25:0]           high_partial [2];
-  logic [24:0]           low_partial [2];
-  logic                  zero_partial [2];
-  logic                  sign_partial [2];
-  logic [7:0]            exp_sum_partial [2];
+  logic [25:0]           high_partial [1:0];
+  logic [24:0]           low_partial [1:0];
+  logic                  zero_partial [1:0];
+  logic                  sign_partial [1:0];
+  logic [7:0]            exp_sum_partial [1:0];
   logic [SIDE_WIDTH-1:0] side_partial;
-  logic [33:0]           product [2];
+  logic [33:0]           product [1:0];
 
   logic signed [11:0]    log_r;
   logic signed [13:0]    lambda;

@@ -45,27 +45,27 @@ module tmu_merge
   logic [LANES-1:0]        lane_reset_n;
   logic                    merge_reset_n;
   /* verilator lint_on SYNCASYNCNET */
-  logic [39:0]             return_entry   [LANES][RETURN_DEPTH];
-  logic [POINTER_BITS-1:0] return_write   [LANES];
-  logic [RETURN_DEPTH-1:0] read_select    [LANES];
-  logic [39:0]             stored_head    [LANES];
-  logic [COUNT_BITS-1:0]   return_stored  [LANES];
+  logic [39:0]             return_entry   [LANES-1:0][RETURN_DEPTH-1:0];
+  logic [POINTER_BITS-1:0] return_write   [LANES-1:0];
+  logic [RETURN_DEPTH-1:0] read_select    [LANES-1:0];
+  logic [39:0]             stored_head    [LANES-1:0];
+  logic [COUNT_BITS-1:0]   return_stored  [LANES-1:0];
   logic [LANES-1:0]        stored_take;
   logic [LANES-1:0]        first_valid;
   logic [LANES-1:0]        second_valid;
-  logic [39:0]             first_pixel    [LANES];
-  logic [39:0]             second_pixel   [LANES];
+  logic [39:0]             first_pixel    [LANES-1:0];
+  logic [39:0]             second_pixel   [LANES-1:0];
   logic [LANES-1:0]        returned;
 
   // Centre, at mid-height
-  logic [COUNT_BITS-1:0]   lane_count     [LANES];
+  logic [COUNT_BITS-1:0]   lane_count     [LANES-1:0];
   logic [LANES-1:0]        lane_present;
   logic [LANES-1:0]        lane_pop;
   logic [LANES-1:0]        popped;
-  logic [39:0]             lane_head      [LANES];
+  logic [39:0]             lane_head      [LANES-1:0];
 
   // Step FIFO
-  logic [LANES:0]          step_entry     [RETURN_DEPTH];
+  logic [LANES:0]          step_entry     [RETURN_DEPTH-1:0];
   logic [POINTER_BITS-1:0] step_write;
   logic [POINTER_BITS-1:0] step_read;
   logic [COUNT_BITS-1:0]   step_stored;
@@ -78,9 +78,9 @@ module tmu_merge
   logic                    pop;
   logic [159:0]            beat_data;
   logic [1:0]              entry_valid;
-  logic [159:0]            entry_data     [2];
-  logic [LANES-1:0]        entry_mask     [2];
-  logic                    entry_end      [2];
+  logic [159:0]            entry_data     [1:0];
+  logic [LANES-1:0]        entry_mask     [1:0];
+  logic                    entry_end      [1:0];
   logic                    entry_write;
   logic                    entry_read;
 

@@ -20,7 +20,7 @@ module tmu_span_in (
   output logic         empty
 );
 
-  logic [127:0] entry_data [2];
+  logic [127:0] entry_data [1:0];
   logic         write_pointer;
   logic         read_pointer;
   logic [1:0]   count;

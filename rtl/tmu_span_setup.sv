@@ -74,14 +74,14 @@ module tmu_span_setup
   logic        accept_other;
 
   // Shadow coefficients
-  logic [23:0] shadow_a [3];
-  logic [23:0] shadow_b [3];
-  logic [23:0] shadow_c [3];
+  logic [23:0] shadow_a [2:0];
+  logic [23:0] shadow_b [2:0];
+  logic [23:0] shadow_c [2:0];
 
   // Working copy
-  logic [23:0] coef_a [3];
-  logic [23:0] coef_b [3];
-  logic [23:0] coef_c [3];
+  logic [23:0] coef_a [2:0];
+  logic [23:0] coef_b [2:0];
+  logic [23:0] coef_c [2:0];
   logic [23:0] x_float;
   logic [23:0] y_float;
   logic [23:0] middle_float;
@@ -91,31 +91,31 @@ module tmu_span_setup
 
   // Schedule
   logic [3:0]  step;
-  logic [11:0] step_is [3];
+  logic [11:0] step_is [2:0];
   logic        handoff;
   logic        engine_free;
 
   // Multipliers
-  logic        multiply_issue [3];
-  logic [23:0] multiply_a     [3];
-  logic [23:0] multiply_b     [3];
-  logic        stage_valid    [3];
-  logic        stage_zero     [3];
-  logic        stage_sign     [3];
-  logic [7:0]  stage_exp_sum  [3];
-  logic [24:0] stage_low      [3];
-  logic [25:0] stage_high     [3];
-  logic [33:0] stage_product  [3];
-  logic [23:0] product        [3];
+  logic        multiply_issue [2:0];
+  logic [23:0] multiply_a     [2:0];
+  logic [23:0] multiply_b     [2:0];
+  logic        stage_valid    [2:0];
+  logic        stage_zero     [2:0];
+  logic        stage_sign     [2:0];
+  logic [7:0]  stage_exp_sum  [2:0];
+  logic [24:0] stage_low      [2:0];
+  logic [25:0] stage_high     [2:0];
+  logic [33:0] stage_product  [2:0];
+  logic [23:0] product        [2:0];
 
   // Adders
-  logic [23:0] add_a   [3];
-  logic [23:0] add_b   [3];
-  logic [23:0] sum     [3];
-  logic [23:0] held    [3];
-  logic [23:0] partial [3];
-  logic [23:0] start   [3];
-  logic [23:0] middle  [3];
+  logic [23:0] add_a   [2:0];
+  logic [23:0] add_b   [2:0];
+  logic [23:0] sum     [2:0];
+  logic [23:0] held    [2:0];
+  logic [23:0] partial [2:0];
+  logic [23:0] start   [2:0];
+  logic [23:0] middle  [2:0];
 
   // Numerators and log term
   logic [23:0]        numerator_sx;

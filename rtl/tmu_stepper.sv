@@ -82,7 +82,7 @@ module tmu_stepper
   logic [3:0]              step;
 
   // Issue
-  logic [CREDIT_BITS-1:0]  credits [LANES];
+  logic [CREDIT_BITS-1:0]  credits [LANES-1:0];
   logic [LANES-1:0]        credit_available;
   logic [LANES-1:0]        mask;
   logic                    last_step;

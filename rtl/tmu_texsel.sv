@@ -31,8 +31,8 @@ module tmu_texsel
 );
 
   logic                           clk_texel;
-  logic [1:0]                     x_low [2];
-  logic [1:0]                     y_low [2];
+  logic [1:0]                     x_low [1:0];
+  logic [1:0]                     y_low [1:0];
   logic [FILTER_TEXELS-1:0][1:0]  texel_x;
   logic [FILTER_TEXELS-1:0][1:0]  texel_y;
   logic [FILTER_TEXELS-1:0][39:0] texel;
