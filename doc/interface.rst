@@ -211,8 +211,9 @@ beat holds one to four pixels under its lane mask, and never pixels of two
 spans. Lane k holds pixel 4n + k of the span for the n-th beat of the span,
 in ``pix_data[40k+39:40k]``, and lanes outside ``pix_mask`` are zero. The
 last beat of a span has ``pix_end`` set. Once ``pix_valid`` is high, it and
-the beat hold until ``pix_ready`` is high. ``pix_data`` has no reset value and is
-defined only while ``pix_valid`` is high. ``pix_ready`` may stay low for any
+the beat hold until ``pix_ready`` is high. ``pix_data``, ``pix_mask`` and
+``pix_end`` have no reset value and are defined only while ``pix_valid`` is
+high. ``pix_ready`` may stay low for any
 time. The unit then stops issuing pixels when a pipe's credits run out (the
 specification, section 6.2), and loses none.
 
@@ -336,11 +337,19 @@ response from the time the fabric side sees the core reset through its
 synchronizer until it sees the release, at most four core cycles and three
 fabric cycles after ``core_rst_n`` rises.
 
-While ``fabric_rst_n`` is low no AHB transfer starts, because it is the AHB
-segment's HRESETn. The core domain keeps running and keeps its registers.
-``ahb_hreadyout`` is low while the fabric side is in reset, and for two
-fabric cycles after ``fabric_rst_n`` rises, so a transfer started in the
-first cycle after the reset waits and then completes normally.
+``fabric_rst_n`` is the AHB segment's HRESETn. While it is low,
+``ahb_hreadyout`` is high, as AHB-Lite requires, and the slave takes no
+transfer whatever ``ahb_hsel`` and ``ahb_htrans`` show. The core domain keeps
+running and keeps its registers. Counting the first rising edge of
+``fabric_clk`` after ``fabric_rst_n`` rises as edge 1, ``ahb_hreadyout`` is
+low from the rise of ``fabric_rst_n`` until edge 3, or edge 4 when the
+release falls within the synchronizer's setup window, because the slave is
+still in reset until then. A transfer started in the first cycle after the
+reset therefore waits with HREADY low and then completes normally. With
+``test_mode`` = 1 the synchronizer is bypassed and ``ahb_hreadyout`` rises
+at edge 1. No register can hold ``ahb_hreadyout`` high in reset and low in
+the first cycle after it, since no clock edge passes between the two, so
+``fabric_rst_n`` drives it high through a gate.
 
 A bridge request in flight when either side resets completes whole or not at
 all. The payload registers of both directions have no reset and change only

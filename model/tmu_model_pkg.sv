@@ -584,4 +584,23 @@ package tmu_model_pkg;
     return word;
   endfunction
 
+  // ==========================================================================
+  // AHB-Lite ready around the fabric reset
+  // ==========================================================================
+
+  // Edge of fabric_clk, counted from the first after fabric_rst_n rises, at
+  // which HREADYOUT is high again; one later when the release falls within
+  // the synchronizer's setup window, and edge 1 in test mode.
+  localparam int M_AHB_READY_EDGE      = 3;
+  localparam int M_AHB_READY_EDGE_TEST = 1;
+
+  // HREADYOUT with no transfer in its data phase, from the fabric reset port
+  // and the number of fabric_clk edges since it rose.
+  function automatic logic m_ahb_idle_ready(input logic hresetn, input int edges_since_release,
+                                            input logic test_mode);
+    if (!hresetn)
+      return 1'b1;
+    return edges_since_release >= (test_mode ? M_AHB_READY_EDGE_TEST : M_AHB_READY_EDGE);
+  endfunction
+
 endpackage

@@ -235,6 +235,7 @@ module pegasus_tmu
   tmu_ahb_slave u_ahb_slave (
     .clk                (fabric_clk),
     .rst_n              (fabric_reset_n),
+    .ahb_hresetn        (fabric_rst_n),
     .ahb_hsel           (ahb_hsel),
     .ahb_haddr          (ahb_haddr),
     .ahb_htrans         (ahb_htrans),

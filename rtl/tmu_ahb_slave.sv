@@ -6,6 +6,7 @@
 module tmu_ahb_slave (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        ahb_hresetn,
 
   // AHB-Lite
   input  logic        ahb_hsel,
@@ -139,9 +140,12 @@ module tmu_ahb_slave (
   end
 
   // Response
-  // HREADYOUT stays low until the reset synchronizer has released this
-  // logic, so a transfer started right after HRESETn rises is held, not lost.
-  assign ahb_hreadyout = live && ((state == IDLE) || (state == DONE) || (state == ERROR_SECOND));
+  // HRESETn itself drives HREADYOUT high while it is low, as AHB-Lite asks.
+  // No register can do it: no clock edge passes between HRESETn low and the
+  // first cycle after it rises, and in that cycle and until the synchronizer
+  // has released this logic HREADYOUT must be low, so that no transfer is
+  // taken while the slave is in reset.
+  assign ahb_hreadyout = !ahb_hresetn || (live && ((state == IDLE) || (state == DONE) || (state == ERROR_SECOND)));
   assign ahb_hresp     = (state == ERROR_FIRST) || (state == ERROR_SECOND);
 
 endmodule
