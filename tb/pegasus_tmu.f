@@ -42,3 +42,7 @@ rtl/pegasus_tmu.sv
 // Model and bench
 model/tmu_model_pkg.sv
 tb/pegasus_tmu_tb.sv
+
+// Checks on the RTL
+tb/tmu_pipe_checks.sv
+tb/pegasus_tmu_checks.sv

@@ -308,6 +308,7 @@ module pegasus_tmu_tb;
   // ==========================================================================
 
   realtime core_rise_time;
+  realtime fabric_rise_time;
   logic    core_clock_stopped;
 
   // Split each period into whole picoseconds so that the mean period is exact
@@ -324,8 +325,10 @@ module pegasus_tmu_tb;
       if (is_core) begin
         core_rise_time = $realtime;
         core_clk       = 1'b1;
-      end else
-        fabric_clk = 1'b1;
+      end else begin
+        fabric_rise_time = $realtime;
+        fabric_clk       = 1'b1;
+      end
       #(real'(high_ps) / 1000.0);
       if (is_core)
         core_clk = 1'b0;
@@ -371,6 +374,48 @@ module pegasus_tmu_tb;
 
     if (core_reset_acted && core_rst_n && core_release_cycles == 4 && !test_mode && !span_ready)
       fail("span_ready low after the fourth core edge after the reset");
+  end
+
+  // ==========================================================================
+  // Fabric reset checks
+  // ==========================================================================
+
+  localparam int READY_EDGES_CHECKED = 8;
+
+  logic fabric_reset_seen = 1'b0;
+  int   fabric_edges;
+  logic ahb_data_phase;
+  int   read_phase_edge;
+
+  always @(negedge fabric_rst_n)
+    fabric_reset_seen = 1'b1;
+
+  // HREADYOUT in fabric reset, on both edges so that no cycle goes unseen
+  assert property (@(posedge fabric_clk) disable iff (!fabric_reset_seen) !fabric_rst_n |-> ahb_hreadyout)
+    else fail("ahb_hreadyout low in fabric reset");
+  assert property (@(negedge fabric_clk) disable iff (!fabric_reset_seen) !fabric_rst_n |-> ahb_hreadyout)
+    else fail("ahb_hreadyout low in fabric reset");
+
+  // HREADYOUT after the release while no transfer is in its data phase
+  // A sample at an edge shows the value after the edge before, which
+  // fabric_edges still counts. Releases are kept off fabric_clk edges, so the
+  // synchronizer never sees one in its setup window and HREADYOUT must rise
+  // at the model's edge exactly.
+  always @(posedge fabric_clk or negedge fabric_rst_n) begin
+    if (!fabric_rst_n) begin
+      fabric_edges    <= 0;
+      ahb_data_phase  <= 1'b0;
+      read_phase_edge <= -1;
+    end else if (fabric_reset_seen && fabric_edges <= READY_EDGES_CHECKED) begin
+      if (!ahb_data_phase && ahb_hreadyout !== m_ahb_idle_ready(fabric_rst_n, fabric_edges, test_mode))
+        fail($sformatf("ahb_hreadyout %b after fabric edge %0d of the release, test_mode %b", ahb_hreadyout,
+                       fabric_edges, test_mode));
+      if (read_phase_edge < 0 && ahb_hsel && ahb_htrans[1] && !ahb_hwrite)
+        read_phase_edge <= fabric_edges;
+      if (ahb_hreadyout)
+        ahb_data_phase <= ahb_hsel && ahb_htrans[1];
+      fabric_edges <= fabric_edges + 1;
+    end
   end
 
   // ==========================================================================
@@ -951,11 +996,14 @@ module pegasus_tmu_tb;
   end
 
   // Callers take turns on the one master
-  task automatic ahb_access(input logic write, input logic [7:0] address, input logic [2:0] size,
-                            input logic [31:0] write_data, output int response, output logic [31:0] read_data);
+  task automatic ahb_claim();
     while (ahb_busy)
       @(posedge fabric_clk);
-    ahb_busy        = 1'b1;
+    ahb_busy = 1'b1;
+  endtask
+
+  task automatic ahb_issue(input logic write, input logic [7:0] address, input logic [2:0] size,
+                           input logic [31:0] write_data, output int response, output logic [31:0] read_data);
     request_write   = write;
     request_address = address;
     request_size    = size;
@@ -964,8 +1012,14 @@ module pegasus_tmu_tb;
     wait (!request_pending);
     response  = reply_response;
     read_data = reply_data;
-    ahb_busy  = 1'b0;
     transfers_checked++;
+  endtask
+
+  task automatic ahb_access(input logic write, input logic [7:0] address, input logic [2:0] size,
+                            input logic [31:0] write_data, output int response, output logic [31:0] read_data);
+    ahb_claim();
+    ahb_issue(write, address, size, write_data, response, read_data);
+    ahb_busy = 1'b0;
   endtask
 
   always @(negedge fabric_rst_n)
@@ -1235,9 +1289,19 @@ module pegasus_tmu_tb;
     core_clock_stopped = 1'b0;
   endtask
 
+  // A fabric release on a fabric_clk edge would leave edge 1 to chance, so move it off
+  task automatic leave_fabric_edge();
+    realtime since;
+
+    since = $realtime - fabric_rise_time;
+    if (since < 0.002 || since > fabric_period - 0.002)
+      #(0.5);
+  endtask
+
   task automatic fabric_reset(input realtime length);
     fabric_rst_n = 1'b0;
     #(length);
+    leave_fabric_edge();
     fabric_rst_n = 1'b1;
   endtask
 
@@ -1246,8 +1310,43 @@ module pegasus_tmu_tb;
     core_rst_n   = 1'b0;
     fabric_rst_n = 1'b0;
     #(length);
+    leave_fabric_edge();
+    leave_core_edge();
     core_rst_n   = 1'b1;
     fabric_rst_n = 1'b1;
+  endtask
+
+  // Fabric reset with a CONTROL read started in the first cycle after it
+  // The master is held through the reset, so no other caller takes that
+  // cycle, and shows a write of CONTROL until then, which must not be taken.
+  task automatic fabric_reset_then_read();
+    realtime     start;
+    int          response;
+    logic [31:0] data;
+
+    start        = $realtime;
+    fabric_rst_n = 1'b0;
+    ahb_claim();
+    @(negedge fabric_clk);
+    ahb_hsel   = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr  = REG_CONTROL;
+    ahb_hwrite = 1'b1;
+    ahb_hsize  = 3'd2;
+    ahb_hwdata = ~control_expected;
+    #(RESET_LENGTH - ($realtime - start));
+    leave_fabric_edge();
+    fabric_rst_n = 1'b1;
+
+    ahb_issue(1'b0, REG_CONTROL, 3'd2, 32'd0, response, data);
+    ahb_busy = 1'b0;
+    if (read_phase_edge < 0 || read_phase_edge > 1)
+      fail($sformatf("read after the fabric reset started after edge %0d", read_phase_edge));
+    if (response != RESPONSE_OKAY)
+      fail("read in the first cycle after a fabric reset not answered OKAY");
+    else if (data !== control_expected)
+      fail($sformatf("CONTROL reads %h in the first cycle after a fabric reset, expected %h", data,
+                     control_expected));
   endtask
 
   // ==========================================================================
@@ -1676,10 +1775,7 @@ module pegasus_tmu_tb;
     for (int k = 0; k < 6; k++) begin
       repeat (random_range(5, 40)) @(posedge fabric_clk);
       #(real'(random_below(10000)) / 1000.0);
-      fabric_reset(RESET_LENGTH);
-      ahb_read(REG_CONTROL, response, data);
-      if (response == RESPONSE_OKAY && data !== control_expected)
-        fail("CONTROL read in the first cycle after a fabric reset");
+      fabric_reset_then_read();
     end
     wait_quiet();
     stop_traffic();
@@ -1730,6 +1826,7 @@ module pegasus_tmu_tb;
     test_mode = 1'b1;
     load_texture(make_desc(29'h0000_0A00, 1, 4, 4, 3, 1'b0, 1'b0), 75);
     wait_quiet();
+    fabric_reset_then_read();
     random_primitives(2, 8);
     repeat (random_range(30, 80)) @(posedge core_clk);
     core_reset(RESET_LENGTH);
@@ -1880,6 +1977,8 @@ module pegasus_tmu_tb;
     beats_taken       = 0;
     bursts_ended      = 0;
     core_clock_stopped = 1'b0;
+    core_rise_time    = 0.0;
+    fabric_rise_time  = 0.0;
     pix_held          = 1'b0;
     ar_held           = 1'b0;
     core_release_cycles = 0;

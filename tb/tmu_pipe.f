@@ -28,3 +28,6 @@ rtl/tmu_pipe.sv
 // Model and bench
 model/tmu_model_pkg.sv
 tb/tmu_pipe_tb.sv
+
+// Checks on the RTL
+tb/tmu_pipe_checks.sv
