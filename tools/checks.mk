@@ -195,3 +195,35 @@ flat-timing-bad:
 	@grep -q '^flat_timing: FAIL: missing/slow: FLAT_TOP_SPEF: missing or empty' $(FLAT_BAD)/missing_slow.log \
 	    || { echo "flat-timing-bad: the missing SPEF did not fail"; exit 1; }
 	@echo "flat-timing-bad: every broken input failed for its own reason, as it must"
+
+# ----------------------------------------------------------------------------
+# Bench checks on the RTL with poppy
+# ----------------------------------------------------------------------------
+
+# The assertions on internals in tb/*_checks.sv, which the sign-off bench may
+# not hold, run with every bench run of each level from the file lists. A
+# merge whose output buffer starts full must fail them.
+BENCH_CHECKS_DIR := $(BUILD)/bench_checks
+
+.PHONY: bench-checks bench-checks-bad bench-checks-tmu_pipe bench-checks-pegasus_tmu
+bench-checks: bench-checks-tmu_pipe bench-checks-pegasus_tmu bench-checks-bad
+
+bench-checks-tmu_pipe bench-checks-pegasus_tmu: bench-checks-%:
+	mkdir -p $(BENCH_CHECKS_DIR)/$*
+	$(PYTHON_EXE) scripts/bench_runs.py designs/$*.json > $(BENCH_CHECKS_DIR)/$*/runs.txt
+	run=0; while read -r args; do \
+	    run=$$((run + 1)); log=$(BENCH_CHECKS_DIR)/$*/run$$run.log; \
+	    $(POPPY) sim -f tb/$*.f --top $*_tb --seed 1 $$args > $$log 2>&1 \
+	        || { echo "bench-checks: $* run $$run ($$args) failed, see $$log"; tail -5 $$log; exit 1; }; \
+	    grep -q '^BENCH PASS' $$log || { echo "bench-checks: $* run $$run gave no BENCH PASS"; exit 1; }; \
+	done < $(BENCH_CHECKS_DIR)/$*/runs.txt; \
+	test $$run -gt 0; echo "bench-checks: $* passed $$run runs"
+
+bench-checks-bad:
+	$(PYTHON_EXE) tests/cases/bench_checks_bad.py $(BENCH_CHECKS_DIR)/bad
+	@if $(POPPY) sim -f $(BENCH_CHECKS_DIR)/bad/pegasus_tmu.f --top pegasus_tmu_tb --seed 1 +test=resets +seed=5 \
+	        > $(BENCH_CHECKS_DIR)/bad/run.log 2>&1; then \
+	    echo "bench-checks-bad: the merge check passed a bad merge"; exit 1; fi
+	grep -q 'tmu_merge: valid beat from output entry' $(BENCH_CHECKS_DIR)/bad/run.log
+	@echo "bench-checks-bad: the bad merge failed its check, as it must"
+
