@@ -54,6 +54,13 @@ in the interface document. The package ``tmu_pkg`` holds the shared constants an
 ``FILTER_TEXELS``. The package ``tmu_float_pkg`` holds the arithmetic of
 section 3 as functions shared by both levels.
 
+Every array in the RTL is declared with descending ranges (``[N-1:0]``) in
+all its dimensions. An array declared by size (``[N]``) is numbered upward by
+element, and a reader that turns it into a vector numbers its bits downward,
+so element and bit numbering can disagree between the tools that read the
+RTL. Declared by size, the span setup's reset arrays were read with lane 0
+and lane 2 exchanged by the equivalence check of the registers.
+
 2 Number Formats
 ================
 
@@ -541,15 +548,22 @@ The pipe's width is set by two banks side by side. The outline follows from
 the measured standard-cell area A_cells at 53% starting utilization, as the
 table shows.
 
-=========================  =====================================  ============
+=========================  =====================================  ==================
 Quantity                   Derivation                             Value
-=========================  =====================================  ============
+=========================  =====================================  ==================
 bank                       RM_IHPSG13_1P_256x64_c2_bm_bist        784.48 x 118.78 um
 banks                      4 x 93,180.53 um2                      372,722 um2
-core width                 2 x 784.48 um + halos                  about 1,600 um
+core width                 2 x 784.48 um + halos                  1,589.28 um
 core area                  (A_cells + 372,722 um2) / 0.53
-core height                core area / core width                 about 860 um at 350,000 um2
-=========================  =====================================  ============
+core height                core area / core width                 812.70 um
+die                        core + 4.80 um and 3.78 um margins     1,598.88 x 820.26 um
+=========================  =====================================  ==================
+
+The outline was derived at the RTL freeze from A_cells = 308,894 um2, the
+synthesized cells with every flop at its scan twin's size. It is fixed from
+then on, both in the floorplan script and in the sign-off limits (at most
+1,311,500 um2), so that a change of cell count moves no edge. The floorplan
+script reports the utilization that the current netlist gives in it.
 
 Inputs are on Metal3 along the west edge and outputs along the east edge,
 within the logic band. Signals are routed on Metal1 to Metal5. The power grid
@@ -572,6 +586,25 @@ load register stage beside each pipe's west edge. The east spine holds each
 pipe's return FIFO beside its east edge and the merge and ``pix_`` output
 registers at mid-height. The channels carry only the credit return,
 configuration, clock, reset and scan nets between the spines, with repeaters.
+
+The outline is fixed at 2,078.88 x 3,417.12 um (at most 7,104,000 um2 in the
+sign-off limits), the size at the RTL freeze. The pipes stack from the south
+edge of the core in steps of 858.06 um, which leaves channels of 37.80 um.
+Synthesis names only registers after their module, so a cell belongs to the
+merge when it is a merge register or when every load it drives belongs to
+the merge or is an east port. The east spine is sized for the merge's
+measured area at 60%, and the west spine takes the rest of the 452.16 um
+beside the pipes, because its span setup, stepper and load bus carry most of
+the wiring. The rules of placement are listed below.
+
+- The merge's cells are held in the east spine by a placement region, and
+  the placer's buffers whose loads all lie in the merge join it there.
+- Every register on a port's own net is placed beside that port.
+- Every signal net with pins in both spines gets one repeater half way along
+  the channel nearest its pins, and no other cell stands in a channel.
+- Each group of at most 8 nearby tied pins (the reset pins of registers
+  without reset, mostly) gets a tie cell of its own in place of one tie cell
+  and a buffer tree.
 
 The top routes signals on Metal1 to TopMetal1, with TopMetal2 straps for power
 that join each pipe's TopMetal1 straps. TopMetal2 lines wider than 5 um keep

@@ -15,9 +15,9 @@ set_thread_count 8
 
 proc extract_all {} {
     extract_parasitics -ext_model_file $::rules
-    write_spef $::stage_dir/eco.spef
     foreach corner $::corners {
-        read_spef -corner $corner $::stage_dir/eco.spef
+        write_corner_spef $::stage_dir/eco_$corner.spef $corner
+        read_spef -corner $corner $::stage_dir/eco_$corner.spef
     }
 }
 
@@ -165,8 +165,12 @@ proc repair_round {} {
     report_slack eco
 }
 
-if {$failing} {
+# Up to three rounds, while a miss stays
+set rounds 0
+while {$failing && $rounds < 3} {
     repair_round
+    incr rounds
+    set failing [expr {[sta::worst_slack_cmd max] < $setup_target || [sta::worst_slack_cmd min] < 0}]
 }
 
 save_stage $::env(STAGE_OUT)

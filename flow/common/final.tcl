@@ -39,11 +39,10 @@ puts [format "final: %d cells, %.0f um2 without fill" $cells $cell_area]
 # Extracted timing and parasitics
 # ----------------------------------------------------------------------------
 
-# The extraction rules hold one model, so each corner's file carries the
-# same wires; the corners differ in their cells.
+# Each corner's file carries the same wires at that corner's scale
 extract_parasitics -ext_model_file $rules
 foreach corner $corners {
-    write_spef $stage_dir/final_$corner.spef
+    write_corner_spef $stage_dir/final_$corner.spef $corner
     read_spef -corner $corner $stage_dir/final_$corner.spef
 }
 report_slack final

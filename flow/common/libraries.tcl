@@ -5,7 +5,6 @@
 
 set level      $::env(LEVEL)
 set stage_dir  $::env(STAGE_DIR)
-set platform   $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set layout_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
 set bank_cell  RM_IHPSG13_1P_256x64_c2_bm_bist
 
@@ -32,15 +31,12 @@ foreach lef $macro_lefs {
 # CORNERS names the corners that a stage times and repairs; the banks'
 # fast view is characterized at -55 C, the cells' at -40 C.
 set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "slow"}]
-set cell_corner_names {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
-set bank_corner_names {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
+source flow/common/corners.tcl
 
 define_corners {*}$corners
 foreach corner $corners {
-    read_liberty -corner $corner \
-        $platform/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $cell_corner_names $corner].lib
-    read_liberty -corner $corner \
-        $platform/sg13g2_sram/lib/${bank_cell}_[dict get $bank_corner_names $corner].lib
+    read_liberty -corner $corner [cell_library $corner]
+    read_liberty -corner $corner [bank_library $bank_cell $corner]
     foreach lib $macro_libs {
         read_liberty -corner $corner [string map [list CORNER $corner] $lib]
     }
@@ -69,6 +65,9 @@ proc apply_settings {} {
     source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
     if {[file exists flow/$::level/layers.tcl]} {
         source flow/$::level/layers.tcl
+    }
+    if {[file exists flow/$::level/optimization.tcl]} {
+        source flow/$::level/optimization.tcl
     }
 }
 

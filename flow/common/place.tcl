@@ -28,6 +28,8 @@ if {$placed_before} {
     global_placement -incremental -timing_driven -routability_driven -density $density
 } else {
     global_placement -timing_driven -routability_driven -density $density
+    source flow/common/tie_cells.tcl
+    split_tie_nets $block 8
 }
 
 estimate_parasitics -placement

@@ -23,7 +23,43 @@ foreach inst [$block getInsts] {
     }
 }
 
-# The spines are sized for 60% with room for the tree and repair, so the
+source flow/pegasus_tmu/spines.tcl
+
+proc pin_center {object} {
+    set box [$object getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set east_members [east_spine_members $block]
+
+set core      [$block getCoreArea]
+set halo_dbu  [expr {round(3.84 * $dbu)}]
+set pipe_box  [[$block findInst u_pipe0] getBBox]
+set pipe_west [expr {[$pipe_box xMin] - $halo_dbu}]
+set pipe_east [expr {[$pipe_box xMax] + $halo_dbu}]
+
+# The merge's cells are held in the east spine by a region while the placer
+# spreads them, so that no merge logic lands west of the pipes and no other
+# logic east of them. Only the merge is held: the placer's own buffers join
+# no group, and a region is closed to cells of no group, so the west spine
+# stays open to them.
+set region [odb::dbRegion_create $block east_spine]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region $pipe_east [$core yMin] [$core xMax] [$core yMax]
+set east_group [odb::dbGroup_create $region east_spine]
+dict for {name -} $east_members {
+    $east_group addInst [$block findInst $name]
+}
+puts "place: [dict size $east_members] cells held in the east spine"
+
+set west_members [dict create]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && ![dict exists $east_members [$inst getName]]} {
+        dict set west_members [$inst getName] 1
+    }
+}
+
+# The east spine is sized for 60% with room for the tree and repair, so the
 # target sits just above.
 set density 0.62
 if {$placed_before} {
@@ -31,6 +67,95 @@ if {$placed_before} {
 } else {
     global_placement -timing_driven -routability_driven -density $density
 }
+odb::dbGroup_destroy $east_group
+odb::dbRegion_destroy $region
+
+if {!$placed_before} {
+    source flow/common/tie_cells.tcl
+    split_tie_nets $block 8
+}
+
+# A buffer or tie of the placer's whose loads are all in the merge goes to
+# their centre in the east spine
+set joined 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [dict exists $east_members [$inst getName]]} continue
+    if {[dict exists $west_members [$inst getName]]} continue
+    if {![drives_only_members $inst east_members]} continue
+    set x 0
+    set y 0
+    set count 0
+    foreach net [output_nets $inst] {
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] eq "OUTPUT"} continue
+            lassign [pin_center [$iterm getInst]] load_x load_y
+            incr x $load_x
+            incr y $load_y
+            incr count
+        }
+    }
+    if {$count == 0} continue
+    set x [expr {max($x / $count, $pipe_east)}]
+    $inst setLocation $x [expr {$y / $count}]
+    dict set east_members [$inst getName] 1
+    incr joined
+}
+puts "place: $joined buffers and ties joined the east spine"
+
+# The region does not hold the few other cells that the placer's repair
+# leaves east of the pipes; they go to the near edge of the west spine
+set returned 0
+foreach inst [$block getInsts] {
+    if {![dict exists $west_members [$inst getName]]} continue
+    set box [$inst getBBox]
+    if {[$box xMax] > $pipe_west} {
+        $inst setLocation [expr {$pipe_west - ([$box xMax] - [$box xMin])}] [$box yMin]
+        incr returned
+    }
+}
+puts "place: $returned cells returned to the west spine"
+detailed_placement
+
+# Registers on a port's own net stand beside the port, because the port
+# budgets leave them little more than the wire to the pin. The placer,
+# without its buffering, can leave one a millimetre away among the logic
+# that it also drives. The chains' ends stay where stitching put them.
+set moved 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [regexp {^scan_} [$bterm getName]]} continue
+    lassign [pin_center $bterm] port_x port_y
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![regexp $register_master_pattern [[$inst getMaster] getName]]
+            || [[$iterm getMTerm] getName] ni {D Q}} continue
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {abs($x - $port_x) + abs($y - $port_y) < round(100 * $dbu)} continue
+        set target_x [expr {min(max($port_x, [$core xMin]), [$core xMax] - ([$box xMax] - [$box xMin]))}]
+        set target_y [expr {min(max($port_y, [$core yMin]), [$core yMax] - ([$box yMax] - [$box yMin]))}]
+        $inst setLocation $target_x $target_y
+        incr moved
+    }
+}
+if {$moved} {
+    detailed_placement
+}
+puts "place: $moved port registers moved beside their ports"
+
+set strays {}
+foreach inst [$block getInsts] {
+    set x [[$inst getBBox] xMin]
+    if {[dict exists $east_members [$inst getName]] && $x < $pipe_east
+        || [dict exists $west_members [$inst getName]] && $x >= $pipe_east} {
+        lappend strays [$inst getName]
+    }
+}
+if {[llength $strays]} {
+    error "place: [llength $strays] cells placed outside their spine, such as [lrange $strays 0 4]"
+}
+puts "place: every cell in its spine"
 
 # ----------------------------------------------------------------------------
 # Channel repeaters
@@ -64,6 +189,86 @@ if {$placed_before} {
                               rows [lsort -integer -unique $rows]]
         odb::dbBlockage_destroy $blockage
     }
+}
+
+# ----------------------------------------------------------------------------
+# Planned channel repeaters
+# ----------------------------------------------------------------------------
+
+# Every signal net with pins in both spines gets one repeater half way along
+# the channel nearest its pins, which drives the pins on the far side from
+# its driver. A repeater splits the 1.6 mm crossing into two halves that a
+# 4x buffer drives inside the slew limit. The clock nets are the tree's.
+proc sta_pin {iterm} {
+    get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+if {$placed_before} {
+    set column_middle [expr {([$pipe_box xMin] + [$pipe_box xMax]) / 2}]
+    set channel_count [dict create]
+    set planned 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {SIGNAL RESET SCAN}} continue
+        set driver_side ""
+        set driver_y 0
+        set pins [dict create west {} east {}]
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+            set inst [$iterm getInst]
+            lassign [pin_center [expr {[[$inst getMaster] isBlock] ? $iterm : $inst}]] x y
+            set side [expr {$x < $column_middle ? "west" : "east"}]
+            if {[$iterm getIoType] eq "OUTPUT"} {
+                set driver_side $side
+                set driver_y $y
+            } else {
+                dict lappend pins $side [list [sta_pin $iterm] $y]
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            lassign [pin_center $bterm] x y
+            set side [expr {$x < $column_middle ? "west" : "east"}]
+            if {[$bterm getIoType] eq "INPUT"} {
+                set driver_side $side
+                set driver_y $y
+            } else {
+                dict lappend pins $side [list [get_ports [$bterm getName]] $y]
+            }
+        }
+        if {$driver_side eq ""} continue
+        set far [expr {$driver_side eq "west" ? "east" : "west"}]
+        set far_pins [dict get $pins $far]
+        if {[llength $far_pins] == 0} continue
+
+        set far_y 0.0
+        foreach pin $far_pins {
+            set far_y [expr {$far_y + [lindex $pin 1]}]
+        }
+        set far_y [expr {$far_y / [llength $far_pins]}]
+        set best ""
+        foreach channel $channels {
+            lassign [dict get $channel box] x1 y1 x2 y2
+            set middle [expr {($y1 + $y2) / 2}]
+            set cost [expr {abs($driver_y - $middle) + abs($far_y - $middle)}]
+            if {$best eq "" || $cost < $best_cost} {
+                set best $channel
+                set best_cost $cost
+            }
+        }
+
+        # Repeaters of one channel spread along its rows around the middle
+        lassign [dict get $best box] x1 y1 x2 y2
+        set rows [dict get $best rows]
+        dict incr channel_count $x1,$y1
+        set index [dict get $channel_count $x1,$y1]
+        set x [expr {($x1 + $x2) / 2 + ($index % 41 - 20) * round(8 * $dbu)}]
+        set y [lindex $rows [expr {($index / 41) % [llength $rows]}]]
+        set repeater [insert_buffer -buffer_cell sg13g2_buf_4 \
+            -load_pins [lmap pin $far_pins {lindex $pin 0}] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name channel_repeater -net_name channel_net]
+        incr planned
+    }
+    puts "place: $planned planned repeaters on the nets between the spines"
 }
 
 # Every switching port gets a buffer of its own, which the sign-off's

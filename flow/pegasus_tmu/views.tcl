@@ -7,7 +7,6 @@
 # its own corner's clock-to-output.
 set corner    $::env(CORNER)
 set views_dir $::env(VIEWS_DIR)
-set platform  $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set rules     $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 
 set_thread_count 4
@@ -16,9 +15,9 @@ set_thread_count 4
 # Corner and database
 # ----------------------------------------------------------------------------
 
-set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+source flow/common/corners.tcl
 
-read_liberty $platform/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+read_liberty [cell_library $corner]
 read_liberty [string map [list CORNER $corner] $::env(MACRO_LIBS)]
 read_db $::env(STAGE_DB)
 
@@ -31,7 +30,7 @@ set_propagated_clock [all_clocks]
 # ----------------------------------------------------------------------------
 
 extract_parasitics -ext_model_file $rules
-write_spef $views_dir/pegasus_tmu_$corner.spef
+write_corner_spef $views_dir/pegasus_tmu_$corner.spef $corner
 read_spef $views_dir/pegasus_tmu_$corner.spef
 
 # ----------------------------------------------------------------------------

@@ -55,29 +55,36 @@ set bank_area   [expr {4 * $bank_width * $bank_height}]
 # Outline
 # ----------------------------------------------------------------------------
 
-# Two banks side by side set the width; the 53% starting utilization of
-# cells and banks sets the height. Widths snap to the 0.48 um site, heights
-# to the 3.78 um row, which is nine 0.42 um tracks.
-set utilization  0.53
+# The outline is the one frozen with the RTL, where two banks side by side
+# set the width and 53% starting utilization of the scan netlist and banks
+# set the height. It stays fixed, so that a change of cell count moves no
+# edge, and the measured utilization is only reported.
+set die_width    1598.88
+set die_height   820.26
 set site_width   0.48
 set row_height   3.78
 set bank_halo    10.0
-set bank_channel [expr {2 * $bank_halo}]
 set margin_x     [expr {10 * $site_width}]
 set margin_y     $row_height
 
-set core_width  [expr {ceil((2 * $bank_width + $bank_channel) / $site_width) * $site_width}]
-set core_area   [expr {($cell_area + $bank_area) / $utilization}]
-set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
-
 set core_x0 $margin_x
 set core_y0 $margin_y
-set core_x1 [expr {$core_x0 + $core_width}]
-set core_y1 [expr {$core_y0 + $core_height}]
-set die_x1  [expr {$core_x1 + $margin_x}]
-set die_y1  [expr {$core_y1 + $margin_y}]
+set core_x1 [expr {$die_width - $margin_x}]
+set core_y1 [expr {$die_height - $margin_y}]
+set die_x1  $die_width
+set die_y1  $die_height
+set core_width  [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
 
-puts [format "floorplan: cell area %.0f um2, banks %.0f um2, utilization %.2f" $cell_area $bank_area $utilization]
+if {$core_width < 2 * $bank_width + 2 * $bank_halo} {
+    error "floorplan: core of $core_width um is too narrow for two banks"
+}
+set utilization [expr {($cell_area + $bank_area) / ($core_width * $core_height)}]
+if {$utilization > 0.55} {
+    error [format "floorplan: utilization %.3f of the fixed outline is over 55%%" $utilization]
+}
+
+puts [format "floorplan: cell area %.0f um2, banks %.0f um2, utilization %.3f" $cell_area $bank_area $utilization]
 puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height $die_x1 $die_y1]
 
 initialize_floorplan \

@@ -7,7 +7,6 @@
 # slow corner's clock-to-output, which hides hold misses at the top.
 set corner    $::env(CORNER)
 set views_dir $::env(VIEWS_DIR)
-set platform  $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set rules     $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 set bank_cell RM_IHPSG13_1P_256x64_c2_bm_bist
 
@@ -17,11 +16,10 @@ set_thread_count 4
 # Corner and database
 # ----------------------------------------------------------------------------
 
-set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
-set bank_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
+source flow/common/corners.tcl
 
-read_liberty $platform/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
-read_liberty $platform/sg13g2_sram/lib/${bank_cell}_$bank_corner.lib
+read_liberty [cell_library $corner]
+read_liberty [bank_library $bank_cell $corner]
 read_db $::env(STAGE_DB)
 
 # The constraints carry no set_driving_cell, which would add the slow
@@ -35,7 +33,7 @@ set_propagated_clock [all_clocks]
 # ----------------------------------------------------------------------------
 
 extract_parasitics -ext_model_file $rules
-write_spef $views_dir/tmu_pipe_$corner.spef
+write_corner_spef $views_dir/tmu_pipe_$corner.spef $corner
 read_spef $views_dir/tmu_pipe_$corner.spef
 
 # ----------------------------------------------------------------------------
