@@ -51,6 +51,12 @@ $(TOP_SYNTH)/inputs.stamp: FORCE
 # default effort left 0.26 ns short (FLOW-044).
 TOP_LAYOUT_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 
+# Synthesis times core_clk with 0.5 ns of setup uncertainty over the
+# constraints' 0.22 ns, a reserve for the layout's wires and clock skew on
+# span setup's one-cycle multiply and add, which missed by 0.34 ns at
+# sign-off when synthesized to the bare period (R09).
+TOP_SYNTH_UNCERTAINTY := 0.72
+
 $(TOP_NETLIST): $(TOP_SYNTH)/inputs.stamp $(DONT_USE) $(PIPE_HANDOFF) $(TOP_SOURCES)
 	mkdir -p $(TOP_SYNTH)
 	rm -rf $(TOP_SYNTH)/stages
@@ -69,6 +75,7 @@ $(TOP_NETLIST): $(TOP_SYNTH)/inputs.stamp $(DONT_USE) $(PIPE_HANDOFF) $(TOP_SOUR
 	    "read_rtl -top pegasus_tmu $(TOP_SOURCES)" \
 	    "link_design pegasus_tmu" \
 	    "read_sdc -read_dir /opt/signoff $(TOP_SDC)" \
+	    "set_clock_uncertainty -setup $(TOP_SYNTH_UNCERTAINTY) [get_clocks core_clk]" \
 	    "synthesize -effort high -stages $(TOP_SYNTH)/stages" \
 	    "write_netlist $@" \
 	    "report_cell_usage -flat > $(TOP_SYNTH)/cells.rpt" \
@@ -100,7 +107,9 @@ TOP_SCRIPT_final         := flow/common/final.tcl
 
 # A stage reruns when its own script, a script that it sources or the
 # constraints change.
-TOP_SOURCED_floorplan := flow/pegasus_tmu/pipes.tcl
+TOP_SOURCED_floorplan     := flow/pegasus_tmu/pipes.tcl flow/pegasus_tmu/spines.tcl
+TOP_SOURCED_place_initial := flow/pegasus_tmu/spines.tcl flow/common/tie_cells.tcl
+TOP_SOURCED_placed        := flow/pegasus_tmu/spines.tcl
 
 # Every stage times and repairs at the slow and the fast corner, with the
 # pipes by their hand-off views. The tree is balanced for skew alone, as at
@@ -112,15 +121,19 @@ TOP_CTS_OPTIONS := -max_skew 0.30 -no_timing -no_inverters
 # nets of the spines and channels stay inside them in the sign-off's
 # extraction.
 TOP_REPAIR_MARGIN := 20
+
+# The ECO aims for 0.05 ns of setup slack, which covers the difference
+# between its extraction and the sign-off's seen on the top (R09).
+TOP_ECO_TARGET := 0.05
 TOP_ENV = LEVEL=pegasus_tmu STAGE_DIR=$(TOP_DIR) SDC=$(TOP_SDC) DONT_USE=$(DONT_USE) \
           NETLIST=$(TOP_NETLIST) MACRO_LEFS=$(PIPE_LEF) MACRO_LIBS=$(PIPE_LIBS) \
           CORNERS="slow fast" CTS_OPTIONS="$(TOP_CTS_OPTIONS)" \
-          REPAIR_MARGIN=$(TOP_REPAIR_MARGIN)
+          REPAIR_MARGIN=$(TOP_REPAIR_MARGIN) ECO_SETUP_TARGET=$(TOP_ECO_TARGET)
 
 define top_stage
 $(TOP_DIR)/stamps/$(1).stamp: FORCE
-	@$(STAMP) $$@ $(TOP_SCRIPT_$(1)) $(TOP_SOURCED_$(1)) flow/pegasus_tmu/layers.tcl \
-	    flow/common/libraries.tcl $(TOP_SDC) $(DONT_USE)
+	@$(STAMP) $$@ $(TOP_SCRIPT_$(1)) $(TOP_SOURCED_$(1)) flow/pegasus_tmu/layers.tcl flow/pegasus_tmu/optimization.tcl \
+	    flow/common/libraries.tcl flow/common/corners.tcl $(TOP_SDC) $(DONT_USE)
 
 $(TOP_DIR)/$(1).odb: $(TOP_DIR)/stamps/$(1).stamp $(2) $(PIPE_HANDOFF)
 	mkdir -p $(TOP_DIR)/logs
@@ -207,7 +220,7 @@ TOP_HANDOFF_SDC := $(TOP_HANDOFF_DIR)/pegasus_tmu.sdc
 handoff-pegasus_tmu: $(TOP_HANDOFF_DIR)/handoff.stamp
 
 $(TOP_HANDOFF_DIR)/handoff.stamp: $(TOP_DIR)/final.odb $(TOP_DIR)/final.v $(TOP_GDS) \
-                                  $(TOP_SDC) flow/pegasus_tmu/views.tcl
+                                  $(TOP_SDC) flow/pegasus_tmu/views.tcl flow/common/corners.tcl
 	mkdir -p $(TOP_HANDOFF_DIR)/logs
 	grep -v '^ *set_driving_cell' $(TOP_SDC) > $(TOP_HANDOFF_SDC)
 	! grep -q 'set_driving_cell' $(TOP_HANDOFF_SDC)

@@ -8,7 +8,7 @@
 lassign $argv top sdc output_dir dont_use_list
 set sources [lrange $argv 4 end]
 
-set platform $env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set timing_libs $env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set bank     RM_IHPSG13_1P_256x64_c2_bm_bist
 
 file mkdir $output_dir
@@ -19,8 +19,8 @@ set_thread_count 4
 # ----------------------------------------------------------------------------
 
 # The slow corner comes first because it sets the units; the banks come last.
-read_liberty $platform/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $platform/sg13g2_sram/lib/${bank}_slow_1p08V_125C.lib
+read_liberty $timing_libs/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $timing_libs/${bank}_slow_1p08V_125C.lib
 
 # Wires from the process, not the library's wire load model.
 set layout_lef $env(FLOW_HOME)/platforms/ihp-sg13g2/lef

@@ -14,11 +14,13 @@ EQCHECK ?= eqcheck
 
 BUILD       := build
 STAMP       := scripts/content_stamp.sh
-STD_LIBS    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
-SRAM_LIBS   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-SLOW_LIB    := $(STD_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib
+# The cell list comes from the kit's Liberty. Synthesis, layout and the
+# checks time with the layout platform's copies, which sign-off reads.
+KIT_LIB     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+TIMING_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+SLOW_LIB    := $(TIMING_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib
 BANK_CELL   := RM_IHPSG13_1P_256x64_c2_bm_bist
-BANK_SLOW   := $(SRAM_LIBS)/$(BANK_CELL)_slow_1p08V_125C.lib
+BANK_SLOW   := $(TIMING_LIBS)/$(BANK_CELL)_slow_1p08V_125C.lib
 
 .PHONY: FORCE
 FORCE:
@@ -34,10 +36,10 @@ DONT_USE  := $(CELLS_DIR)/dont_use.txt
 cells: $(DONT_USE)
 
 $(BUILD)/stamps/cells.stamp: FORCE
-	@$(STAMP) $@ scripts/approved_cells.tcl $(SLOW_LIB)
+	@$(STAMP) $@ scripts/approved_cells.tcl $(KIT_LIB)
 
 $(DONT_USE): $(BUILD)/stamps/cells.stamp
-	tclsh scripts/approved_cells.tcl $(SLOW_LIB) $(CELLS_DIR)
+	tclsh scripts/approved_cells.tcl $(KIT_LIB) $(CELLS_DIR)
 
 # The list check must fail on a netlist and on a GDS that hold removed cells.
 CHECK_CELLS := $(PYTHON_EXE) scripts/check_cells.py --approved $(CELLS_DIR)/approved.txt --macro $(BANK_CELL)
@@ -113,6 +115,10 @@ PIPE_SCRIPT_routed        := flow/common/detail_route.tcl
 PIPE_SCRIPT_eco           := flow/common/eco.tcl
 PIPE_SCRIPT_final         := flow/common/final.tcl
 
+# A stage reruns when its own script, a script that it sources or the
+# constraints change.
+PIPE_SOURCED_place_initial := flow/common/tie_cells.tcl
+
 # Every stage times and repairs at the slow and the fast corner. laypnr's
 # tree builder balances for skew alone with -no_timing (timing-driven, it
 # built twice the buffers and a 2.7 ns deep tree), within 260 ps, which its
@@ -128,7 +134,7 @@ LAYPNR_FATAL := \[WARNING STA-[0-9]+\] .*(not found|does nothing)|^Error
 
 define pipe_stage
 $(PIPE_DIR)/stamps/$(1).stamp: FORCE | $(DONT_USE)
-	@$(STAMP) $$@ $(PIPE_SCRIPT_$(1)) flow/common/libraries.tcl flow/tmu_pipe/layers.tcl \
+	@$(STAMP) $$@ $(PIPE_SCRIPT_$(1)) $(PIPE_SOURCED_$(1)) flow/common/libraries.tcl flow/common/corners.tcl flow/tmu_pipe/layers.tcl \
 	    $(PIPE_FLOW_SDC) $(DONT_USE)
 
 $(PIPE_DIR)/$(1).odb: $(PIPE_DIR)/stamps/$(1).stamp $(2)
@@ -214,7 +220,7 @@ HANDOFF_SDC     := $(HANDOFF_DIR)/tmu_pipe.sdc
 handoff-tmu_pipe: $(HANDOFF_DIR)/handoff.stamp
 
 $(HANDOFF_DIR)/handoff.stamp: $(PIPE_DIR)/final.odb $(PIPE_DIR)/final.v $(PIPE_GDS) \
-                              $(PIPE_FLOW_SDC) flow/tmu_pipe/views.tcl
+                              $(PIPE_FLOW_SDC) flow/tmu_pipe/views.tcl flow/common/corners.tcl
 	mkdir -p $(HANDOFF_DIR)/logs
 	grep -v '^ *set_driving_cell' $(PIPE_FLOW_SDC) > $(HANDOFF_SDC)
 	! grep -q 'set_driving_cell' $(HANDOFF_SDC)
