@@ -116,7 +116,8 @@ if {!$failing} {
 # Repair round
 # ----------------------------------------------------------------------------
 
-proc repair_round {} {
+# A round makes the repairs, or the edits given, on the locked placement
+proc repair_round {{edits ""}} {
     global block reports hold_margin setup_target repair_margin
     # Standing cells are locked, so that only new and resized cells move, and
     # only nets whose pins changed are routed again.
@@ -132,9 +133,13 @@ proc repair_round {} {
     }
 
     global_route -start_incremental
-    repair_design -slew_margin $repair_margin -cap_margin $repair_margin
-    repair_timing -setup -setup_margin [expr {max(0.02, $setup_target)}]
-    repair_timing -hold -hold_margin $hold_margin
+    if {$edits eq ""} {
+        repair_design -slew_margin $repair_margin -cap_margin $repair_margin
+        repair_timing -setup -setup_margin [expr {max(0.02, $setup_target)}]
+        repair_timing -hold -hold_margin $hold_margin
+    } else {
+        uplevel #0 $edits
+    }
     detailed_placement
     foreach inst $locked {
         $inst setPlacementStatus PLACED
@@ -171,6 +176,11 @@ while {$failing && $rounds < 3} {
     repair_round
     incr rounds
     set failing [expr {[sta::worst_slack_cmd max] < $setup_target || [sta::worst_slack_cmd min] < 0}]
+}
+
+# The level's own last edits
+if {[file exists flow/$level/eco_edits.tcl]} {
+    source flow/$level/eco_edits.tcl
 }
 
 save_stage $::env(STAGE_OUT)

@@ -195,80 +195,9 @@ if {$placed_before} {
 # Planned channel repeaters
 # ----------------------------------------------------------------------------
 
-# Every signal net with pins in both spines gets one repeater half way along
-# the channel nearest its pins, which drives the pins on the far side from
-# its driver. A repeater splits the 1.6 mm crossing into two halves that a
-# 4x buffer drives inside the slew limit. The clock nets are the tree's.
-proc sta_pin {iterm} {
-    get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-}
-
+source flow/pegasus_tmu/channels.tcl
 if {$placed_before} {
-    set column_middle [expr {([$pipe_box xMin] + [$pipe_box xMax]) / 2}]
-    set channel_count [dict create]
-    set planned 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] ni {SIGNAL RESET SCAN}} continue
-        set driver_side ""
-        set driver_y 0
-        set pins [dict create west {} east {}]
-        foreach iterm [$net getITerms] {
-            if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
-            set inst [$iterm getInst]
-            lassign [pin_center [expr {[[$inst getMaster] isBlock] ? $iterm : $inst}]] x y
-            set side [expr {$x < $column_middle ? "west" : "east"}]
-            if {[$iterm getIoType] eq "OUTPUT"} {
-                set driver_side $side
-                set driver_y $y
-            } else {
-                dict lappend pins $side [list [sta_pin $iterm] $y]
-            }
-        }
-        foreach bterm [$net getBTerms] {
-            lassign [pin_center $bterm] x y
-            set side [expr {$x < $column_middle ? "west" : "east"}]
-            if {[$bterm getIoType] eq "INPUT"} {
-                set driver_side $side
-                set driver_y $y
-            } else {
-                dict lappend pins $side [list [get_ports [$bterm getName]] $y]
-            }
-        }
-        if {$driver_side eq ""} continue
-        set far [expr {$driver_side eq "west" ? "east" : "west"}]
-        set far_pins [dict get $pins $far]
-        if {[llength $far_pins] == 0} continue
-
-        set far_y 0.0
-        foreach pin $far_pins {
-            set far_y [expr {$far_y + [lindex $pin 1]}]
-        }
-        set far_y [expr {$far_y / [llength $far_pins]}]
-        set best ""
-        foreach channel $channels {
-            lassign [dict get $channel box] x1 y1 x2 y2
-            set middle [expr {($y1 + $y2) / 2}]
-            set cost [expr {abs($driver_y - $middle) + abs($far_y - $middle)}]
-            if {$best eq "" || $cost < $best_cost} {
-                set best $channel
-                set best_cost $cost
-            }
-        }
-
-        # Repeaters of one channel spread along its rows around the middle
-        lassign [dict get $best box] x1 y1 x2 y2
-        set rows [dict get $best rows]
-        dict incr channel_count $x1,$y1
-        set index [dict get $channel_count $x1,$y1]
-        set x [expr {($x1 + $x2) / 2 + ($index % 41 - 20) * round(8 * $dbu)}]
-        set y [lindex $rows [expr {($index / 41) % [llength $rows]}]]
-        set repeater [insert_buffer -buffer_cell sg13g2_buf_4 \
-            -load_pins [lmap pin $far_pins {lindex $pin 0}] \
-            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-            -buffer_name channel_repeater -net_name channel_net]
-        incr planned
-    }
-    puts "place: $planned planned repeaters on the nets between the spines"
+    puts "place: [repeat_crossing_nets $block $channels] planned repeaters on the nets between the spines"
 }
 
 # Every switching port gets a buffer of its own, which the sign-off's
