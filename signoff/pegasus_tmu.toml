@@ -2,7 +2,7 @@ include = "signoff/pegasus_tmu.limits.toml"
 design = "designs/pegasus_tmu.json"
 
 # At about 105,000 cells flat and 7 mm2 the whole run needs more than the
-# default time-outs.
+# default time-outs; the kit's whole deck alone took 96 minutes (R09).
 patience = 3
 
 [[macro]]
@@ -55,11 +55,6 @@ hold   = { scan_en = 0, test_mode = 0, "u_pipe*/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after global placement, through the pipes' own chains, whose scan inputs the pipes read only with scan_en high"
-
-# The kit's extra rules run on one core and take the 7 mm2 die past an hour.
-# A release of over 10,000 cells leaves them out too.
-[decks]
-extra_rules = false
 
 # Activity for power comes from the bench's sustained workload.
 [power]
