@@ -51,11 +51,151 @@ bench-tmu_pipe bench-pegasus_tmu: bench-%:
 # early checks of both levels and the floorplan check. The benches and the
 # flow are independent, so CI runs them side by side (make -j 3).
 .PHONY: ci early
-ci: bench ci-tmu_pipe early check-floorplan check-floorplan-bad
+ci: bench ci-tmu_pipe early check-floorplan check-floorplan-bad bench-checks check-cell-report \
+    check-cell-report-bad
 
 early: $(PIPE_DIR)/placed.odb $(TOP_DIR)/placed.odb
 	signoff run signoff/tmu_pipe.toml --early $(PIPE_DIR)/placed.def --out $(BUILD)/signoff/early/tmu_pipe
 	signoff run signoff/pegasus_tmu.toml --early $(TOP_DIR)/placed.def --out $(BUILD)/signoff/early/pegasus_tmu
+
+# ----------------------------------------------------------------------------
+# Approved-cell report
+# ----------------------------------------------------------------------------
+
+# doc/approved_cells.rst is generated: its rule part from the cell list
+# alone, which CI holds to the committed copy, and its final part from the
+# final netlists and GDS of both levels.
+CELL_REPORT     := doc/approved_cells.rst
+CELL_REPORT_BAD := $(BUILD)/cells/approved_cells_bad.rst
+REPORT_CELLS     = $(PYTHON_EXE) scripts/cell_report.py --cells $(CELLS_DIR)
+
+.PHONY: cell-report check-cell-report check-cell-report-bad
+cell-report: $(DONT_USE) $(PIPE_DIR)/final.v $(PIPE_GDS) $(TOP_DIR)/final.v $(TOP_GDS)
+	$(REPORT_CELLS) --macro $(BANK_CELL) --macro tmu_pipe --build $$(git log -1 --format=%h) \
+	    --final tmu_pipe $(PIPE_DIR)/final.v $(PIPE_GDS) \
+	    --final pegasus_tmu $(TOP_DIR)/final.v $(TOP_GDS) --out $(CELL_REPORT)
+
+check-cell-report: $(DONT_USE)
+	$(REPORT_CELLS) --check $(CELL_REPORT)
+
+check-cell-report-bad: $(DONT_USE)
+	mkdir -p $(dir $(CELL_REPORT_BAD))
+	sed 's/``sg13g2_mux4_1``/``sg13g2_mux2_1``/' $(CELL_REPORT) > $(CELL_REPORT_BAD)
+	! cmp -s $(CELL_REPORT) $(CELL_REPORT_BAD)
+	@if $(REPORT_CELLS) --check $(CELL_REPORT_BAD); then \
+	    echo "check-cell-report-bad: a changed cell passed"; exit 1; fi
+	@echo "check-cell-report-bad: the changed cell failed, as it must"
+
+# ----------------------------------------------------------------------------
+# Nets between the spines
+# ----------------------------------------------------------------------------
+
+# No signal net of the top joins the spines but through a channel repeater,
+# and slew and load stay within 80% of their limits at the slow corner. The
+# build of commit 5d3fefa, whose nets crossed with no repeater, must fail:
+# its netlist is rebuilt by no target, so the bad case reads the crossing
+# rule on a DEF written from the final one with a repeater bypassed.
+SPINE_NETS = DEF=$(1) PIPE_LEF=$(PIPE_LEF) PIPE_LIB=$(PIPE_LIB) SDC=$(TOP_SDC) SPEF=$(2) \
+             openroad -exit scripts/check_spine_nets.tcl
+
+.PHONY: check-spine-nets check-spine-nets-bad
+check-spine-nets: $(TOP_DIR)/final.odb
+	$(call SPINE_NETS,$(TOP_DIR)/final.def,$(TOP_DIR)/final_slow.spef) > $(TOP_DIR)/logs/check_spine_nets.log 2>&1 \
+	    || { grep -E 'PASS|FAIL|rror' $(TOP_DIR)/logs/check_spine_nets.log; exit 1; }
+	grep -E '^(PASS|FAIL)' $(TOP_DIR)/logs/check_spine_nets.log
+	grep -q '^check_spine_nets: PASS' $(TOP_DIR)/logs/check_spine_nets.log
+
+check-spine-nets-bad: $(TOP_DIR)/final.odb
+	$(PYTHON_EXE) tests/cases/bypass_channel_repeater.py $(TOP_DIR)/final.def $(TOP_DIR)/bypassed.def
+	@if $(call SPINE_NETS,$(TOP_DIR)/bypassed.def,$(TOP_DIR)/final_slow.spef) \
+	        > $(TOP_DIR)/logs/check_spine_nets_bad.log 2>&1; then \
+	    echo "check-spine-nets-bad: a bypassed repeater passed"; exit 1; fi
+	grep -q '^FAIL crossing' $(TOP_DIR)/logs/check_spine_nets_bad.log
+	@echo "check-spine-nets-bad: the bypassed repeater failed, as it must"
+
+# ----------------------------------------------------------------------------
+# Hand-off view checks
+# ----------------------------------------------------------------------------
+
+# Each level's views as an integrator reads them, after make signoff. The
+# cell Liberty is the layout platform's, which the sign-off command reads.
+VIEWS_CHECK_DIR  ?= $(BUILD)/check_views
+SIGNOFF_PIPE_RUN ?= $(BUILD)/signoff/tmu_pipe
+SIGNOFF_TOP_RUN  ?= $(BUILD)/signoff/pegasus_tmu
+PIPE_OUTLINE     := 1598.88 820.26
+TOP_OUTLINE      := 2078.88 3417.12
+VIEW_CELL_LIB    := $(PLATFORM_DIR)/lib/sg13g2_stdcell_CORNER.lib
+VIEW_LEF         := openroad -python -exit scripts/check_views_lef.py --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+                    --interface doc/interface.rst
+VIEW_PIPE_LEF    := $(VIEW_LEF) --macro tmu_pipe --size $(PIPE_OUTLINE) --section "1.2 Pipe" \
+                    --def $(PIPE_DIR)/final.def --bank-lef $(PLATFORM_DIR)/lef/$(BANK_CELL).lef
+
+# One session: $(1) pipe view folder, $(2) log, $(3) mode, $(4) corner.
+view_pipe_timing = VIEW_LIB=$(1)/tmu_pipe_$${corner%%_*}.lib CELL_LIB=$(subst CORNER,$(4),$(VIEW_CELL_LIB)) \
+    VIEW_SDC=constraints/tmu_pipe_$(3).sdc SIGNOFF_DIR=$(SIGNOFF_PIPE_RUN) MODE=$(3) CORNER=$(4) \
+    WORK=$(VIEWS_CHECK_DIR)/wrapper sta -no_init -exit scripts/check_views_pipe_timing.tcl > $(2) 2>&1
+view_top_timing = TOP_NETLIST=$(TOP_HANDOFF_DIR)/pegasus_tmu.v TOP_SPEF=$(TOP_HANDOFF_DIR)/pegasus_tmu_$${corner%%_*}.spef \
+    PIPE_LIB=$(1)/tmu_pipe_$${corner%%_*}.lib CELL_LIB=$(subst CORNER,$(4),$(VIEW_CELL_LIB)) \
+    TOP_SDC=constraints/pegasus_tmu_$(3).sdc SIGNOFF_DIR=$(SIGNOFF_TOP_RUN) MODE=$(3) CORNER=$(4) \
+    sta -no_init -threads 4 -exit scripts/check_views_top_timing.tcl > $(2) 2>&1
+
+.PHONY: check-views check-views-bad
+check-views: $(PIPE_HANDOFF) $(TOP_HANDOFF_DIR)/handoff.stamp
+	mkdir -p $(VIEWS_CHECK_DIR)
+	@status=0; \
+	$(VIEW_PIPE_LEF) --lef $(PIPE_LEF) > $(VIEWS_CHECK_DIR)/lef_tmu_pipe.log 2>&1 || status=1; \
+	$(VIEW_LEF) --macro pegasus_tmu --size $(TOP_OUTLINE) --section "1.1 Top" \
+	    --lef $(TOP_HANDOFF_DIR)/pegasus_tmu.lef > $(VIEWS_CHECK_DIR)/lef_pegasus_tmu.log 2>&1 || status=1; \
+	for mode in func shift; do for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
+	    if [ $$corner != typ_1p20V_25C ]; then \
+	        $(call view_pipe_timing,$(PIPE_VIEWS),$(VIEWS_CHECK_DIR)/pipe_$${mode}_$$corner.log,$$mode,$$corner) || status=1; fi; \
+	    $(call view_top_timing,$(PIPE_VIEWS),$(VIEWS_CHECK_DIR)/top_$${mode}_$$corner.log,$$mode,$$corner) || status=1; \
+	done; done; \
+	grep -h -E '^check_views_(lef|pipe|top): .*(PASS|FAIL)' $(VIEWS_CHECK_DIR)/*.log; \
+	if [ $$status -ne 0 ]; then echo "check-views: failed, logs in $(VIEWS_CHECK_DIR)"; exit 1; fi
+
+# A LEF with in_valid on the east edge, out_valid on Metal2 and the south
+# banks open; a fast view with out_valid 0.3 ns early; a typical view with
+# every pipe output 0.5 ns early, which breaks hold into the return FIFOs.
+VIEWS_BAD := $(VIEWS_CHECK_DIR)/bad
+check-views-bad: $(PIPE_HANDOFF) $(TOP_HANDOFF_DIR)/handoff.stamp
+	rm -rf $(VIEWS_BAD)
+	mkdir -p $(VIEWS_BAD)
+	$(PYTHON_EXE) tests/cases/liberty_arc_shift.py --pin out_valid --shift -0.3 \
+	    $(PIPE_VIEWS)/tmu_pipe_fast.lib $(VIEWS_BAD)/tmu_pipe_fast.lib
+	$(PYTHON_EXE) tests/cases/liberty_arc_shift.py --pin 'out_.*' --shift -0.5 \
+	    $(PIPE_VIEWS)/tmu_pipe_typ.lib $(VIEWS_BAD)/tmu_pipe_typ.lib
+	@if $(VIEW_PIPE_LEF) --lef tests/cases/check_views_pipe_bad.lef > $(VIEWS_BAD)/lef.log 2>&1; then \
+	    echo "check-views-bad: the bad LEF passed"; exit 1; fi
+	@grep -q 'not on the west edge: in_valid' $(VIEWS_BAD)/lef.log && grep -q 'not on Metal3: out_valid' $(VIEWS_BAD)/lef.log \
+	    && grep -q 'u_bank2.u_sram on Metal1' $(VIEWS_BAD)/lef.log || { echo "check-views-bad: LEF faults not named"; exit 1; }
+	@corner=fast_1p32V_m40C; if $(call view_pipe_timing,$(VIEWS_BAD),$(VIEWS_BAD)/pipe.log,func,fast_1p32V_m40C); then \
+	    echo "check-views-bad: the early out_valid passed"; exit 1; fi
+	@grep -q 'outputs setup: at out_valid the view is' $(VIEWS_BAD)/pipe.log || { echo "check-views-bad: out_valid not named"; exit 1; }
+	@corner=typ_1p20V_25C; if $(call view_top_timing,$(VIEWS_BAD),$(VIEWS_BAD)/top.log,shift,typ_1p20V_25C); then \
+	    echo "check-views-bad: the early pipe outputs passed"; exit 1; fi
+	@grep -q 'FAIL: shift/typ_1p20V_25C: hold WNS' $(VIEWS_BAD)/top.log && grep -q '^Startpoint: u_pipe' $(VIEWS_BAD)/top.log \
+	    || { echo "check-views-bad: the hold miss at a pipe output not found"; exit 1; }
+	@echo "check-views-bad: every bad view failed for its own reason, as it must"
+
+# ----------------------------------------------------------------------------
+# Drawing grid of the project's own shapes
+# ----------------------------------------------------------------------------
+
+# The sign-off's whole deck reads the kit's SRAM shapes inside the pipe's
+# layout at the top, and some of them lie off the 5 nm grid. This check
+# stands in for the grid rule on what the project draws itself: the shapes
+# of the top and pipe cells and the places of their instances.
+.PHONY: check-grid check-grid-bad
+check-grid: $(TOP_GDS)
+	$(PYTHON_EXE) scripts/check_grid.py --gds $(TOP_GDS) --own pegasus_tmu --own tmu_pipe
+
+check-grid-bad:
+	mkdir -p $(BUILD)/check_grid
+	$(PYTHON_EXE) tests/cases/check_grid_bad.py $(BUILD)/check_grid/bad.gds
+	@if $(PYTHON_EXE) scripts/check_grid.py --gds $(BUILD)/check_grid/bad.gds --own pegasus_tmu; then \
+	    echo "check-grid-bad: an off-grid shape passed"; exit 1; fi
+	@echo "check-grid-bad: the off-grid shape failed, as it must"
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -64,14 +204,17 @@ early: $(PIPE_DIR)/placed.odb $(TOP_DIR)/placed.odb
 # The sign-off command on both levels, the pipe first because the top's
 # levels check reads its run, then the project's own checks. Every step runs,
 # and the target fails at the end if any one failed.
-SIGNOFF_JOBS ?= 8
-OWN_CHECKS := checks check-cells-final scan-shift-tmu_pipe scan-shift-pegasus_tmu check-floorplan
+SIGNOFF_JOBS  ?= 8
+SIGNOFF_FLAGS ?=
+OWN_CHECKS := checks check-cells-final scan-shift-tmu_pipe scan-shift-pegasus_tmu check-floorplan \
+              bench-checks check-spine-nets check-spine-nets-bad check-views check-views-bad check-grid \
+              check-grid-bad cell-report
 
 .PHONY: signoff
 signoff: all
 	@status=0; \
-	signoff run signoff/tmu_pipe.toml -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/pegasus_tmu.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/tmu_pipe.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/pegasus_tmu.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
