@@ -112,8 +112,8 @@ FLAT_PIPE_SPEF    ?= $(PIPE_VIEWS)/tmu_pipe_CORNER.spef
 FLAT_LEFS         := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
                      $(PLATFORM_DIR)/lef/$(BANK_CELL).lef
 FLAT_LIBS_slow    := $(SLOW_LIB) $(BANK_SLOW)
-FLAT_LIBS_fast    := $(STD_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                     $(SRAM_LIBS)/$(BANK_CELL)_fast_1p32V_m55C.lib
+FLAT_LIBS_fast    := $(TIMING_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                     $(TIMING_LIBS)/$(BANK_CELL)_fast_1p32V_m55C.lib
 
 # Until the top is routed, the placed or synthesized netlists without
 # parasitics exercise the script. Its figures are estimates.

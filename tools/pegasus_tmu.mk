@@ -108,8 +108,9 @@ TOP_SCRIPT_final         := flow/common/final.tcl
 # A stage reruns when its own script, a script that it sources or the
 # constraints change.
 TOP_SOURCED_floorplan     := flow/pegasus_tmu/pipes.tcl flow/pegasus_tmu/spines.tcl
-TOP_SOURCED_place_initial := flow/pegasus_tmu/spines.tcl flow/common/tie_cells.tcl
-TOP_SOURCED_placed        := flow/pegasus_tmu/spines.tcl
+TOP_SOURCED_place_initial := flow/pegasus_tmu/spines.tcl flow/common/tie_cells.tcl flow/pegasus_tmu/channels.tcl
+TOP_SOURCED_placed        := flow/pegasus_tmu/spines.tcl flow/pegasus_tmu/channels.tcl
+TOP_SOURCED_eco           := flow/pegasus_tmu/eco_edits.tcl flow/pegasus_tmu/channels.tcl
 
 # Every stage times and repairs at the slow and the fast corner, with the
 # pipes by their hand-off views. The tree is balanced for skew alone, as at
@@ -359,3 +360,45 @@ check-floorplan-bad: $(PIPE_LEF)
 	        || { echo "check-floorplan-bad: no top failure on $$reason"; exit 1; }; \
 	done
 	@echo "check-floorplan-bad: the check failed on both bad floorplans for each rule they break"
+
+# ----------------------------------------------------------------------------
+# Integration figures with laypnr
+# ----------------------------------------------------------------------------
+
+# Outline, pins, supply straps and clock latency at the registers of each
+# level on its final layout, one corner a session, for the integration notes.
+MEASURE_DIR     := $(BUILD)/measure_integration
+MEASURE_CORNERS := slow typ fast
+MEASURE_JOIN    := FNR == 1 { files++ } \
+                   /clock latency at the registers/ { inside = 1; rules = 0; next } \
+                   !inside { next } \
+                   /^=/ { rules++; if (rules == 3) { closing = $$0; inside = 0 } else if (files == 1) print; next } \
+                   rules == 1 && files == 1 { print; next } \
+                   rules == 2 && NF { print } \
+                   END { print closing }
+
+.PHONY: measure-integration
+measure-integration: $(PIPE_HANDOFF) $(TOP_HANDOFF_DIR)/handoff.stamp
+	rm -rf $(MEASURE_DIR)
+	mkdir -p $(MEASURE_DIR)
+	for corner in $(MEASURE_CORNERS); do \
+	    MEASURE_DESIGN=$(PIPE_DIR)/final.odb MEASURE_VIEW_LEF=$(PIPE_LEF) \
+	    MEASURE_SDC=constraints/tmu_pipe_func.sdc MEASURE_CORNER=$$corner \
+	    MEASURE_SPEF=$(PIPE_VIEWS)/tmu_pipe_$$corner.spef \
+	        $(LAYPNR) -exit scripts/measure_integration.tcl > $(MEASURE_DIR)/tmu_pipe_$$corner.log 2>&1 \
+	        || { tail -20 $(MEASURE_DIR)/tmu_pipe_$$corner.log; exit 1; }; \
+	    MEASURE_DESIGN=$(TOP_DIR)/final.odb MEASURE_VIEW_LEF=$(TOP_HANDOFF_DIR)/pegasus_tmu.lef \
+	    MEASURE_SDC=constraints/pegasus_tmu_func.sdc MEASURE_CORNER=$$corner \
+	    MEASURE_SPEF=$(TOP_HANDOFF_DIR)/pegasus_tmu_$$corner.spef \
+	    MEASURE_MACRO_LIBS=$(PIPE_VIEWS)/tmu_pipe_$$corner.lib \
+	        $(LAYPNR) -exit scripts/measure_integration.tcl > $(MEASURE_DIR)/pegasus_tmu_$$corner.log 2>&1 \
+	        || { tail -20 $(MEASURE_DIR)/pegasus_tmu_$$corner.log; exit 1; }; \
+	done
+	if grep -E -n '$(LAYPNR_FATAL)' $(MEASURE_DIR)/*.log; then exit 1; fi
+	for level in tmu_pipe pegasus_tmu; do \
+	    sed -n '/^measure_integration: .*(um/,/clock latency/p' $(MEASURE_DIR)/$${level}_slow.log \
+	        | grep -v -e 'clock latency' -e '^\[' -e '^read '; \
+	    awk '$(MEASURE_JOIN)' $(MEASURE_DIR)/$${level}_{slow,typ,fast}.log > $(MEASURE_DIR)/$${level}_latency.rst; \
+	    echo; echo "measure_integration: $$level clock latency at the registers, mode func (ns)"; echo; \
+	    cat $(MEASURE_DIR)/$${level}_latency.rst; \
+	done
