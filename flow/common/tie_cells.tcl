@@ -154,3 +154,28 @@ proc split_tie_nets {block max_loads} {
     global_connect
     puts "place: $removed tie and buffer cells replaced by $added tie cells, $max_loads loads at most each"
 }
+
+# Scan stitching takes the scan data pins off their ties, so a tie whose
+# group held only such pins is left with no load and goes. The top's ECO
+# removes them, where no wire or place depends on them.
+proc remove_idle_ties {block} {
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^sg13g2_tie(hi|lo)$} [[$inst getMaster] getName]]} continue
+        set loads 0
+        set net "NULL"
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} continue
+            set net [$iterm getNet]
+            incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+        }
+        if {$loads > 0} continue
+        $inst setDoNotTouch 0
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} {
+            odb::dbNet_destroy $net
+        }
+        incr removed
+    }
+    puts "eco: $removed tie cells without a load removed"
+}

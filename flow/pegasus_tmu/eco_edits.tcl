@@ -8,6 +8,9 @@
 # gets its channel repeater in a round of its own, with the channel
 # blockages gone so that the repeater finds a row there.
 source flow/pegasus_tmu/channels.tcl
+source flow/common/tie_cells.tcl
+
+remove_idle_ties $block
 
 set halo     [expr {round(3.84 * [$block getDefUnits])}]
 set channels [channel_boxes $block $halo]
