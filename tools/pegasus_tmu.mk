@@ -110,7 +110,7 @@ TOP_SCRIPT_final         := flow/common/final.tcl
 TOP_SOURCED_floorplan     := flow/pegasus_tmu/pipes.tcl flow/pegasus_tmu/spines.tcl
 TOP_SOURCED_place_initial := flow/pegasus_tmu/spines.tcl flow/common/tie_cells.tcl flow/pegasus_tmu/channels.tcl
 TOP_SOURCED_placed        := flow/pegasus_tmu/spines.tcl flow/pegasus_tmu/channels.tcl
-TOP_SOURCED_eco           := flow/pegasus_tmu/eco_edits.tcl flow/pegasus_tmu/channels.tcl
+TOP_SOURCED_eco           := flow/pegasus_tmu/eco_edits.tcl flow/pegasus_tmu/channels.tcl flow/common/tie_cells.tcl
 
 # Every stage times and repairs at the slow and the fast corner, with the
 # pipes by their hand-off views. The tree is balanced for skew alone, as at
@@ -402,3 +402,18 @@ measure-integration: $(PIPE_HANDOFF) $(TOP_HANDOFF_DIR)/handoff.stamp
 	    echo; echo "measure_integration: $$level clock latency at the registers, mode func (ns)"; echo; \
 	    cat $(MEASURE_DIR)/$${level}_latency.rst; \
 	done
+
+# ----------------------------------------------------------------------------
+# Added cells with laypnr
+# ----------------------------------------------------------------------------
+
+# Cells that layout added to each level's synthesized netlist, by the step
+# that added them and by the class of net they serve.
+.PHONY: added-cells
+added-cells: $(PIPE_DIR)/final.odb $(TOP_DIR)/final.odb
+	for dir in $(PIPE_DIR) $(TOP_DIR); do \
+	    mkdir -p $$dir/reports; \
+	    STAGE_DIR=$$dir REPORT=$$dir/reports/added_cells.rpt $(LAYPNR) -exit scripts/added_cells.tcl \
+	        > $$dir/logs/added_cells.log 2>&1 || { tail -20 $$dir/logs/added_cells.log; exit 1; }; \
+	done
+
