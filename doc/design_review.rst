@@ -89,3 +89,47 @@ D5    minor     nets between the spines crossed a 1.6 mm      the first repair's
                 against 2.507 ns); about 420 merge cells      cell is kept out                                channel contents
                 sit in the west spine
 ====  ========  ============================================  ==============================================  =============================================
+
+4 Findings During Closure
+=========================
+
+Closure of both levels found the cases below. Runs are named after their
+records in the run table.
+
+====  ========  ============================================  ==============================================  =============================================
+No.   Severity  Failing case                                  Fix                                             Covered by
+====  ========  ============================================  ==============================================  =============================================
+K1    serious   unpacked arrays declared by size (``[3]``)    every array of both levels declared with        sign-off rtl check of both levels (R10)
+                were numbered by bit position in one reader
+                of the RTL, which paired lane 0 of span       descending ranges, a rule of the
+                setup's reset arrays with lane 2 (48          specification
+                product registers reported different)
+K2    serious   the east spine was sized from the merge's     merge cells found by connectivity, held in      own spine-net check (no net joins the spines
+                registers only, so 420 merge registers and    the east spine by a region, one planned         without a repeater, slew and load within 80%);
+                561 merge logic cells lay west of the pipes,  repeater on every net between the spines,       placement's spine check (R11)
+                and 322 nets crossed a channel with no        and an ECO round for nets that repair splits
+                repeater (slew 2.478 ns against 2.507 ns)     anew
+K3    minor     one tie cell drove 7,447 reset pins of the    each group of at most 8 nearby tied pins        added-cell breakdown (R09)
+                top's registers without reset through 1,374   gets a tie cell of its own
+                buffers, across the channels
+K4    minor     the kit's whole DRC deck reports the Metal1   none in the design, because the command reads   own grid check of the project's shapes;
+                pin shapes of the kit's SRAM layout inside    the kit's SRAM as a black box only where a      pending item of the top's drc (R12)
+                the pipe at the top (667 shapes off the 5 nm  level holds it
+                grid in the SRAM itself)
+K5    minor     ``ahb_hreadyout`` was low while HRESETn was   HRESETn drives HREADYOUT high through a gate,   ``top:`` assertion in every run that
+                low, against AHB-Lite (D4)                    and it stays low from the release until the     HREADYOUT is high while ``fabric_rst_n`` is
+                                                              slave leaves reset                              low, with the model's ready edge after each
+                                                                                                              release; ``top: resets`` first-cycle reads
+K6    minor     four surviving mutants were called            none in the design; ``pix_mask`` and            bench checks on internals, each seen to fail on
+                unreachable or equivalent by reasoning        ``pix_end`` are defined only with               the condition that its mutant changes
+                only (bank read during a write, Nty select,   ``pix_valid``, as ``pix_data`` is               (``make bench-checks``)
+                lane-1 credit compare, merge span-end flag
+                without reset)
+K7    minor     the flow and the views timed with the kit's   the flow and the views read the platform's      sign-off slack against the flow's final slack;
+                newer Liberty and nominal parasitics at       Liberty, and each corner's SPEF carries the     view checks (R13)
+                every corner, where sign-off reads the        sign-off's capacitance scale
+                platform's and scales capacitance 1.12 and
+                0.88; the pipe's slow view was up to 0.1 ns
+                optimistic
+====  ========  ============================================  ==============================================  =============================================
+
