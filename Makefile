@@ -179,25 +179,6 @@ check-views-bad: $(PIPE_HANDOFF) $(TOP_HANDOFF_DIR)/handoff.stamp
 	@echo "check-views-bad: every bad view failed for its own reason, as it must"
 
 # ----------------------------------------------------------------------------
-# Drawing grid of the project's own shapes
-# ----------------------------------------------------------------------------
-
-# The sign-off's whole deck reads the kit's SRAM shapes inside the pipe's
-# layout at the top, and some of them lie off the 5 nm grid. This check
-# stands in for the grid rule on what the project draws itself: the shapes
-# of the top and pipe cells and the places of their instances.
-.PHONY: check-grid check-grid-bad
-check-grid: $(TOP_GDS)
-	$(PYTHON_EXE) scripts/check_grid.py --gds $(TOP_GDS) --own pegasus_tmu --own tmu_pipe
-
-check-grid-bad:
-	mkdir -p $(BUILD)/check_grid
-	$(PYTHON_EXE) tests/cases/check_grid_bad.py $(BUILD)/check_grid/bad.gds
-	@if $(PYTHON_EXE) scripts/check_grid.py --gds $(BUILD)/check_grid/bad.gds --own pegasus_tmu; then \
-	    echo "check-grid-bad: an off-grid shape passed"; exit 1; fi
-	@echo "check-grid-bad: the off-grid shape failed, as it must"
-
-# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
@@ -207,8 +188,7 @@ check-grid-bad:
 SIGNOFF_JOBS  ?= 8
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := checks check-cells-final scan-shift-tmu_pipe scan-shift-pegasus_tmu check-floorplan \
-              bench-checks check-spine-nets check-spine-nets-bad check-views check-views-bad check-grid \
-              check-grid-bad cell-report
+              bench-checks check-spine-nets check-spine-nets-bad check-views check-views-bad cell-report
 
 .PHONY: signoff
 signoff: all

@@ -112,10 +112,11 @@ K2    serious   the east spine was sized from the merge's     merge cells found 
 K3    minor     one tie cell drove 7,447 reset pins of the    each group of at most 8 nearby tied pins        added-cell breakdown (R09)
                 top's registers without reset through 1,374   gets a tie cell of its own
                 buffers, across the channels
-K4    minor     the kit's whole DRC deck reports the Metal1   none in the design, because the command reads   own grid check of the project's shapes;
-                pin shapes of the kit's SRAM layout inside    the kit's SRAM as a black box only where a      pending item of the top's drc (R12)
-                the pipe at the top (667 shapes off the 5 nm  level holds it
-                grid in the SRAM itself)
+K4    minor     the kit's whole DRC deck reports the Metal1   none in the design: the pipe's own sign-off     the top's drc check with the whole deck, the
+                pin shapes of the kit's SRAM layout inside    run comes first, so that the top takes the      pipe as a black box (R12, R14)
+                the pipe at the top (667 shapes off the 5 nm  pipe as a black box
+                grid in the SRAM itself) when no run of the
+                pipe's own has judged its GDS
 K5    minor     ``ahb_hreadyout`` was low while HRESETn was   HRESETn drives HREADYOUT high through a gate,   ``top:`` assertion in every run that
                 low, against AHB-Lite (D4)                    and it stays low from the release until the     HREADYOUT is high while ``fabric_rst_n`` is
                                                               slave leaves reset                              low, with the model's ready edge after each

@@ -3,30 +3,30 @@ pegasus_tmu,bench_bilinear_pixels_per_kcycle,2000
 pegasus_tmu,bench_filter_texels,2
 pegasus_tmu,bench_trilinear_pixels_per_kcycle,1000
 pegasus_tmu,bilinear_rate_per_filter_texel,1000
-pegasus_tmu,cell_area_um2,945079
+pegasus_tmu,cell_area_um2,947853
 pegasus_tmu,core_area_um2,6.9882e+06
 pegasus_tmu,die_area_um2,7.10378e+06
-pegasus_tmu,excepted_endpoints,2516
+pegasus_tmu,excepted_endpoints,2520
 pegasus_tmu,exceptions,20
-pegasus_tmu,hold_slack_ns,0.10575
+pegasus_tmu,hold_slack_ns,0.108485
 pegasus_tmu,max_delays_ns,57.299
 pegasus_tmu,period_ns,7.299
-pegasus_tmu,power_mw,102.34
-pegasus_tmu,setup_slack_ns,0.117804
-pegasus_tmu,synth_cells,36676
+pegasus_tmu,power_mw,103.105
+pegasus_tmu,setup_slack_ns,0.026136
+pegasus_tmu,synth_cells,36997
 pegasus_tmu,timed_endpoints,37815
 pegasus_tmu,trilinear_rate_per_filter_texel,500
-pegasus_tmu,wire_length_um,4.70228e+06
+pegasus_tmu,wire_length_um,3.96779e+06
 tmu_pipe,bench_pipe_latency_cycles,22
-tmu_pipe,cell_area_um2,340986
+tmu_pipe,cell_area_um2,336297
 tmu_pipe,core_area_um2,871084
 tmu_pipe,die_area_um2,1.3115e+06
 tmu_pipe,excepted_endpoints,0
 tmu_pipe,exceptions,4
-tmu_pipe,hold_slack_ns,0.049896
+tmu_pipe,hold_slack_ns,0.036017
 tmu_pipe,period_ns,7.299
-tmu_pipe,power_mw,15.0992
-tmu_pipe,setup_slack_ns,1.19728
-tmu_pipe,synth_cells,18762
+tmu_pipe,power_mw,15.3883
+tmu_pipe,setup_slack_ns,0.910047
+tmu_pipe,synth_cells,18736
 tmu_pipe,timed_endpoints,10330
-tmu_pipe,wire_length_um,1.05803e+06
+tmu_pipe,wire_length_um,1.00635e+06

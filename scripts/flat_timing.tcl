@@ -108,17 +108,34 @@ if {$clock_tree_built} {
 
 set failures {}
 
+# A driver with no load has no wire to annotate; such drivers are listed
+# but do not fail the check.
 if {$parasitics eq "spef"} {
-    with_output_to_variable text { report_parasitic_annotation }
+    with_output_to_variable text { report_parasitic_annotation -report_unannotated }
     puts $text
     set unannotated 0
     foreach {line count} [regexp -all -inline -line {^\s*Found (\d+) .*unannotated} $text] {
         incr unannotated $count
     }
+    set loaded {}
+    set idle {}
+    foreach {line pin_name} [regexp -all -inline -line {^\s+(\S+/\S+)\s*$} $text] {
+        set loads 0
+        foreach net [get_nets -quiet -of_objects [get_pins $pin_name]] {
+            incr loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+            incr loads [llength [get_ports -quiet -of_objects $net]]
+        }
+        lappend [expr {$loads ? "loaded" : "idle"}] $pin_name
+    }
     if {![regexp -line {^\s*Found \d+ .*unannotated} $text]} {
         lappend failures "no unannotated count in report_parasitic_annotation"
-    } elseif {$unannotated > 0} {
-        lappend failures "$unannotated unannotated drivers"
+    } elseif {[llength $loaded] + [llength $idle] != $unannotated} {
+        lappend failures "$unannotated unannotated drivers, [expr {[llength $loaded] + [llength $idle]}] of them listed"
+    } elseif {[llength $loaded]} {
+        lappend failures "[llength $loaded] unannotated drivers with loads, such as [lindex $loaded 0]"
+    }
+    if {[llength $idle]} {
+        puts "flat_timing: $mode/$corner: [llength $idle] unannotated drivers without a load: $idle"
     }
 }
 
