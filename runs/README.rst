@@ -6,18 +6,24 @@ Each run that decided something is listed below, with a record of its own.
 Timing is at the slow corner in the mode ``func`` unless a record says
 otherwise. A dash marks a figure that the stage does not give.
 
-===  ===========  =======  =========  ========  =========  =========  =============  ===  =============
-Run  Level        Commit   Stage      WNS (ns)  TNS (ns)   Hold (ns)  Overflow       DRC  Area (um2)
-===  ===========  =======  =========  ========  =========  =========  =============  ===  =============
-R01  tmu_pipe     a6ecc2a  synthesis  +0.09     0          -          -              -    641,565
-R02  tmu_pipe     a6ecc2a  placement  +0.932    0          -0.680     -              -    346,841 cells
-R03  pegasus_tmu  ca686df  placement  -10.86    -3,211.75  -          -              -    601,379 cells
-R04  tmu_pipe     db86287  sign-off   +1.197    0          +0.050     1 edge         0    340,990 cells
-R05  tmu_pipe     e02fbf4  sign-off   +1.197    0          +0.050     -              0    340,986 cells
-R06  pegasus_tmu  fd9216b  sign-off   +0.216    0          +0.110     20,966 tracks  0    951,061 cells
-R07  pegasus_tmu  84a0599  sign-off   +0.118    0          +0.106     20,218 tracks  0    945,079 cells
-R08  both         b0ebdcc  sign-off   +0.118    0          +0.106     -              0    945,079 cells
-===  ===========  =======  =========  ========  =========  =========  =============  ===  =============
+===  ===========  =======  =========  ========  =========  =========  =============  ======  =============
+Run  Level        Commit   Stage      WNS (ns)  TNS (ns)   Hold (ns)  Overflow       DRC     Area (um2)
+===  ===========  =======  =========  ========  =========  =========  =============  ======  =============
+R01  tmu_pipe     a6ecc2a  synthesis  +0.09     0          -          -              -       641,565
+R02  tmu_pipe     a6ecc2a  placement  +0.932    0          -0.680     -              -       346,841 cells
+R03  pegasus_tmu  ca686df  placement  -10.86    -3,211.75  -          -              -       601,379 cells
+R04  tmu_pipe     db86287  sign-off   +1.197    0          +0.050     1 edge         0       340,990 cells
+R05  tmu_pipe     e02fbf4  sign-off   +1.197    0          +0.050     -              0       340,986 cells
+R06  pegasus_tmu  fd9216b  sign-off   +0.216    0          +0.110     20,966 tracks  0       951,061 cells
+R07  pegasus_tmu  84a0599  sign-off   +0.118    0          +0.106     20,218 tracks  0       945,079 cells
+R08  both         b0ebdcc  sign-off   +0.118    0          +0.106     -              0       945,079 cells
+R09  both         6810f14  analysis   -         -          -          -              -       53,173 cells
+R10  pegasus_tmu  78faa2b  rtl check  -         -          -          -              -       -
+R11  pegasus_tmu  6810f14  placement  -0.990    -196.50    +0.155     -              -       -
+R12  pegasus_tmu  5d3fefa  drc        -         -          -          -              16,384  945,079 cells
+R13  pegasus_tmu  6810f14  sign-off   +0.026    0          +0.108     -              -       947,853 cells
+R14  both         6810f14  sign-off   +0.026    0          +0.036     -              0       947,853 cells
+===  ===========  =======  =========  ========  =========  =========  =============  ======  =============
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option and
 holds the figures of the last recorded whole run of each level. R01 is the

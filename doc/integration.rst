@@ -1,0 +1,545 @@
+=============================
+Pegasus-TMU Integration Notes
+=============================
+
+The Pegasus-TMU is delivered as two hardened levels on IHP SG13G2. The top
+``pegasus_tmu`` is the block that a chip integrator places. It contains four
+instances of the pixel pipe ``tmu_pipe`` (``u_pipe0`` to ``u_pipe3``), each
+with four RM_IHPSG13_1P_256x64_c2_bm_bist banks, and the bus interfaces,
+span setup, stepper and merge around them. The pipe is delivered with its own
+views as well, because the top is built on them. The ports and their
+behaviour are given in the interface document, and the clocking and
+floorplan in the specification.
+
+The outline, pin, supply, obstruction and latency figures below were
+measured on the final layout of the build of commit 6810f14 by
+``scripts/measure_integration.tcl``. The script reads a level's final
+database with the delivered SPEF and the constraints of one mode, one corner
+a session.
+
+1 Views
+=======
+
+1.1 Deliverables
+----------------
+
+Every view is written from the final routed database of its level. The
+views of each level and the make target that builds them are listed below.
+``LEVEL`` stands for ``tmu_pipe`` or ``pegasus_tmu``, and the files are in
+``build/LEVEL/views`` unless the table names another folder.
+
+==========================  ============================================  ==========================
+View                        Files                                         Make target
+==========================  ============================================  ==========================
+GDS                         ``LEVEL.gds``                                 ``handoff-LEVEL``
+abstract                    ``LEVEL.lef``                                 ``handoff-LEVEL``
+Liberty, slow corner        ``LEVEL_slow.lib`` (1.08 V, 125 C)            ``handoff-LEVEL``
+Liberty, typical corner     ``LEVEL_typ.lib`` (1.20 V, 25 C)              ``handoff-LEVEL``
+Liberty, fast corner        ``LEVEL_fast.lib`` (1.32 V, -40 C)            ``handoff-LEVEL``
+final netlist, with scan    ``LEVEL.v``                                   ``handoff-LEVEL``
+final netlist, no scan      ``LEVEL.noscan.v``                            ``handoff-LEVEL``
+SPEF, each corner           ``LEVEL_slow.spef``, ``LEVEL_typ.spef``,      ``handoff-LEVEL``
+                            ``LEVEL_fast.spef``
+SDC of the views            ``LEVEL.sdc``                                 ``handoff-LEVEL``
+SDC, mode func              ``constraints/LEVEL_func.sdc``                in the repository
+SDC, mode shift             ``constraints/LEVEL_shift.sdc``               in the repository
+GDS of the flow             ``build/LEVEL/LEVEL.gds``                     ``gds-LEVEL``
+final database and SPEF     ``build/LEVEL/final.odb``, ``final.def``,     ``final-LEVEL``
+                            ``final_slow.spef``, ``final_fast.spef``
+==========================  ============================================  ==========================
+
+``make`` builds both levels with all their views, and ``make
+handoff-pegasus_tmu`` builds the pipe's views first. The banks' fast view is
+characterized at -55 C, the cells' at -40 C, and the fast Liberty of each
+level combines the two.
+
+The SDC of the views is the constraints that the layout was built with,
+without their ``set_driving_cell`` lines, so that a timing view carries no
+driver of the slow library. At the top this is the mode func. At the pipe it
+is the layout constraints, which leave ``scan_en`` and ``test_mode`` free
+and time every path at the core period. The mode files hold the sign-off
+constraints of each mode. Every SDC of both levels sources the sign-off
+command's SDC helper (``/opt/signoff/sdc.tcl``), which finds the reference
+register of the port budgets (section 3.3). That helper must be installed
+wherever the constraints are read.
+
+The extraction rules of the layout platform hold one nominal model. Each
+corner's SPEF carries the capacitance scale of the sign-off's extraction in
+its unit line (``*C_UNIT 1.12 PF`` at slow, ``1.0`` at typical and ``0.88``
+at fast), and resistance is not scaled. Note that a reader that ignores the
+unit line sees nominal capacitance at every corner. The flow and the views
+time with the layout platform's Liberty
+(``$FLOW_HOME/platforms/ihp-sg13g2/lib``), the same copies that sign-off
+reads.
+
+2 Physical Data
+===============
+
+2.1 Outline
+-----------
+
+The outlines below were measured on the final databases (um, origin at the
+south-west corner of the die).
+
+===========  ====  =====  =====  =======  =======  =======  =======
+Level        Area  x0     y0     x1       y1       Width    Height
+===========  ====  =====  =====  =======  =======  =======  =======
+tmu_pipe     die   0.00   0.00   1598.88  820.26   1598.88  820.26
+tmu_pipe     core  4.80   3.78   1594.08  816.48   1589.28  812.70
+pegasus_tmu  die   0.00   0.00   2078.88  3417.12  2078.88  3417.12
+pegasus_tmu  core  10.08  11.34  2068.80  3405.78  2058.72  3394.44
+===========  ====  =====  =====  =======  =======  =======  =======
+
+The pipe's outline is derived in the specification (section 8.1). The top's
+outline was set at the RTL freeze and is fixed at 2,078.88 x 3,417.12 um, so
+a change of cell count moves no edge. Its core is one column of four pipes
+with three channels between them, and a spine of logic on each side of the
+column. The merge, with the return FIFOs of the four pipes, lies wholly in
+the east spine, which is sized for the merge's measured area at 60% density.
+The west spine holds the rest of the top's logic and takes the remaining
+width. Every flop is counted at its scan twin's size, and widths are rounded
+to whole sites of 0.48 um. The derivation is listed below, with the cell
+areas of the build of commit 6810f14.
+
+=======================  ===================================================  ==========
+Quantity                 Derivation                                           Value
+=======================  ===================================================  ==========
+die                      fixed at the RTL freeze                              2,078.88 x 3,417.12 um
+core                     die - 10.08 um each side in x, 11.34 um in y         2,058.72 x 3,394.44 um
+pipe step                (3,394.44 - 820.26 um) / 3, rounded down to whole    858.06 um
+                         rows of 3.78 um
+channel                  858.06 um - 820.26 um                                37.80 um
+beside the pipes         2,058.72 - 1,598.88 - 2 x 3.84 um                    452.16 um
+east spine               399,709 um2 / (0.60 x 3,394.44 um), rounded up       196.32 um
+west spine               452.16 um - 196.32 um                                255.84 um
+west spine density       401,681 um2 / (255.84 x 3,394.44 um)                 46.3%
+=======================  ===================================================  ==========
+
+The top holds 53,173 placed cells at its own level, and each pipe 21,316.
+
+2.2 Signal Pins
+---------------
+
+Every signal pin lies on the die edge. The top's pins were measured by
+edge, interface and layer, as listed below. A position is the centre of
+the pin shape along its edge, measured from the south end of a west or east
+edge and from the west end of a north or south edge (um).
+
+=====  ============  ====  ======  =======  =======
+Edge   Interface     Pins  Layer   From     To
+=====  ============  ====  ======  =======  =======
+east   pixel         167   Metal3  1588.86  1828.26
+north  AHB-Lite      64    Metal2  10.56    247.20
+north  AHB-Lite      18    Metal4  69.60    236.16
+north  AXI4 read     101   Metal2  40.80    264.48
+north  AXI4 read     22    Metal4  40.80    263.04
+north  core_clk      1     Metal2  269.76   269.76
+north  core_rst_n    1     Metal2  198.72   198.72
+north  fabric_clk    1     Metal2  159.84   159.84
+north  fabric_rst_n  1     Metal4  240.00   240.00
+south  scan_en       1     Metal2  265.44   265.44
+south  scan input    10    Metal2  10.56    269.28
+south  scan input    10    Metal4  10.56    269.28
+south  scan output   11    Metal2  1868.64  1879.68
+south  scan output   9     Metal4  1868.64  1879.20
+south  test_mode     1     Metal2  241.44   241.44
+west   span          130   Metal3  1588.86  1828.26
+=====  ============  ====  ======  =======  =======
+
+The span pins lie at mid-height of the west edge and the pixel pins at
+mid-height of the east edge. The buses, clocks and resets lie on the north
+edge above the west spine. The chain inputs and the test controls lie on the
+south edge under the west spine, and the chain outputs under the east spine.
+
+The pipe's pins, which the top reaches across its keep-out, are listed below.
+
+====  ============  ====  ======  ======  ======
+Edge  Interface     Pins  Layer   From    To
+====  ============  ====  ======  ======  ======
+east  pixel output  41    Metal3  269.64  444.36
+east  scan output   4     Metal3  321.72  429.24
+west  core_clk      1     Metal3  323.40  323.40
+west  core_rst_n    1     Metal3  199.92  199.92
+west  pixel input   177   Metal3  159.60  658.56
+west  bank load     75    Metal3  358.68  467.88
+west  scan_en       1     Metal3  404.04  404.04
+west  scan input    4     Metal3  133.56  687.12
+west  test_mode     1     Metal3  200.76  200.76
+====  ============  ====  ======  ======  ======
+
+Every pipe pin lies within the logic band between the bank rows (y 132.56 to
+687.70 um).
+
+2.3 Supply Pins
+---------------
+
+The supply pins are straps of the level's top grid layer. They were
+measured as listed below (um). The pitch is that of one net, and the first
+and last figures are strap centres.
+
+===========  ===  =========  ==========  ======  =====  =====  =====  =======  ================
+Level        Net  Layer      Run         Straps  Width  Pitch  First  Last     Extent
+===========  ===  =========  ==========  ======  =====  =====  =====  =======  ================
+pegasus_tmu  VDD  TopMetal2  horizontal  85      4.00   40.00  41.34  3401.34  10.08 to 2068.80
+pegasus_tmu  VSS  TopMetal2  horizontal  85      4.00   40.00  21.34  3381.34  10.08 to 2068.80
+tmu_pipe     VDD  TopMetal1  vertical    21      4.00   75.60  32.80  1544.80  3.56 to 816.70
+tmu_pipe     VSS  TopMetal1  vertical    21      4.00   75.60  24.80  1536.80  3.56 to 816.70
+===========  ===  =========  ==========  ======  =====  =====  =====  =======  ================
+
+The top's straps run east to west over the whole core, VDD and VSS in turn
+every 20 um, and end 10.08 um inside the west and east edges. The parent
+grid must join every strap on TopMetal2, at its ends or by a strap of the
+same net drawn over it, because the abstract leaves no other layer open
+(section 2.4). The static IR drop (section 7) was measured with the supply
+fed over the level's own pins, so every strap should be fed. A
+parent TopMetal2 line wider than 5 um that runs beside one of these straps
+for more than 50 um must keep 5 um from it (TM2.bR). The straps themselves
+are 4 um wide, under the width at which that rule applies.
+
+The pipe's straps run south to north over the whole core. The top joins them
+with its own TopMetal2 straps, which cross every pipe strap and connect to it
+through TopVia2. The banks are supplied inside the pipe and have no pins at
+its boundary.
+
+2.4 Routing Blockages
+---------------------
+
+The abstracts obstruct the layers listed below, measured as the share of
+the outline that the LEF's obstructions cover.
+
+=========  ===========  ========
+Layer      pegasus_tmu  tmu_pipe
+=========  ===========  ========
+Metal1     100.0%       100.0%
+Metal2     100.0%       100.0%
+Metal3     100.0%       100.0%
+Metal4     100.0%       100.0%
+Metal5     100.0%       100.0%
+TopMetal1  100.0%       100.0%
+TopMetal2  100.0%       free
+=========  ===========  ========
+
+No parent wire may cross the top on any layer, and its pins are reached from
+outside its edges only. Over a pipe only TopMetal2 is free, which the top
+takes for its grid. The top keeps every cell 3.84 um from each pipe with a
+hard keep-out, so that the pipe pins stay reachable on Metal2 and Metal3.
+The channels between the pipes hold only repeaters. Every signal net between
+the two spines passes through one repeater in a channel, and at the slow
+corner the project's spine-net check finds the worst slew at 66.1% of its
+limit and the worst capacitance at 79.3%.
+
+2.5 Fill and Density
+--------------------
+
+Neither level contains metal fill. Filler cells close the standard-cell rows,
+but no fill shapes are drawn on any metal layer, and density was not checked
+at either level. The integrator inserts metal fill and checks density on the
+assembled layout. Because the abstracts obstruct the whole outline, fill
+inside the block must be inserted on the merged GDS rather than by a router
+that reads the abstracts.
+
+3 Clocks
+========
+
+3.1 Clock Ports
+---------------
+
+The clocks that the ports carry are listed below. The setup and hold
+uncertainties of each clock are given in the specification (section 7.1).
+
+==============  =====  =========  ========  ==============================
+Port            Mode   Frequency  Period    Relation
+==============  =====  =========  ========  ==============================
+``core_clk``    func   137 MHz    7.299 ns  core domain, pipes included
+``fabric_clk``  func   100 MHz    10.0 ns   asynchronous to ``core_clk``
+both            shift  25 MHz     40 ns     one tester clock on both ports
+==============  =====  =========  ========  ==============================
+
+Only the AHB bridge crosses between the two functional clocks, through
+two-flop synchronizers, so the integrator need not relate the two clocks in
+phase or frequency. In the mode shift both ports carry the tester clock.
+
+3.2 Latency and Skew
+--------------------
+
+Each clock port drives its own balanced tree. The latency of a register is
+the mean of its early and late clock arrival, which cancels the 5% derates of
+the constraints. The tables give the latency of every register of each clock
+(with the mean, which is the reference of the port budgets), the latency of
+the registers that capture an input port or launch an output port of each
+interface, and the skew between the smallest and largest figure of each
+group. Macros and clock gates are left out. The mode shift gives the same
+figures.
+
+The top was measured as listed below (ns).
+
+==========  ======  =============  =====  =====  =====  =====  =====
+Clock       Corner  Registers      Count  Min    Max    Skew   Mean
+==========  ======  =============  =====  =====  =====  =====  =====
+core_clk    slow    all registers  8227   2.612  2.980  0.369  2.771
+core_clk    slow    span           156    2.850  2.933  0.082
+core_clk    slow    pixel          336    2.651  2.697  0.046
+core_clk    slow    AXI4 read      122    2.817  2.853  0.035
+core_clk    slow    scan input     11     2.728  2.958  0.230
+core_clk    slow    scan output    19     2.642  2.940  0.298
+core_clk    slow    every port     643    2.642  2.958  0.315
+fabric_clk  slow    all registers  90     0.411  0.417  0.006  0.413
+fabric_clk  slow    AHB-Lite       76     0.411  0.417  0.006
+fabric_clk  slow    scan input     1      0.412  0.412  0.000
+fabric_clk  slow    scan output    1      0.412  0.412  0.000
+fabric_clk  slow    every port     77     0.411  0.417  0.006
+core_clk    typ     all registers  8227   1.597  1.800  0.203  1.687
+core_clk    typ     span           156    1.732  1.774  0.042
+core_clk    typ     pixel          336    1.611  1.640  0.029
+core_clk    typ     AXI4 read      122    1.711  1.736  0.024
+core_clk    typ     scan input     11     1.661  1.787  0.126
+core_clk    typ     scan output    19     1.619  1.785  0.166
+core_clk    typ     every port     643    1.611  1.787  0.176
+fabric_clk  typ     all registers  90     0.255  0.258  0.003  0.256
+fabric_clk  typ     AHB-Lite       76     0.255  0.258  0.003
+fabric_clk  typ     scan input     1      0.256  0.256  0.000
+fabric_clk  typ     scan output    1      0.256  0.256  0.000
+fabric_clk  typ     every port     77     0.255  0.258  0.003
+core_clk    fast    all registers  8227   1.017  1.128  0.111  1.068
+core_clk    fast    span           156    1.101  1.121  0.020
+core_clk    fast    pixel          336    1.019  1.038  0.019
+core_clk    fast    AXI4 read      122    1.089  1.102  0.014
+core_clk    fast    scan input     11     1.051  1.121  0.070
+core_clk    fast    scan output    19     1.033  1.124  0.091
+core_clk    fast    every port     643    1.019  1.124  0.105
+fabric_clk  fast    all registers  90     0.170  0.172  0.002  0.171
+fabric_clk  fast    AHB-Lite       76     0.170  0.172  0.002
+fabric_clk  fast    scan input     1      0.170  0.170  0.000
+fabric_clk  fast    scan output    1      0.170  0.170  0.000
+fabric_clk  fast    every port     77     0.170  0.172  0.002
+==========  ======  =============  =====  =====  =====  =====  =====
+
+The top's ``core_clk`` tree is balanced against the pipes' registers, whose
+latency inside each pipe is added to that of the pipe's clock pin. This is
+why the top's core registers arrive about 2.8 ns behind the port at the slow
+corner, while the fabric registers, which share no tree with the pipes,
+arrive after 0.4 ns.
+
+The pipe was measured as listed below (ns), from its own ``core_clk`` pin.
+
+========  ======  =============  =====  =====  =====  =====  =====
+Clock     Corner  Registers      Count  Min    Max    Skew   Mean
+========  ======  =============  =====  =====  =====  =====  =====
+core_clk  slow    all registers  2382   1.306  1.470  0.163  1.377
+core_clk  slow    pixel input    177    1.338  1.470  0.131
+core_clk  slow    bank load      300    1.330  1.446  0.115
+core_clk  slow    pixel output   41     1.371  1.385  0.014
+core_clk  slow    scan input     4      1.368  1.423  0.055
+core_clk  slow    scan output    4      1.380  1.446  0.066
+core_clk  slow    every port     519    1.330  1.470  0.140
+core_clk  typ     all registers  2382   0.796  0.887  0.092  0.844
+core_clk  typ     pixel input    177    0.817  0.887  0.070
+core_clk  typ     bank load      300    0.805  0.884  0.079
+core_clk  typ     pixel output   41     0.832  0.850  0.018
+core_clk  typ     scan input     4      0.838  0.869  0.032
+core_clk  typ     scan output    4      0.847  0.884  0.037
+core_clk  typ     every port     519    0.805  0.887  0.082
+core_clk  fast    all registers  2382   0.506  0.563  0.057  0.538
+core_clk  fast    pixel input    177    0.515  0.556  0.041
+core_clk  fast    bank load      300    0.508  0.563  0.055
+core_clk  fast    pixel output   41     0.526  0.544  0.017
+core_clk  fast    scan input     4      0.528  0.552  0.025
+core_clk  fast    scan output    4      0.542  0.560  0.018
+core_clk  fast    every port     519    0.508  0.563  0.055
+========  ======  =============  =====  =====  =====  =====  =====
+
+These figures rest on the delivered SPEF. With its own extraction, the
+sign-off run of the build of commit 6810f14 gives the pipe a mean clock
+arrival of 1.389 ns at the slow corner.
+
+3.3 Port Budgets
+----------------
+
+Every input and output delay is counted from the clock edge as it arrives at
+a reference register of that clock, the one whose latency is nearest the
+mean of section 3.2. A parent register clocked at that latency sees the whole
+budget. A parent register clocked earlier by a time d gains d on the block's
+inputs and loses d on its outputs, so the parent's tree should bring its
+port registers to the block's mean latency. Every minimum delay is 0 ns. The
+constraints assume a ``sg13g2_buf_4`` driver on every input and a load of
+20 fF on every output.
+
+The top's budgets in the mode func are listed below.
+
+=========================================================  =====  ==========  ===========  ============
+Ports                                                      Edge   Clock       Input delay  Output delay
+=========================================================  =====  ==========  ===========  ============
+``span_valid``, ``span_data``                              west   core_clk    4.75 ns
+``span_ready``                                             west   core_clk                 4.75 ns
+``pix_ready``                                              east   core_clk    3.3 ns
+``pix_valid``, ``pix_data``, ``pix_mask``, ``pix_end``     east   core_clk                 3.3 ns
+AXI4 read channels                                         north  core_clk    2.9 ns       2.9 ns
+``scan_in[18:0]``, ``scan_out[18:0]``                      south  core_clk    2.0 ns       2.0 ns
+AHB-Lite                                                   north  fabric_clk  5.0 ns       5.0 ns
+``scan_in[19]``, ``scan_out[19]``                          south  fabric_clk  2.0 ns       2.0 ns
+=========================================================  =====  ==========  ===========  ============
+
+In the mode func ``scan_en`` and ``test_mode`` must be held low. The reset
+ports carry no budget. Each is bounded by a maximum delay of one period of its
+own domain from the port to its synchronizer (7.299 ns for ``core_rst_n``,
+10.0 ns for ``fabric_rst_n``), and has no hold check.
+
+In the mode shift every core port (chains 0 to 18, span, pixel and AXI4)
+and every fabric port (chain 19 and AHB-Lite) has 10.0 ns each way against
+the 40 ns tester clock, and each reset a maximum delay of 40 ns. ``scan_en``
+and ``test_mode`` are held high.
+
+The pipe has one budget for both modes, 2.5 ns each way on every port,
+counted as above from its own registers' mean latency. The inputs include
+``core_rst_n``, ``scan_en`` and ``test_mode``. The budget covers the top's
+clock-to-output or setup beside the pipe's edge and one channel of wire with
+repeaters.
+
+4 Resets
+========
+
+Each reset port is asserted low asynchronously and released through a
+reset synchronizer in its own domain. The integrator need not synchronize
+it. The resets and what each one does alone are listed below.
+
+================  ==========================================  ========  ==============================================
+Reset             Clears                                      Minimum   Alone, at the ports
+================  ==========================================  ========  ==============================================
+``core_rst_n``    the core domain of the top (span input,     100 ns    ``span_ready``, ``axi_arvalid`` and
+                  span setup, stepper, merge, registers,                ``axi_rready`` are low, every pipe and FIFO
+                  AXI reader and the bridge's core side)                is emptied, the window turns invalid and the
+                  and the four pipes through their reset                registers return to their reset values. It is
+                  stages                                                also the AXI link's reset, so no read beat is
+                                                                        owed across it. AHB accesses get an ERROR
+                                                                        response while the fabric side sees it.
+``fabric_rst_n``  the fabric domain (the AHB-Lite slave and   100 ns    ``ahb_hreadyout`` is high and the slave takes
+                  the bridge's fabric side), as the AHB                 no transfer. ``ahb_hreadyout`` is low from the
+                  segment's HRESETn                                     release until the slave leaves reset. The core
+                                                                        domain keeps running, keeps its registers and
+                                                                        goes on painting and loading.
+================  ==========================================  ========  ==============================================
+
+Each minimum holds for a reset alone and for both together, and covers the
+synchronizer stages of the other domain and the bridge handshake. No order
+is required between the two resets. A bridge request in flight when either
+side resets completes whole or not at all. The edges on which ``span_ready``
+and ``ahb_hreadyout`` rise after a release are given in the interface
+document (section 6).
+
+Inside the top the released core reset is registered once more before it
+reaches its flops, and each pipe registers its ``core_rst_n`` once again, so
+a pipe leaves reset two cycles after the logic that feeds it. A pipe takes
+its first pixel at least four cycles after its own reset release. A core
+reset drops every pixel in flight and keeps the bank contents, but the window
+is marked invalid, so a LOAD must follow before a span is painted with a
+texture.
+
+With ``test_mode`` high the synchronizers and reset stages are bypassed, and
+every asynchronous reset pin follows its reset port directly. The tester
+must then hold both resets high during shift, because a reset pulse reaches
+every flop of its domain at once.
+
+5 Test
+======
+
+5.1 Test Controls
+-----------------
+
+The top is full scan. The mode shift is entered with ``scan_en`` and
+``test_mode`` high and the tester clock on both clock ports. ``scan_en``
+selects the scan input of every flop and opens every clock gate through its
+test enable. ``test_mode`` drives every asynchronous reset pin from its reset
+port through the bypass mux of each reset synchronizer and reset stage, so
+shifted data never reaches a reset pin. ``scan_en`` reaches its flops
+through a buffer tree in both levels.
+
+5.2 Scan Chains
+---------------
+
+Every chain is clocked by one domain and no chain ends on the first stage of
+a synchronizer. The chains of the build of commit 6810f14 are listed below.
+The top's flops are counted as scan stitching reports them, and the pipe's
+chains are added to them. At the top, chain 4k + i passes through chain i of
+``u_pipek``.
+
+===========  ========  ==========  ===============================  ==================================
+Level        Chains    Clock       Flops                            Ports
+===========  ========  ==========  ===============================  ==================================
+tmu_pipe     0 to 3    core_clk    594, 596, 596, 596               ``scan_in[3:0]`` west,
+                                                                    ``scan_out[3:0]`` east
+pegasus_tmu  0 to 3    core_clk    1,114, 1,114, 1,115, 1,115       ``scan_in[19:0]`` south under the
+                                   (through ``u_pipe0``)            west spine, ``scan_out[19:0]``
+                                                                    south under the east spine
+pegasus_tmu  4 to 7    core_clk    800, 802, 803, 802
+                                   (through ``u_pipe1``)
+pegasus_tmu  8 to 11   core_clk    796, 797, 798, 798
+                                   (through ``u_pipe2``)
+pegasus_tmu  12 to 15  core_clk    1,019, 1,022, 1,021, 1,022
+                                   (through ``u_pipe3``)
+pegasus_tmu  16 to 18  core_clk    939 each, top flops only
+pegasus_tmu  19        fabric_clk  90, top flops only
+===========  ========  ==========  ===============================  ==================================
+
+The top's chains hold 17,845 flops in all, the 8,317 of the top and 2,382 in
+each pipe. Chains 4 to 11 hold no top flop ahead of their pipe. The longest
+chain has 1,115 flops, against a limit of 1,200, and a full load takes 1,115
+cycles of 40 ns.
+
+5.3 Shift Simulation
+--------------------
+
+The scan shift simulation runs each level's final netlist with cell models
+from the slow Liberty. It holds ``scan_en`` and ``test_mode`` high, the resets
+high and every other input low, and drives both clock ports from one 40 ns
+clock. All chains are first flushed with zeros for 1,216 cycles, and the
+pattern 0011 is then shifted for 1,328 cycles. ``scan_out`` is sampled on the
+falling edge before each rising edge. A chain passes when the zeros come out
+as zeros and the pattern comes out whole, which also gives its length, and
+the lengths must add up to the scan flops of the netlist.
+
+Both levels of the build of commit 6810f14 passed: the pipe's 4 chains of
+2,382 flops and the top's 20 chains of 17,845 flops, through the pipes'
+final netlists. The simulation covers shift only, and no capture or ATPG
+patterns are delivered.
+
+6 Approved Cells
+================
+
+Only a yield-approved subset of the standard-cell library may ship. The list
+is derived at build time from the installed slow Liberty by removal only,
+and keeps 68 of the library's 84 cells. Synthesis and every placement and
+repair step take the removed cells as dont-use, and each level's final
+netlist and GDS are checked against the list. The Approved Cell Report gives
+the cells removed by each rule, the approved cells and the result of the
+list check on the final netlist and GDS of both levels. Any cell that the
+integration adds inside or beside the block, such as repair buffers, ties or
+fill cells, must come from the same list.
+
+7 Open Items and Estimates
+==========================
+
+The items below are open or rest on estimates. The project status
+(Pegasus-TMU, section 1) keeps the full list.
+
+- Both levels gave SIGNOFF PASS in the release run of the build of commit
+  6810f14. The view checks below are the only pending item.
+- The top's DRC runs the kit's whole deck with the pipe as a black box,
+  once the pipe's own sign-off run has passed on the same GDS. Run without
+  that, the deck reads the kit's SRAM layout inside the pipe, whose own
+  Metal1 pin shapes lie off the 5 nm grid (667 of them).
+- Density was not checked at either level, and no metal fill is inserted
+  (section 2.5).
+- The hand-off view checks (``make check-views``) find the pipe's Liberty up
+  to 0.042 ns more optimistic than the pipe's sign-off at an input
+  (``ld_data[24]``, setup, mode func, slow corner). They also find the top's
+  netlist with its hand-off SPEF, which is written from the router's own
+  extraction, from 0.025 ns pessimistic (slow) to 0.039 ns optimistic (fast)
+  in setup against the sign-off's own extraction. Both are open. Flat timing
+  of the top with the four pipes' netlists and parasitics passes every mode
+  and corner (setup +0.001 ns, hold +0.043 ns).
+- Equivalence is proved in the mode func only. The mode shift is covered by
+  the scan shift simulation and by the benches' test-mode resets.
+- In the sign-off run of the build of commit 6810f14 the static IR drop is
+  0.06% (0.725 mV) in the pipe and 0.067% (0.809 mV) in the top, each with
+  the supply fed over its own pins. It leaves
+  out the top's grid, the parent grid and the package, whose drops add to it.
