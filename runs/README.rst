@@ -23,6 +23,7 @@ R11  pegasus_tmu  6810f14  placement  -0.990    -196.50    +0.155     -         
 R12  pegasus_tmu  5d3fefa  drc        -         -          -          -              16,384  945,079 cells
 R13  pegasus_tmu  6810f14  sign-off   +0.026    0          +0.108     -              -       947,853 cells
 R14  both         6810f14  sign-off   +0.026    0          +0.036     -              0       947,853 cells
+R15  both         762ce29  sign-off   +0.026    0          +0.036     -              0       947,853 cells
 ===  ===========  =======  =========  ========  =========  =========  =============  ======  =============
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option and
