@@ -51,7 +51,7 @@ bench-tmu_pipe bench-pegasus_tmu: bench-%:
 # early checks of both levels and the floorplan check. The benches and the
 # flow are independent, so CI runs them side by side (make -j 3).
 .PHONY: ci early
-ci: bench ci-tmu_pipe early check-floorplan check-floorplan-bad bench-checks check-cell-report \
+ci: bench ci-tmu_pipe early prove-fadd prove-fadd-bad check-floorplan check-floorplan-bad bench-checks check-cell-report \
     check-cell-report-bad
 
 early: $(PIPE_DIR)/placed.odb $(TOP_DIR)/placed.odb
@@ -97,6 +97,32 @@ check-cell-report-bad: $(DONT_USE)
 # rule on a DEF written from the final one with a repeater bypassed.
 SPINE_NETS = DEF=$(1) PIPE_LEF=$(PIPE_LEF) PIPE_LIB=$(PIPE_LIB) SDC=$(TOP_SDC) SPEF=$(2) \
              openroad -exit scripts/check_spine_nets.tcl
+
+# ----------------------------------------------------------------------------
+# Two-path add
+# ----------------------------------------------------------------------------
+
+# Span setup's one-cycle add against the split steps that define it, for
+# every pair of operands. The bad case moves the near path's bound.
+FADD_PROOF := $(BUILD)/prove_fadd
+PROVE_FADD  = PACKAGE=$(1) yosys -q -l $(2) -c tests/formal/fadd_paths.tcl > /dev/null 2>&1 \
+              && grep -q 'no model found: SUCCESS' $(2)
+
+.PHONY: prove-fadd prove-fadd-bad
+prove-fadd:
+	mkdir -p $(FADD_PROOF)
+	$(call PROVE_FADD,rtl/tmu_float_pkg.sv,$(FADD_PROOF)/proof.log) \
+	    || { tail -20 $(FADD_PROOF)/proof.log; echo "prove-fadd: not proved"; exit 1; }
+	@echo "prove-fadd: both add forms agree for every operand pair"
+
+prove-fadd-bad:
+	mkdir -p $(FADD_PROOF)
+	sed "s/b_minus_a == 8'd1);/b_minus_a == 8'd2);/" rtl/tmu_float_pkg.sv > $(FADD_PROOF)/bad_pkg.sv
+	! cmp -s rtl/tmu_float_pkg.sv $(FADD_PROOF)/bad_pkg.sv
+	@if $(call PROVE_FADD,$(FADD_PROOF)/bad_pkg.sv,$(FADD_PROOF)/bad.log); then \
+	    echo "prove-fadd-bad: the broken near path was proved"; exit 1; fi
+	@grep -q 'proof did fail' $(FADD_PROOF)/bad.log || { echo "prove-fadd-bad: no counterexample"; exit 1; }
+	@echo "prove-fadd-bad: the broken near path failed, as it must"
 
 .PHONY: check-spine-nets check-spine-nets-bad
 check-spine-nets: $(TOP_DIR)/final.odb
@@ -187,7 +213,7 @@ check-views-bad: $(PIPE_HANDOFF) $(TOP_HANDOFF_DIR)/handoff.stamp
 # and the target fails at the end if any one failed.
 SIGNOFF_JOBS  ?= 8
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := checks check-cells-final scan-shift-tmu_pipe scan-shift-pegasus_tmu check-floorplan \
+OWN_CHECKS := prove-fadd prove-fadd-bad checks check-cells-final scan-shift-tmu_pipe scan-shift-pegasus_tmu check-floorplan \
               bench-checks check-spine-nets check-spine-nets-bad check-views check-views-bad cell-report
 
 .PHONY: signoff

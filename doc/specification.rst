@@ -264,6 +264,22 @@ Cycle  Multipliers (s, t, q)               Adders
 11                                         log term, hand-off
 =====  ==================================  ==============================
 
+Each adder reads two operand registers of its own. They are loaded at the
+end of the cycle before an add with the values that the add's sources take
+at that edge, which are a product as its multiplier writes it, the previous
+sum or Cc. The operand selects and the q lane's products, which the s lane
+subtracts for Nsx, Nsy and Nty, then act one cycle early, and only the add
+lies between the operand registers and the registers of its result. The
+schedule above is the same with and without them (timing record R13).
+
+The one-cycle add is built in two paths that give the result of section 3.3
+exactly. The near path takes a subtraction of operands whose exponents differ
+by at most one, where the aligned operand loses no bit and the difference can
+need a long normalizing shift. The far path takes every other case, which
+needs at most one bit of normalization. A SAT proof over every pair of
+operands holds the two-path add to the split steps of section 3.3 that the
+pipe uses (``make prove-fadd``).
+
 The result is double-buffered, so setup of the next span overlaps the
 stepping of the current one. A 64-pixel span steps for 32 cycles at
 ``FILTER_TEXELS`` = 2 (bilinear), so spans of 64 pixels run at the full
@@ -637,8 +653,12 @@ launching flops get hold buffering near the pins.
 The clock trees and the load broadcast use buffers up to ``sg13g2_buf_8``
 with at most 8 loads each, the library's fanout limit. Each pipe has its own
 tree from its ``core_clk`` pin. The top's tree balances its registers against
-the pipes' clock pins plus their insertion delay. ``scan_en`` gets a buffer
-tree in both levels.
+the pipes' clock pins plus their insertion delay.
+
+``scan_en`` is left unbuffered through placement in both levels and gets a
+planned tree at the clock tree stage. Its loads are split by location into
+groups of at most 8, each group is driven by a buffer at its centre, and the
+buffers are grouped alike up to one buffer at the port.
 
 Static IR drop is shared out as 2.0% of the supply inside a pipe and 1.0% in
 the top, 3% in all.

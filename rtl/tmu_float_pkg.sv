@@ -196,8 +196,111 @@ package tmu_float_pkg;
     return result;
   endfunction
 
+  // One-cycle add in two paths, equal to the split steps above bit for bit.
+  // The near path subtracts operands whose exponents differ by at most one,
+  // which can leave many leading zeros but loses no aligned bit. The far path
+  // takes every other case, which needs at most one bit of normalization.
   function automatic logic [23:0] fadd(input logic [23:0] a, input logic [23:0] b);
-    return fadd_norm(fadd_sum(fadd_align(a, b)));
+    logic        a_zero;
+    logic        b_zero;
+    logic        zero;
+    logic        subtract;
+    logic [7:0]  a_minus_b;
+    logic [7:0]  b_minus_a;
+    logic        b_larger;
+    logic        near;
+    logic [19:0] ma;
+    logic [19:0] mb;
+
+    // far path
+    logic [23:0] x;
+    logic [6:0]  shift;
+    logic [19:0] my;
+    logic [20:0] far_m;
+    logic [15:0] far_frac;
+    logic [8:0]  far_exp;
+
+    // near path
+    logic [20:0] a_less_b;
+    logic [20:0] b_less_a;
+    logic [20:0] a_less_half_b;
+    logic [20:0] b_less_half_a;
+    logic [19:0] near_m;
+    logic        near_sign;
+    logic [4:0]  zeros;
+    logic [19:0] shifted;
+    logic [8:0]  near_exp;
+
+    logic        sign;
+    logic [8:0]  exp;
+    logic [15:0] frac;
+    logic [23:0] result;
+
+    a_zero    = a[22:16] == 7'd0;
+    b_zero    = b[22:16] == 7'd0;
+    zero      = (a_zero && b_zero) || ((a[22:0] == b[22:0]) && (a[23] != b[23]));
+    subtract  = a[23] ^ b[23];
+    a_minus_b = {1'b0, a[22:16]} - {1'b0, b[22:16]};
+    b_minus_a = {1'b0, b[22:16]} - {1'b0, a[22:16]};
+    b_larger  = a_minus_b[7];
+    near      = subtract && (a_minus_b == 8'd0 || a_minus_b == 8'd1 || b_minus_a == 8'd1);
+    ma        = a_zero ? 20'd0 : {1'b1, a[15:0], 3'd0};
+    mb        = b_zero ? 20'd0 : {1'b1, b[15:0], 3'd0};
+
+    // Far path
+    x        = b_larger ? b : a;
+    shift    = b_larger ? b_minus_a[6:0] : a_minus_b[6:0];
+    my       = (b_larger ? ma : mb) >> shift;
+    far_m    = subtract ? {2'b01, x[15:0], 3'd0} - {1'b0, my} : {2'b01, x[15:0], 3'd0} + {1'b0, my};
+    if (far_m[20]) begin
+      far_frac = far_m[19:4];
+      far_exp  = {2'b00, x[22:16]} + 9'd1;
+    end else if (far_m[19]) begin
+      far_frac = far_m[18:3];
+      far_exp  = {2'b00, x[22:16]};
+    end else begin
+      far_frac = far_m[17:2];
+      far_exp  = {2'b00, x[22:16]} - 9'd1;
+    end
+
+    // Near path
+    a_less_b      = {1'b0, ma} - {1'b0, mb};
+    b_less_a      = {1'b0, mb} - {1'b0, ma};
+    a_less_half_b = {1'b0, ma} - {2'b00, mb[19:1]};
+    b_less_half_a = {1'b0, mb} - {2'b00, ma[19:1]};
+    if (a_minus_b == 8'd1) begin
+      near_m    = a_less_half_b[19:0];
+      near_sign = a[23];
+    end else if (b_minus_a == 8'd1) begin
+      near_m    = b_less_half_a[19:0];
+      near_sign = b[23];
+    end else if (a_less_b[20]) begin
+      near_m    = b_less_a[19:0];
+      near_sign = b[23];
+    end else begin
+      near_m    = a_less_b[19:0];
+      near_sign = a[23];
+    end
+    zeros = 5'd0;
+    for (int position = 0; position < 20; position++) begin
+      if (near_m[position]) begin
+        zeros = 5'(19 - position);
+      end
+    end
+    shifted  = near_m << zeros;
+    near_exp = {2'b00, (a_minus_b[7] ? b[22:16] : a[22:16])} - {4'd0, zeros};
+
+    sign = near ? near_sign : x[23];
+    exp  = near ? near_exp : far_exp;
+    frac = near ? shifted[18:3] : far_frac;
+    if (zero || $signed(exp) < 9'sd1) begin
+      result = 24'd0;
+    end else if ($signed(exp) > 9'sd127) begin
+      result = {sign, 7'h7F, 16'hFFFF};
+    end else begin
+      result = {sign, exp[6:0], frac};
+    end
+    return result;
   endfunction
 
   function automatic logic [23:0] fsub(input logic [23:0] a, input logic [23:0] b);

@@ -108,14 +108,16 @@ module tmu_span_setup
   logic [33:0] stage_product  [2:0];
   logic [23:0] product        [2:0];
 
+  logic [23:0] product_next   [2:0];
+
   // Adders
-  logic [23:0] add_a   [2:0];
-  logic [23:0] add_b   [2:0];
-  logic [23:0] sum     [2:0];
-  logic [23:0] held    [2:0];
-  logic [23:0] partial [2:0];
-  logic [23:0] start   [2:0];
-  logic [23:0] middle  [2:0];
+  logic [23:0] operand_a      [2:0];
+  logic [23:0] operand_b      [2:0];
+  logic [23:0] operand_a_next [2:0];
+  logic [23:0] operand_b_next [2:0];
+  logic [23:0] sum            [2:0];
+  logic [23:0] start          [2:0];
+  logic [23:0] middle         [2:0];
 
   // Numerators and log term
   logic [23:0]        numerator_sx;
@@ -219,12 +221,12 @@ module tmu_span_setup
   // Step  multiplier s    multiplier t    multiplier q    adders
   //  1    As*xf           At*xf           Aq*xf
   //  2    Bs*yf           Bt*yf           Bq*yf
-  //  3    As*mf           At*mf           Aq*mf           held = A*xf
-  //  4                                                    partial = held + B*yf
-  //  5                                                    c0 = partial + C
+  //  3    As*mf           At*mf           Aq*mf
+  //  4                                                    A*xf + B*yf
+  //  5                                                    c0 = (A*xf + B*yf) + C
   //  6    As*q0           At*q0           s0*Aq           cm = c0 + A*mf
   //  7    Bs*qm           t0*Aq           sm*Bq
-  //  8    Bt*qm                           tm*Bq           Nsx, held t = At*q0
+  //  8    Bt*qm                           tm*Bq           Nsx
   //  9                                                    Nsy, Ntx
   // 10                                                    Nty
   // 11    log term and hand-off, next SPAN may be accepted
@@ -343,6 +345,15 @@ module tmu_span_setup
     end
   end
 
+  always_comb begin
+    for (int lane = 0; lane < 3; lane++) begin
+      product_next[lane] = product[lane];
+      if (stage_valid[lane]) begin
+        product_next[lane] = fmul_pack(stage_zero[lane], stage_sign[lane], stage_exp_sum[lane], stage_product[lane]);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 3; lane++) begin
       if (multiply_issue[lane]) begin
@@ -352,9 +363,7 @@ module tmu_span_setup
         stage_low[lane]     <= 25'({1'b1, multiply_a[lane][15:0]}) * 25'(multiply_b[lane][7:0]);
         stage_high[lane]    <= 26'({1'b1, multiply_a[lane][15:0]}) * 26'({1'b1, multiply_b[lane][15:8]});
       end
-      if (stage_valid[lane]) begin
-        product[lane] <= fmul_pack(stage_zero[lane], stage_sign[lane], stage_exp_sum[lane], stage_product[lane]);
-      end
+      product[lane] <= product_next[lane];
     end
   end
 
@@ -362,43 +371,52 @@ module tmu_span_setup
   // Adders
   // ==========================================================================
 
+  // Each adder reads registers of its own, loaded one cycle ahead with the
+  // values that its sources are being loaded with. The selects and the
+  // cross-lane subtrahend then lie ahead of these registers, not ahead of
+  // the one-cycle add (timing record R13).
   always_comb begin
     for (int lane = 0; lane < 3; lane++) begin
-      add_a[lane] = product[lane];
-      add_b[lane] = {~product[Q][23], product[Q][22:0]};
+      operand_a_next[lane] = product_next[lane];
+      operand_b_next[lane] = {~product_next[Q][23], product_next[Q][22:0]};
+      if (step_is[lane][3]) begin
+        operand_a_next[lane] = product[lane];
+        operand_b_next[lane] = product_next[lane];
+      end
       if (step_is[lane][4]) begin
-        add_a[lane] = held[lane];
-        add_b[lane] = product[lane];
+        operand_a_next[lane] = sum[lane];
+        operand_b_next[lane] = coef_c[lane];
       end
       if (step_is[lane][5]) begin
-        add_a[lane] = partial[lane];
-        add_b[lane] = coef_c[lane];
-      end
-      if (step_is[lane][6]) begin
-        add_a[lane] = start[lane];
-        add_b[lane] = product[lane];
+        operand_a_next[lane] = sum[lane];
+        operand_b_next[lane] = product_next[lane];
       end
     end
 
-    if (step_is[T][9]) begin
-      add_a[T] = held[T];
-      add_b[T] = {~product[T][23], product[T][22:0]};
+    if (step_is[T][8]) begin
+      operand_a_next[T] = product[T];
+      operand_b_next[T] = {~product_next[T][23], product_next[T][22:0]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 3; lane++) begin
+      operand_a[lane] <= operand_a_next[lane];
+      operand_b[lane] <= operand_b_next[lane];
     end
   end
 
   always_comb begin
     for (int lane = 0; lane < 3; lane++) begin
-      sum[lane] = fadd(add_a[lane], add_b[lane]);
+      sum[lane] = fadd(operand_a[lane], operand_b[lane]);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 3; lane++) begin
       case (step)
-        4'd3: held[lane]    <= product[lane];
-        4'd4: partial[lane] <= sum[lane];
-        4'd5: start[lane]   <= sum[lane];
-        4'd6: middle[lane]  <= sum[lane];
+        4'd5: start[lane]  <= sum[lane];
+        4'd6: middle[lane] <= sum[lane];
         default: begin
         end
       endcase
@@ -407,7 +425,6 @@ module tmu_span_setup
     case (step)
       4'd8: begin
         numerator_sx <= sum[S];
-        held[T]      <= product[T];
       end
       4'd9: begin
         numerator_sy <= sum[S];
