@@ -18,7 +18,7 @@ set stage_dir $::env(STAGE_DIR)
 set report    [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : ""}]
 
 set stages {floorplan scan_replace pdn pins place_initial scan_stitch placed
-            cts repaired antennas global_route routed eco final}
+            cts repaired global_route routed eco final}
 set fill_pattern {^sg13g2_(fill|decap)_|^TAP_|^FILLER_}
 
 proc plain {name} {

@@ -111,12 +111,66 @@ foreach pin $bank_pins {
 # Scan enable tree
 # ----------------------------------------------------------------------------
 
-# scan_en reaches every scan flop and clock gate. repair_design buffers it
-# under the fanout limit like any other net.
+# scan_en reaches every scan flop and clock gate. Left to repair, it grew a
+# third more buffers than a tree of fanout 8 needs, so the loads are split
+# by location into groups of 8, each group gets a buffer at its centre, and
+# the buffers are grouped alike up to one buffer at the port.
+proc split_groups {items} {
+    set count [llength $items]
+    if {$count <= 8} {
+        return [list $items]
+    }
+    set xs [lmap item $items { lindex $item 0 }]
+    set ys [lmap item $items { lindex $item 1 }]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
+    set first  [expr {([llength $items] + 7) / 8 / 2 * 8}]
+    concat [split_groups [lrange $sorted 0 [expr {$first - 1}]]] [split_groups [lrange $sorted $first end]]
+}
+
+proc pin_item {iterm} {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm
+}
+
+set scan_enable [[$block findBTerm scan_en] getNet]
+$scan_enable setDoNotTouch 0
+set items [lmap iterm [$scan_enable getITerms] {
+    if {[$iterm isInputSignal]} { pin_item $iterm } else continue
+}]
+set level 0
+while {[llength $items] > 1} {
+    set master [[ord::get_db] findMaster [lindex {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} [expr {min($level, 2)}]]]
+    set drivers {}
+    foreach group [split_groups $items] {
+        set name [format "scan_enable_%d_%d" $level [llength $drivers]]
+        set buffer [odb::dbInst_create $block $master $name]
+        set net [odb::dbNet_create $block $name]
+        set x [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 0 }]] / double([llength $group]))}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / double([llength $group]))}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        foreach item $group {
+            set iterm [lindex $item 2]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        [$buffer findITerm X] connect $net
+        [$buffer findITerm A] connect $scan_enable
+        lappend drivers [pin_item [$buffer findITerm A]]
+    }
+    set items $drivers
+    incr level
+}
+global_connect
+puts "cts: scan_en tree planned in $level levels"
+
+# repair_design then mends slew and load on every net, the scan enable tree
+# included.
 estimate_parasitics -placement
 repair_design
 
-set scan_enable [[$block findBTerm scan_en] getNet]
 set tree_cells 0
 set queue [list $scan_enable]
 set worst_fanout 0

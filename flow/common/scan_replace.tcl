@@ -51,6 +51,10 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 
+# The scan enable stays unbuffered through placement and gets a tree of its
+# own at the clock tree stage.
+$scan_enable_net setDoNotTouch 1
+
 # ----------------------------------------------------------------------------
 # Check
 # ----------------------------------------------------------------------------

@@ -125,4 +125,7 @@ if {$stitched != $flop_count} {
     error "scan_stitch: stitched $stitched of $flop_count flops"
 }
 
+source flow/common/tie_cells.tcl
+remove_idle_ties $block scan
+
 save_stage $::env(STAGE_OUT)

@@ -156,9 +156,9 @@ proc split_tie_nets {block max_loads} {
 }
 
 # Scan stitching takes the scan data pins off their ties, so a tie whose
-# group held only such pins is left with no load and goes. The top's ECO
-# removes them, where no wire or place depends on them.
-proc remove_idle_ties {block} {
+# group held only such pins is left with no load and goes, at the stitch
+# itself and again in the top's ECO.
+proc remove_idle_ties {block {stage eco}} {
     set removed 0
     foreach inst [$block getInsts] {
         if {![regexp {^sg13g2_tie(hi|lo)$} [[$inst getMaster] getName]]} continue
@@ -177,5 +177,5 @@ proc remove_idle_ties {block} {
         }
         incr removed
     }
-    puts "eco: $removed tie cells without a load removed"
+    puts "$stage: $removed tie cells without a load removed"
 }
