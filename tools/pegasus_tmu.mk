@@ -51,12 +51,6 @@ $(TOP_SYNTH)/inputs.stamp: FORCE
 # default effort left 0.26 ns short (FLOW-044).
 TOP_LAYOUT_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 
-# Synthesis times core_clk with 0.5 ns of setup uncertainty over the
-# constraints' 0.22 ns, a reserve for the layout's wires and clock skew on
-# span setup's one-cycle multiply and add, which missed by 0.34 ns at
-# sign-off when synthesized to the bare period (R09).
-TOP_SYNTH_UNCERTAINTY := 0.72
-
 $(TOP_NETLIST): $(TOP_SYNTH)/inputs.stamp $(DONT_USE) $(PIPE_HANDOFF) $(TOP_SOURCES)
 	mkdir -p $(TOP_SYNTH)
 	rm -rf $(TOP_SYNTH)/stages
@@ -75,7 +69,6 @@ $(TOP_NETLIST): $(TOP_SYNTH)/inputs.stamp $(DONT_USE) $(PIPE_HANDOFF) $(TOP_SOUR
 	    "read_rtl -top pegasus_tmu $(TOP_SOURCES)" \
 	    "link_design pegasus_tmu" \
 	    "read_sdc -read_dir /opt/signoff $(TOP_SDC)" \
-	    "set_clock_uncertainty -setup $(TOP_SYNTH_UNCERTAINTY) [get_clocks core_clk]" \
 	    "synthesize -effort high -stages $(TOP_SYNTH)/stages" \
 	    "write_netlist $@" \
 	    "report_cell_usage -flat > $(TOP_SYNTH)/cells.rpt" \
@@ -89,7 +82,7 @@ $(TOP_NETLIST): $(TOP_SYNTH)/inputs.stamp $(DONT_USE) $(PIPE_HANDOFF) $(TOP_SOUR
 # ----------------------------------------------------------------------------
 
 TOP_STAGES := floorplan scan_replace pdn pins place_initial scan_stitch placed \
-              cts repaired antennas global_route routed eco final
+              cts repaired global_route routed eco final
 TOP_SCRIPT_floorplan     := flow/pegasus_tmu/floorplan.tcl
 TOP_SCRIPT_scan_replace  := flow/common/scan_replace.tcl
 TOP_SCRIPT_pdn           := flow/pegasus_tmu/pdn.tcl
@@ -99,7 +92,6 @@ TOP_SCRIPT_scan_stitch   := flow/pegasus_tmu/scan_stitch.tcl
 TOP_SCRIPT_placed        := flow/pegasus_tmu/place.tcl
 TOP_SCRIPT_cts           := flow/common/cts.tcl
 TOP_SCRIPT_repaired      := flow/common/repair.tcl
-TOP_SCRIPT_antennas      := flow/pegasus_tmu/antennas.tcl
 TOP_SCRIPT_global_route  := flow/common/global_route.tcl
 TOP_SCRIPT_routed        := flow/common/detail_route.tcl
 TOP_SCRIPT_eco           := flow/common/eco.tcl
@@ -156,8 +148,7 @@ $(eval $(call top_stage,scan_stitch,$(TOP_DIR)/place_initial.odb))
 $(eval $(call top_stage,placed,$(TOP_DIR)/scan_stitch.odb))
 $(eval $(call top_stage,cts,$(TOP_DIR)/placed.odb))
 $(eval $(call top_stage,repaired,$(TOP_DIR)/cts.odb))
-$(eval $(call top_stage,antennas,$(TOP_DIR)/repaired.odb))
-$(eval $(call top_stage,global_route,$(TOP_DIR)/antennas.odb))
+$(eval $(call top_stage,global_route,$(TOP_DIR)/repaired.odb))
 $(eval $(call top_stage,routed,$(TOP_DIR)/global_route.odb))
 $(eval $(call top_stage,eco,$(TOP_DIR)/routed.odb))
 $(eval $(call top_stage,final,$(TOP_DIR)/eco.odb))

@@ -118,6 +118,7 @@ PIPE_SCRIPT_final         := flow/common/final.tcl
 # A stage reruns when its own script, a script that it sources or the
 # constraints change.
 PIPE_SOURCED_place_initial := flow/common/tie_cells.tcl
+PIPE_SOURCED_scan_stitch   := flow/common/tie_cells.tcl
 
 # Every stage times and repairs at the slow and the fast corner. laypnr's
 # tree builder balances for skew alone with -no_timing (timing-driven, it
