@@ -156,13 +156,15 @@ VIEW_LEF         := openroad -python -exit scripts/check_views_lef.py --tech-lef
 VIEW_PIPE_LEF    := $(VIEW_LEF) --macro tmu_pipe --size $(PIPE_OUTLINE) --section "1.2 Pipe" \
                     --def $(PIPE_DIR)/final.def --bank-lef $(PLATFORM_DIR)/lef/$(BANK_CELL).lef
 
-# One session: $(1) pipe view folder, $(2) log, $(3) mode, $(4) corner.
+# One session: $(1) pipe view folder, $(2) log, $(3) mode, $(4) corner,
+# $(5) folder of the hand-off SDC. Each reads the plain hand-off SDC of its
+# mode and corner.
 view_pipe_timing = VIEW_LIB=$(1)/tmu_pipe_$${corner%%_*}.lib CELL_LIB=$(subst CORNER,$(4),$(VIEW_CELL_LIB)) \
-    VIEW_SDC=constraints/tmu_pipe_$(3).sdc SIGNOFF_DIR=$(SIGNOFF_PIPE_RUN) MODE=$(3) CORNER=$(4) \
+    VIEW_SDC=$(5)/tmu_pipe_$(3)_$${corner%%_*}.sdc SIGNOFF_DIR=$(SIGNOFF_PIPE_RUN) MODE=$(3) CORNER=$(4) \
     WORK=$(VIEWS_CHECK_DIR)/wrapper sta -no_init -exit scripts/check_views_pipe_timing.tcl > $(2) 2>&1
 view_top_timing = TOP_NETLIST=$(TOP_HANDOFF_DIR)/pegasus_tmu.v TOP_SPEF=$(TOP_HANDOFF_DIR)/pegasus_tmu_$${corner%%_*}.spef \
     PIPE_LIB=$(1)/tmu_pipe_$${corner%%_*}.lib CELL_LIB=$(subst CORNER,$(4),$(VIEW_CELL_LIB)) \
-    TOP_SDC=constraints/pegasus_tmu_$(3).sdc SIGNOFF_DIR=$(SIGNOFF_TOP_RUN) MODE=$(3) CORNER=$(4) \
+    TOP_SDC=$(5)/pegasus_tmu_$(3)_$${corner%%_*}.sdc SIGNOFF_DIR=$(SIGNOFF_TOP_RUN) MODE=$(3) CORNER=$(4) \
     sta -no_init -threads 4 -exit scripts/check_views_top_timing.tcl > $(2) 2>&1
 
 .PHONY: check-views check-views-bad
@@ -174,15 +176,19 @@ check-views: $(PIPE_HANDOFF) $(TOP_HANDOFF_DIR)/handoff.stamp
 	    --lef $(TOP_HANDOFF_DIR)/pegasus_tmu.lef > $(VIEWS_CHECK_DIR)/lef_pegasus_tmu.log 2>&1 || status=1; \
 	for mode in func shift; do for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
 	    if [ $$corner != typ_1p20V_25C ]; then \
-	        $(call view_pipe_timing,$(PIPE_VIEWS),$(VIEWS_CHECK_DIR)/pipe_$${mode}_$$corner.log,$$mode,$$corner) || status=1; fi; \
-	    $(call view_top_timing,$(PIPE_VIEWS),$(VIEWS_CHECK_DIR)/top_$${mode}_$$corner.log,$$mode,$$corner) || status=1; \
+	        $(call view_pipe_timing,$(PIPE_VIEWS),$(VIEWS_CHECK_DIR)/pipe_$${mode}_$$corner.log,$$mode,$$corner,$(PIPE_VIEWS)) \
+	            || status=1; fi; \
+	    $(call view_top_timing,$(PIPE_VIEWS),$(VIEWS_CHECK_DIR)/top_$${mode}_$$corner.log,$$mode,$$corner,$(TOP_HANDOFF_DIR)) \
+	        || status=1; \
 	done; done; \
 	grep -h -E '^check_views_(lef|pipe|top): .*(PASS|FAIL)' $(VIEWS_CHECK_DIR)/*.log; \
 	if [ $$status -ne 0 ]; then echo "check-views: failed, logs in $(VIEWS_CHECK_DIR)"; exit 1; fi
 
 # A LEF with in_valid on the east edge, out_valid on Metal2 and the south
 # banks open; a fast view with out_valid 0.3 ns early; a typical view with
-# every pipe output 0.5 ns early, which breaks hold into the return FIFOs.
+# every pipe output 0.5 ns early, which breaks hold into the return FIFOs;
+# and at each level the repository's mode SDC, which needs the sign-off
+# command's helper, in place of the hand-off SDC.
 VIEWS_BAD := $(VIEWS_CHECK_DIR)/bad
 check-views-bad: $(PIPE_HANDOFF) $(TOP_HANDOFF_DIR)/handoff.stamp
 	rm -rf $(VIEWS_BAD)
@@ -191,17 +197,26 @@ check-views-bad: $(PIPE_HANDOFF) $(TOP_HANDOFF_DIR)/handoff.stamp
 	    $(PIPE_VIEWS)/tmu_pipe_fast.lib $(VIEWS_BAD)/tmu_pipe_fast.lib
 	$(PYTHON_EXE) tests/cases/liberty_arc_shift.py --pin 'out_.*' --shift -0.5 \
 	    $(PIPE_VIEWS)/tmu_pipe_typ.lib $(VIEWS_BAD)/tmu_pipe_typ.lib
+	cp $(PIPE_VIEWS)/tmu_pipe_slow.lib $(VIEWS_BAD)/tmu_pipe_slow.lib
+	cp constraints/tmu_pipe_func.sdc $(VIEWS_BAD)/tmu_pipe_func_slow.sdc
+	cp constraints/pegasus_tmu_func.sdc $(VIEWS_BAD)/pegasus_tmu_func_slow.sdc
 	@if $(VIEW_PIPE_LEF) --lef tests/cases/check_views_pipe_bad.lef > $(VIEWS_BAD)/lef.log 2>&1; then \
 	    echo "check-views-bad: the bad LEF passed"; exit 1; fi
 	@grep -q 'not on the west edge: in_valid' $(VIEWS_BAD)/lef.log && grep -q 'not on Metal3: out_valid' $(VIEWS_BAD)/lef.log \
 	    && grep -q 'u_bank2.u_sram on Metal1' $(VIEWS_BAD)/lef.log || { echo "check-views-bad: LEF faults not named"; exit 1; }
-	@corner=fast_1p32V_m40C; if $(call view_pipe_timing,$(VIEWS_BAD),$(VIEWS_BAD)/pipe.log,func,fast_1p32V_m40C); then \
+	@corner=fast_1p32V_m40C; if $(call view_pipe_timing,$(VIEWS_BAD),$(VIEWS_BAD)/pipe.log,func,fast_1p32V_m40C,$(PIPE_VIEWS)); then \
 	    echo "check-views-bad: the early out_valid passed"; exit 1; fi
 	@grep -q 'outputs setup: at out_valid the view is' $(VIEWS_BAD)/pipe.log || { echo "check-views-bad: out_valid not named"; exit 1; }
-	@corner=typ_1p20V_25C; if $(call view_top_timing,$(VIEWS_BAD),$(VIEWS_BAD)/top.log,shift,typ_1p20V_25C); then \
+	@corner=typ_1p20V_25C; if $(call view_top_timing,$(VIEWS_BAD),$(VIEWS_BAD)/top.log,shift,typ_1p20V_25C,$(TOP_HANDOFF_DIR)); then \
 	    echo "check-views-bad: the early pipe outputs passed"; exit 1; fi
 	@grep -q 'FAIL: shift/typ_1p20V_25C: hold WNS' $(VIEWS_BAD)/top.log && grep -q '^Startpoint: u_pipe' $(VIEWS_BAD)/top.log \
 	    || { echo "check-views-bad: the hold miss at a pipe output not found"; exit 1; }
+	@corner=slow_1p08V_125C; if $(call view_pipe_timing,$(VIEWS_BAD),$(VIEWS_BAD)/pipe_sdc.log,func,slow_1p08V_125C,$(VIEWS_BAD)); then \
+	    echo "check-views-bad: the pipe's SDC with the helper passed"; exit 1; fi
+	@grep -q "needs the sign-off command's helper" $(VIEWS_BAD)/pipe_sdc.log || { echo "check-views-bad: the pipe's helper not named"; exit 1; }
+	@corner=slow_1p08V_125C; if $(call view_top_timing,$(PIPE_VIEWS),$(VIEWS_BAD)/top_sdc.log,func,slow_1p08V_125C,$(VIEWS_BAD)); then \
+	    echo "check-views-bad: the top's SDC with the helper passed"; exit 1; fi
+	@grep -q "needs the sign-off command's helper" $(VIEWS_BAD)/top_sdc.log || { echo "check-views-bad: the top's helper not named"; exit 1; }
 	@echo "check-views-bad: every bad view failed for its own reason, as it must"
 
 # ----------------------------------------------------------------------------

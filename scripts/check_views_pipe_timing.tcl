@@ -4,10 +4,8 @@
 # ============================================================================
 #
 # Usage: VIEW_LIB=tmu_pipe_CORNER.lib CELL_LIB=sg13g2_stdcell_CORNER.lib
-#        VIEW_SDC=constraints/tmu_pipe_MODE.sdc SIGNOFF_DIR=RUN MODE=func
+#        VIEW_SDC=tmu_pipe_MODE_CORNER.sdc SIGNOFF_DIR=RUN MODE=func
 #        CORNER=slow_1p08V_125C WORK=DIR  sta -no_init -exit scripts/check_views_pipe_timing.tcl
-
-package require json
 
 proc fail {message} {
     puts "check_views_pipe: FAIL: $message"
@@ -65,26 +63,23 @@ set corner      [input CORNER]
 set work        [input WORK]
 set label       "$mode/$corner"
 
-set report_path [file join $signoff_dir report.json]
-set facts_path  [file join $signoff_dir timing $mode $corner sta.tsv]
-foreach path [list $report_path $facts_path] {
-    if {![file readable $path] || [file size $path] == 0} {
-        fail "$label: missing or empty $path"
-    }
+# The hand-off SDC must read in a plain session, without the sign-off
+# command's helper.
+set handle [open $view_sdc]
+set sdc_text [read $handle]
+close $handle
+if {[regexp -line {^.*(signoff/sdc\.tcl|at_mean_arrival|mean_clock_arrival|-reference_pin).*$} $sdc_text line]} {
+    fail "$label: $view_sdc needs the sign-off command's helper: [string trim $line]"
+}
+
+set facts_path [file join $signoff_dir timing $mode $corner sta.tsv]
+if {![file readable $facts_path] || [file size $facts_path] == 0} {
+    fail "$label: missing or empty $facts_path"
 }
 
 # ----------------------------------------------------------------------------
 # Sign-off figures
 # ----------------------------------------------------------------------------
-
-set handle [open $report_path]
-set report [json::json2dict [read $handle]]
-close $handle
-set arrival_key clock_arrival_core_clk_${mode}_${corner}_ns
-if {![dict exists $report figures $arrival_key]} {
-    fail "$label: $report_path has no $arrival_key"
-}
-set mean_arrival [dict get $report figures $arrival_key]
 
 # Each slack row holds the worst path to one endpoint and its startpoint.
 set signoff_slack {}
@@ -151,74 +146,11 @@ read_verilog $wrapper
 link_design tmu_pipe_context
 
 # ----------------------------------------------------------------------------
-# Constraints of the pipe's sign-off
+# Hand-off constraints
 # ----------------------------------------------------------------------------
 
-# The pipe's SDC counts its port budgets from the mean register clock
-# arrival, which lies inside the view. Each delay given against a reference
-# pin is moved to the ideal edge by the sign-off's mean arrival, derated as
-# the reference pin was: late for max, early for min.
-set derate {late 1.0 early 1.0}
-
-rename set_timing_derate context_timing_derate
-proc set_timing_derate {args} {
-    if {"-cell_delay" in $args} {
-        foreach side {late early} {
-            set at [lsearch -exact $args -$side]
-            if {$at >= 0} {
-                dict set ::derate $side [lindex $args $at+1]
-            }
-        }
-    }
-    context_timing_derate {*}$args
-}
-
-proc moved_delay {command sign arguments} {
-    set at [lsearch -exact $arguments -reference_pin]
-    if {$at < 0} {
-        return [$command {*}$arguments]
-    }
-    set arguments [lreplace $arguments $at [expr {$at + 1}]]
-    set sides {}
-    foreach side {max min} {
-        if {"-$side" in $arguments} {
-            lappend sides $side
-        }
-    }
-    if {![llength $sides]} {
-        set sides {max min}
-    }
-    foreach side $sides {
-        set reference [expr {$::mean_arrival * [dict get $::derate [expr {$side eq "max" ? "late" : "early"}]]}]
-        set words {}
-        set value_done 0
-        set skip 0
-        foreach word $arguments {
-            if {$skip} {
-                lappend words $word
-                set skip 0
-            } elseif {$word in {-clock}} {
-                lappend words $word
-                set skip 1
-            } elseif {$word in {-max -min}} {
-                continue
-            } elseif {!$value_done && [string is double -strict $word]} {
-                lappend words [expr {$word + $sign * $reference}]
-                set value_done 1
-            } else {
-                lappend words $word
-            }
-        }
-        $command -$side {*}$words
-    }
-}
-
-rename set_input_delay context_input_delay
-rename set_output_delay context_output_delay
-proc set_input_delay {args} { moved_delay context_input_delay 1 $args }
-proc set_output_delay {args} { moved_delay context_output_delay -1 $args }
-
-set clock_tree_built 1
+# The hand-off SDC of the mode and corner gives every budget from the ideal
+# edge, so it reads without the sign-off command's helper.
 source $view_sdc
 set_propagated_clock [all_clocks]
 

@@ -5,7 +5,7 @@
 #
 # Usage: TOP_NETLIST=pegasus_tmu.v TOP_SPEF=pegasus_tmu_CORNER.spef
 #        PIPE_LIB=tmu_pipe_CORNER.lib CELL_LIB=sg13g2_stdcell_CORNER.lib
-#        TOP_SDC=constraints/pegasus_tmu_MODE.sdc SIGNOFF_DIR=RUN MODE=func
+#        TOP_SDC=pegasus_tmu_MODE_CORNER.sdc SIGNOFF_DIR=RUN MODE=func
 #        CORNER=slow_1p08V_125C  sta -no_init -exit scripts/check_views_top_timing.tcl
 
 package require json
@@ -50,6 +50,15 @@ set cell_lib    [input_file CELL_LIB]
 set top_sdc     [input_file TOP_SDC]
 set signoff_dir [input SIGNOFF_DIR]
 
+# The hand-off SDC must read in a plain session, without the sign-off
+# command's helper.
+set handle [open $top_sdc]
+set sdc_text [read $handle]
+close $handle
+if {[regexp -line {^.*(signoff/sdc\.tcl|at_mean_arrival|mean_clock_arrival|-reference_pin).*$} $sdc_text line]} {
+    fail "$top_sdc needs the sign-off command's helper: [string trim $line]"
+}
+
 set report_path [file join $signoff_dir report.json]
 if {![file readable $report_path]} {
     fail "missing $report_path"
@@ -92,20 +101,38 @@ foreach pipe $pipes {
 
 read_spef $top_spef
 
-with_output_to_variable text { report_parasitic_annotation }
+# An input port that nothing reads has no wire, so the extraction writes no
+# net for it. Such drivers are listed, and only a driver with a load fails.
+with_output_to_variable text { report_parasitic_annotation -report_unannotated }
 if {![regexp -line {^\s*Found (\d+) .*unannotated} $text -> unannotated]} {
     fail "no unannotated count in report_parasitic_annotation"
 }
-if {$unannotated > 0} {
+set loaded {}
+set idle {}
+foreach {line name} [regexp -all -inline -line {^\s+(\S+)\s*$} $text] {
+    set nets [expr {[string first / $name] >= 0 ? [get_nets -quiet -of_objects [get_pins -quiet $name]] : [get_nets -quiet $name]}]
+    set loads 0
+    foreach net $nets {
+        incr loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+        incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    }
+    lappend [expr {$loads ? "loaded" : "idle"}] $name
+}
+if {[llength $loaded] + [llength $idle] != $unannotated} {
+    fail "$unannotated unannotated drivers, [expr {[llength $loaded] + [llength $idle]}] of them listed"
+}
+if {[llength $loaded]} {
     puts $text
-    fail "$unannotated unannotated drivers in $top_spef"
+    fail "[llength $loaded] unannotated drivers with loads in $top_spef, such as [lindex $loaded 0]"
+}
+if {[llength $idle]} {
+    puts "check_views_top: $label: [llength $idle] unannotated drivers without a load, such as [lindex $idle 0]"
 }
 
 # ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
 
-set clock_tree_built 1
 source $top_sdc
 set_propagated_clock [all_clocks]
 

@@ -7,7 +7,6 @@
 # its own corner's clock-to-output.
 set corner    $::env(CORNER)
 set views_dir $::env(VIEWS_DIR)
-set rules     $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 
 set_thread_count 4
 
@@ -29,8 +28,7 @@ set_propagated_clock [all_clocks]
 # Parasitics
 # ----------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $rules
-write_corner_spef $views_dir/pegasus_tmu_$corner.spef $corner
+# The corner's SPEF from the extraction over the DEF, as for the pipe.
 read_spef $views_dir/pegasus_tmu_$corner.spef
 
 # ----------------------------------------------------------------------------

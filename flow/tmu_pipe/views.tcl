@@ -7,7 +7,6 @@
 # slow corner's clock-to-output, which hides hold misses at the top.
 set corner    $::env(CORNER)
 set views_dir $::env(VIEWS_DIR)
-set rules     $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 set bank_cell RM_IHPSG13_1P_256x64_c2_bm_bist
 
 set_thread_count 4
@@ -22,8 +21,8 @@ read_liberty [cell_library $corner]
 read_liberty [bank_library $bank_cell $corner]
 read_db $::env(STAGE_DB)
 
-# The constraints carry no set_driving_cell, which would add the slow
-# library's driver to every input arc of the view.
+# The layout constraints of the corner, budgets as values, without their
+# set_driving_cell lines, which would add a driver to every input arc.
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
@@ -32,8 +31,9 @@ set_propagated_clock [all_clocks]
 # Parasitics
 # ----------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $rules
-write_corner_spef $views_dir/tmu_pipe_$corner.spef $corner
+# The corner's SPEF from the extraction over the DEF (extract_views.tcl).
+# This router's own extraction reads about 7% more capacitance than the
+# sign-off's, and from the database a tenth of the via resistance.
 read_spef $views_dir/tmu_pipe_$corner.spef
 
 # ----------------------------------------------------------------------------
