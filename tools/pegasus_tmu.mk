@@ -203,28 +203,35 @@ picture-final-pegasus_tmu: $(TOP_DIR)/final.odb
 # Hand-off views with laypnr
 # ----------------------------------------------------------------------------
 
-# The same views as the pipe's, all from the final routed database, one
-# laypnr session a corner.
-TOP_HANDOFF_DIR := $(TOP_DIR)/views
-TOP_HANDOFF_SDC := $(TOP_HANDOFF_DIR)/pegasus_tmu.sdc
+# The same views as the pipe's, made the same way, with the pipes as their
+# Liberty views. The layout constraints of the top are those of the mode func.
+TOP_HANDOFF_DIR  := $(TOP_DIR)/views
+TOP_HANDOFF_WORK := $(TOP_DIR)/views_work
 
 .PHONY: handoff-pegasus_tmu
 handoff-pegasus_tmu: $(TOP_HANDOFF_DIR)/handoff.stamp
 
-$(TOP_HANDOFF_DIR)/handoff.stamp: $(TOP_DIR)/final.odb $(TOP_DIR)/final.v $(TOP_GDS) \
-                                  $(TOP_SDC) flow/pegasus_tmu/views.tcl flow/common/corners.tcl
-	mkdir -p $(TOP_HANDOFF_DIR)/logs
-	grep -v '^ *set_driving_cell' $(TOP_SDC) > $(TOP_HANDOFF_SDC)
-	! grep -q 'set_driving_cell' $(TOP_HANDOFF_SDC)
+$(TOP_HANDOFF_DIR)/handoff.stamp: $(TOP_DIR)/final.odb $(TOP_DIR)/final.v $(TOP_GDS) $(PIPE_HANDOFF) \
+                                  $(foreach mode,$(HANDOFF_MODES),constraints/pegasus_tmu_$(mode).sdc) \
+                                  flow/pegasus_tmu/views.tcl $(HANDOFF_SCRIPTS)
+	rm -rf $(TOP_HANDOFF_DIR) $(TOP_HANDOFF_WORK)
+	mkdir -p $(TOP_HANDOFF_DIR)/logs $(TOP_HANDOFF_WORK)
+	LEVEL=pegasus_tmu VIEWS_DIR=$(TOP_HANDOFF_DIR) STAGE_DEF=$(TOP_DIR)/final.def MACRO_LEFS=$(PIPE_LEF) \
+	    openroad -exit flow/common/extract_views.tcl > $(TOP_HANDOFF_DIR)/logs/extract.log 2>&1 \
+	    || { tail -30 $(TOP_HANDOFF_DIR)/logs/extract.log; exit 1; }
+	export MACRO_LIBS=$(PIPE_LIBS); \
 	for corner in $(HANDOFF_CORNERS); do \
-	    CORNER=$$corner VIEWS_DIR=$(TOP_HANDOFF_DIR) STAGE_DB=$(TOP_DIR)/final.odb \
-	    VIEW_SDC=$(TOP_HANDOFF_SDC) MACRO_LIBS=$(PIPE_LIBS) \
+	    for mode in $(HANDOFF_MODES); do \
+	        $(call handoff_sdc,$(TOP_HANDOFF_DIR),pegasus_tmu,constraints/pegasus_tmu_$$mode.sdc,$(TOP_HANDOFF_DIR)/pegasus_tmu_$${mode}_$$corner.sdc); \
+	    done; \
+	    grep -v '^ *set_driving_cell' $(TOP_HANDOFF_DIR)/pegasus_tmu_func_$$corner.sdc > $(TOP_HANDOFF_WORK)/views_$$corner.sdc; \
+	    CORNER=$$corner VIEWS_DIR=$(TOP_HANDOFF_DIR) STAGE_DB=$(TOP_DIR)/final.odb VIEW_SDC=$(TOP_HANDOFF_WORK)/views_$$corner.sdc \
 	        $(LAYPNR) -exit flow/pegasus_tmu/views.tcl > $(TOP_HANDOFF_DIR)/logs/$$corner.log 2>&1 \
 	        || { tail -30 $(TOP_HANDOFF_DIR)/logs/$$corner.log; exit 1; }; \
 	    if grep -E -n '$(LAYPNR_FATAL)' $(TOP_HANDOFF_DIR)/logs/$$corner.log; then exit 1; fi; \
 	    test -s $(TOP_HANDOFF_DIR)/pegasus_tmu_$$corner.lib; \
-	    test -s $(TOP_HANDOFF_DIR)/pegasus_tmu_$$corner.spef; \
 	done
+	! grep -l -E 'signoff/sdc\.tcl|at_mean_arrival|reference_pin' $(TOP_HANDOFF_DIR)/*.sdc $(TOP_HANDOFF_WORK)/*.sdc
 	test -s $(TOP_HANDOFF_DIR)/pegasus_tmu.lef
 	cp $(TOP_GDS) $(TOP_HANDOFF_DIR)/pegasus_tmu.gds
 	cp $(TOP_DIR)/final.v $(TOP_HANDOFF_DIR)/pegasus_tmu.v

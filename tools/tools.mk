@@ -210,29 +210,49 @@ gds-bad-tmu_pipe: $(PIPE_DIR)/final.odb
 # Hand-off views with laypnr
 # ----------------------------------------------------------------------------
 
-# The views for the top, all from the final routed database: abstract,
-# Liberty and parasitics of each corner (one laypnr session a corner),
-# netlists with and without scan, constraints and GDS.
+# The views for the top, all from the final routed layout. OpenROAD's
+# extraction over the DEF gives each corner's SPEF, because laypnr's own
+# read 7% more capacitance than the sign-off's and, from the database, a
+# tenth of the via resistance. Each mode's constraints are then written at
+# each corner with the reference latency of every budget as a value, and
+# laypnr writes each corner's Liberty (one session a corner) and the
+# abstract from the layout constraints of that corner.
 HANDOFF_DIR     := $(PIPE_DIR)/views
+HANDOFF_WORK    := $(PIPE_DIR)/views_work
 HANDOFF_CORNERS := slow typ fast
-HANDOFF_SDC     := $(HANDOFF_DIR)/tmu_pipe.sdc
+HANDOFF_MODES   := func shift
+HANDOFF_SCRIPTS := flow/common/extract_views.tcl flow/common/corners.tcl scripts/write_handoff_sdc.tcl
+
+# One plain SDC: $(1) views folder, $(2) level, $(3) source SDC, $(4) output,
+# with the corner from the calling shell.
+handoff_sdc = NETLIST=$(1)/../final.v TOP=$(2) CORNER=$$corner SPEF=$(1)/$(2)_$$corner.spef SDC=$(3) OUT=$(4) \
+    sta -no_init -exit scripts/write_handoff_sdc.tcl > $(1)/logs/$(notdir $(4)).log 2>&1 \
+    || { tail -20 $(1)/logs/$(notdir $(4)).log; exit 1; }
 
 .PHONY: handoff-tmu_pipe
 handoff-tmu_pipe: $(HANDOFF_DIR)/handoff.stamp
 
-$(HANDOFF_DIR)/handoff.stamp: $(PIPE_DIR)/final.odb $(PIPE_DIR)/final.v $(PIPE_GDS) \
-                              $(PIPE_FLOW_SDC) flow/tmu_pipe/views.tcl flow/common/corners.tcl
-	mkdir -p $(HANDOFF_DIR)/logs
-	grep -v '^ *set_driving_cell' $(PIPE_FLOW_SDC) > $(HANDOFF_SDC)
-	! grep -q 'set_driving_cell' $(HANDOFF_SDC)
+$(HANDOFF_DIR)/handoff.stamp: $(PIPE_DIR)/final.odb $(PIPE_DIR)/final.v $(PIPE_GDS) $(PIPE_FLOW_SDC) \
+                              $(foreach mode,$(HANDOFF_MODES),constraints/tmu_pipe_$(mode).sdc) \
+                              flow/tmu_pipe/views.tcl $(HANDOFF_SCRIPTS)
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
+	mkdir -p $(HANDOFF_DIR)/logs $(HANDOFF_WORK)
+	LEVEL=tmu_pipe VIEWS_DIR=$(HANDOFF_DIR) STAGE_DEF=$(PIPE_DIR)/final.def \
+	    openroad -exit flow/common/extract_views.tcl > $(HANDOFF_DIR)/logs/extract.log 2>&1 \
+	    || { tail -30 $(HANDOFF_DIR)/logs/extract.log; exit 1; }
 	for corner in $(HANDOFF_CORNERS); do \
-	    CORNER=$$corner VIEWS_DIR=$(HANDOFF_DIR) STAGE_DB=$(PIPE_DIR)/final.odb VIEW_SDC=$(HANDOFF_SDC) \
+	    for mode in $(HANDOFF_MODES); do \
+	        $(call handoff_sdc,$(HANDOFF_DIR),tmu_pipe,constraints/tmu_pipe_$$mode.sdc,$(HANDOFF_DIR)/tmu_pipe_$${mode}_$$corner.sdc); \
+	    done; \
+	    $(call handoff_sdc,$(HANDOFF_DIR),tmu_pipe,$(PIPE_FLOW_SDC),$(HANDOFF_WORK)/flow_$$corner.sdc); \
+	    grep -v '^ *set_driving_cell' $(HANDOFF_WORK)/flow_$$corner.sdc > $(HANDOFF_WORK)/views_$$corner.sdc; \
+	    CORNER=$$corner VIEWS_DIR=$(HANDOFF_DIR) STAGE_DB=$(PIPE_DIR)/final.odb VIEW_SDC=$(HANDOFF_WORK)/views_$$corner.sdc \
 	        $(LAYPNR) -exit flow/tmu_pipe/views.tcl > $(HANDOFF_DIR)/logs/$$corner.log 2>&1 \
 	        || { tail -30 $(HANDOFF_DIR)/logs/$$corner.log; exit 1; }; \
 	    if grep -E -n '$(LAYPNR_FATAL)' $(HANDOFF_DIR)/logs/$$corner.log; then exit 1; fi; \
 	    test -s $(HANDOFF_DIR)/tmu_pipe_$$corner.lib; \
-	    test -s $(HANDOFF_DIR)/tmu_pipe_$$corner.spef; \
 	done
+	! grep -l -E 'signoff/sdc\.tcl|at_mean_arrival|reference_pin' $(HANDOFF_DIR)/*.sdc $(HANDOFF_WORK)/*.sdc
 	test -s $(HANDOFF_DIR)/tmu_pipe.lef
 	cp $(PIPE_GDS) $(HANDOFF_DIR)/tmu_pipe.gds
 	cp $(PIPE_DIR)/final.v $(HANDOFF_DIR)/tmu_pipe.v
