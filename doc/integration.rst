@@ -40,9 +40,10 @@ final netlist, with scan    ``LEVEL.v``                                   ``hand
 final netlist, no scan      ``LEVEL.noscan.v``                            ``handoff-LEVEL``
 SPEF, each corner           ``LEVEL_slow.spef``, ``LEVEL_typ.spef``,      ``handoff-LEVEL``
                             ``LEVEL_fast.spef``
-SDC of the views            ``LEVEL.sdc``                                 ``handoff-LEVEL``
-SDC, mode func              ``constraints/LEVEL_func.sdc``                in the repository
-SDC, mode shift             ``constraints/LEVEL_shift.sdc``               in the repository
+SDC, each mode and corner   ``LEVEL_MODE_CORNER.sdc``, such as            ``handoff-LEVEL``
+                            ``LEVEL_func_slow.sdc``
+SDC, mode func              ``constraints/LEVEL_func.sdc`` (helper)       in the repository
+SDC, mode shift             ``constraints/LEVEL_shift.sdc`` (helper)      in the repository
 GDS of the flow             ``build/LEVEL/LEVEL.gds``                     ``gds-LEVEL``
 final database and SPEF     ``build/LEVEL/final.odb``, ``final.def``,     ``final-LEVEL``
                             ``final_slow.spef``, ``final_fast.spef``
@@ -53,24 +54,53 @@ handoff-pegasus_tmu`` builds the pipe's views first. The banks' fast view is
 characterized at -55 C, the cells' at -40 C, and the fast Liberty of each
 level combines the two.
 
-The SDC of the views is the constraints that the layout was built with,
-without their ``set_driving_cell`` lines, so that a timing view carries no
-driver of the slow library. At the top this is the mode func. At the pipe it
-is the layout constraints, which leave ``scan_en`` and ``test_mode`` free
-and time every path at the core period. The mode files hold the sign-off
-constraints of each mode. Every SDC of both levels sources the sign-off
-command's SDC helper (``/opt/signoff/sdc.tcl``), which finds the reference
-register of the port budgets (section 3.3). That helper must be installed
-wherever the constraints are read.
-
-The extraction rules of the layout platform hold one nominal model. Each
-corner's SPEF carries the capacitance scale of the sign-off's extraction in
+Each corner's SPEF is extracted by OpenROAD over the final DEF and the
+layout platform's LEFs, with the platform's extraction rules, and is the
+same file as the sign-off's own extraction of that corner. The rules hold
+one nominal model, so each SPEF carries the sign-off's capacitance scale in
 its unit line (``*C_UNIT 1.12 PF`` at slow, ``1.0`` at typical and ``0.88``
 at fast), and resistance is not scaled. Note that a reader that ignores the
-unit line sees nominal capacitance at every corner. The flow and the views
-time with the layout platform's Liberty
+unit line sees nominal capacitance at every corner. The router's own
+extraction is not used, because on the final database it reads via cuts
+at a tenth of the LEF's resistance and about 7% more capacitance than the
+sign-off. The views time with the layout platform's Liberty
 (``$FLOW_HOME/platforms/ihp-sg13g2/lib``), the same copies that sign-off
 reads.
+
+The repository's mode constraints count every port budget from a reference
+register through the sign-off command's SDC helper (``/opt/signoff/sdc.tcl``,
+section 3.3), which an integrator need not have. The hand-off SDC of each
+mode and corner is written from them by ``scripts/write_handoff_sdc.tcl``
+with the helper's reference taken out. Each budget is given from the ideal
+clock edge, with the arrival at the reference register added to an input
+delay and subtracted from an output delay, late for ``-max`` and early for
+``-min``. A comment line in each file names the reference register and its
+two arrivals. The file reads in a plain STA session and times the ports
+exactly as the mode constraints do in the sign-off. The reference latency
+differs by corner, so each corner has its own file.
+
+The timing views of each corner are written from the layout constraints of
+that corner in the same form, without their ``set_driving_cell`` lines, so
+that a view carries no driver. At the pipe these are the layout
+constraints, which leave ``scan_en`` and ``test_mode`` free and time every
+path at the core period, and at the top those of the mode func.
+
+The pipe's ``core_clk`` pin joins a port net of about 490 ohm and 80 fF
+(slow corner). A Liberty pin can hold only its lumped capacitance, so a
+driver on it sees the whole net, and the view then adds the net's wire
+delay again. Its clock arcs came out 15 ps late at slow, 11 ps at typical
+and 10 ps at fast against the same pipe timed flat with the budgets'
+``sg13g2_buf_4`` on ``core_clk``. The hand-off moves every arc of the view's
+clock by that difference (``scripts/align_view_clock.py``), so the view
+matches flat timing with that driver. A stronger or weaker driver at the
+parent moves the error by a few picoseconds either way.
+
+``make check-views`` holds the views to the sign-off runs. The pipe's view,
+in a wrapper with the hand-off SDC of each mode at slow and fast, must not
+read more slack than the pipe's sign-off at any port group by more than
+0.010 ns. The top's netlist with its hand-off SPEF, the pipe's views and
+the hand-off SDC must give the worst setup and hold slack of the top's
+sign-off to within 1%, in every mode and corner.
 
 2 Physical Data
 ===============
