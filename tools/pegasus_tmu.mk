@@ -229,7 +229,7 @@ $(TOP_HANDOFF_DIR)/handoff.stamp: $(TOP_DIR)/final.odb $(TOP_DIR)/final.v $(TOP_
 	        $(LAYPNR) -exit flow/pegasus_tmu/views.tcl > $(TOP_HANDOFF_DIR)/logs/$$corner.log 2>&1 \
 	        || { tail -30 $(TOP_HANDOFF_DIR)/logs/$$corner.log; exit 1; }; \
 	    if grep -E -n '$(LAYPNR_FATAL)' $(TOP_HANDOFF_DIR)/logs/$$corner.log; then exit 1; fi; \
-	    test -s $(TOP_HANDOFF_DIR)/pegasus_tmu_$$corner.lib; \
+	    test -s $(TOP_HANDOFF_DIR)/pegasus_tmu_$$corner.lib || exit 1; \
 	done
 	! grep -l -E 'signoff/sdc\.tcl|at_mean_arrival|reference_pin' $(TOP_HANDOFF_DIR)/*.sdc $(TOP_HANDOFF_WORK)/*.sdc
 	test -s $(TOP_HANDOFF_DIR)/pegasus_tmu.lef

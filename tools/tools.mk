@@ -217,6 +217,13 @@ gds-bad-tmu_pipe: $(PIPE_DIR)/final.odb
 # each corner with the reference latency of every budget as a value, and
 # laypnr writes each corner's Liberty (one session a corner) and the
 # abstract from the layout constraints of that corner.
+#
+# The view's clock pin can hold only the lumped capacitance of its long
+# port net, so a driver on it sees the whole net, and the view then adds the
+# net's wire delay again: its clock ran 15 ps late at slow and 10 ps at
+# fast. Each view's clock arcs are moved by the difference between the
+# pipe's output slacks timed flat and through the view, both driven as the
+# mode func's constraints say.
 HANDOFF_DIR     := $(PIPE_DIR)/views
 HANDOFF_WORK    := $(PIPE_DIR)/views_work
 HANDOFF_CORNERS := slow typ fast
@@ -234,7 +241,8 @@ handoff-tmu_pipe: $(HANDOFF_DIR)/handoff.stamp
 
 $(HANDOFF_DIR)/handoff.stamp: $(PIPE_DIR)/final.odb $(PIPE_DIR)/final.v $(PIPE_GDS) $(PIPE_FLOW_SDC) \
                               $(foreach mode,$(HANDOFF_MODES),constraints/tmu_pipe_$(mode).sdc) \
-                              flow/tmu_pipe/views.tcl $(HANDOFF_SCRIPTS)
+                              flow/tmu_pipe/views.tcl $(HANDOFF_SCRIPTS) scripts/view_clock_offset.tcl \
+                              scripts/align_view_clock.py
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF_DIR)/logs $(HANDOFF_WORK)
 	LEVEL=tmu_pipe VIEWS_DIR=$(HANDOFF_DIR) STAGE_DEF=$(PIPE_DIR)/final.def \
@@ -250,7 +258,16 @@ $(HANDOFF_DIR)/handoff.stamp: $(PIPE_DIR)/final.odb $(PIPE_DIR)/final.v $(PIPE_G
 	        $(LAYPNR) -exit flow/tmu_pipe/views.tcl > $(HANDOFF_DIR)/logs/$$corner.log 2>&1 \
 	        || { tail -30 $(HANDOFF_DIR)/logs/$$corner.log; exit 1; }; \
 	    if grep -E -n '$(LAYPNR_FATAL)' $(HANDOFF_DIR)/logs/$$corner.log; then exit 1; fi; \
-	    test -s $(HANDOFF_DIR)/tmu_pipe_$$corner.lib; \
+	    test -s $(HANDOFF_DIR)/tmu_pipe_$$corner.lib || exit 1; \
+	    for role in flat view; do \
+	        ROLE=$$role NETLIST=$(PIPE_DIR)/final.v SPEF=$(HANDOFF_DIR)/tmu_pipe_$$corner.spef \
+	        VIEW_LIB=$(HANDOFF_DIR)/tmu_pipe_$$corner.lib WORK=$(HANDOFF_WORK) CORNER=$$corner \
+	        SDC=$(HANDOFF_DIR)/tmu_pipe_func_$$corner.sdc OUT=$(HANDOFF_WORK)/$${role}_$$corner.tsv \
+	            sta -no_init -exit scripts/view_clock_offset.tcl > $(HANDOFF_DIR)/logs/offset_$${role}_$$corner.log 2>&1 \
+	            || { tail -20 $(HANDOFF_DIR)/logs/offset_$${role}_$$corner.log; exit 1; }; \
+	    done; \
+	    $(PYTHON_EXE) scripts/align_view_clock.py --flat $(HANDOFF_WORK)/flat_$$corner.tsv \
+	        --view $(HANDOFF_WORK)/view_$$corner.tsv --clock core_clk $(HANDOFF_DIR)/tmu_pipe_$$corner.lib || exit 1; \
 	done
 	! grep -l -E 'signoff/sdc\.tcl|at_mean_arrival|reference_pin' $(HANDOFF_DIR)/*.sdc $(HANDOFF_WORK)/*.sdc
 	test -s $(HANDOFF_DIR)/tmu_pipe.lef
