@@ -176,9 +176,9 @@ check-views: $(PIPE_HANDOFF) $(TOP_HANDOFF_DIR)/handoff.stamp
 	    --lef $(TOP_HANDOFF_DIR)/pegasus_tmu.lef > $(VIEWS_CHECK_DIR)/lef_pegasus_tmu.log 2>&1 || status=1; \
 	for mode in func shift; do for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
 	    if [ $$corner != typ_1p20V_25C ]; then \
-	        $(call view_pipe_timing,$(PIPE_VIEWS),$(VIEWS_CHECK_DIR)/pipe_$${mode}_$$corner.log,$$mode,$$corner,$(PIPE_VIEWS)) \
+	        $(call view_pipe_timing,$(PIPE_VIEWS),$(VIEWS_CHECK_DIR)/pipe_$${mode}_$$corner.log,$${mode},$$corner,$(PIPE_VIEWS)) \
 	            || status=1; fi; \
-	    $(call view_top_timing,$(PIPE_VIEWS),$(VIEWS_CHECK_DIR)/top_$${mode}_$$corner.log,$$mode,$$corner,$(TOP_HANDOFF_DIR)) \
+	    $(call view_top_timing,$(PIPE_VIEWS),$(VIEWS_CHECK_DIR)/top_$${mode}_$$corner.log,$${mode},$$corner,$(TOP_HANDOFF_DIR)) \
 	        || status=1; \
 	done; done; \
 	grep -h -E '^check_views_(lef|pipe|top): .*(PASS|FAIL)' $(VIEWS_CHECK_DIR)/*.log; \
