@@ -552,21 +552,23 @@ The items below are open or rest on estimates. The project status
 (Pegasus-TMU, section 1) keeps the full list.
 
 - Both levels gave SIGNOFF PASS in the release run of the build of commit
-  6810f14. The view checks below are the only pending item.
+  6810f14.
 - The top's DRC runs the kit's whole deck with the pipe as a black box,
   once the pipe's own sign-off run has passed on the same GDS. Run without
   that, the deck reads the kit's SRAM layout inside the pipe, whose own
   Metal1 pin shapes lie off the 5 nm grid (667 of them).
 - Density was not checked at either level, and no metal fill is inserted
   (section 2.5).
-- The hand-off view checks (``make check-views``) find the pipe's Liberty up
-  to 0.042 ns more optimistic than the pipe's sign-off at an input
-  (``ld_data[24]``, setup, mode func, slow corner). They also find the top's
-  netlist with its hand-off SPEF, which is written from the router's own
-  extraction, from 0.025 ns pessimistic (slow) to 0.039 ns optimistic (fast)
-  in setup against the sign-off's own extraction. Both are open. Flat timing
-  of the top with the four pipes' netlists and parasitics passes every mode
-  and corner (setup +0.001 ns, hold +0.043 ns).
+- The hand-off views of section 1, made from the final layouts of the build
+  of commit 6810f14, pass the view checks (``make check-views``) in every
+  mode and corner. The pipe's view reads at most 0.003 ns more slack than
+  its sign-off at any port group, and the top's views give the sign-off's
+  worst setup and hold slack to within 0.0002 ns. The top's own timing view
+  is held to no check, and its clock arcs are not aligned as the pipe's are.
+  The latency figures of section 3.2 were measured with the router's own
+  extraction. Flat timing of the top
+  with the four pipes' netlists and parasitics passes every mode and corner
+  (setup +0.001 ns, hold +0.043 ns).
 - Equivalence is proved in the mode func only. The mode shift is covered by
   the scan shift simulation and by the benches' test-mode resets.
 - In the sign-off run of the build of commit 6810f14 the static IR drop is
