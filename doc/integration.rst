@@ -85,7 +85,7 @@ that a view carries no driver. At the pipe these are the layout
 constraints, which leave ``scan_en`` and ``test_mode`` free and time every
 path at the core period, and at the top those of the mode func.
 
-The pipe's ``core_clk`` pin joins a port net of about 490 ohm and 80 fF
+The pipe's ``core_clk`` pin joins a port net of about 490 ohm and 74 fF
 (slow corner). A Liberty pin can hold only its lumped capacitance, so a
 driver on it sees the whole net, and the view then adds the net's wire
 delay again. Its clock arcs came out 15 ps late at slow, 11 ps at typical
