@@ -124,9 +124,43 @@ proc split_groups {items} {
     set ys [lmap item $items { lindex $item 1 }]
     set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
-    set first  [expr {([llength $items] + 7) / 8 / 2 * 8}]
+    set axis   [expr {$width >= $height ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $items]
+    set first  [expr {($count + 7) / 8 / 2 * 8}]
+
+    # A gap of more than 200 um, the pipe column at the top, splits first,
+    # so that only the upper levels cross it.
+    set gap 0
+    for {set index 1} {$index < $count} {incr index} {
+        set step [expr {[lindex $sorted $index $axis] - [lindex $sorted $index-1 $axis]}]
+        if {$step > $gap} {
+            set gap $step
+            set gap_index $index
+        }
+    }
+    if {$gap > 200 * $::dbu} {
+        set first $gap_index
+    }
     concat [split_groups [lrange $sorted 0 [expr {$first - 1}]]] [split_groups [lrange $sorted $first end]]
+}
+
+# A group's buffer goes to the cell pin nearest the group's centre, which is
+# never over a pipe or in a channel.
+proc group_location {group} {
+    set x [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 0 }]] / double([llength $group])}]
+    set y [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / double([llength $group])}]
+    set best [list [expr {round($x)}] [expr {round($y)}]]
+    set best_distance ""
+    foreach item $group {
+        lassign $item item_x item_y iterm
+        if {[[[$iterm getInst] getMaster] isBlock]} continue
+        set distance [expr {abs($item_x - $x) + abs($item_y - $y)}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+            set best [list $item_x $item_y]
+            set best_distance $distance
+        }
+    }
+    return $best
 }
 
 proc pin_item {iterm} {
@@ -139,17 +173,15 @@ $scan_enable setDoNotTouch 0
 set items [lmap iterm [$scan_enable getITerms] {
     if {[$iterm isInputSignal]} { pin_item $iterm } else continue
 }]
-set level 0
+set tree_level 0
 while {[llength $items] > 1} {
-    set master [[ord::get_db] findMaster [lindex {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} [expr {min($level, 2)}]]]
+    set master [[ord::get_db] findMaster [lindex {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} [expr {min($tree_level, 2)}]]]
     set drivers {}
     foreach group [split_groups $items] {
-        set name [format "scan_enable_%d_%d" $level [llength $drivers]]
+        set name [format "scan_enable_%d_%d" $tree_level [llength $drivers]]
         set buffer [odb::dbInst_create $block $master $name]
         set net [odb::dbNet_create $block $name]
-        set x [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 0 }]] / double([llength $group]))}]
-        set y [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / double([llength $group]))}]
-        $buffer setLocation $x $y
+        $buffer setLocation {*}[group_location $group]
         $buffer setPlacementStatus PLACED
         foreach item $group {
             set iterm [lindex $item 2]
@@ -161,10 +193,10 @@ while {[llength $items] > 1} {
         lappend drivers [pin_item [$buffer findITerm A]]
     }
     set items $drivers
-    incr level
+    incr tree_level
 }
 global_connect
-puts "cts: scan_en tree planned in $level levels"
+puts "cts: scan_en tree planned in $tree_level levels"
 
 # repair_design then mends slew and load on every net, the scan enable tree
 # included.

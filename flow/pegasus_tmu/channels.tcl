@@ -71,6 +71,10 @@ proc repeat_crossing_nets {block channels {insert 1}} {
     set planned 0
     foreach net [$block getNets] {
         if {[$net getSigType] ni {SIGNAL RESET SCAN}} continue
+
+        # The scan enable is dont-touch until its planned tree stands. The
+        # tree's nets across the column get their repeaters in the ECO.
+        if {[$net isDoNotTouch]} continue
         set driver_side ""
         set driver_y 0
         set pins [dict create west {} east {} channel {}]

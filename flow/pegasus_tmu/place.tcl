@@ -59,6 +59,38 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Nets between the spines stay dont-touch until their channel repeater
+# stands in the second run. Buffered by the placer first, the core reset net
+# wove across one channel seven times, 2.5 ns over its recovery budget.
+if {!$placed_before} {
+    set pipe_middle [expr {([$pipe_box xMin] + [$pipe_box xMax]) / 2}]
+    set held 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {SIGNAL RESET}} continue
+        set sides {}
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [regexp {^sg13g2_tie} [$master getName]]} {
+                set sides {}
+                break
+            }
+            if {[$master isBlock]} {
+                lappend sides [expr {[lindex [pin_center $iterm] 0] < $pipe_middle ? "west" : "east"}]
+            } else {
+                lappend sides [expr {[dict exists $east_members [[$iterm getInst] getName]] ? "east" : "west"}]
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            lappend sides [expr {[lindex [pin_center $bterm] 0] < $pipe_middle ? "west" : "east"}]
+        }
+        if {"west" in $sides && "east" in $sides} {
+            $net setDoNotTouch 1
+            incr held
+        }
+    }
+    puts "place: $held nets between the spines held unbuffered"
+}
+
 # The east spine is sized for 60% with room for the tree and repair, so the
 # target sits just above.
 set density 0.62
@@ -195,8 +227,16 @@ if {$placed_before} {
 # Planned channel repeaters
 # ----------------------------------------------------------------------------
 
+# The held nets are released for their repeaters. The scan enable stays
+# held for its planned tree.
 source flow/pegasus_tmu/channels.tcl
 if {$placed_before} {
+    set scan_enable_net [[$block findBTerm scan_en] getNet]
+    foreach net [$block getNets] {
+        if {[$net isDoNotTouch] && $net ne $scan_enable_net} {
+            $net setDoNotTouch 0
+        }
+    }
     puts "place: [repeat_crossing_nets $block $channels] planned repeaters on the nets between the spines"
 }
 

@@ -9,6 +9,15 @@ open_stage $::env(STAGE_IN)
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 
+# Nets held unbuffered for their channel repeaters take scan data pins too,
+# so they are released for the stitch and held again after it.
+set held_nets [lmap net [$block getNets] {
+    if {[$net isDoNotTouch]} { set net } else continue
+}]
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
+
 # ----------------------------------------------------------------------------
 # Chains
 # ----------------------------------------------------------------------------
@@ -339,6 +348,10 @@ for {set chain 0} {$chain < 20} {incr chain} {
         error "scan_stitch: chain $chain ends on the first stage [$last getName]"
     }
     puts [format "scan: chain %2d, %4d flops with the pipe's, %s" $chain $total $route]
+}
+
+foreach net $held_nets {
+    $net setDoNotTouch 1
 }
 
 save_stage $::env(STAGE_OUT)
