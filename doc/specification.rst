@@ -264,21 +264,23 @@ Cycle  Multipliers (s, t, q)               Adders
 11                                         log term, hand-off
 =====  ==================================  ==============================
 
-Each adder reads two operand registers of its own. They are loaded at the
-end of the cycle before an add with the values that the add's sources take
-at that edge, which are a product as its multiplier writes it, the previous
+Each adder reads two operand registers of its own, which are loaded at the
+end of the cycle before each add. The first operand of A xf + B yf and of
+Ntx (the products A xf and At q0) is the product register's present value.
+Every other operand is a product as its multiplier writes it, the previous
 sum or Cc. The operand selects and the q lane's products, which the s lane
-subtracts for Nsx, Nsy and Nty, then act one cycle early, and only the add
-lies between the operand registers and the registers of its result. The
-schedule above is the same with and without them (timing record R13).
+subtracts for Nsx, Nsy and Nty, therefore act ahead of the operand
+registers, and the add has the whole cycle to the registers that take its
+result. The schedule above is the same with and without these registers
+(run record Top Timing Closure, section 4).
 
 The one-cycle add is built in two paths that give the result of section 3.3
 exactly. The near path takes a subtraction of operands whose exponents differ
 by at most one, where the aligned operand loses no bit and the difference can
 need a long normalizing shift. The far path takes every other case, which
 needs at most one bit of normalization. A SAT proof over every pair of
-operands holds the two-path add to the split steps of section 3.3 that the
-pipe uses (``make prove-fadd``).
+operands holds the two-path add to the pipe's three-stage form of the same
+add (section 5.8), ``make prove-fadd``.
 
 The result is double-buffered, so setup of the next span overlaps the
 stepping of the current one. A 64-pixel span steps for 32 cycles at
@@ -617,7 +619,10 @@ the wiring. The rules of placement are listed below.
   the placer's buffers whose loads all lie in the merge join it there.
 - Every register on a port's own net is placed beside that port.
 - Every signal net with pins in both spines gets one repeater half way along
-  the channel nearest its pins, and no other cell stands in a channel.
+  the channel nearest its pins, and no other cell stands in a channel. Such
+  a net is left unbuffered until its repeater stands, so that buffering
+  crosses the column only once. The scan enable tree's nets across the
+  column get their repeaters in the ECO round.
 - Each group of at most 8 nearby tied pins (the reset pins of registers
   without reset, mostly) gets a tie cell of its own in place of one tie cell
   and a buffer tree.
@@ -657,8 +662,9 @@ the pipes' clock pins plus their insertion delay.
 
 ``scan_en`` is left unbuffered through placement in both levels and gets a
 planned tree at the clock tree stage. Its loads are split by location into
-groups of at most 8, each group is driven by a buffer at its centre, and the
-buffers are grouped alike up to one buffer at the port.
+groups of at most 8, at the pipe column first, and each group is driven by a
+buffer on the cell pin nearest its centre. The buffers are grouped alike up
+to one buffer at the port.
 
 Static IR drop is shared out as 2.0% of the supply inside a pipe and 1.0% in
 the top, 3% in all.

@@ -196,10 +196,7 @@ package tmu_float_pkg;
     return result;
   endfunction
 
-  // One-cycle add in two paths, equal to the split steps above bit for bit.
-  // The near path subtracts operands whose exponents differ by at most one,
-  // which can leave many leading zeros but loses no aligned bit. The far path
-  // takes every other case, which needs at most one bit of normalization.
+  // One-cycle add in two paths, equal to the split steps above bit for bit
   function automatic logic [23:0] fadd(input logic [23:0] a, input logic [23:0] b);
     logic        a_zero;
     logic        b_zero;
@@ -212,7 +209,6 @@ package tmu_float_pkg;
     logic [19:0] ma;
     logic [19:0] mb;
 
-    // far path
     logic [23:0] x;
     logic [6:0]  shift;
     logic [19:0] my;
@@ -220,7 +216,6 @@ package tmu_float_pkg;
     logic [15:0] far_frac;
     logic [8:0]  far_exp;
 
-    // near path
     logic [20:0] a_less_b;
     logic [20:0] b_less_a;
     logic [20:0] a_less_half_b;

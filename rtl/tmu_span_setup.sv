@@ -372,9 +372,9 @@ module tmu_span_setup
   // ==========================================================================
 
   // Each adder reads registers of its own, loaded one cycle ahead with the
-  // values that its sources are being loaded with. The selects and the
+  // values that its sources take at that edge. The selects and the
   // cross-lane subtrahend then lie ahead of these registers, not ahead of
-  // the one-cycle add (timing record R13).
+  // the one-cycle add.
   always_comb begin
     for (int lane = 0; lane < 3; lane++) begin
       operand_a_next[lane] = product_next[lane];
