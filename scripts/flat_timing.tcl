@@ -119,9 +119,10 @@ if {$parasitics eq "spef"} {
     }
     set loaded {}
     set idle {}
-    foreach {line pin_name} [regexp -all -inline -line {^\s+(\S+/\S+)\s*$} $text] {
+    foreach {line pin_name} [regexp -all -inline -line {^\s+(\S+)\s*$} $text] {
         set loads 0
-        foreach net [get_nets -quiet -of_objects [get_pins $pin_name]] {
+        set object [expr {[string first / $pin_name] >= 0 ? [get_pins $pin_name] : [get_ports $pin_name]}]
+        foreach net [get_nets -quiet -of_objects $object] {
             incr loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
             incr loads [llength [get_ports -quiet -of_objects $net]]
         }

@@ -63,6 +63,13 @@ proc apply_settings {} {
     # gates are that cell, so it is freed to keep repair from swapping them.
     unset_dont_use sg13g2_slgcp_1
     source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+    # setRC.tcl gives the vias a tenth of the technology LEF's cut
+    # resistance, which the sign-off's extraction reads. The LEF's values
+    # are put back, so that the flow's extraction counts vias alike.
+    foreach {via ohms} {Via1 20 Via2 20 Via3 20 Via4 20 TopVia1 4.0 TopVia2 2.2} {
+        set_layer_rc -via $via -resistance [expr {$ohms * 1e-3}]
+    }
     if {[file exists flow/$::level/layers.tcl]} {
         source flow/$::level/layers.tcl
     }
