@@ -107,7 +107,7 @@ FLAT_CORNERS      := slow fast
 FLAT_PIPES        := u_pipe0 u_pipe1 u_pipe2 u_pipe3
 FLAT_TOP_NETLIST  ?= $(TOP_DIR)/final.v
 FLAT_PIPE_NETLIST ?= $(PIPE_VIEWS)/tmu_pipe.v
-FLAT_TOP_SPEF     ?= $(TOP_DIR)/final_CORNER.spef
+FLAT_TOP_SPEF     ?= $(TOP_HANDOFF_DIR)/pegasus_tmu_CORNER.spef
 FLAT_PIPE_SPEF    ?= $(PIPE_VIEWS)/tmu_pipe_CORNER.spef
 FLAT_LEFS         := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
                      $(PLATFORM_DIR)/lef/$(BANK_CELL).lef
