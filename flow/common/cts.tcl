@@ -179,7 +179,7 @@ while {[llength $items] > 1} {
     set drivers {}
     foreach group [split_groups $items] {
         set name [format "scan_enable_%d_%d" $tree_level [llength $drivers]]
-        set buffer [odb::dbInst_create $block $master $name]
+        set buffer [odb::dbInst_create $block $master ${name}_buffer]
         set net [odb::dbNet_create $block $name]
         $buffer setLocation {*}[group_location $group]
         $buffer setPlacementStatus PLACED
