@@ -101,12 +101,17 @@ set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 
 # ECO_SETUP_TARGET asks a round for setup slack above zero, as when the
 # sign-off's extraction reads a path later than this one.
 set setup_target [expr {[info exists ::env(ECO_SETUP_TARGET)] ? $::env(ECO_SETUP_TARGET) : 0.0}]
+# The router's extraction reads about 7% more capacitance than the
+# sign-off's, so hold reads later here: the pipe's bank data inputs met hold
+# by 0.000 ns in the flow and missed by 0.0035 ns at sign-off. A round is
+# asked for below ECO_HOLD_TARGET.
+set hold_target [expr {[info exists ::env(ECO_HOLD_TARGET)] ? $::env(ECO_HOLD_TARGET) : 0.02}]
 # REPAIR_MARGIN keeps slew and load that many percent inside their limits,
 # for a level whose long wires the sign-off's extraction reads heavier; only
 # a repair round can meet it, so it asks for one, as do idle buffers.
 set repair_margin [expr {[info exists ::env(REPAIR_MARGIN)] ? $::env(REPAIR_MARGIN) : 0}]
 set idle [llength [idle_buffers]]
-set failing [expr {[sta::worst_slack_cmd max] < $setup_target || [sta::worst_slack_cmd min] < 0
+set failing [expr {[sta::worst_slack_cmd max] < $setup_target || [sta::worst_slack_cmd min] < $hold_target
                    || $repair_margin > 0 || $idle > 0}]
 if {!$failing} {
     puts "eco: nothing to fix"
@@ -175,7 +180,7 @@ set rounds 0
 while {$failing && $rounds < 3} {
     repair_round
     incr rounds
-    set failing [expr {[sta::worst_slack_cmd max] < $setup_target || [sta::worst_slack_cmd min] < 0}]
+    set failing [expr {[sta::worst_slack_cmd max] < $setup_target || [sta::worst_slack_cmd min] < $hold_target}]
 }
 
 # The level's own last edits
