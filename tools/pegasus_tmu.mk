@@ -115,9 +115,10 @@ TOP_CTS_OPTIONS := -max_skew 0.30 -no_timing -no_inverters
 # extraction.
 TOP_REPAIR_MARGIN := 20
 
-# The ECO aims for 0.05 ns of setup slack, which covers the difference
-# between its extraction and the sign-off's seen on the top (R09).
-TOP_ECO_TARGET := 0.05
+# The ECO aims for 0.20 ns of setup slack, which keeps the sign-off's 0.15 ns
+# target with room. Since the flow counts vias as the sign-off does, the
+# flow's final slack reads about 0.016 ns below the sign-off's (R16).
+TOP_ECO_TARGET := 0.20
 TOP_ENV = LEVEL=pegasus_tmu STAGE_DIR=$(TOP_DIR) SDC=$(TOP_SDC) DONT_USE=$(DONT_USE) \
           NETLIST=$(TOP_NETLIST) MACRO_LEFS=$(PIPE_LEF) MACRO_LIBS=$(PIPE_LIBS) \
           CORNERS="slow fast" CTS_OPTIONS="$(TOP_CTS_OPTIONS)" \
