@@ -111,7 +111,7 @@ set hold_target [expr {[info exists ::env(ECO_HOLD_TARGET)] ? $::env(ECO_HOLD_TA
 # a repair round can meet it, so it asks for one, as do idle buffers.
 set repair_margin [expr {[info exists ::env(REPAIR_MARGIN)] ? $::env(REPAIR_MARGIN) : 0}]
 set idle [llength [idle_buffers]]
-set failing [expr {[sta::worst_slack_cmd max] < $setup_target || [sta::worst_slack_cmd min] < $hold_target
+set failing [expr {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_target || [sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_target
                    || $repair_margin > 0 || $idle > 0}]
 if {!$failing} {
     puts "eco: nothing to fix"
@@ -180,7 +180,7 @@ set rounds 0
 while {$failing && $rounds < 3} {
     repair_round
     incr rounds
-    set failing [expr {[sta::worst_slack_cmd max] < $setup_target || [sta::worst_slack_cmd min] < $hold_target}]
+    set failing [expr {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_target || [sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_target}]
 }
 
 # The level's own last edits
