@@ -196,7 +196,7 @@ puts "place: every cell in its spine"
 # A net between the spines crosses a channel of about 1.6 mm. Once the cells
 # are legal with the channels blocked, the channels are opened to the buffers
 # of the first repair, which places them along the nets' routes. The
-# repeaters that then stand in a channel are fixed and left to later repair,
+# repeaters that then stand in a channel are fixed with their nets dont-touch,
 # and the channel is blocked again around them, so that legalization moves
 # out any other cell and later stages put none there.
 proc overlaps {inst x1 y1 x2 y2} {
@@ -264,6 +264,16 @@ if {$placed_before} {
             if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} continue
             $inst setPlacementStatus FIRM
             $inst setDoNotTouch 1
+
+            # Its nets keep the planned crossing: later repair may size their
+            # drivers but not rebuffer them. Rebuffered, one path from the
+            # merge to the registers crossed the column four times.
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+                    $net setDoNotTouch 1
+                }
+            }
             set cell [$inst getBBox]
             dict lappend spans [$cell yMin] [list [$cell xMin] [$cell xMax]]
             incr repeaters
