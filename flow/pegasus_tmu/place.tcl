@@ -268,9 +268,14 @@ if {$placed_before} {
             # Its nets keep the planned crossing: later repair may size their
             # drivers but not rebuffer them. Rebuffered, one path from the
             # merge to the registers crossed the column four times.
+            # The clock's nets go to the tree builder.
             foreach iterm [$inst getITerms] {
                 set net [$iterm getNet]
-                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+                set clock_pins [lmap pin [$net getITerms] {
+                    if {[[$pin getMTerm] getSigType] eq "CLOCK"} { set pin } else continue
+                }]
+                if {[llength $clock_pins] == 0} {
                     $net setDoNotTouch 1
                 }
             }
