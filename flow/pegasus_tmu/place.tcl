@@ -135,7 +135,15 @@ foreach inst [$block getInsts] {
 puts "place: $joined buffers and ties joined the east spine"
 
 # The region does not hold the few other cells that the placer's repair
-# leaves east of the pipes; they go to the near edge of the west spine
+# leaves east of the pipes; they go to the near edge of the west spine. The
+# placer's new buffers that stay outside the merge count as west cells too:
+# left east, those of one build sent the pixel count's adder across the
+# column eight times.
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && ![dict exists $east_members [$inst getName]]} {
+        dict set west_members [$inst getName] 1
+    }
+}
 set returned 0
 foreach inst [$block getInsts] {
     if {![dict exists $west_members [$inst getName]]} continue
