@@ -136,11 +136,28 @@ puts "place: $joined buffers and ties joined the east spine"
 
 # The region does not hold the few other cells that the placer's repair
 # leaves east of the pipes; they go to the near edge of the west spine. The
-# placer's new buffers that stay outside the merge count as west cells too:
-# left east, those of one build sent the pixel count's adder across the
-# column eight times.
+# placer's new buffers that drive no merge cell and no east port count as
+# west cells too: left east, those of one build sent the pixel count's adder
+# across the column eight times.
+proc drives_east {inst} {
+    foreach net [output_nets $inst] {
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "OUTPUT" && [dict exists $::east_members [[$iterm getInst] getName]]} {
+                return 1
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            if {[regexp $::unit_port_pattern [$bterm getName]]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock] && ![dict exists $east_members [$inst getName]]} {
+    if {[[$inst getMaster] isBlock] || [dict exists $east_members [$inst getName]]} continue
+    if {![dict exists $west_members [$inst getName]] && ![drives_east $inst]} {
         dict set west_members [$inst getName] 1
     }
 }
