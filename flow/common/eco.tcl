@@ -121,6 +121,26 @@ if {!$failing} {
 # Repair round
 # ----------------------------------------------------------------------------
 
+# Hold cells that an earlier stage put where hold now has time to spare
+# hold back setup: one input path of the top kept 0.54 ns of hold and 0.065
+# ns of setup behind two of them. Those on paths under the setup target by
+# less than 0.1 ns, with more than 0.25 ns of hold, go ahead of the round's
+# repair, whose hold repair puts back what its margin needs.
+proc remove_spare_hold_cells {} {
+    set spare {}
+    foreach inst [get_cells -quiet hold*] {
+        set pin [get_pins -quiet [get_full_name $inst]/X]
+        if {[llength $pin] != 1} continue
+        if {[get_property $pin slack_max] < $::setup_target + 0.1 && [get_property $pin slack_min] > 0.25} {
+            lappend spare [get_full_name $inst]
+        }
+    }
+    if {[llength $spare]} {
+        remove_buffers {*}$spare
+    }
+    puts "eco: [llength $spare] hold cells with hold to spare removed"
+}
+
 # A round makes the repairs, or the edits given, on the locked placement
 proc repair_round {{edits ""}} {
     global block reports hold_margin setup_target repair_margin
@@ -139,6 +159,7 @@ proc repair_round {{edits ""}} {
 
     global_route -start_incremental
     if {$edits eq ""} {
+        remove_spare_hold_cells
         repair_design -slew_margin $repair_margin -cap_margin $repair_margin
         repair_timing -setup -setup_margin [expr {max(0.02, $setup_target)}]
         repair_timing -hold -hold_margin $hold_margin
