@@ -134,3 +134,49 @@ K7    minor     the flow and the views timed with the kit's   the flow and the v
                 optimistic
 ====  ========  ============================================  ==============================================  =============================================
 
+
+5 Review of the Span Setup Change
+=================================
+
+The change of span setup for release 1.1 (operand registers ahead of each
+adder and the two-path add) was reviewed against the requirements and the
+specification alone, by the same method as the plan. The review ran
+alongside the first layout runs of the change, and none of its findings
+changed the RTL. It compared the old and the new span setup by
+co-simulation over about 116,000 spans from reset, with back-to-back spans,
+stalls at the hand-off and resets in mid-span, and by a k-induction proof in
+which the multipliers and the add were replaced by equal stand-ins in both
+designs. Neither found a difference, and four deliberately broken versions
+failed both. These comparisons are not kept in the repository.
+
+The findings are listed below.
+
+====  ========  ============================================  ==============================================  =============================================
+No.   Severity  Failing case                                  Fix                                             Covered by
+====  ========  ============================================  ==============================================  =============================================
+S1    risk      the operand registers' select follows the     none in the design; the specification says      sign-off setup of the top (R16)
+                add in the loop that feeds c0 and cm back,    that the add has the whole cycle to the
+                74 gate levels against 72 into the result     registers that take its result
+                registers
+S2    risk      the multiplier's second cycle now ends in     none in the design                              sign-off setup of the top (R16)
+                the operand select, and the q lane's product
+                drives 72 operand register inputs
+S3    note      the second operand of cm may be taken from    none in the design                              the mutants check replaces a mutant that a
+                the product register or from the value it is                                                  proof shows changes no output
+                loaded with alike, so no test tells them
+                apart
+S4    risk      span setup grows by about 15% of gates, the   none in the design                              synthesis cell count (33,561 cells against
+                two-path add by a third, in a fixed outline                                                   37,001 in R14) and the floorplan's
+                                                                                                              utilization report (R16)
+S5    minor     the specification listed the adders'          section 4.3 names the product register's        this document
+                operand sources without the product           present value for A xf + B yf and Ntx
+                register's present value
+S6    minor     the proof's reference was called the split    section 4.3 names the pipe's three-stage add    ``make prove-fadd``
+                steps of section 3.3, which that section      of section 5.8, which ``make prove-fadd``
+                does not define                               compares
+S7    minor     the planned scan enable tree groups loads     the tree splits at the pipe column first,       own spine-net and floorplan checks of the top
+                across the pipe column, whose centres lie     each buffer stands on the cell pin nearest      (R16)
+                over a pipe or in a channel, against the      its group's centre, and the tree's nets
+                one-repeater rule of section 8.2              across the column get repeaters in the ECO
+                                                              round (section 8.2)
+====  ========  ============================================  ==============================================  =============================================

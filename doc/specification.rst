@@ -620,9 +620,10 @@ the wiring. The rules of placement are listed below.
 - Every register on a port's own net is placed beside that port.
 - Every signal net with pins in both spines gets one repeater half way along
   the channel nearest its pins, and no other cell stands in a channel. Such
-  a net is left unbuffered until its repeater stands, so that buffering
-  crosses the column only once. The scan enable tree's nets across the
-  column get their repeaters in the ECO round.
+  a net is left unbuffered until its repeater stands, and repair may then
+  size its drivers but not rebuffer it, so that it crosses the column only
+  once. The scan enable tree's nets across the column get their repeaters
+  in the ECO round.
 - Each group of at most 8 nearby tied pins (the reset pins of registers
   without reset, mostly) gets a tie cell of its own in place of one tie cell
   and a buffer tree.
