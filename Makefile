@@ -228,7 +228,7 @@ check-views-bad: $(PIPE_HANDOFF) $(TOP_HANDOFF_DIR)/handoff.stamp
 # and the target fails at the end if any one failed.
 SIGNOFF_JOBS  ?= 8
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := prove-fadd prove-fadd-bad checks check-cells-final scan-shift-tmu_pipe scan-shift-pegasus_tmu check-floorplan \
+OWN_CHECKS := prove-fadd prove-fadd-bad macro-antenna macro-antenna-bad checks check-cells-final scan-shift-tmu_pipe scan-shift-pegasus_tmu check-floorplan \
               bench-checks check-spine-nets check-spine-nets-bad check-views check-views-bad cell-report
 
 .PHONY: signoff
