@@ -227,3 +227,40 @@ bench-checks-bad:
 	grep -q 'tmu_merge: valid beat from output entry' $(BENCH_CHECKS_DIR)/bad/run.log
 	@echo "bench-checks-bad: the bad merge failed its check, as it must"
 
+
+# ----------------------------------------------------------------------------
+# Pipe pin antenna values in laypnr's antenna check
+# ----------------------------------------------------------------------------
+
+# The top keeps diodes only where laypnr's antenna repair finds a rule
+# broken, so its check must read the pipe pins' antenna values. The routed
+# top is checked over the hand-off LEF and over a copy whose gate areas are
+# a thousandth; the copy must show more violations. The bad case strips
+# every antenna value, so that both runs agree and the check fails.
+MACRO_ANTENNA_DIR := $(CHECKS_DIR)/macro_antenna
+
+# $(1) pipe LEF, $(2) output label
+macro_antenna = PIPE_LEF=$(1) DEF=$(TOP_DIR)/final.def REPORT=$(MACRO_ANTENNA_DIR)/$(2).rpt \
+    $(LAYPNR) -exit scripts/macro_antenna.tcl > $(MACRO_ANTENNA_DIR)/$(2).log 2>&1 \
+    && sed -n 's/^macro_antenna: \([0-9][0-9]*\) nets.*/\1/p' $(MACRO_ANTENNA_DIR)/$(2).log | grep -x '[0-9][0-9]*'
+
+# $(1) pipe LEF, $(2) label: both counts, then fail unless the scaled copy shows more
+macro_antenna_compare = \
+    awk '/ANTENNAGATEAREA/ { $$2 = sprintf("%.6f", $$2 / 1000) } { print }' $(1) > $(MACRO_ANTENNA_DIR)/$(2)_scaled.lef; \
+    plain=$$($(call macro_antenna,$(1),$(2)_plain)) || { echo "macro-antenna: $(2): no count"; exit 1; }; \
+    scaled=$$($(call macro_antenna,$(MACRO_ANTENNA_DIR)/$(2)_scaled.lef,$(2)_scaled)) \
+        || { echo "macro-antenna: $(2): no count"; exit 1; }; \
+    echo "macro-antenna: $(2): $$plain nets with the LEF, $$scaled with its gate areas a thousandth"; \
+    test $$scaled -gt $$plain
+
+.PHONY: macro-antenna macro-antenna-bad
+macro-antenna: $(TOP_DIR)/final.odb $(PIPE_HANDOFF)
+	mkdir -p $(MACRO_ANTENNA_DIR)
+	@$(call macro_antenna_compare,$(PIPE_LEF),handoff)
+
+macro-antenna-bad: $(TOP_DIR)/final.odb $(PIPE_HANDOFF)
+	mkdir -p $(MACRO_ANTENNA_DIR)
+	grep -v 'ANTENNA' $(PIPE_LEF) > $(MACRO_ANTENNA_DIR)/stripped.lef
+	@if ( $(call macro_antenna_compare,$(MACRO_ANTENNA_DIR)/stripped.lef,stripped) ); then \
+	    echo "macro-antenna-bad: a LEF without antenna values passed"; exit 1; fi
+	@echo "macro-antenna-bad: the LEF without antenna values failed, as it must"

@@ -51,6 +51,12 @@ $(TOP_SYNTH)/inputs.stamp: FORCE
 # default effort left 0.26 ns short (FLOW-044).
 TOP_LAYOUT_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 
+# Span setup's adders, whose loop from the operand registers through the
+# one-cycle add is the top's longest logic, are synthesized for 6.6 ns. Built
+# to the bare period, the loop took 20 of the layout's repair inverters and
+# ended the top's ECO at +0.125 ns (R16).
+TOP_SYNTH_ADDER_DELAY := 6.6
+
 $(TOP_NETLIST): $(TOP_SYNTH)/inputs.stamp $(DONT_USE) $(PIPE_HANDOFF) $(TOP_SOURCES)
 	mkdir -p $(TOP_SYNTH)
 	rm -rf $(TOP_SYNTH)/stages
@@ -69,6 +75,7 @@ $(TOP_NETLIST): $(TOP_SYNTH)/inputs.stamp $(DONT_USE) $(PIPE_HANDOFF) $(TOP_SOUR
 	    "read_rtl -top pegasus_tmu $(TOP_SOURCES)" \
 	    "link_design pegasus_tmu" \
 	    "read_sdc -read_dir /opt/signoff $(TOP_SDC)" \
+	    "set_max_delay $(TOP_SYNTH_ADDER_DELAY) -from [get_cells {u_span_setup.operand_*}]" \
 	    "synthesize -effort high -stages $(TOP_SYNTH)/stages" \
 	    "write_netlist $@" \
 	    "report_cell_usage -flat > $(TOP_SYNTH)/cells.rpt" \
