@@ -149,6 +149,9 @@ proc repair_round {{edits ""}} {
     remove_fillers
     set before [net_pins]
     puts "eco: [remove_idle_buffers] idle buffers removed"
+    if {$edits eq ""} {
+        remove_spare_hold_cells
+    }
     set locked {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -159,7 +162,6 @@ proc repair_round {{edits ""}} {
 
     global_route -start_incremental
     if {$edits eq ""} {
-        remove_spare_hold_cells
         repair_design -slew_margin $repair_margin -cap_margin $repair_margin
         repair_timing -setup -setup_margin [expr {max(0.02, $setup_target)}]
         repair_timing -hold -hold_margin $hold_margin
