@@ -124,7 +124,7 @@ if {$parasitics eq "spef"} {
         set object [expr {[string first / $pin_name] >= 0 ? [get_pins $pin_name] : [get_ports $pin_name]}]
         foreach net [get_nets -quiet -of_objects $object] {
             incr loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
-            incr loads [llength [get_ports -quiet -of_objects $net]]
+            incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
         }
         lappend [expr {$loads ? "loaded" : "idle"}] $pin_name
     }
