@@ -12,7 +12,7 @@ behaviour are given in the interface document, and the clocking and
 floorplan in the specification.
 
 The outline, pin, supply, obstruction and latency figures below were
-measured on the final layout of the build of commit 6810f14 by
+measured on the final layout of the build of commit b59843b by
 ``scripts/measure_integration.tcl``. The script reads a level's final
 database with the delivered SPEF and the constraints of one mode, one corner
 a session.
@@ -85,15 +85,15 @@ that a view carries no driver. At the pipe these are the layout
 constraints, which leave ``scan_en`` and ``test_mode`` free and time every
 path at the core period, and at the top those of the mode func.
 
-The pipe's ``core_clk`` pin joins a port net of about 490 ohm and 74 fF
+The pipe's ``core_clk`` pin joins a port net of about 490 ohm and 89 fF
 (slow corner). A Liberty pin can hold only its lumped capacitance, so a
 driver on it sees the whole net, and the view then adds the net's wire
-delay again. Its clock arcs came out 15 ps late at slow, 11 ps at typical
-and 10 ps at fast against the same pipe timed flat with the budgets'
-``sg13g2_buf_4`` on ``core_clk``. The hand-off moves every arc of the view's
-clock by that difference (``scripts/align_view_clock.py``), so the view
-matches flat timing with that driver. A stronger or weaker driver at the
-parent moves the error by a few picoseconds either way.
+delay again. Its clock arcs came out 17 ps late at slow, 12.5 ps at
+typical and 10.5 ps at fast against the same pipe timed flat with the
+budgets' ``sg13g2_buf_4`` on ``core_clk``. The hand-off moves every arc of
+the view's clock by that difference (``scripts/align_view_clock.py``), so
+the view matches flat timing with that driver. A stronger or weaker driver
+at the parent moves the error by a few picoseconds either way.
 
 ``make check-views`` holds the views to the sign-off runs. The pipe's view,
 in a wrapper with the hand-off SDC of each mode at slow and fast, must not
@@ -129,7 +129,7 @@ the east spine, which is sized for the merge's measured area at 60% density.
 The west spine holds the rest of the top's logic and takes the remaining
 width. Every flop is counted at its scan twin's size, and widths are rounded
 to whole sites of 0.48 um. The derivation is listed below, with the cell
-areas of the build of commit 6810f14.
+areas of the build of commit b59843b.
 
 =======================  ===================================================  ==========
 Quantity                 Derivation                                           Value
@@ -140,12 +140,12 @@ pipe step                (3,394.44 - 820.26 um) / 3, rounded down to whole    85
                          rows of 3.78 um
 channel                  858.06 um - 820.26 um                                37.80 um
 beside the pipes         2,058.72 - 1,598.88 - 2 x 3.84 um                    452.16 um
-east spine               399,709 um2 / (0.60 x 3,394.44 um), rounded up       196.32 um
+east spine               399,326 um2 / (0.60 x 3,394.44 um), rounded up       196.32 um
 west spine               452.16 um - 196.32 um                                255.84 um
-west spine density       401,681 um2 / (255.84 x 3,394.44 um)                 46.3%
+west spine density       369,561 um2 / (255.84 x 3,394.44 um)                 42.6%
 =======================  ===================================================  ==========
 
-The top holds 53,173 placed cells at its own level, and each pipe 21,316.
+The top holds 43,945 placed cells at its own level, and each pipe 21,485.
 
 2.2 Signal Pins
 ---------------
@@ -159,20 +159,20 @@ edge and from the west end of a north or south edge (um).
 Edge   Interface     Pins  Layer   From     To
 =====  ============  ====  ======  =======  =======
 east   pixel         167   Metal3  1588.86  1828.26
-north  AHB-Lite      64    Metal2  10.56    247.20
-north  AHB-Lite      18    Metal4  69.60    236.16
-north  AXI4 read     101   Metal2  40.80    264.48
-north  AXI4 read     22    Metal4  40.80    263.04
+north  AHB-Lite      67    Metal2  10.56    212.64
+north  AHB-Lite      15    Metal4  78.72    212.64
+north  AXI4 read     98    Metal2  45.60    261.12
+north  AXI4 read     25    Metal4  46.56    260.16
 north  core_clk      1     Metal2  269.76   269.76
-north  core_rst_n    1     Metal2  198.72   198.72
-north  fabric_clk    1     Metal2  159.84   159.84
-north  fabric_rst_n  1     Metal4  240.00   240.00
+north  core_rst_n    1     Metal2  220.80   220.80
+north  fabric_clk    1     Metal2  153.12   153.12
+north  fabric_rst_n  1     Metal2  206.40   206.40
 south  scan_en       1     Metal2  265.44   265.44
 south  scan input    10    Metal2  10.56    269.28
 south  scan input    10    Metal4  10.56    269.28
-south  scan output   11    Metal2  1868.64  1879.68
-south  scan output   9     Metal4  1868.64  1879.20
-south  test_mode     1     Metal2  241.44   241.44
+south  scan output   11    Metal2  1868.64  1878.72
+south  scan output   9     Metal4  1868.64  1877.76
+south  test_mode     1     Metal2  194.88   194.88
 west   span          130   Metal3  1588.86  1828.26
 =====  ============  ====  ======  =======  =======
 
@@ -255,8 +255,8 @@ takes for its grid. The top keeps every cell 3.84 um from each pipe with a
 hard keep-out, so that the pipe pins stay reachable on Metal2 and Metal3.
 The channels between the pipes hold only repeaters. Every signal net between
 the two spines passes through one repeater in a channel, and at the slow
-corner the project's spine-net check finds the worst slew at 66.1% of its
-limit and the worst capacitance at 79.3%.
+corner the project's spine-net check finds the worst slew at 70.6% of its
+limit and the worst capacitance at 75.6%.
 
 2.5 Fill and Density
 --------------------
@@ -306,47 +306,47 @@ The top was measured as listed below (ns).
 ==========  ======  =============  =====  =====  =====  =====  =====
 Clock       Corner  Registers      Count  Min    Max    Skew   Mean
 ==========  ======  =============  =====  =====  =====  =====  =====
-core_clk    slow    all registers  8227   2.612  2.980  0.369  2.771
-core_clk    slow    span           156    2.850  2.933  0.082
-core_clk    slow    pixel          336    2.651  2.697  0.046
-core_clk    slow    AXI4 read      122    2.817  2.853  0.035
-core_clk    slow    scan input     11     2.728  2.958  0.230
-core_clk    slow    scan output    19     2.642  2.940  0.298
-core_clk    slow    every port     643    2.642  2.958  0.315
-fabric_clk  slow    all registers  90     0.411  0.417  0.006  0.413
-fabric_clk  slow    AHB-Lite       76     0.411  0.417  0.006
-fabric_clk  slow    scan input     1      0.412  0.412  0.000
-fabric_clk  slow    scan output    1      0.412  0.412  0.000
-fabric_clk  slow    every port     77     0.411  0.417  0.006
-core_clk    typ     all registers  8227   1.597  1.800  0.203  1.687
-core_clk    typ     span           156    1.732  1.774  0.042
-core_clk    typ     pixel          336    1.611  1.640  0.029
-core_clk    typ     AXI4 read      122    1.711  1.736  0.024
-core_clk    typ     scan input     11     1.661  1.787  0.126
-core_clk    typ     scan output    19     1.619  1.785  0.166
-core_clk    typ     every port     643    1.611  1.787  0.176
-fabric_clk  typ     all registers  90     0.255  0.258  0.003  0.256
-fabric_clk  typ     AHB-Lite       76     0.255  0.258  0.003
-fabric_clk  typ     scan input     1      0.256  0.256  0.000
-fabric_clk  typ     scan output    1      0.256  0.256  0.000
-fabric_clk  typ     every port     77     0.255  0.258  0.003
-core_clk    fast    all registers  8227   1.017  1.128  0.111  1.068
-core_clk    fast    span           156    1.101  1.121  0.020
-core_clk    fast    pixel          336    1.019  1.038  0.019
-core_clk    fast    AXI4 read      122    1.089  1.102  0.014
-core_clk    fast    scan input     11     1.051  1.121  0.070
-core_clk    fast    scan output    19     1.033  1.124  0.091
-core_clk    fast    every port     643    1.019  1.124  0.105
-fabric_clk  fast    all registers  90     0.170  0.172  0.002  0.171
-fabric_clk  fast    AHB-Lite       76     0.170  0.172  0.002
-fabric_clk  fast    scan input     1      0.170  0.170  0.000
-fabric_clk  fast    scan output    1      0.170  0.170  0.000
-fabric_clk  fast    every port     77     0.170  0.172  0.002
+core_clk    slow    all registers  8227   2.828  3.128  0.301  2.969
+core_clk    slow    span           156    3.029  3.051  0.022
+core_clk    slow    pixel          336    2.861  2.995  0.134
+core_clk    slow    AXI4 read      122    2.984  3.067  0.082
+core_clk    slow    scan input     11     2.981  3.044  0.063
+core_clk    slow    scan output    19     2.845  3.047  0.202
+core_clk    slow    every port     641    2.845  3.067  0.222
+fabric_clk  slow    all registers  90     0.417  0.423  0.006  0.420
+fabric_clk  slow    AHB-Lite       76     0.417  0.423  0.006
+fabric_clk  slow    scan input     1      0.418  0.418  0.000
+fabric_clk  slow    scan output    1      0.419  0.419  0.000
+fabric_clk  slow    every port     77     0.417  0.423  0.006
+core_clk    typ     all registers  8227   1.749  1.919  0.170  1.825
+core_clk    typ     span           156    1.857  1.870  0.012
+core_clk    typ     pixel          336    1.761  1.834  0.073
+core_clk    typ     AXI4 read      122    1.832  1.875  0.043
+core_clk    typ     scan input     11     1.829  1.865  0.036
+core_clk    typ     scan output    19     1.759  1.867  0.107
+core_clk    typ     every port     641    1.759  1.875  0.115
+fabric_clk  typ     all registers  90     0.262  0.266  0.004  0.264
+fabric_clk  typ     AHB-Lite       76     0.262  0.266  0.004
+fabric_clk  typ     scan input     1      0.264  0.264  0.000
+fabric_clk  typ     scan output    1      0.264  0.264  0.000
+fabric_clk  typ     every port     77     0.262  0.266  0.004
+core_clk    fast    all registers  8227   1.122  1.230  0.108  1.168
+core_clk    fast    span           156    1.182  1.196  0.014
+core_clk    fast    pixel          336    1.127  1.166  0.039
+core_clk    fast    AXI4 read      122    1.174  1.192  0.018
+core_clk    fast    scan input     11     1.169  1.192  0.023
+core_clk    fast    scan output    19     1.131  1.187  0.057
+core_clk    fast    every port     641    1.127  1.196  0.069
+fabric_clk  fast    all registers  90     0.177  0.180  0.003  0.179
+fabric_clk  fast    AHB-Lite       76     0.177  0.180  0.003
+fabric_clk  fast    scan input     1      0.179  0.179  0.000
+fabric_clk  fast    scan output    1      0.178  0.178  0.000
+fabric_clk  fast    every port     77     0.177  0.180  0.003
 ==========  ======  =============  =====  =====  =====  =====  =====
 
 The top's ``core_clk`` tree is balanced against the pipes' registers, whose
 latency inside each pipe is added to that of the pipe's clock pin. This is
-why the top's core registers arrive about 2.8 ns behind the port at the slow
+why the top's core registers arrive about 3.0 ns behind the port at the slow
 corner, while the fabric registers, which share no tree with the pipes,
 arrive after 0.4 ns.
 
@@ -355,32 +355,32 @@ The pipe was measured as listed below (ns), from its own ``core_clk`` pin.
 ========  ======  =============  =====  =====  =====  =====  =====
 Clock     Corner  Registers      Count  Min    Max    Skew   Mean
 ========  ======  =============  =====  =====  =====  =====  =====
-core_clk  slow    all registers  2382   1.306  1.470  0.163  1.377
-core_clk  slow    pixel input    177    1.338  1.470  0.131
-core_clk  slow    bank load      300    1.330  1.446  0.115
-core_clk  slow    pixel output   41     1.371  1.385  0.014
-core_clk  slow    scan input     4      1.368  1.423  0.055
-core_clk  slow    scan output    4      1.380  1.446  0.066
-core_clk  slow    every port     519    1.330  1.470  0.140
-core_clk  typ     all registers  2382   0.796  0.887  0.092  0.844
-core_clk  typ     pixel input    177    0.817  0.887  0.070
-core_clk  typ     bank load      300    0.805  0.884  0.079
-core_clk  typ     pixel output   41     0.832  0.850  0.018
-core_clk  typ     scan input     4      0.838  0.869  0.032
-core_clk  typ     scan output    4      0.847  0.884  0.037
-core_clk  typ     every port     519    0.805  0.887  0.082
-core_clk  fast    all registers  2382   0.506  0.563  0.057  0.538
-core_clk  fast    pixel input    177    0.515  0.556  0.041
-core_clk  fast    bank load      300    0.508  0.563  0.055
-core_clk  fast    pixel output   41     0.526  0.544  0.017
-core_clk  fast    scan input     4      0.528  0.552  0.025
-core_clk  fast    scan output    4      0.542  0.560  0.018
-core_clk  fast    every port     519    0.508  0.563  0.055
+core_clk  slow    all registers  2382   1.369  1.511  0.142  1.440
+core_clk  slow    pixel input    177    1.404  1.475  0.071
+core_clk  slow    bank load      300    1.382  1.489  0.107
+core_clk  slow    pixel output   41     1.382  1.463  0.081
+core_clk  slow    scan input     4      1.399  1.462  0.063
+core_clk  slow    scan output    4      1.443  1.463  0.020
+core_clk  slow    every port     519    1.382  1.489  0.107
+core_clk  typ     all registers  2382   0.841  0.933  0.091  0.889
+core_clk  typ     pixel input    177    0.867  0.906  0.038
+core_clk  typ     bank load      300    0.851  0.919  0.068
+core_clk  typ     pixel output   41     0.852  0.900  0.048
+core_clk  typ     scan input     4      0.863  0.906  0.043
+core_clk  typ     scan output    4      0.887  0.900  0.013
+core_clk  typ     every port     519    0.851  0.919  0.068
+core_clk  fast    all registers  2382   0.540  0.606  0.066  0.573
+core_clk  fast    pixel input    177    0.558  0.579  0.020
+core_clk  fast    bank load      300    0.549  0.592  0.044
+core_clk  fast    pixel output   41     0.549  0.578  0.028
+core_clk  fast    scan input     4      0.556  0.586  0.030
+core_clk  fast    scan output    4      0.568  0.577  0.010
+core_clk  fast    every port     519    0.549  0.592  0.044
 ========  ======  =============  =====  =====  =====  =====  =====
 
 These figures rest on the delivered SPEF. With its own extraction, the
-sign-off run of the build of commit 6810f14 gives the pipe a mean clock
-arrival of 1.389 ns at the slow corner.
+sign-off timing run of the build of commit b59843b gives the pipe the same
+mean clock arrival of 1.440 ns at the slow corner.
 
 3.3 Port Budgets
 ----------------
@@ -487,7 +487,7 @@ through a buffer tree in both levels.
 ---------------
 
 Every chain is clocked by one domain and no chain ends on the first stage of
-a synchronizer. The chains of the build of commit 6810f14 are listed below.
+a synchronizer. The chains of the build of commit b59843b are listed below.
 The top's flops are counted as scan stitching reports them, and the pipe's
 chains are added to them. At the top, chain 4k + i passes through chain i of
 ``u_pipek``.
@@ -497,14 +497,14 @@ Level        Chains    Clock       Flops                            Ports
 ===========  ========  ==========  ===============================  ==================================
 tmu_pipe     0 to 3    core_clk    594, 596, 596, 596               ``scan_in[3:0]`` west,
                                                                     ``scan_out[3:0]`` east
-pegasus_tmu  0 to 3    core_clk    1,114, 1,114, 1,115, 1,115       ``scan_in[19:0]`` south under the
+pegasus_tmu  0 to 3    core_clk    1,115, 1,115, 1,117, 1,116       ``scan_in[19:0]`` south under the
                                    (through ``u_pipe0``)            west spine, ``scan_out[19:0]``
                                                                     south under the east spine
-pegasus_tmu  4 to 7    core_clk    800, 802, 803, 802
+pegasus_tmu  4 to 7    core_clk    795, 797, 798, 797
                                    (through ``u_pipe1``)
-pegasus_tmu  8 to 11   core_clk    796, 797, 798, 798
+pegasus_tmu  8 to 11   core_clk    797, 799, 800, 799
                                    (through ``u_pipe2``)
-pegasus_tmu  12 to 15  core_clk    1,019, 1,022, 1,021, 1,022
+pegasus_tmu  12 to 15  core_clk    1,021, 1,024, 1,024, 1,024
                                    (through ``u_pipe3``)
 pegasus_tmu  16 to 18  core_clk    939 each, top flops only
 pegasus_tmu  19        fabric_clk  90, top flops only
@@ -512,7 +512,7 @@ pegasus_tmu  19        fabric_clk  90, top flops only
 
 The top's chains hold 17,845 flops in all, the 8,317 of the top and 2,382 in
 each pipe. Chains 4 to 11 hold no top flop ahead of their pipe. The longest
-chain has 1,115 flops, against a limit of 1,200, and a full load takes 1,115
+chain has 1,117 flops, against a limit of 1,200, and a full load takes 1,117
 cycles of 40 ns.
 
 5.3 Shift Simulation
@@ -527,7 +527,7 @@ falling edge before each rising edge. A chain passes when the zeros come out
 as zeros and the pattern comes out whole, which also gives its length, and
 the lengths must add up to the scan flops of the netlist.
 
-Both levels of the build of commit 6810f14 passed: the pipe's 4 chains of
+Both levels of the build of commit b59843b passed: the pipe's 4 chains of
 2,382 flops and the top's 20 chains of 17,845 flops, through the pipes'
 final netlists. The simulation covers shift only, and no capture or ATPG
 patterns are delivered.
@@ -551,27 +551,27 @@ fill cells, must come from the same list.
 The items below are open or rest on estimates. The project status
 (Pegasus-TMU, section 1) keeps the full list.
 
-- Both levels gave SIGNOFF PASS in the release run of the build of commit
-  6810f14.
+- Both levels gave SIGNOFF PASS in the sign-off run R17 of the build of
+  commit b59843b, with ``make signoff`` ending with exit 0.
 - The top's DRC runs the kit's whole deck with the pipe as a black box,
   once the pipe's own sign-off run has passed on the same GDS. Run without
-  that, the deck reads the kit's SRAM layout inside the pipe, whose own
-  Metal1 pin shapes lie off the 5 nm grid (667 of them).
+  that, the deck read the kit's SRAM layout inside the pipe in an earlier
+  build, whose own Metal1 pin shapes lie off the 5 nm grid (667 of them,
+  run R12).
 - Density was not checked at either level, and no metal fill is inserted
   (section 2.5).
 - The hand-off views of section 1, made from the final layouts of the build
-  of commit 6810f14, pass the view checks (``make check-views``) in every
-  mode and corner. The pipe's view reads at most 0.003 ns more slack than
-  its sign-off at any port group, and the top's views give the sign-off's
-  worst setup and hold slack to within 0.0002 ns. The top's own timing view
-  is held to no check, and its clock arcs are not aligned as the pipe's are.
-  The latency figures of section 3.2 were measured with the router's own
-  extraction. Flat timing of the top
-  with the four pipes' netlists and parasitics passes every mode and corner
-  (setup +0.001 ns, hold +0.043 ns).
+  of commit b59843b, pass the view checks (``make check-views``) in every
+  mode and corner against the sign-off timing runs of that build. The pipe's
+  view reads at most 0.003 ns more slack than its sign-off at any port group,
+  and the top's views give the sign-off's worst setup and hold slack to
+  within 0.0004 ns. The top's own timing view is held to no check, and its
+  clock arcs are not aligned as the pipe's are. Flat timing of the top with
+  the four pipes' netlists and parasitics passes every mode and corner
+  (setup +0.218 ns, hold +0.080 ns).
 - Equivalence is proved in the mode func only. The mode shift is covered by
   the scan shift simulation and by the benches' test-mode resets.
-- In the sign-off run of the build of commit 6810f14 the static IR drop is
-  0.06% (0.725 mV) in the pipe and 0.067% (0.809 mV) in the top, each with
+- In the sign-off run R17 the static IR drop is 0.056% (0.672 mV) in the
+  pipe and 0.070% (0.834 mV) in the top, each with
   the supply fed over its own pins. It leaves
   out the top's grid, the parent grid and the package, whose drops add to it.

@@ -25,6 +25,7 @@ R13  pegasus_tmu  6810f14  sign-off   +0.026    0          +0.108     -         
 R14  both         6810f14  sign-off   +0.026    0          +0.036     -              0       947,853 cells
 R15  both         762ce29  sign-off   +0.026    0          +0.036     -              0       947,853 cells
 R16  pegasus_tmu  b59843b  timing     +0.219    0          +0.107     -              -       43,945 cells
+R17  both         b59843b  sign-off   +0.219    0          +0.080     -              0       43,945 cells
 ===  ===========  =======  =========  ========  =========  =========  =============  ======  =============
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option and

@@ -3,30 +3,30 @@ pegasus_tmu,bench_bilinear_pixels_per_kcycle,2000
 pegasus_tmu,bench_filter_texels,2
 pegasus_tmu,bench_trilinear_pixels_per_kcycle,1000
 pegasus_tmu,bilinear_rate_per_filter_texel,1000
-pegasus_tmu,cell_area_um2,947853
+pegasus_tmu,cell_area_um2,865480
 pegasus_tmu,core_area_um2,6.9882e+06
 pegasus_tmu,die_area_um2,7.10378e+06
-pegasus_tmu,excepted_endpoints,2520
+pegasus_tmu,excepted_endpoints,2512
 pegasus_tmu,exceptions,20
-pegasus_tmu,hold_slack_ns,0.108485
+pegasus_tmu,hold_slack_ns,0.106845
 pegasus_tmu,max_delays_ns,57.299
 pegasus_tmu,period_ns,7.299
-pegasus_tmu,power_mw,103.105
-pegasus_tmu,setup_slack_ns,0.026136
-pegasus_tmu,synth_cells,36997
-pegasus_tmu,timed_endpoints,37815
+pegasus_tmu,power_mw,102.405
+pegasus_tmu,setup_slack_ns,0.218787
+pegasus_tmu,synth_cells,33934
+pegasus_tmu,timed_endpoints,37811
 pegasus_tmu,trilinear_rate_per_filter_texel,500
-pegasus_tmu,wire_length_um,3.96779e+06
+pegasus_tmu,wire_length_um,3.61802e+06
 tmu_pipe,bench_pipe_latency_cycles,22
-tmu_pipe,cell_area_um2,336297
+tmu_pipe,cell_area_um2,337217
 tmu_pipe,core_area_um2,871084
 tmu_pipe,die_area_um2,1.3115e+06
 tmu_pipe,excepted_endpoints,0
 tmu_pipe,exceptions,4
-tmu_pipe,hold_slack_ns,0.036017
+tmu_pipe,hold_slack_ns,0.07978
 tmu_pipe,period_ns,7.299
-tmu_pipe,power_mw,15.3883
-tmu_pipe,setup_slack_ns,0.910047
+tmu_pipe,power_mw,15.1743
+tmu_pipe,setup_slack_ns,0.573628
 tmu_pipe,synth_cells,18736
 tmu_pipe,timed_endpoints,10330
-tmu_pipe,wire_length_um,1.00635e+06
+tmu_pipe,wire_length_um,976698
