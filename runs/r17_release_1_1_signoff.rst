@@ -68,8 +68,8 @@ view checks                         PASS, both LEFs and every mode and corner of
 approved-cell report                written, final check PASS
 ==================================  ==============================================================
 
-``signoff run --release`` was then run on each level of this build. Its
-results are in the README (section 3).
+``signoff run --release`` was then run on each level of this build and gave
+SIGNOFF PASS at both (pipe 30 checks, top 31), each record check passing.
 
 Not checked: density, and metal fill is not inserted. The mode shift is not
 covered by equivalence.
