@@ -250,6 +250,15 @@ accepts beats up to RLAST in every case and writes no bank after the error.
 The beat that carries the error is not written. Only the first error of a
 load is reported. The load then ends with the window invalid.
 
+The first error of a load also loads ERROR_ADDRESS with bits 31:3 of the byte
+address of the beat that carries it. The beat at index i of a burst whose
+ARADDR is A has the byte address A + 8i, which is base + 8w for word w of the
+texture (section 4.1). For a beat with RRESP other than OKAY and for an early
+RLAST that is the beat itself, and for a missing RLAST it is the last beat of
+the burst. ERROR_ADDRESS is loaded in the same cycle as the ERROR bit of the
+error, so a read sees both or neither. A later error of the same load, up to
+its RLAST, changes neither. The next load that fails loads it again.
+
 ``axi_rready`` is high from the AR handshake until the RLAST handshake. An AR
 handshake in the same cycle as the previous burst's RLAST counts as one burst
 outstanding.
@@ -264,25 +273,30 @@ The registers are 32 bits wide and lie in the core domain. They are accessed
 by 32-bit aligned transfers at the offsets below (``ahb_haddr[7:0]``). Any
 other offset, size or alignment gets an ERROR response.
 
-======  ===========  ======  ===============================================
-Offset  Name         Access  Fields
-======  ===========  ======  ===============================================
-0x00    CONTROL      RW      [0] hold: the span port stops accepting beats
-0x04    STATUS       RO      [0] window_valid, [1] loading, [2] busy, [3] held
-0x08    ERROR        RW1C    [0] bus_error, [1] burst_error, [2] desc_rejected,
-                             [3] invalid_span, [4] bad_beat
-0x0C    TEX_BASE     RO      [31:3] base of the last accepted descriptor
-0x10    TEX_FORMAT   RO      [1:0] format, [4:2] log_width, [7:5] log_height,
-                             [10:8] levels, [11] clamp_u, [12] clamp_v
-0x14    PIXEL_COUNT  RW      pixels returned on the pixel port (mask bits of
-                             accepted beats), modulo 2^32
-0x18    SPAN_COUNT   RW      SPAN beats executed, modulo 2^32
-0x1C    LOAD_COUNT   RW      LOAD beats executed, rejected ones included
-======  ===========  ======  ===============================================
+======  =============  ======  ===============================================
+Offset  Name           Access  Fields
+======  =============  ======  ===============================================
+0x00    CONTROL        RW      [0] hold: the span port stops accepting beats
+0x04    STATUS         RO      [0] window_valid, [1] loading, [2] busy, [3] held
+0x08    ERROR          RW1C    [0] bus_error, [1] burst_error, [2] desc_rejected,
+                               [3] invalid_span, [4] bad_beat
+0x0C    TEX_BASE       RO      [31:3] base of the last accepted descriptor
+0x10    TEX_FORMAT     RO      [1:0] format, [4:2] log_width, [7:5] log_height,
+                               [10:8] levels, [11] clamp_u, [12] clamp_v
+0x14    PIXEL_COUNT    RW      pixels returned on the pixel port (mask bits of
+                               accepted beats), modulo 2^32
+0x18    SPAN_COUNT     RW      SPAN beats executed, modulo 2^32
+0x1C    LOAD_COUNT     RW      LOAD beats executed, rejected ones included
+0x20    ERROR_ADDRESS  RO      [31:3] byte address of the beat that carried the
+                               first error of the most recent load that failed
+                               (section 4.3), [2:0] read zero
+======  =============  ======  ===============================================
 
-Every register resets to zero, and unnamed bits read zero. Writes to RO
+Every register resets to zero with the core reset, and unnamed bits read
+zero. A write that clears ERROR leaves ERROR_ADDRESS unchanged. ERROR_ADDRESS
+is present from release 1.2 on; in earlier releases 0x20 is unmapped. Writes to RO
 registers are ignored with an OKAY response. Size and alignment errors are
-decided in the fabric domain and unmapped offsets (0x20 and above) in the
+decided in the fabric domain and unmapped offsets (0x24 and above) in the
 core domain. An ERROR response has no side effect, and a write returns zero
 on ``ahb_hrdata``. STATUS.busy is set while any pixel is in setup, the stepper, a
 pipe or the merge. STATUS.held is set while CONTROL.hold is 1 and the skid
@@ -303,6 +317,8 @@ counters       the written value is loaded, and that cycle's increment
                its acceptance, so the beat lost is the one accepted in
                the cycle before the write takes effect
 CONTROL.hold   a beat already in the skid buffer still executes
+ERROR_ADDRESS  a write is ignored with OKAY, and the hardware load takes
+               place as usual
 =============  ========================================================
 
 5.3 Bridge
@@ -340,7 +356,7 @@ fabric cycles after ``core_rst_n`` rises.
 ``fabric_rst_n`` is the AHB segment's HRESETn. While it is low,
 ``ahb_hreadyout`` is high, as AHB-Lite requires, and the slave takes no
 transfer whatever ``ahb_hsel`` and ``ahb_htrans`` show. The core domain keeps
-running and keeps its registers. Counting the first rising edge of
+running and keeps its registers, ERROR_ADDRESS among them. Counting the first rising edge of
 ``fabric_clk`` after ``fabric_rst_n`` rises as edge 1, ``ahb_hreadyout`` is
 low from the rise of ``fabric_rst_n`` until edge 3, or edge 4 when the
 release falls within the synchronizer's setup window, because the slave is
@@ -370,6 +386,11 @@ Requests                        Outcome
 ==============================  ================================================
 AHB write and hardware update   as section 5.2
 on one register
+AHB read of ERROR or            a read that the core samples in the cycle at
+ERROR_ADDRESS and a load        whose end the error loads them returns both
+error that loads them           old values, and a read sampled in any later
+                                cycle returns both new values
+Second error of one load        ERROR_ADDRESS keeps the first error's address
 LOAD behind SPANs               the LOAD waits until every pipe is empty, and
                                 the SPANs paint with the old texture
 SPAN behind a LOAD              the SPAN waits for the last bank write and

@@ -680,3 +680,79 @@ with asynchronous set (``sdfbbp``), ``mux4``, 16x buffers and inverters, and
 the bus-hold cell ``sighold``. Synthesis and every placement and repair step
 take the removed cells as dont-use, and each level's final netlist and GDS are
 checked against the list.
+
+11 Release 1.2 Change
+======================
+
+Release 1.2 adds the register ERROR_ADDRESS (interface document, sections
+4.3, 5.1 and 7) to the signed-off release 1.1. The change is made as an ECO
+on release 1.1's routed top, whose RTL, testbench, model and scripts stay as
+they are. The pipe does not change.
+
+11.1 Logic
+-----------
+
+The reader flags the first error of a load one cycle after the beat that
+carries it (``bus_error`` or ``burst_error``). In that cycle ``beat_index``
+has already counted the beat, and ``axi_araddr`` still holds the burst's
+address, because no further burst is issued after an error. The reader
+therefore gives the beat's address as the sum below, and no burst crosses a
+2 KiB page, so the sum needs only eight bits.
+
+=================  ===============================================
+Bits               Value
+=================  ===============================================
+31:11              ``axi_araddr[31:11]``
+10:3               ``axi_araddr[10:3] + beat_index[7:0] - 1``
+=================  ===============================================
+
+The register file holds ERROR_ADDRESS in 29 flops with the core reset, loaded
+when ``set_bus_error`` or ``set_burst_error`` is high, which is the cycle in
+which the ERROR bit is set. The read multiplexer selects it at word address 8
+(byte offset 0x20), and the response's error flag is set for word addresses 9
+and above. The write decode is unchanged, so a write to 0x20 reaches no
+register and is answered OKAY.
+
+11.2 ECO on the Routed Top
+---------------------------
+
+The patched RTL is synthesized with the top's own settings. For each new
+register and each register whose next state changes (``bridge_read_data``,
+``bridge_error`` and the new ``error_address``), the cone of logic ahead of
+its data input is copied from that netlist into release 1.1's routed top.
+Register names are equal in both. A cone is copied only down to the first
+net whose function, over the same registers and ports, an existing net of
+the routed top already carries. Such nets are found by simulating both
+netlists with 2,048 random patterns, and the sign-off equivalence check then
+proves the result against the new netlist. Gates of the old cones left
+without a load are removed.
+
+The new flops are scan flops (``sg13g2_sdfrbpq_1``) and are stitched as one
+group into the core chain whose link lies nearest to them, between two flops
+of that link, so the scan ports do not change. That chain must stay within
+1,200 flops. Each reset pin joins the nearest net of ``u_north_reset``'s
+tree that has a load to spare, or a new buffer on that tree.
+
+Every ``core_clk`` leaf of the top's tree near the registers already drives
+8 sinks, the library's fanout limit (in release 1.1, 758 of the 1,444 clock
+nets drive 8, and every ``core_clk`` leaf in the west spine north of
+y = 2,900 um does). The new flops therefore hang on new leaf buffers of the
+leaves' own size (``sg13g2_buf_4``), at most 8 flops each, each driven by a
+net one level above the leaves that has a load to spare, so that their
+insertion delay matches their neighbours'. The scan enable tree is full
+there too, and gets new leaf buffers in the same way.
+
+New cells are placed on free sites near the centre of their connections,
+with every existing cell locked. Their place is the north end of the west
+spine, between the AXI reader's ``axi_araddr`` flops (y = 3,340 to
+3,400 um) and the register file's read data flops (y = 2,506 to 3,353 um).
+That part of the spine (x < 262 um, y > 2,900 um) holds 70,166 um2 of
+cells in 135,485 um2, so about 58,000 um2 of filler is free for the ECO.
+Routing is incremental: only nets whose pins change lose their wires, and
+only they are routed again. Antenna repair, fill, extraction, the GDS and
+the hand-off views follow.
+
+The ECO adds at most 440 cells (1% of release 1.1's 43,945 placed cells)
+and moves none. A sizing trial gave 29 flops and 116 gates from the copied
+cones, to which the clock and scan enable buffers and any repair buffers
+are added.
