@@ -44,6 +44,34 @@ bench-tmu_pipe bench-pegasus_tmu: bench-%:
 	signoff run signoff/$*.toml --only $(BENCH_CHECKS) -j 4 --out $(BUILD)/signoff/bench/$*
 
 # ----------------------------------------------------------------------------
+# Release 1.2 sources
+# ----------------------------------------------------------------------------
+
+# Release 1.2 is an ECO on release 1.1, whose RTL, testbench and model stay
+# as committed. The patches in eco/ apply to a copy of them, which the ECO's
+# synthesis and sign-off configuration read.
+ECO_DIR     := $(BUILD)/eco
+ECO_SRC     := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SOURCES := $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.f model/*.sv))
+
+.PHONY: eco-sources
+eco-sources: $(ECO_SRC)/patched.stamp
+
+$(ECO_DIR)/sources.stamp: FORCE
+	@$(STAMP) $@ $(ECO_SOURCES) $(ECO_PATCHES)
+
+$(ECO_SRC)/patched.stamp: $(ECO_DIR)/sources.stamp
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	    patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch --reject-file=- < $$patch \
+	        || { echo "eco-sources: $$patch does not apply"; exit 1; }; \
+	done
+	touch $@
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
