@@ -227,8 +227,8 @@ A texture is stored in memory as a sequence of 64-bit words, each one quad
 in the order of the specification's section 5.4. Level 0 comes first, then
 level 1 and so on.
 Within a level the quads are in rows, qx fastest, QW_l x QH_l quads per
-level. Word w lies at byte address base + 8w. Software that keeps textures in
-texel rows must convert them to this order before a LOAD.
+level. Word w lies at byte address base + 8w, modulo 2^32. Software that
+keeps textures in texel rows must convert them to this order before a LOAD.
 
 4.2 Bursts
 ----------
@@ -245,7 +245,8 @@ section 5.4.
 
 A beat with RRESP other than OKAY sets ERROR.bus_error. RLAST on a beat
 before the last of its burst, or no RLAST on the last, sets
-ERROR.burst_error. After either error no further burst is issued. The reader
+ERROR.burst_error. A beat that carries both kinds sets ERROR.bus_error
+alone. After either error no further burst is issued. The reader
 accepts beats up to RLAST in every case and writes no bank after the error.
 The beat that carries the error is not written. Only the first error of a
 load is reported. The load then ends with the window invalid.
@@ -253,11 +254,13 @@ load is reported. The load then ends with the window invalid.
 The first error of a load also loads ERROR_ADDRESS with bits 31:3 of the byte
 address of the beat that carries it. The beat at index i of a burst whose
 ARADDR is A has the byte address A + 8i, which is base + 8w for word w of the
-texture (section 4.1). For a beat with RRESP other than OKAY and for an early
-RLAST that is the beat itself, and for a missing RLAST it is the last beat of
-the burst. ERROR_ADDRESS is loaded in the same cycle as the ERROR bit of the
-error, so a read sees both or neither. A later error of the same load, up to
-its RLAST, changes neither. The next load that fails loads it again.
+texture (section 4.1), modulo 2^32. For a beat with RRESP other than OKAY and
+for an early RLAST that is the beat itself, and for a missing RLAST it is the
+last beat of the burst. ERROR_ADDRESS is loaded at the same clock edge as the
+ERROR bit of the error. A later error of the same load, up to its RLAST,
+changes neither. The next load that ends with a bus or burst error loads it
+again. A rejected descriptor sets ERROR.desc_rejected and leaves
+ERROR_ADDRESS as it was.
 
 ``axi_rready`` is high from the AR handshake until the RLAST handshake. An AR
 handshake in the same cycle as the previous burst's RLAST counts as one burst
@@ -288,8 +291,9 @@ Offset  Name           Access  Fields
 0x18    SPAN_COUNT     RW      SPAN beats executed, modulo 2^32
 0x1C    LOAD_COUNT     RW      LOAD beats executed, rejected ones included
 0x20    ERROR_ADDRESS  RO      [31:3] byte address of the beat that carried the
-                               first error of the most recent load that failed
-                               (section 4.3), [2:0] read zero
+                               first error of the most recent load that ended
+                               with a bus or burst error (section 4.3), [2:0]
+                               read zero
 ======  =============  ======  ===============================================
 
 Every register resets to zero with the core reset, and unnamed bits read
@@ -386,10 +390,13 @@ Requests                        Outcome
 ==============================  ================================================
 AHB write and hardware update   as section 5.2
 on one register
-AHB read of ERROR or            a read that the core samples in the cycle at
-ERROR_ADDRESS and a load        whose end the error loads them returns both
-error that loads them           old values, and a read sampled in any later
-                                cycle returns both new values
+AHB read of ERROR or            a read of either register that the core
+ERROR_ADDRESS and a load        samples in the cycle at whose end the error
+error that loads them           loads them returns its value from before the
+                                error, and a read sampled in a later cycle
+                                returns the value that the error loaded, until
+                                a write clears ERROR or another load error
+                                loads them
 Second error of one load        ERROR_ADDRESS keeps the first error's address
 LOAD behind SPANs               the LOAD waits until every pipe is empty, and
                                 the SPANs paint with the old texture

@@ -542,9 +542,9 @@ clock gate is open through its test enable, and every asynchronous reset pin
 is driven from its reset port through the bypass mux in ``tmu_reset_sync`` and
 in every ``tmu_reset_stage``.
 
-Scan is full scan with ``sg13g2_sdfrbp`` flops in chains of at most 1,200
-flops, each within one clock domain. A pipe has four chains, entering on its
-west edge and leaving on its east edge. The top has twenty chains: chains 0
+Scan is full scan with ``sg13g2_sdfrbp`` and ``sg13g2_sdfrbpq`` flops in
+chains of at most 1,200 flops, each within one clock domain. A pipe has four
+chains, entering on its west edge and leaving on its east edge. The top has twenty chains: chains 0
 to 15 pass through the four pipes, chains 16 to 18 hold core flops only and
 chain 19 holds the fabric domain. No chain ends on the first stage of a
 synchronizer.
@@ -692,12 +692,18 @@ they are. The pipe does not change.
 11.1 Logic
 -----------
 
-The reader flags the first error of a load one cycle after the beat that
-carries it (``bus_error`` or ``burst_error``). In that cycle ``beat_index``
-has already counted the beat, and ``axi_araddr`` still holds the burst's
-address, because no further burst is issued after an error. The reader
-therefore gives the beat's address as the sum below, and no burst crosses a
-2 KiB page, so the sum needs only eight bits.
+The reader captures each beat in a register and checks it in the next
+cycle. Its error flags ``bus_error`` and ``burst_error`` are registers
+loaded from that check, so each is high for exactly the one cycle after the
+check of the beat that carries the first error of a load (the flag cycle),
+and never for a later beat of that load. In the flag cycle ``beat_index``
+has counted the beat and no other, because it counts one a check and is
+cleared only when a burst is issued. ``axi_araddr`` still holds the burst's
+address, because it changes only when a burst is issued, and the reader
+issues the next burst only after it has checked the previous burst's RLAST
+beat without an error. So no AR handshake can meet the beat that carries an
+error, and the reader gives the beat's address as the sum below. No burst
+crosses a 2 KiB page, so the sum needs only eight bits.
 
 =================  ===============================================
 Bits               Value
@@ -707,8 +713,8 @@ Bits               Value
 =================  ===============================================
 
 The register file holds ERROR_ADDRESS in 29 flops with the core reset, loaded
-when ``set_bus_error`` or ``set_burst_error`` is high, which is the cycle in
-which the ERROR bit is set. The read multiplexer selects it at word address 8
+when ``set_bus_error`` or ``set_burst_error`` is high, which is the flag
+cycle, at whose end the ERROR bit is set too. The read multiplexer selects it at word address 8
 (byte offset 0x20), and the response's error flag is set for word addresses 9
 and above. The write decode is unchanged, so a write to 0x20 reaches no
 register and is answered OKAY.
@@ -728,9 +734,9 @@ proves the result against the new netlist. Gates of the old cones left
 without a load are removed.
 
 The new flops are scan flops (``sg13g2_sdfrbpq_1``) and are stitched as one
-group into the core chain whose link lies nearest to them, between two flops
-of that link, so the scan ports do not change. That chain must stay within
-1,200 flops. Each reset pin joins the nearest net of ``u_north_reset``'s
+group into the chain link between two top flops of ``core_clk`` that lies
+nearest to them, so the scan ports do not change. That chain must stay within
+1,200 flops. The run record of the ECO names the chain and gives its length. Each reset pin joins the nearest net of ``u_north_reset``'s
 tree that has a load to spare, or a new buffer on that tree.
 
 Every ``core_clk`` leaf of the top's tree near the registers already drives
@@ -739,15 +745,22 @@ nets drive 8, and every ``core_clk`` leaf in the west spine north of
 y = 2,900 um does). The new flops therefore hang on new leaf buffers of the
 leaves' own size (``sg13g2_buf_4``), at most 8 flops each, each driven by a
 net one level above the leaves that has a load to spare, so that their
-insertion delay matches their neighbours'. The scan enable tree is full
-there too, and gets new leaf buffers in the same way.
+insertion delay matches their neighbours'. Ten such nets lie in the west
+spine north of y = 2,900 um, with 6 or 7 loads each. A net that gains a
+buffer is routed again, which moves the clock arrival at the leaves that
+it already drives, so the ECO's sign-off times every path through them, and
+the [frozen] table of the ECO's sign-off names the new buffers. The scan
+enable tree is full there too, and gets new leaf buffers in the same way.
 
 New cells are placed on free sites near the centre of their connections,
 with every existing cell locked. Their place is the north end of the west
 spine, between the AXI reader's ``axi_araddr`` flops (y = 3,340 to
 3,400 um) and the register file's read data flops (y = 2,506 to 3,353 um).
-That part of the spine (x < 262 um, y > 2,900 um) holds 70,166 um2 of
-cells in 135,485 um2, so about 58,000 um2 of filler is free for the ECO.
+The rectangle x < 262 um, y > 2,900 um up to the die's north edge
+(135,485 um2 with the core margin) holds 70,166 um2 of cells and 58,371 um2
+of filler cells, which the ECO removes before it places and puts back
+after. The read data flops reach down to y = 2,506 um, so some copied read
+multiplexer gates stand south of that rectangle, in the same spine.
 Routing is incremental: only nets whose pins change lose their wires, and
 only they are routed again. Antenna repair, fill, extraction, the GDS and
 the hand-off views follow.
