@@ -30,8 +30,27 @@ gds   = "build/eco/layout/pegasus_tmu.gds"
 [frozen]
 start  = "build/pegasus_tmu/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_regs.error_address*"]
-reason = "the ECO's new flops join the clock tree as new sinks"
+reason = "the ECO adds the flops of ERROR_ADDRESS with their clock leaf buffers, and removes the gates that its new cones left without a load"
+# Exceptions written by scripts/eco_except.py
+except = [
+    # New flops of ERROR_ADDRESS, which join the clock tree as new sinks
+    "u_regs.error_address*",
+    # Their leaf buffers, since every leaf nearby drives 8 sinks
+    "eco_clkbuf_leaf_*",
+    # Gates of the old response cones that the new cones left without a load
+    "_29492_", "_29493_", "_29533_", "_29534_", "_29539_", "_29540_",
+    "_29546_", "_29547_", "_29552_", "_29553_", "_29566_", "_29567_",
+    "_29584_", "_29585_", "_29590_", "_29591_", "_29597_", "_29598_",
+    "_29605_", "_29606_", "_29614_", "_29615_", "_29923_", "_29925_",
+    "_29933_", "_29934_", "_29937_", "_29938_", "_29943_", "_29945_",
+    "_29948_", "_29949_", "_29952_", "_29953_", "_29956_", "_29957_",
+    "_29960_", "_29961_", "_29964_", "_29965_", "_29969_", "_29971_",
+    "_29974_", "_29975_", "_29978_", "_29979_", "_29982_", "_29983_",
+    "_29986_", "_29987_", "_29990_", "_29991_", "_29994_", "_29995_",
+    "_29998_", "_29999_", "_30002_", "_30003_", "_30006_", "_30007_",
+    "_51091_", "_51092_", "rebuffer14488", "rebuffer14489", "rebuffer6867", "rebuffer6868",
+]
+# End of the exceptions
 
 [[mode]]
 name = "func"
@@ -65,6 +84,39 @@ hold   = { scan_en = 0, test_mode = 0, "u_pipe*/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after global placement, through the pipes' own chains, whose scan inputs the pipes read only with scan_en high"
+
+# ----------------------------------------------------------------------------
+# Targets of the ECO
+# ----------------------------------------------------------------------------
+
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min    = 0.15                      # release 1.1's setup margin at sign-off
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.0                       # hold met in every mode and corner
+
+[[goal]]
+figure = "placed_cells"
+max    = 45000
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_added"
+max    = 440                       # 1% of release 1.1's 43,945 placed cells
+
+[[goal]]
+figure = "cells_removed"
+
+[[goal]]
+figure = "cells_resized"
+
+[[goal]]
+figure = "nets_rerouted"
 
 # Activity for power comes from the bench's sustained workload.
 [power]
