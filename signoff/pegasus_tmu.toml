@@ -56,6 +56,18 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after global placement, through the pipes' own chains, whose scan inputs the pipes read only with scan_en high"
 
+# ----------------------------------------------------------------------------
+# Targets of the release that the sign-off measures
+# ----------------------------------------------------------------------------
+
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min    = 0.15                      # the top's setup margin at sign-off
+
+[[goal]]
+figure = "placed_cells"
+max    = 45000                     # the top's placed cells with the added cells held down
+
 # Activity for power comes from the bench's sustained workload.
 [power]
 workload = "test=workload"
