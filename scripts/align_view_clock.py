@@ -5,13 +5,15 @@
 # ============================================================================
 #
 # Usage: $PYTHON_EXE scripts/align_view_clock.py --flat FLAT.tsv --view VIEW.tsv
-#            --clock core_clk LIBERTY
+#            --clock core_clk [--spread NS] LIBERTY
 #
 # FLAT.tsv and VIEW.tsv hold the setup slack of every output, flat and
-# through the view, from scripts/view_clock_offset.tcl. Their mean
-# difference is how late the view's clock runs. Every arc of the clock in
-# LIBERTY is moved by it, in place: clock-to-output and clock tree delays
-# earlier, setup constraints larger and hold constraints smaller.
+# through the view, with the clock of its worst path, from
+# scripts/view_clock_offset.tcl. The mean difference over the outputs of
+# the clock is how late the view's clock runs. Every arc of the clock in
+# LIBERTY is moved by it, in place: clock-to-output and the clock pin's
+# own tree delays earlier, setup constraints larger and hold constraints
+# smaller. A level with two clocks is aligned by one call for each.
 
 import argparse
 import re
@@ -19,10 +21,13 @@ import statistics
 import sys
 
 # The outputs must agree on the offset to within this, in ns, or the
-# difference is not the clock's.
+# difference is not the clock's. The top's core clock outputs spread over
+# 7 ps at the slow corner, with its scan outputs at both ends, so the top's
+# rule passes a wider spread.
 SPREAD_NS = 0.002
 
 TIMING = re.compile(r"^\s*timing\s*\(\s*\)\s*\{")
+PIN = re.compile(r'^\s*pin\s*\(\s*"?([^")]+)"?\s*\)')
 RELATED = re.compile(r'^\s*related_pin\s*:\s*"?([^";]+)"?\s*;')
 TIMING_TYPE = re.compile(r"^\s*timing_type\s*:\s*(\w+)")
 TABLE = re.compile(r"^\s*(cell_rise|cell_fall|rise_constraint|fall_constraint)\s*\(")
@@ -41,12 +46,14 @@ SIGNS = {
 }
 
 
-def slacks(path):
+def slacks(path, clock):
     table = {}
     with open(path) as source:
         for line in source:
-            name, value = line.split("\t")
-            table[name] = float(value)
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) > 2 and fields[2] != clock:
+                continue
+            table[fields[0]] = float(fields[1])
     return table
 
 
@@ -55,18 +62,19 @@ def main():
     parser.add_argument("--flat", required=True)
     parser.add_argument("--view", required=True)
     parser.add_argument("--clock", required=True)
+    parser.add_argument("--spread", type=float, default=SPREAD_NS)
     parser.add_argument("liberty")
     args = parser.parse_args()
 
-    flat = slacks(args.flat)
-    view = slacks(args.view)
+    flat = slacks(args.flat, args.clock)
+    view = slacks(args.view, args.clock)
     common = sorted(set(flat) & set(view))
     if len(common) < len(flat) or not common:
-        sys.exit(f"align_view_clock: {len(flat)} outputs timed flat, {len(common)} of them through the view")
+        sys.exit(f"align_view_clock: {len(flat)} outputs of {args.clock} timed flat, {len(common)} of them through the view")
     offsets = [flat[name] - view[name] for name in common]
-    if max(offsets) - min(offsets) > SPREAD_NS:
-        sys.exit(f"align_view_clock: offsets from {min(offsets):+.4f} to {max(offsets):+.4f} ns over "
-                 f"{len(common)} outputs, more than {SPREAD_NS} ns apart")
+    if max(offsets) - min(offsets) > args.spread:
+        sys.exit(f"align_view_clock: {args.clock} offsets from {min(offsets):+.4f} to {max(offsets):+.4f} ns over "
+                 f"{len(common)} outputs, more than {args.spread} ns apart")
     offset = statistics.mean(offsets)
 
     with open(args.liberty) as source:
@@ -76,6 +84,7 @@ def main():
     depth = 0
     timing_depth = None
     timing_lines = []
+    pin = None
 
     def move(block):
         related = timing_type = None
@@ -87,7 +96,8 @@ def main():
             if found:
                 timing_type = found.group(1)
         clock_tree = timing_type in ("max_clock_tree_path", "min_clock_tree_path")
-        if timing_type not in SIGNS or (related != args.clock and not clock_tree):
+        owner = pin if clock_tree else related
+        if timing_type not in SIGNS or owner != args.clock:
             return block
         shift = SIGNS[timing_type] * offset
         result = []
@@ -108,6 +118,9 @@ def main():
 
     output = []
     for line in lines:
+        found = PIN.match(line)
+        if found and timing_depth is None:
+            pin = found.group(1).strip()
         if timing_depth is None and TIMING.match(line):
             timing_depth = depth
             timing_lines = []
@@ -125,7 +138,7 @@ def main():
     with open(args.liberty, "w") as target:
         target.writelines(output)
     counts = ", ".join(f"{count} {name}" for name, count in sorted(moved.items()))
-    print(f"align_view_clock: {args.liberty}: clock {offset:+.4f} ns late over {len(common)} outputs "
+    print(f"align_view_clock: {args.liberty}: {args.clock} {offset:+.4f} ns late over {len(common)} outputs "
           f"(from {min(offsets):+.4f} to {max(offsets):+.4f}); moved {counts}")
 
 

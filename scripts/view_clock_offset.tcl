@@ -1,11 +1,12 @@
 # ============================================================================
 # view_clock_offset.tcl
-# Output slacks of the pipe, flat or through its view
+# Output slacks of a level, flat or through its view
 # ============================================================================
 #
-# Usage: ROLE=flat NETLIST=final.v SPEF=tmu_pipe_CORNER.spef
-#        ROLE=view VIEW_LIB=tmu_pipe_CORNER.lib WORK=DIR
-#        and CORNER=slow SDC=tmu_pipe_func_CORNER.sdc OUT=FILE
+# Usage: ROLE=flat NETLIST=final.v SPEF=LEVEL_CORNER.spef
+#        ROLE=view VIEW_LIB=LEVEL_CORNER.lib WORK=DIR
+#        and CORNER=slow SDC=LEVEL_func_CORNER.sdc OUT=FILE
+#        [TOP=pegasus_tmu MACRO_LIBS=VIEW_CORNER.lib]
 #        sta -no_init -exit scripts/view_clock_offset.tcl
 
 proc fail {message} {
@@ -20,6 +21,7 @@ foreach name {ROLE CORNER SDC OUT} {
 }
 set role   $::env(ROLE)
 set corner $::env(CORNER)
+set level  [expr {[info exists ::env(TOP)] && $::env(TOP) ne "" ? $::env(TOP) : "tmu_pipe"}]
 
 source flow/common/corners.tcl
 read_liberty [cell_library $corner]
@@ -30,14 +32,17 @@ read_liberty [cell_library $corner]
 
 if {$role eq "flat"} {
     read_liberty [bank_library RM_IHPSG13_1P_256x64_c2_bm_bist $corner]
+    foreach library [expr {[info exists ::env(MACRO_LIBS)] ? $::env(MACRO_LIBS) : ""}] {
+        read_liberty [string map [list CORNER $corner] $library]
+    }
     read_verilog $::env(NETLIST)
-    link_design tmu_pipe
+    link_design $level
     read_spef $::env(SPEF)
 } elseif {$role eq "view"} {
     read_liberty $::env(VIEW_LIB)
-    set cell [lindex [get_lib_cells -quiet */tmu_pipe] 0]
+    set cell [lindex [get_lib_cells -quiet */$level] 0]
     if {$cell eq ""} {
-        fail "$::env(VIEW_LIB) holds no cell tmu_pipe"
+        fail "$::env(VIEW_LIB) holds no cell $level"
     }
 
     # The view alone in a wrapper whose ports carry its pins' names.
@@ -58,15 +63,15 @@ if {$role eq "flat"} {
         lappend names $base
     }
     file mkdir $::env(WORK)
-    set wrapper [file join $::env(WORK) tmu_pipe_offset.v]
+    set wrapper [file join $::env(WORK) ${level}_offset.v]
     set channel [open $wrapper w]
-    puts $channel "module tmu_pipe_offset ([join $names {, }]);"
+    puts $channel "module ${level}_offset ([join $names {, }]);"
     puts $channel [join $declarations \n]
-    puts $channel "    tmu_pipe u_pipe ([join [lmap name $names { format .%s(%s) $name $name }] {, }]);"
+    puts $channel "    $level u_view ([join [lmap name $names { format .%s(%s) $name $name }] {, }]);"
     puts $channel "endmodule"
     close $channel
     read_verilog $wrapper
-    link_design tmu_pipe_offset
+    link_design ${level}_offset
 } else {
     fail "ROLE is flat or view, not $role"
 }
@@ -78,12 +83,15 @@ set_propagated_clock [all_clocks]
 # Output slacks
 # ----------------------------------------------------------------------------
 
+# Each output with the clock of its worst path, so that a level with two
+# clocks is aligned one clock at a time.
 set channel [open $::env(OUT) w]
-foreach port [get_ports -quiet {out_* scan_out*}] {
+foreach port [all_outputs] {
     set slack [get_property $port slack_max]
-    if {[string is double -strict $slack] && abs($slack) < 1e6} {
-        puts $channel "[get_full_name $port]\t$slack"
-    }
+    if {![string is double -strict $slack] || abs($slack) >= 1e6} continue
+    set clock [[lindex [find_timing_paths -to $port -path_delay max] 0] target_clk]
+    if {$clock eq "NULL" || $clock eq ""} continue
+    puts $channel "[get_full_name $port]\t$slack\t[get_name $clock]"
 }
 close $channel
 puts "view_clock_offset: $role: $::env(OUT)"
