@@ -9,7 +9,6 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include tools/pegasus_tmu.mk
-include tools/checks.mk
 
 LEVELS := tmu_pipe pegasus_tmu
 
@@ -26,7 +25,7 @@ $(TOP_DIR)/%.def: $(TOP_DIR)/%.odb ;
 # views through its own, and the layout picture.
 .PHONY: all
 all: cells final-tmu_pipe handoff-tmu_pipe scan-shift-tmu_pipe final-pegasus_tmu handoff-pegasus_tmu \
-     picture-final-pegasus_tmu
+     picture-final-pegasus_tmu eco-pegasus_tmu handoff-eco picture-eco
 
 # ----------------------------------------------------------------------------
 # Tests
@@ -36,12 +35,16 @@ all: cells final-tmu_pipe handoff-tmu_pipe scan-shift-tmu_pipe final-pegasus_tmu
 # levels, in the sign-off command's own simulator set-up.
 BENCH_CHECKS := lock,design,bench,mutants,coverage
 
-.PHONY: test bench bench-tmu_pipe bench-pegasus_tmu
+.PHONY: test bench bench-tmu_pipe bench-pegasus_tmu bench-pegasus_tmu_eco
 test: bench
-bench: bench-tmu_pipe bench-pegasus_tmu
+bench: bench-tmu_pipe bench-pegasus_tmu bench-pegasus_tmu_eco
 
 bench-tmu_pipe bench-pegasus_tmu: bench-%:
 	signoff run signoff/$*.toml --only $(BENCH_CHECKS) -j 4 --out $(BUILD)/signoff/bench/$*
+
+# Release 1.2's bench on its patched RTL, testbench and model
+bench-pegasus_tmu_eco: eco-sources
+	signoff run signoff/pegasus_tmu_eco.toml --only $(BENCH_CHECKS) -j 4 --out $(BUILD)/signoff/bench/pegasus_tmu_eco
 
 # ----------------------------------------------------------------------------
 # Release 1.2 sources
@@ -71,6 +74,9 @@ $(ECO_SRC)/patched.stamp: $(ECO_DIR)/sources.stamp
 	done
 	touch $@
 
+include tools/eco.mk
+include tools/checks.mk
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
@@ -98,10 +104,10 @@ CELL_REPORT_BAD := $(BUILD)/cells/approved_cells_bad.rst
 REPORT_CELLS     = $(PYTHON_EXE) scripts/cell_report.py --cells $(CELLS_DIR)
 
 .PHONY: cell-report check-cell-report check-cell-report-bad
-cell-report: $(DONT_USE) $(PIPE_DIR)/final.v $(PIPE_GDS) $(TOP_DIR)/final.v $(TOP_GDS)
+cell-report: $(DONT_USE) $(PIPE_DIR)/final.v $(PIPE_GDS) $(SHIP_TOP_DIR)/final.v $(SHIP_TOP_GDS)
 	$(REPORT_CELLS) --macro $(BANK_CELL) --macro tmu_pipe --build $$(git log -1 --format=%h) \
 	    --final tmu_pipe $(PIPE_DIR)/final.v $(PIPE_GDS) \
-	    --final pegasus_tmu $(TOP_DIR)/final.v $(TOP_GDS) --out $(CELL_REPORT)
+	    --final pegasus_tmu $(SHIP_TOP_DIR)/final.v $(SHIP_TOP_GDS) --out $(CELL_REPORT)
 
 check-cell-report: $(DONT_USE)
 	$(REPORT_CELLS) --check $(CELL_REPORT)
@@ -153,18 +159,18 @@ prove-fadd-bad:
 	@echo "prove-fadd-bad: the broken near path failed, as it must"
 
 .PHONY: check-spine-nets check-spine-nets-bad
-check-spine-nets: $(TOP_DIR)/final.odb
-	$(call SPINE_NETS,$(TOP_DIR)/final.def,$(TOP_DIR)/final_slow.spef) > $(TOP_DIR)/logs/check_spine_nets.log 2>&1 \
-	    || { grep -E 'PASS|FAIL|rror' $(TOP_DIR)/logs/check_spine_nets.log; exit 1; }
-	grep -E '^(PASS|FAIL)' $(TOP_DIR)/logs/check_spine_nets.log
-	grep -q '^check_spine_nets: PASS' $(TOP_DIR)/logs/check_spine_nets.log
+check-spine-nets: $(SHIP_TOP_DIR)/final.odb
+	$(call SPINE_NETS,$(SHIP_TOP_DIR)/final.def,$(SHIP_TOP_DIR)/final_slow.spef) > $(SHIP_TOP_DIR)/logs/check_spine_nets.log 2>&1 \
+	    || { grep -E 'PASS|FAIL|rror' $(SHIP_TOP_DIR)/logs/check_spine_nets.log; exit 1; }
+	grep -E '^(PASS|FAIL)' $(SHIP_TOP_DIR)/logs/check_spine_nets.log
+	grep -q '^check_spine_nets: PASS' $(SHIP_TOP_DIR)/logs/check_spine_nets.log
 
-check-spine-nets-bad: $(TOP_DIR)/final.odb
-	$(PYTHON_EXE) tests/cases/bypass_channel_repeater.py $(TOP_DIR)/final.def $(TOP_DIR)/bypassed.def
-	@if $(call SPINE_NETS,$(TOP_DIR)/bypassed.def,$(TOP_DIR)/final_slow.spef) \
-	        > $(TOP_DIR)/logs/check_spine_nets_bad.log 2>&1; then \
+check-spine-nets-bad: $(SHIP_TOP_DIR)/final.odb
+	$(PYTHON_EXE) tests/cases/bypass_channel_repeater.py $(SHIP_TOP_DIR)/final.def $(SHIP_TOP_DIR)/bypassed.def
+	@if $(call SPINE_NETS,$(SHIP_TOP_DIR)/bypassed.def,$(SHIP_TOP_DIR)/final_slow.spef) \
+	        > $(SHIP_TOP_DIR)/logs/check_spine_nets_bad.log 2>&1; then \
 	    echo "check-spine-nets-bad: a bypassed repeater passed"; exit 1; fi
-	grep -q '^FAIL crossing' $(TOP_DIR)/logs/check_spine_nets_bad.log
+	grep -q '^FAIL crossing' $(SHIP_TOP_DIR)/logs/check_spine_nets_bad.log
 	@echo "check-spine-nets-bad: the bypassed repeater failed, as it must"
 
 # ----------------------------------------------------------------------------
@@ -175,7 +181,7 @@ check-spine-nets-bad: $(TOP_DIR)/final.odb
 # cell Liberty is the layout platform's, which the sign-off command reads.
 VIEWS_CHECK_DIR  ?= $(BUILD)/check_views
 SIGNOFF_PIPE_RUN ?= $(BUILD)/signoff/tmu_pipe
-SIGNOFF_TOP_RUN  ?= $(BUILD)/signoff/pegasus_tmu
+SIGNOFF_TOP_RUN  ?= $(BUILD)/signoff/$(SHIP_TOP_CONFIG)
 PIPE_OUTLINE     := 1598.88 820.26
 TOP_OUTLINE      := 2078.88 3417.12
 VIEW_CELL_LIB    := $(PLATFORM_DIR)/lib/sg13g2_stdcell_CORNER.lib
@@ -190,26 +196,34 @@ VIEW_PIPE_LEF    := $(VIEW_LEF) --macro tmu_pipe --size $(PIPE_OUTLINE) --sectio
 view_pipe_timing = VIEW_LIB=$(1)/tmu_pipe_$${corner%%_*}.lib CELL_LIB=$(subst CORNER,$(4),$(VIEW_CELL_LIB)) \
     VIEW_SDC=$(5)/tmu_pipe_$(3)_$${corner%%_*}.sdc SIGNOFF_DIR=$(SIGNOFF_PIPE_RUN) MODE=$(3) CORNER=$(4) \
     WORK=$(VIEWS_CHECK_DIR)/wrapper sta -no_init -exit scripts/check_views_pipe_timing.tcl > $(2) 2>&1
-view_top_timing = TOP_NETLIST=$(TOP_HANDOFF_DIR)/pegasus_tmu.v TOP_SPEF=$(TOP_HANDOFF_DIR)/pegasus_tmu_$${corner%%_*}.spef \
+view_top_timing = TOP_NETLIST=$(SHIP_TOP_VIEWS)/pegasus_tmu.v TOP_SPEF=$(SHIP_TOP_VIEWS)/pegasus_tmu_$${corner%%_*}.spef \
     PIPE_LIB=$(1)/tmu_pipe_$${corner%%_*}.lib CELL_LIB=$(subst CORNER,$(4),$(VIEW_CELL_LIB)) \
     TOP_SDC=$(5)/pegasus_tmu_$(3)_$${corner%%_*}.sdc SIGNOFF_DIR=$(SIGNOFF_TOP_RUN) MODE=$(3) CORNER=$(4) \
     sta -no_init -threads 4 -exit scripts/check_views_top_timing.tcl > $(2) 2>&1
 
+# The top's own timing view, as the pipe's: $(1) view folder, $(2) log,
+# $(3) mode, $(4) corner, $(5) folder of the hand-off SDC
+view_top_liberty = VIEW_LIB=$(1)/pegasus_tmu_$${corner%%_*}.lib CELL_LIB=$(subst CORNER,$(4),$(VIEW_CELL_LIB)) \
+    VIEW_SDC=$(5)/pegasus_tmu_$(3)_$${corner%%_*}.sdc SIGNOFF_DIR=$(SIGNOFF_TOP_RUN) MODE=$(3) CORNER=$(4) \
+    WORK=$(VIEWS_CHECK_DIR)/wrapper sta -no_init -exit scripts/check_views_top_liberty.tcl > $(2) 2>&1
+
 .PHONY: check-views check-views-bad
-check-views: $(PIPE_HANDOFF) $(TOP_HANDOFF_DIR)/handoff.stamp
+check-views: $(PIPE_HANDOFF) $(SHIP_TOP_HANDOFF)
 	mkdir -p $(VIEWS_CHECK_DIR)
 	@status=0; \
 	$(VIEW_PIPE_LEF) --lef $(PIPE_LEF) > $(VIEWS_CHECK_DIR)/lef_tmu_pipe.log 2>&1 || status=1; \
 	$(VIEW_LEF) --macro pegasus_tmu --size $(TOP_OUTLINE) --section "1.1 Top" \
-	    --lef $(TOP_HANDOFF_DIR)/pegasus_tmu.lef > $(VIEWS_CHECK_DIR)/lef_pegasus_tmu.log 2>&1 || status=1; \
+	    --lef $(SHIP_TOP_VIEWS)/pegasus_tmu.lef > $(VIEWS_CHECK_DIR)/lef_pegasus_tmu.log 2>&1 || status=1; \
 	for mode in func shift; do for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
 	    if [ $$corner != typ_1p20V_25C ]; then \
 	        $(call view_pipe_timing,$(PIPE_VIEWS),$(VIEWS_CHECK_DIR)/pipe_$${mode}_$$corner.log,$${mode},$$corner,$(PIPE_VIEWS)) \
 	            || status=1; fi; \
-	    $(call view_top_timing,$(PIPE_VIEWS),$(VIEWS_CHECK_DIR)/top_$${mode}_$$corner.log,$${mode},$$corner,$(TOP_HANDOFF_DIR)) \
+	    $(call view_top_timing,$(PIPE_VIEWS),$(VIEWS_CHECK_DIR)/top_$${mode}_$$corner.log,$${mode},$$corner,$(SHIP_TOP_VIEWS)) \
+	        || status=1; \
+	    $(call view_top_liberty,$(SHIP_TOP_VIEWS),$(VIEWS_CHECK_DIR)/top_liberty_$${mode}_$$corner.log,$${mode},$$corner,$(SHIP_TOP_VIEWS)) \
 	        || status=1; \
 	done; done; \
-	grep -h -E '^check_views_(lef|pipe|top): .*(PASS|FAIL)' $(VIEWS_CHECK_DIR)/*.log; \
+	grep -h -E '^check_views_(lef|pipe|top|top_liberty): .*(PASS|FAIL)' $(VIEWS_CHECK_DIR)/*.log; \
 	if [ $$status -ne 0 ]; then echo "check-views: failed, logs in $(VIEWS_CHECK_DIR)"; exit 1; fi
 
 # A LEF with in_valid on the east edge, out_valid on Metal2 and the south
@@ -218,7 +232,7 @@ check-views: $(PIPE_HANDOFF) $(TOP_HANDOFF_DIR)/handoff.stamp
 # and at each level the repository's mode SDC, which needs the sign-off
 # command's helper, in place of the hand-off SDC.
 VIEWS_BAD := $(VIEWS_CHECK_DIR)/bad
-check-views-bad: $(PIPE_HANDOFF) $(TOP_HANDOFF_DIR)/handoff.stamp
+check-views-bad: $(PIPE_HANDOFF) $(SHIP_TOP_HANDOFF)
 	rm -rf $(VIEWS_BAD)
 	mkdir -p $(VIEWS_BAD)
 	$(PYTHON_EXE) tests/cases/liberty_arc_shift.py --pin out_valid --shift -0.3 \
@@ -235,7 +249,7 @@ check-views-bad: $(PIPE_HANDOFF) $(TOP_HANDOFF_DIR)/handoff.stamp
 	@corner=fast_1p32V_m40C; if $(call view_pipe_timing,$(VIEWS_BAD),$(VIEWS_BAD)/pipe.log,func,fast_1p32V_m40C,$(PIPE_VIEWS)); then \
 	    echo "check-views-bad: the early out_valid passed"; exit 1; fi
 	@grep -q 'outputs setup: at out_valid the view is' $(VIEWS_BAD)/pipe.log || { echo "check-views-bad: out_valid not named"; exit 1; }
-	@corner=typ_1p20V_25C; if $(call view_top_timing,$(VIEWS_BAD),$(VIEWS_BAD)/top.log,shift,typ_1p20V_25C,$(TOP_HANDOFF_DIR)); then \
+	@corner=typ_1p20V_25C; if $(call view_top_timing,$(VIEWS_BAD),$(VIEWS_BAD)/top.log,shift,typ_1p20V_25C,$(SHIP_TOP_VIEWS)); then \
 	    echo "check-views-bad: the early pipe outputs passed"; exit 1; fi
 	@grep -q 'FAIL: shift/typ_1p20V_25C: hold WNS' $(VIEWS_BAD)/top.log && grep -q '^Startpoint: u_pipe' $(VIEWS_BAD)/top.log \
 	    || { echo "check-views-bad: the hold miss at a pipe output not found"; exit 1; }
@@ -245,25 +259,34 @@ check-views-bad: $(PIPE_HANDOFF) $(TOP_HANDOFF_DIR)/handoff.stamp
 	@corner=slow_1p08V_125C; if $(call view_top_timing,$(PIPE_VIEWS),$(VIEWS_BAD)/top_sdc.log,func,slow_1p08V_125C,$(VIEWS_BAD)); then \
 	    echo "check-views-bad: the top's SDC with the helper passed"; exit 1; fi
 	@grep -q "needs the sign-off command's helper" $(VIEWS_BAD)/top_sdc.log || { echo "check-views-bad: the top's helper not named"; exit 1; }
+	$(PYTHON_EXE) tests/cases/liberty_arc_shift.py --pin pix_valid --shift -0.3 \
+	    $(SHIP_TOP_VIEWS)/pegasus_tmu_slow.lib $(VIEWS_BAD)/pegasus_tmu_slow.lib
+	@corner=slow_1p08V_125C; if $(call view_top_liberty,$(VIEWS_BAD),$(VIEWS_BAD)/top_liberty.log,func,slow_1p08V_125C,$(SHIP_TOP_VIEWS)); then \
+	    echo "check-views-bad: the early pix_valid passed"; exit 1; fi
+	@grep -q 'pix_outputs setup: at pix_valid the view is' $(VIEWS_BAD)/top_liberty.log \
+	    || { echo "check-views-bad: pix_valid not named"; exit 1; }
 	@echo "check-views-bad: every bad view failed for its own reason, as it must"
 
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The sign-off command on both levels, the pipe first because the top's
-# levels check reads its run, then the project's own checks. Every step runs,
-# and the target fails at the end if any one failed.
+# The sign-off command on the levels that ship, the pipe first because the
+# top's levels check reads its run, then the project's own checks. Release
+# 1.2's top is the ECO'd top, whose frozen check reads release 1.1's routed
+# top as make builds it. Every step runs, and the target fails at the end if
+# any one failed.
 SIGNOFF_JOBS  ?= 8
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := prove-fadd prove-fadd-bad macro-antenna macro-antenna-bad checks check-cells-final scan-shift-tmu_pipe scan-shift-pegasus_tmu check-floorplan \
-              bench-checks check-spine-nets check-spine-nets-bad check-views check-views-bad cell-report
+OWN_CHECKS := prove-fadd prove-fadd-bad macro-antenna macro-antenna-bad checks xprop-eco check-cells-eco scan-shift-tmu_pipe \
+              scan-shift-eco check-floorplan check-floorplan-eco bench-checks bench-checks-eco check-spine-nets check-spine-nets-bad \
+              check-eco-except check-eco-except-bad check-views check-views-bad cell-report
 
 .PHONY: signoff
 signoff: all
 	@status=0; \
 	signoff run signoff/tmu_pipe.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/pegasus_tmu.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(SHIP_TOP_CONFIG).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
