@@ -3,7 +3,8 @@
 # Four-state reset, TopMetal2 spacing and flat timing checks
 # ============================================================================
 
-# Included after tools.mk and pegasus_tmu.mk, whose variables it uses.
+# Included after tools.mk, pegasus_tmu.mk and eco.mk, whose variables it
+# uses. The top's checks read the top that ships, SHIP_TOP_DIR.
 
 POPPY      ?= poppy
 CHECKS_DIR := $(BUILD)/checks
@@ -66,7 +67,7 @@ xprop-bad:
 # stand in for the GDS (DEF=path), read over the layout platform's
 # technology LEF.
 TM2_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
-GDS     ?= $(TOP_GDS)
+GDS     ?= $(SHIP_TOP_GDS)
 
 ifneq ($(DEF),)
 TM2_INPUT := --def $(DEF) --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
@@ -105,9 +106,9 @@ FLAT_TIMING_EXE   ?= $(LAYPNR)
 FLAT_MODES        := func shift
 FLAT_CORNERS      := slow fast
 FLAT_PIPES        := u_pipe0 u_pipe1 u_pipe2 u_pipe3
-FLAT_TOP_NETLIST  ?= $(TOP_DIR)/final.v
+FLAT_TOP_NETLIST  ?= $(SHIP_TOP_DIR)/final.v
 FLAT_PIPE_NETLIST ?= $(PIPE_VIEWS)/tmu_pipe.v
-FLAT_TOP_SPEF     ?= $(TOP_HANDOFF_DIR)/pegasus_tmu_CORNER.spef
+FLAT_TOP_SPEF     ?= $(SHIP_TOP_VIEWS)/pegasus_tmu_CORNER.spef
 FLAT_PIPE_SPEF    ?= $(PIPE_VIEWS)/tmu_pipe_CORNER.spef
 FLAT_LEFS         := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
                      $(PLATFORM_DIR)/lef/$(BANK_CELL).lef
@@ -240,7 +241,7 @@ bench-checks-bad:
 MACRO_ANTENNA_DIR := $(CHECKS_DIR)/macro_antenna
 
 # $(1) pipe LEF, $(2) output label
-macro_antenna = PIPE_LEF=$(1) DEF=$(TOP_DIR)/final.def REPORT=$(MACRO_ANTENNA_DIR)/$(2).rpt \
+macro_antenna = PIPE_LEF=$(1) DEF=$(SHIP_TOP_DIR)/final.def REPORT=$(MACRO_ANTENNA_DIR)/$(2).rpt \
     $(LAYPNR) -exit scripts/macro_antenna.tcl > $(MACRO_ANTENNA_DIR)/$(2).log 2>&1 \
     && sed -n 's/^macro_antenna: \([0-9][0-9]*\) nets.*/\1/p' $(MACRO_ANTENNA_DIR)/$(2).log | grep -x '[0-9][0-9]*'
 
@@ -254,13 +255,88 @@ macro_antenna_compare = \
     test $$scaled -gt $$plain
 
 .PHONY: macro-antenna macro-antenna-bad
-macro-antenna: $(TOP_DIR)/final.odb $(PIPE_HANDOFF)
+macro-antenna: $(SHIP_TOP_DIR)/final.odb $(PIPE_HANDOFF)
 	mkdir -p $(MACRO_ANTENNA_DIR)
 	@$(call macro_antenna_compare,$(PIPE_LEF),handoff)
 
-macro-antenna-bad: $(TOP_DIR)/final.odb $(PIPE_HANDOFF)
+macro-antenna-bad: $(SHIP_TOP_DIR)/final.odb $(PIPE_HANDOFF)
 	mkdir -p $(MACRO_ANTENNA_DIR)
 	grep -v 'ANTENNA' $(PIPE_LEF) > $(MACRO_ANTENNA_DIR)/stripped.lef
 	@if ( $(call macro_antenna_compare,$(MACRO_ANTENNA_DIR)/stripped.lef,stripped) ); then \
 	    echo "macro-antenna-bad: a LEF without antenna values passed"; exit 1; fi
 	@echo "macro-antenna-bad: the LEF without antenna values failed, as it must"
+
+# ----------------------------------------------------------------------------
+# Checks of the ECO'd top
+# ----------------------------------------------------------------------------
+
+# The frozen check's exceptions name exactly the cells that the ECO removed.
+# The bad case drops one of them from a copy of the list and must fail.
+.PHONY: check-eco-except check-eco-except-bad
+check-eco-except: $(ECO_LAYOUT)/final.odb
+	$(PYTHON_EXE) scripts/eco_except.py --removed $(ECO_LAYOUT)/reports/eco_removed.txt --check signoff/pegasus_tmu_eco.toml
+
+check-eco-except-bad: $(ECO_LAYOUT)/final.odb
+	cp $(ECO_LAYOUT)/reports/eco_removed.txt $(ECO_LAYOUT)/reports/eco_removed_bad.txt
+	echo eco_cell_never_removed >> $(ECO_LAYOUT)/reports/eco_removed_bad.txt
+	@if $(PYTHON_EXE) scripts/eco_except.py --removed $(ECO_LAYOUT)/reports/eco_removed_bad.txt \
+	        --check signoff/pegasus_tmu_eco.toml; then \
+	    echo "check-eco-except-bad: a list with a cell more passed"; exit 1; fi
+	@echo "check-eco-except-bad: the longer list failed, as it must"
+
+# Every chain of the ECO'd netlist, through the pipes' own netlist
+.PHONY: scan-shift-eco
+scan-shift-eco: $(ECO_LAYOUT)/final.v $(PIPE_HANDOFF)
+	$(PYTHON_EXE) scripts/scan_shift.py --top pegasus_tmu --liberty $(SLOW_LIB) \
+	    --macro-liberty $(BANK_SLOW) --max-chain 1200 \
+	    --netlist $(ECO_LAYOUT)/final.v --netlist $(PIPE_VIEWS)/tmu_pipe.v --work $(ECO_LAYOUT)/scan_shift
+
+# Approved cells in the pipe's and the ECO'd top's final netlist and GDS
+.PHONY: check-cells-eco
+check-cells-eco: $(PIPE_DIR)/final.v $(PIPE_GDS) $(ECO_LAYOUT)/final.v $(ECO_GDS)
+	$(CHECK_CELLS) --netlist $(PIPE_DIR)/final.v --gds $(PIPE_GDS)
+	$(CHECK_CELLS) --macro tmu_pipe --netlist $(ECO_LAYOUT)/final.v
+	$(CHECK_CELLS) --macro tmu_pipe --gds $(ECO_GDS)
+
+# The four-state reset check on the patched RTL
+.PHONY: xprop-eco
+xprop-eco: $(ECO_SRC)/patched.stamp
+	mkdir -p $(XPROP_DIR)/eco
+	sed -E 's#^rtl/(tmu_regs|tmu_axi_reader|pegasus_tmu)\.sv$$#$(ECO_SRC)/rtl/\1.sv#' tests/xprop/pegasus_tmu_xprop.f \
+	    > $(XPROP_DIR)/eco/pegasus_tmu_xprop.f
+	test $$(grep -c '^$(ECO_SRC)/rtl/' $(XPROP_DIR)/eco/pegasus_tmu_xprop.f) -eq 3
+	$(POPPY) sim -f $(XPROP_DIR)/eco/pegasus_tmu_xprop.f --top pegasus_tmu_xprop_tb --seed 1 --threads 1 \
+	    > $(XPROP_DIR)/eco/pegasus_tmu.log 2>&1; status=$$?; \
+	grep -E -m 25 'XPROP' $(XPROP_DIR)/eco/pegasus_tmu.log; \
+	if [ $$status -ne 0 ] || grep -q '^ERROR' $(XPROP_DIR)/eco/pegasus_tmu.log \
+	        || ! grep -q '^XPROP PASS pegasus_tmu:' $(XPROP_DIR)/eco/pegasus_tmu.log; then \
+	    echo "xprop-eco: failed (exit $$status), see $(XPROP_DIR)/eco/pegasus_tmu.log"; exit 1; fi
+
+# The floorplan and scan targets on the ECO'd top's final DEF, with the
+# pipes' chain lengths from the pipe's own check
+.PHONY: check-floorplan-eco
+check-floorplan-eco: $(ECO_LAYOUT)/final.odb $(PIPE_LEF)
+	mkdir -p $(CHECK_DIR)
+	test -s $(CHECK_DIR)/tmu_pipe.log || { echo "check-floorplan-eco: run check-floorplan first"; exit 1; }
+	CHECK_LEVEL=pegasus_tmu CHECK_DEF=$(ECO_LAYOUT)/final.def PIPE_LEF=$(PIPE_LEF) \
+	PIPE_CHAINS="$$(sed -n 's/^check_floorplan: ok   scan: chain \([0-9]*\) holds \([0-9]*\) flops.*/\2/p' $(CHECK_DIR)/tmu_pipe.log)" \
+	    openroad -exit -no_init scripts/check_floorplan.tcl > $(CHECK_DIR)/pegasus_tmu_eco.log 2>&1; \
+	    status=$$?; grep '^check_floorplan:' $(CHECK_DIR)/pegasus_tmu_eco.log; test $$status -eq 0
+
+# The bench checks on internals with the patched RTL, testbench and model,
+# for every run of the ECO's design file
+.PHONY: bench-checks-eco
+bench-checks-eco: $(ECO_SRC)/patched.stamp
+	mkdir -p $(BENCH_CHECKS_DIR)/eco
+	sed -E -e 's#^rtl/(tmu_regs|tmu_axi_reader|pegasus_tmu)\.sv$$#$(ECO_SRC)/rtl/\1.sv#' \
+	    -e 's#^(tb/pegasus_tmu_tb|model/tmu_model_pkg)\.sv$$#$(ECO_SRC)/\1.sv#' tb/pegasus_tmu.f \
+	    > $(BENCH_CHECKS_DIR)/eco/pegasus_tmu.f
+	test $$(grep -c '^$(ECO_SRC)/' $(BENCH_CHECKS_DIR)/eco/pegasus_tmu.f) -eq 5
+	$(PYTHON_EXE) scripts/bench_runs.py designs/pegasus_tmu_eco.json > $(BENCH_CHECKS_DIR)/eco/runs.txt
+	run=0; while read -r args; do \
+	    run=$$((run + 1)); log=$(BENCH_CHECKS_DIR)/eco/run$$run.log; \
+	    $(POPPY) sim -f $(BENCH_CHECKS_DIR)/eco/pegasus_tmu.f --top pegasus_tmu_tb --seed 1 $$args > $$log 2>&1 \
+	        || { echo "bench-checks-eco: run $$run ($$args) failed, see $$log"; tail -5 $$log; exit 1; }; \
+	    grep -q '^BENCH PASS' $$log || { echo "bench-checks-eco: run $$run gave no BENCH PASS"; exit 1; }; \
+	done < $(BENCH_CHECKS_DIR)/eco/runs.txt; \
+	test $$run -gt 0; echo "bench-checks-eco: passed $$run runs"
