@@ -112,8 +112,13 @@ proc net_pins {} {
 # Start
 # ----------------------------------------------------------------------------
 
-estimate_parasitics -placement
+# Release 1.1's own extracted parasitics, so that the start reads as its
+# final stage did
+foreach corner $corners {
+    read_spef -corner $corner [string map [list CORNER $corner] $::env(ECO_START_SPEF)]
+}
 report_slack eco_start
+set start_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 
 set start_insts [dict create]
 foreach inst [$block getInsts] {
@@ -613,14 +618,18 @@ route_changes
 # Timing round
 # ----------------------------------------------------------------------------
 
-# The routed patch is timed with extracted parasitics. A path under the
-# targets gets one round of setup and hold repair on the patch's cells and
-# nets alone, routed incrementally as before.
+# The routed patch is timed with extracted parasitics. When setup is worse
+# than at the start and under the target, or hold under its target, one
+# round of setup and hold repair works on the patch's cells and nets alone,
+# routed incrementally as before. Setup that the start already had is not
+# the patch's to mend.
 set setup_target [expr {[info exists ::env(ECO_SETUP_TARGET)] ? $::env(ECO_SETUP_TARGET) : 0.0}]
 set hold_target  [expr {[info exists ::env(ECO_HOLD_TARGET)] ? $::env(ECO_HOLD_TARGET) : 0.02}]
 extract_all
 report_slack eco_routed
-if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_target || [sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_target} {
+set routed_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+if {($routed_setup < $setup_target && $routed_setup < $start_setup - 0.001) ||
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_target} {
     set before [net_pins]
     global_route -start_incremental
     hold_standing
