@@ -180,3 +180,56 @@ S7    minor     the planned scan enable tree groups loads     the tree splits at
                 one-repeater rule of section 8.2              across the column get repeaters in the ECO
                                                               round (section 8.2)
 ====  ========  ============================================  ==============================================  =============================================
+
+6 Review of the Release 1.2 Change
+===================================
+
+The release 1.2 change (ERROR_ADDRESS, interface sections 4.3, 5.1 and 7)
+and its ECO plan (specification, section 11) were reviewed against the
+requirements and those documents alone, before the RTL patch was written.
+The review worked errors on the first and last beat of a burst and after a
+2 KiB page boundary, early and missing RLAST, second and later errors, both
+resets, reads around the update, the register offsets and the ECO's budget
+in the west spine. It found no fault in the reader or register file as the
+plan describes them once the reader's facts are stated (E1). The
+documents were amended as listed, and the RTL patch followed.
+
+The findings are listed below.
+
+====  ========  ============================================  ==============================================  =============================================
+No.   Severity  Failing case                                  Fix                                             Covered by
+====  ========  ============================================  ==============================================  =============================================
+E1    fault     the plan's address sum reads ``axi_araddr``   section 11.1 states the reader's facts: the     test error_address (errors on the RLAST beat
+                and ``beat_index`` one cycle after the beat,  next AR is issued only after the previous       of a full-page burst, early and missing RLAST,
+                and did not show that neither can change      burst's RLAST beat is checked without an        12 random loads); equivalence of the ECO'd
+                before then; an AR handshake in the beat's    error, and ``beat_index`` is cleared only       netlist with the patched RTL (R18)
+                cycle would give the next burst's address     when a burst is issued, so no AR can meet
+                                                              the beat that carries an error
+E2    minor     the load needs ``set_bus_error`` and          section 11.1 states that both are one-cycle     test error_address (SLVERR on the next beat,
+                ``set_burst_error`` high for one cycle, on    pulses in the flag cycle, on a load's first     SLVERR after a missing RLAST, early RLAST after
+                the first error only, which the plan did not  error only                                      an SLVERR)
+                say
+E3    minor     "a read sees both or neither" gives no        interface section 7 gives one outcome for a     test error_address, 60 reads stepped across
+                single outcome once ERROR is cleared or a     read of either register sampled in the update   the update
+                later load fails                              cycle and for one sampled later
+E4    minor     a rejected descriptor is a failed load in     the register holds the most recent load that    test error_address, rejected descriptor after a
+                plain reading but loads nothing               ended with a bus or burst error, and a          failed load
+                                                              rejected descriptor leaves it
+E5    minor     a beat with RRESP other than OKAY and an      interface section 4.3: such a beat sets         test error_address, both kinds on one beat
+                early or missing RLAST had no stated ERROR    ERROR.bus_error alone
+                bits
+E6    minor     base + 8w of a load that crosses 2^32 has no  byte addresses are taken modulo 2^32            the model's address function; no directed case
+                32-bit value                                  (interface sections 4.1 and 4.3)                crosses 2^32 (section 7 of the README)
+E7    minor     the region's free area was misstated and      section 11.2 gives cells and filler of the      ECO placement: every added cell on a legal
+                some read multiplexer gates lie south of it   rectangle and says where the gates go           site, none moved (R18, and its picture)
+E8    risk      each new leaf buffer loads a net one level    none in the design: the leaves are full, so     sign-off timing, clocks and electrical checks
+                above the leaves, whose wires are routed      new buffers are the only way; the nets are      of the ECO'd top in every mode and corner
+                again, so the clock tree is not frozen        named in R18 and the frozen check's             (R18)
+                                                              exceptions name the buffers
+E9    risk      the budget left out buffers on tapped nets    none; the cone copy takes each input from the   sign-off frozen figures: 289 cells added against
+                at 8 loads and hold buffers                   copy of its signal with a load to spare, and    440 (R18)
+                                                              the ECO's repair adds what the limits need
+E10   minor     the plan named neither the chain nor its      R18 names the chain (3) and its length; the     scan shift through every chain and the
+                length, and section 7.3 named only            scan flop types are both named in section 7.3   floorplan check's chain lengths on the ECO'd
+                ``sg13g2_sdfrbp`` flops                                                                       top (R18)
+====  ========  ============================================  ==============================================  =============================================
