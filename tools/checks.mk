@@ -340,3 +340,31 @@ bench-checks-eco: $(ECO_SRC)/patched.stamp
 	    grep -q '^BENCH PASS' $$log || { echo "bench-checks-eco: run $$run gave no BENCH PASS"; exit 1; }; \
 	done < $(BENCH_CHECKS_DIR)/eco/runs.txt; \
 	test $$run -gt 0; echo "bench-checks-eco: passed $$run runs"
+
+# Integration figures of the pipe and the top that ships, one corner a
+# session, for the integration notes
+.PHONY: measure-integration-eco
+measure-integration-eco: $(PIPE_HANDOFF) $(SHIP_TOP_HANDOFF)
+	rm -rf $(MEASURE_DIR)
+	mkdir -p $(MEASURE_DIR)
+	for corner in $(MEASURE_CORNERS); do \
+	    MEASURE_DESIGN=$(PIPE_DIR)/final.odb MEASURE_VIEW_LEF=$(PIPE_LEF) \
+	    MEASURE_SDC=constraints/tmu_pipe_func.sdc MEASURE_CORNER=$$corner \
+	    MEASURE_SPEF=$(PIPE_VIEWS)/tmu_pipe_$$corner.spef \
+	        $(LAYPNR) -exit scripts/measure_integration.tcl > $(MEASURE_DIR)/tmu_pipe_$$corner.log 2>&1 \
+	        || { tail -20 $(MEASURE_DIR)/tmu_pipe_$$corner.log; exit 1; }; \
+	    MEASURE_DESIGN=$(SHIP_TOP_DIR)/final.odb MEASURE_VIEW_LEF=$(SHIP_TOP_VIEWS)/pegasus_tmu.lef \
+	    MEASURE_SDC=constraints/pegasus_tmu_func.sdc MEASURE_CORNER=$$corner \
+	    MEASURE_SPEF=$(SHIP_TOP_VIEWS)/pegasus_tmu_$$corner.spef \
+	    MEASURE_MACRO_LIBS=$(PIPE_VIEWS)/tmu_pipe_$$corner.lib \
+	        $(LAYPNR) -exit scripts/measure_integration.tcl > $(MEASURE_DIR)/pegasus_tmu_$$corner.log 2>&1 \
+	        || { tail -20 $(MEASURE_DIR)/pegasus_tmu_$$corner.log; exit 1; }; \
+	done
+	if grep -E -n '$(LAYPNR_FATAL)' $(MEASURE_DIR)/*.log; then exit 1; fi
+	for level in tmu_pipe pegasus_tmu; do \
+	    sed -n '/^measure_integration: .*(um/,/clock latency/p' $(MEASURE_DIR)/$${level}_slow.log \
+	        | grep -v -e 'clock latency' -e '^\[' -e '^read '; \
+	    awk '$(MEASURE_JOIN)' $(MEASURE_DIR)/$${level}_{slow,typ,fast}.log > $(MEASURE_DIR)/$${level}_latency.rst; \
+	    echo; echo "measure_integration: $$level clock latency at the registers, mode func (ns)"; echo; \
+	    cat $(MEASURE_DIR)/$${level}_latency.rst; \
+	done

@@ -80,10 +80,12 @@ $(ECO_PATCH): $(ECO_NETLIST) $(TOP_DIR)/final.v scripts/eco_cones.py
 
 # One stage on release 1.1's final database: the patch, its clock, scan
 # enable and chain, placement with the standing cells locked, incremental
-# routing and one timing round. The flow's setup target is the top's own.
+# routing and a timing round where the patch made timing worse. The flow's
+# setup target is the top's own.
 ECO_ENV = LEVEL=pegasus_tmu STAGE_DIR=$(ECO_LAYOUT) SDC=$(TOP_SDC) DONT_USE=$(DONT_USE) \
           MACRO_LEFS=$(PIPE_LEF) MACRO_LIBS=$(PIPE_LIBS) CORNERS="slow fast" \
-          ECO_START=$(TOP_DIR)/final.odb ECO_PATCH=$(ECO_PATCH) ECO_SETUP_TARGET=$(TOP_ECO_TARGET)
+          ECO_START=$(TOP_DIR)/final.odb ECO_START_SPEF=$(TOP_DIR)/final_CORNER.spef ECO_PATCH=$(ECO_PATCH) \
+          ECO_SETUP_TARGET=$(TOP_ECO_TARGET)
 
 .PHONY: eco-pegasus_tmu
 eco-pegasus_tmu: $(ECO_LAYOUT)/final.odb $(ECO_LAYOUT)/final.v
