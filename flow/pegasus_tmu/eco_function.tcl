@@ -225,6 +225,8 @@ for {set sweep 0} {$sweep < 20} {incr sweep} {
 # Cone copy
 # ----------------------------------------------------------------------------
 
+# A port's own net is taken last, so that no pin gains a load, and with it
+# other antenna figures in the abstract.
 set added_loads [dict create]
 proc choose_net {candidates point} {
     set best ""
@@ -232,9 +234,12 @@ proc choose_net {candidates point} {
         set net   [find_net $name]
         set loads [expr {[net_loads $net] + ([dict exists $::added_loads $name] ? [dict get $::added_loads $name] : 0)}]
         set full  [expr {$loads >= $::fanout_limit}]
-        set score [list $full [distance [net_centre $net] $point]]
+        set port  [expr {[llength [$net getBTerms]] > 0}]
+        set score [list $full $port [distance [net_centre $net] $point]]
         if {$best eq "" || [lindex $score 0] < [lindex $best_score 0] ||
-            ([lindex $score 0] == [lindex $best_score 0] && [lindex $score 1] < [lindex $best_score 1])} {
+            ([lindex $score 0] == [lindex $best_score 0] && [lindex $score 1] < [lindex $best_score 1]) ||
+            ([lindex $score 0] == [lindex $best_score 0] && [lindex $score 1] == [lindex $best_score 1] &&
+             [lindex $score 2] < [lindex $best_score 2])} {
             set best $name
             set best_score $score
         }
