@@ -1,0 +1,94 @@
+#!/usr/bin/env python3
+# ============================================================================
+# compare_lef.py
+# Pins and obstructions of two abstracts compared
+# ============================================================================
+#
+# Usage: $PYTHON_EXE scripts/compare_lef.py --macro NAME BEFORE.lef AFTER.lef
+#
+# Each pin's direction, use and port shapes and the macro's obstructions
+# must be equal in both abstracts, shape for shape. The size and the site
+# must be equal too. Anything else in the files may differ.
+
+import argparse
+import re
+import sys
+
+
+def macro_text(path, macro):
+    text = open(path).read()
+    match = re.search(rf"^MACRO\s+{re.escape(macro)}\s*$(.*?)^END\s+{re.escape(macro)}\s*$", text,
+                      flags=re.S | re.M)
+    if not match:
+        sys.exit(f"compare_lef: no macro {macro} in {path}")
+    return match.group(1)
+
+
+def normalise(lines):
+    return [" ".join(line.split()) for line in lines if line.strip()]
+
+
+def parts(body):
+    pins = {}
+    obstructions = []
+    header = []
+    lines = body.split("\n")
+    index = 0
+    while index < len(lines):
+        line = lines[index].strip()
+        match = re.match(r"PIN\s+(\S+)", line)
+        if match:
+            name = match.group(1)
+            block = []
+            index += 1
+            while index < len(lines) and not re.match(rf"END\s+{re.escape(name)}\s*$", lines[index].strip()):
+                block.append(lines[index])
+                index += 1
+            pins[name] = normalise(block)
+        elif line == "OBS":
+            index += 1
+            while index < len(lines) and lines[index].strip() != "END":
+                obstructions.append(lines[index])
+                index += 1
+        elif re.match(r"(SIZE|SITE|CLASS|ORIGIN|SYMMETRY)\b", line):
+            header.append(line)
+        index += 1
+    return header, pins, normalise(obstructions)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--macro", required=True)
+    parser.add_argument("before")
+    parser.add_argument("after")
+    args = parser.parse_args()
+
+    header_before, pins_before, obs_before = parts(macro_text(args.before, args.macro))
+    header_after, pins_after, obs_after = parts(macro_text(args.after, args.macro))
+    if not pins_before or not obs_before:
+        sys.exit(f"compare_lef: {args.before} holds no pins or no obstructions")
+
+    failures = []
+    if normalise(header_before) != normalise(header_after):
+        failures.append(f"size, site or class differ: {header_before} against {header_after}")
+    for name in sorted(set(pins_before) | set(pins_after)):
+        if name not in pins_after:
+            failures.append(f"pin {name} is missing from {args.after}")
+        elif name not in pins_before:
+            failures.append(f"pin {name} is new in {args.after}")
+        elif pins_before[name] != pins_after[name]:
+            failures.append(f"pin {name} differs")
+    if obs_before != obs_after:
+        failures.append(f"obstructions differ: {len(obs_before)} lines against {len(obs_after)}")
+
+    for failure in failures[:10]:
+        print(f"compare_lef: FAIL: {failure}")
+    if failures:
+        sys.exit(1)
+    shapes = sum(1 for lines in pins_before.values() for line in lines if line.startswith(("RECT", "POLYGON")))
+    print(f"compare_lef: PASS: {len(pins_before)} pins with {shapes} shapes and "
+          f"{sum(1 for line in obs_before if line.startswith(('RECT', 'POLYGON')))} obstruction shapes equal")
+
+
+if __name__ == "__main__":
+    main()
