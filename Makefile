@@ -81,12 +81,13 @@ include tools/checks.mk
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# Benches, the pipe flow through global placement with equivalence, the
-# early checks of both levels and the floorplan check. The benches and the
-# flow are independent, so CI runs them side by side (make -j 3).
+# Benches (release 1.2's on its patched sources too), the pipe flow through
+# global placement with equivalence, the early checks of both levels and
+# the floorplan check. The benches and the flow are independent, so CI runs
+# them side by side (make -j 3).
 .PHONY: ci early
-ci: bench ci-tmu_pipe early prove-fadd prove-fadd-bad check-floorplan check-floorplan-bad bench-checks check-cell-report \
-    check-cell-report-bad
+ci: bench ci-tmu_pipe early prove-fadd prove-fadd-bad check-floorplan check-floorplan-bad bench-checks bench-checks-eco \
+    check-cell-report check-cell-report-bad
 
 early: $(PIPE_DIR)/placed.odb $(TOP_DIR)/placed.odb
 	signoff run signoff/tmu_pipe.toml --early $(PIPE_DIR)/placed.def --out $(BUILD)/signoff/early/tmu_pipe
@@ -280,7 +281,7 @@ SIGNOFF_JOBS  ?= 8
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := prove-fadd prove-fadd-bad macro-antenna macro-antenna-bad checks xprop-eco check-cells-eco scan-shift-tmu_pipe \
               scan-shift-eco check-floorplan check-floorplan-eco bench-checks bench-checks-eco check-spine-nets check-spine-nets-bad \
-              check-eco-except check-eco-except-bad check-views check-views-bad cell-report
+              check-eco-except check-eco-except-bad check-eco-lef check-eco-lef-bad check-views check-views-bad cell-report
 
 .PHONY: signoff
 signoff: all

@@ -746,8 +746,10 @@ y = 2,900 um does). The new flops therefore hang on new leaf buffers of the
 leaves' own size (``sg13g2_buf_4``), at most 8 flops each, each driven by a
 net one level above the leaves that has a load to spare, so that their
 insertion delay matches their neighbours'. Ten such nets lie in the west
-spine north of y = 2,900 um, with 6 or 7 loads each. A net that gains a
-buffer is routed again, which moves the clock arrival at the leaves that
+spine north of y = 2,900 um, with 6 or 7 loads each, and the ECO takes the
+one nearest each group of flops (in run R18, ``clknet_13_22``, ``_23``,
+``_37`` and ``_39`` of ``core_clk``). A net that gains a buffer is routed
+again, which moves the clock arrival at the leaves that
 it already drives, so the ECO's sign-off times every path through them, and
 the [frozen] table of the ECO's sign-off names the new buffers. The scan
 enable tree is full there too, and gets new leaf buffers in the same way.
@@ -766,6 +768,9 @@ only they are routed again. Antenna repair, fill, extraction, the GDS and
 the hand-off views follow.
 
 The ECO adds at most 440 cells (1% of release 1.1's 43,945 placed cells)
-and moves none. A sizing trial gave 29 flops and 116 gates from the copied
-cones, to which the clock and scan enable buffers and any repair buffers
-are added.
+and moves none. In run R18 it added 289 cells (29 flops, 236 gates of the
+copied cones, 4 clock and 4 scan enable leaf buffers and 16 buffers of
+fanout and slew repair) and removed 66. The read multiplexer's output is
+kept as a net in the RTL, so that the copied cones stop at the routed
+top's multiplexer, which an ECO without it copied whole (276 gates in a
+trial).
