@@ -25,7 +25,7 @@ $(TOP_DIR)/%.def: $(TOP_DIR)/%.odb ;
 # views through its own, and the layout picture.
 .PHONY: all
 all: cells final-tmu_pipe handoff-tmu_pipe scan-shift-tmu_pipe final-pegasus_tmu handoff-pegasus_tmu \
-     picture-final-pegasus_tmu eco-pegasus_tmu handoff-eco picture-eco
+     picture-final-pegasus_tmu eco-pegasus_tmu handoff-eco picture-eco picture-eco-cells
 
 # ----------------------------------------------------------------------------
 # Tests
@@ -76,6 +76,13 @@ $(ECO_SRC)/patched.stamp: $(ECO_DIR)/sources.stamp
 
 include tools/eco.mk
 include tools/checks.mk
+
+# The cells that the ECO added, in the north part of the west spine, drawn
+# over the standing cells' outlines
+.PHONY: picture-eco-cells
+picture-eco-cells: $(ECO_LAYOUT)/final.odb
+	$(PYTHON_EXE) scripts/eco_picture.py --def $(ECO_LAYOUT)/final.def --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	    --added $(ECO_LAYOUT)/reports/eco_added.txt --area 0 2500 270 3417 --pixels 300 --out $(ECO_LAYOUT)/eco_cells.png
 
 # ----------------------------------------------------------------------------
 # Continuous integration
