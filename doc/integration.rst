@@ -3,7 +3,10 @@ Pegasus-TMU Integration Notes
 =============================
 
 The Pegasus-TMU is delivered as two hardened levels on IHP SG13G2. The top
-``pegasus_tmu`` is the block that a chip integrator places. It contains four
+``pegasus_tmu`` is the block that a chip integrator places. Release 1.2
+delivers the top as changed by an ECO on release 1.1's routed layout, which
+adds the register ERROR_ADDRESS (interface document, section 5.1) and
+leaves the outline, pins, supply straps and clock ports as they were. It contains four
 instances of the pixel pipe ``tmu_pipe`` (``u_pipe0`` to ``u_pipe3``), each
 with four RM_IHPSG13_1P_256x64_c2_bm_bist banks, and the bus interfaces,
 span setup, stepper and merge around them. The pipe is delivered with its own
@@ -12,7 +15,7 @@ behaviour are given in the interface document, and the clocking and
 floorplan in the specification.
 
 The outline, pin, supply, obstruction and latency figures below were
-measured on the final layout of the build of commit b59843b by
+measured on the final layouts of release 1.2's build (run R19) by
 ``scripts/measure_integration.tcl``. The script reads a level's final
 database with the delivered SPEF and the constraints of one mode, one corner
 a session.
@@ -25,8 +28,11 @@ a session.
 
 Every view is written from the final routed database of its level. The
 views of each level and the make target that builds them are listed below.
-``LEVEL`` stands for ``tmu_pipe`` or ``pegasus_tmu``, and the files are in
-``build/LEVEL/views`` unless the table names another folder.
+``LEVEL`` stands for ``tmu_pipe`` or ``pegasus_tmu``. The pipe's files are
+in ``build/tmu_pipe/views`` and made by ``handoff-tmu_pipe``, and the ECO'd
+top's are in ``build/eco/layout/views`` and made by ``handoff-eco``, unless
+the table names another folder. ``build/pegasus_tmu/views`` holds release
+1.1's top, from which the ECO starts.
 
 ==========================  ============================================  ==========================
 View                        Files                                         Make target
@@ -44,13 +50,15 @@ SDC, each mode and corner   ``LEVEL_MODE_CORNER.sdc``, such as            ``hand
                             ``LEVEL_func_slow.sdc``
 SDC, mode func              ``constraints/LEVEL_func.sdc`` (helper)       in the repository
 SDC, mode shift             ``constraints/LEVEL_shift.sdc`` (helper)      in the repository
-GDS of the flow             ``build/LEVEL/LEVEL.gds``                     ``gds-LEVEL``
-final database and SPEF     ``build/LEVEL/final.odb``, ``final.def``,     ``final-LEVEL``
-                            ``final_slow.spef``, ``final_fast.spef``
+GDS of the flow             ``build/tmu_pipe/tmu_pipe.gds``,              ``gds-tmu_pipe``,
+                            ``build/eco/layout/pegasus_tmu.gds``          ``gds-eco``
+final database and SPEF     ``final.odb``, ``final.def``,                 ``final-tmu_pipe``,
+                            ``final_slow.spef``, ``final_fast.spef`` in   ``eco-pegasus_tmu``
+                            ``build/tmu_pipe`` and ``build/eco/layout``
 ==========================  ============================================  ==========================
 
-``make`` builds both levels with all their views, and ``make
-handoff-pegasus_tmu`` builds the pipe's views first. The banks' fast view is
+``make`` builds both levels with all their views, release 1.1's top and
+the ECO on it, and ``make handoff-eco`` builds everything it needs first. The banks' fast view is
 characterized at -55 C, the cells' at -40 C, and the fast Liberty of each
 level combines the two.
 
@@ -93,14 +101,24 @@ typical and 10.5 ps at fast against the same pipe timed flat with the
 budgets' ``sg13g2_buf_4`` on ``core_clk``. The hand-off moves every arc of
 the view's clock by that difference (``scripts/align_view_clock.py``), so
 the view matches flat timing with that driver. A stronger or weaker driver
-at the parent moves the error by a few picoseconds either way.
+at the parent moves the error by a few picoseconds either way. The top's
+views are aligned in the same way for each of its clocks. Their outputs
+read ``core_clk`` 13.2 ps late at slow, 10.4 ps at typical and 9.2 ps at
+fast, spread over 7 ps across the outputs, and ``fabric_clk`` 1.5 to 2.7 ps
+late.
 
 ``make check-views`` holds the views to the sign-off runs. The pipe's view,
 in a wrapper with the hand-off SDC of each mode at slow and fast, must not
 read more slack than the pipe's sign-off at any port group by more than
 0.010 ns. The top's netlist with its hand-off SPEF, the pipe's views and
 the hand-off SDC must give the worst setup and hold slack of the top's
-sign-off to within 1%, in every mode and corner.
+sign-off to within 1%, in every mode and corner. The top's own view is held
+to its sign-off in the same way as the pipe's, in every mode and corner.
+It passes at every port group but two, which are open (section 7): the
+reset inputs, whose bound is a maximum delay from the port that ignores
+clock latency and that a timing view turns into an arc against the
+synchronizer's clock, and the hold of the scan inputs, which drive up to
+0.36 pF of wire ahead of their first cell.
 
 2 Physical Data
 ===============
@@ -129,7 +147,7 @@ the east spine, which is sized for the merge's measured area at 60% density.
 The west spine holds the rest of the top's logic and takes the remaining
 width. Every flop is counted at its scan twin's size, and widths are rounded
 to whole sites of 0.48 um. The derivation is listed below, with the cell
-areas of the build of commit b59843b.
+areas of release 1.1's build, which the ECO kept.
 
 =======================  ===================================================  ==========
 Quantity                 Derivation                                           Value
@@ -145,7 +163,8 @@ west spine               452.16 um - 196.32 um                                25
 west spine density       369,561 um2 / (255.84 x 3,394.44 um)                 42.6%
 =======================  ===================================================  ==========
 
-The top holds 43,945 placed cells at its own level, and each pipe 21,485.
+The top holds 44,168 placed cells at its own level (release 1.1's 43,945,
+with 289 added and 66 removed by the ECO), and each pipe 21,485.
 
 2.2 Signal Pins
 ---------------
@@ -256,7 +275,7 @@ hard keep-out, so that the pipe pins stay reachable on Metal2 and Metal3.
 The channels between the pipes hold only repeaters. Every signal net between
 the two spines passes through one repeater in a channel, and at the slow
 corner the project's spine-net check finds the worst slew at 70.6% of its
-limit and the worst capacitance at 75.6%.
+limit and the worst capacitance at 79.0%.
 
 2.5 Fill and Density
 --------------------
@@ -306,42 +325,42 @@ The top was measured as listed below (ns).
 ==========  ======  =============  =====  =====  =====  =====  =====
 Clock       Corner  Registers      Count  Min    Max    Skew   Mean
 ==========  ======  =============  =====  =====  =====  =====  =====
-core_clk    slow    all registers  8227   2.828  3.128  0.301  2.969
-core_clk    slow    span           156    3.029  3.051  0.022
-core_clk    slow    pixel          336    2.861  2.995  0.134
-core_clk    slow    AXI4 read      122    2.984  3.067  0.082
-core_clk    slow    scan input     11     2.981  3.044  0.063
-core_clk    slow    scan output    19     2.845  3.047  0.202
-core_clk    slow    every port     641    2.845  3.067  0.222
-fabric_clk  slow    all registers  90     0.417  0.423  0.006  0.420
-fabric_clk  slow    AHB-Lite       76     0.417  0.423  0.006
-fabric_clk  slow    scan input     1      0.418  0.418  0.000
+core_clk    slow    all registers  8256   2.828  3.129  0.301  2.971
+core_clk    slow    span           156    3.035  3.060  0.025
+core_clk    slow    pixel          336    2.862  2.996  0.134
+core_clk    slow    AXI4 read      122    2.989  3.071  0.082
+core_clk    slow    scan input     11     2.981  3.045  0.063
+core_clk    slow    scan output    19     2.846  3.047  0.202
+core_clk    slow    every port     641    2.846  3.071  0.226
+fabric_clk  slow    all registers  90     0.417  0.423  0.005  0.420
+fabric_clk  slow    AHB-Lite       76     0.417  0.423  0.005
+fabric_clk  slow    scan input     1      0.419  0.419  0.000
 fabric_clk  slow    scan output    1      0.419  0.419  0.000
-fabric_clk  slow    every port     77     0.417  0.423  0.006
-core_clk    typ     all registers  8227   1.749  1.919  0.170  1.825
-core_clk    typ     span           156    1.857  1.870  0.012
+fabric_clk  slow    every port     77     0.417  0.423  0.005
+core_clk    typ     all registers  8256   1.749  1.920  0.171  1.826
+core_clk    typ     span           156    1.861  1.875  0.014
 core_clk    typ     pixel          336    1.761  1.834  0.073
-core_clk    typ     AXI4 read      122    1.832  1.875  0.043
-core_clk    typ     scan input     11     1.829  1.865  0.036
-core_clk    typ     scan output    19     1.759  1.867  0.107
-core_clk    typ     every port     641    1.759  1.875  0.115
-fabric_clk  typ     all registers  90     0.262  0.266  0.004  0.264
-fabric_clk  typ     AHB-Lite       76     0.262  0.266  0.004
+core_clk    typ     AXI4 read      122    1.835  1.878  0.042
+core_clk    typ     scan input     11     1.830  1.866  0.037
+core_clk    typ     scan output    19     1.760  1.867  0.107
+core_clk    typ     every port     641    1.760  1.878  0.118
+fabric_clk  typ     all registers  90     0.263  0.266  0.004  0.265
+fabric_clk  typ     AHB-Lite       76     0.263  0.266  0.004
 fabric_clk  typ     scan input     1      0.264  0.264  0.000
 fabric_clk  typ     scan output    1      0.264  0.264  0.000
-fabric_clk  typ     every port     77     0.262  0.266  0.004
-core_clk    fast    all registers  8227   1.122  1.230  0.108  1.168
-core_clk    fast    span           156    1.182  1.196  0.014
-core_clk    fast    pixel          336    1.127  1.166  0.039
-core_clk    fast    AXI4 read      122    1.174  1.192  0.018
-core_clk    fast    scan input     11     1.169  1.192  0.023
-core_clk    fast    scan output    19     1.131  1.187  0.057
-core_clk    fast    every port     641    1.127  1.196  0.069
-fabric_clk  fast    all registers  90     0.177  0.180  0.003  0.179
-fabric_clk  fast    AHB-Lite       76     0.177  0.180  0.003
-fabric_clk  fast    scan input     1      0.179  0.179  0.000
-fabric_clk  fast    scan output    1      0.178  0.178  0.000
-fabric_clk  fast    every port     77     0.177  0.180  0.003
+fabric_clk  typ     every port     77     0.263  0.266  0.004
+core_clk    fast    all registers  8256   1.122  1.231  0.108  1.169
+core_clk    fast    span           156    1.182  1.198  0.016
+core_clk    fast    pixel          336    1.128  1.167  0.039
+core_clk    fast    AXI4 read      122    1.176  1.194  0.018
+core_clk    fast    scan input     11     1.169  1.193  0.023
+core_clk    fast    scan output    19     1.131  1.188  0.057
+core_clk    fast    every port     641    1.128  1.198  0.070
+fabric_clk  fast    all registers  90     0.178  0.180  0.003  0.179
+fabric_clk  fast    AHB-Lite       76     0.178  0.180  0.003
+fabric_clk  fast    scan input     1      0.180  0.180  0.000
+fabric_clk  fast    scan output    1      0.179  0.179  0.000
+fabric_clk  fast    every port     77     0.178  0.180  0.003
 ==========  ======  =============  =====  =====  =====  =====  =====
 
 The top's ``core_clk`` tree is balanced against the pipes' registers, whose
@@ -379,8 +398,8 @@ core_clk  fast    every port     519    0.549  0.592  0.044
 ========  ======  =============  =====  =====  =====  =====  =====
 
 These figures rest on the delivered SPEF. With its own extraction, the
-sign-off timing run of the build of commit b59843b gives the pipe the same
-mean clock arrival of 1.440 ns at the slow corner.
+sign-off timing run of release 1.2's build gives the pipe the same mean
+clock arrival of 1.440 ns at the slow corner.
 
 3.3 Port Budgets
 ----------------
@@ -487,7 +506,7 @@ through a buffer tree in both levels.
 ---------------
 
 Every chain is clocked by one domain and no chain ends on the first stage of
-a synchronizer. The chains of the build of commit b59843b are listed below.
+a synchronizer. The chains of release 1.2's build are listed below.
 The top's flops are counted as scan stitching reports them, and the pipe's
 chains are added to them. At the top, chain 4k + i passes through chain i of
 ``u_pipek``.
@@ -497,7 +516,7 @@ Level        Chains    Clock       Flops                            Ports
 ===========  ========  ==========  ===============================  ==================================
 tmu_pipe     0 to 3    core_clk    594, 596, 596, 596               ``scan_in[3:0]`` west,
                                                                     ``scan_out[3:0]`` east
-pegasus_tmu  0 to 3    core_clk    1,115, 1,115, 1,117, 1,116       ``scan_in[19:0]`` south under the
+pegasus_tmu  0 to 3    core_clk    1,115, 1,115, 1,117, 1,145       ``scan_in[19:0]`` south under the
                                    (through ``u_pipe0``)            west spine, ``scan_out[19:0]``
                                                                     south under the east spine
 pegasus_tmu  4 to 7    core_clk    795, 797, 798, 797
@@ -510,10 +529,11 @@ pegasus_tmu  16 to 18  core_clk    939 each, top flops only
 pegasus_tmu  19        fabric_clk  90, top flops only
 ===========  ========  ==========  ===============================  ==================================
 
-The top's chains hold 17,845 flops in all, the 8,317 of the top and 2,382 in
-each pipe. Chains 4 to 11 hold no top flop ahead of their pipe. The longest
-chain has 1,117 flops, against a limit of 1,200, and a full load takes 1,117
-cycles of 40 ns.
+The top's chains hold 17,874 flops in all, the 8,346 of the top and 2,382 in
+each pipe. The ECO's 29 flops of ERROR_ADDRESS were stitched into chain 3,
+which grew from 1,116 flops. Chains 4 to 11 hold no top flop ahead of their
+pipe. The longest chain has 1,145 flops, against a limit of 1,200, and a
+full load takes 1,145 cycles of 40 ns.
 
 5.3 Shift Simulation
 --------------------
@@ -527,8 +547,8 @@ falling edge before each rising edge. A chain passes when the zeros come out
 as zeros and the pattern comes out whole, which also gives its length, and
 the lengths must add up to the scan flops of the netlist.
 
-Both levels of the build of commit b59843b passed: the pipe's 4 chains of
-2,382 flops and the top's 20 chains of 17,845 flops, through the pipes'
+Both levels of release 1.2's build passed: the pipe's 4 chains of 2,382
+flops and the ECO'd top's 20 chains of 17,874 flops, through the pipes'
 final netlists. The simulation covers shift only, and no capture or ATPG
 patterns are delivered.
 
@@ -549,10 +569,24 @@ fill cells, must come from the same list.
 ==========================
 
 The items below are open or rest on estimates. The project status
-(Pegasus-TMU, section 1) keeps the full list.
+(Pegasus-TMU, section 2) keeps the full list.
 
-- Both levels gave SIGNOFF PASS in the sign-off run R17 of the build of
-  commit b59843b, with ``make signoff`` ending with exit 0.
+- The pipe and the ECO'd top gave SIGNOFF PASS in the sign-off run R19 of
+  release 1.2's build. ``make signoff`` ended with one own check failing,
+  the check of the top's own timing view, which stands in the pending list.
+- The top's own timing view reads more slack than the top's sign-off at two
+  port groups, in every mode and corner. At the reset inputs the excess is
+  up to 3.445 ns in the mode func and 6.640 ns in the mode shift
+  (``core_rst_n``, slow corner) and 0.440 ns at ``fabric_rst_n``, because
+  the bound of each is a maximum delay from the port that ignores clock
+  latency, which the view turns into an arc against the synchronizer's
+  clock, and the view is written in the mode func only. An integrator should
+  keep the bounds of section 3.3 on the reset ports as constraints of its
+  own. At the scan inputs the view reads up to 0.095 ns more hold slack
+  (``scan_in[2]``, slow corner) than the sign-off. These ports drive up to
+  0.36 pF of wire ahead of their first cell, which the view holds as a
+  lumped pin capacitance. Every other port group of the top's view is
+  within 0.010 ns of the sign-off, once its clock arcs are aligned.
 - The top's DRC runs the kit's whole deck with the pipe as a black box,
   once the pipe's own sign-off run has passed on the same GDS. Run without
   that, the deck read the kit's SRAM layout inside the pipe in an earlier
@@ -560,18 +594,17 @@ The items below are open or rest on estimates. The project status
   run R12).
 - Density was not checked at either level, and no metal fill is inserted
   (section 2.5).
-- The hand-off views of section 1, made from the final layouts of the build
-  of commit b59843b, pass the view checks (``make check-views``) in every
-  mode and corner against the sign-off timing runs of that build. The pipe's
-  view reads at most 0.003 ns more slack than its sign-off at any port group,
-  and the top's views give the sign-off's worst setup and hold slack to
-  within 0.0004 ns. The top's own timing view is held to no check, and its
-  clock arcs are not aligned as the pipe's are. Flat timing of the top with
-  the four pipes' netlists and parasitics passes every mode and corner
+- The pipe's views and the top's netlist with its hand-off SPEF pass the
+  view checks (``make check-views``) in every mode and corner against the
+  sign-off timing runs of release 1.2's build. Flat timing of the ECO'd top
+  with the four pipes' netlists and parasitics passes every mode and corner
   (setup +0.218 ns, hold +0.080 ns).
+- The ECO'd top's abstract has the same pins, with the same shapes and
+  antenna figures, and the same obstructions as release 1.1's
+  (``make check-eco-lef``).
 - Equivalence is proved in the mode func only. The mode shift is covered by
   the scan shift simulation and by the benches' test-mode resets.
-- In the sign-off run R17 the static IR drop is 0.056% (0.672 mV) in the
-  pipe and 0.070% (0.834 mV) in the top, each with
-  the supply fed over its own pins. It leaves
-  out the top's grid, the parent grid and the package, whose drops add to it.
+- In the sign-off run R19 the static IR drop is 0.056% (0.672 mV) in the
+  pipe and 0.070% (0.834 mV) in the top, each with the supply fed over its
+  own pins. It leaves out the top's grid, the parent grid and the package,
+  whose drops add to it.
