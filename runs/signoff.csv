@@ -17,6 +17,24 @@ pegasus_tmu,synth_cells,33934
 pegasus_tmu,timed_endpoints,37811
 pegasus_tmu,trilinear_rate_per_filter_texel,500
 pegasus_tmu,wire_length_um,3.61802e+06
+pegasus_tmu_eco,bench_bilinear_pixels_per_kcycle,2000
+pegasus_tmu_eco,bench_filter_texels,2
+pegasus_tmu_eco,bench_trilinear_pixels_per_kcycle,1000
+pegasus_tmu_eco,bilinear_rate_per_filter_texel,1000
+pegasus_tmu_eco,cell_area_um2,868967
+pegasus_tmu_eco,core_area_um2,6.9882e+06
+pegasus_tmu_eco,die_area_um2,7.10378e+06
+pegasus_tmu_eco,excepted_endpoints,2570
+pegasus_tmu_eco,exceptions,20
+pegasus_tmu_eco,hold_slack_ns,0.106846
+pegasus_tmu_eco,max_delays_ns,57.299
+pegasus_tmu_eco,period_ns,7.299
+pegasus_tmu_eco,power_mw,102.623
+pegasus_tmu_eco,setup_slack_ns,0.218787
+pegasus_tmu_eco,synth_cells,34036
+pegasus_tmu_eco,timed_endpoints,37985
+pegasus_tmu_eco,trilinear_rate_per_filter_texel,500
+pegasus_tmu_eco,wire_length_um,3.67685e+06
 tmu_pipe,bench_pipe_latency_cycles,22
 tmu_pipe,cell_area_um2,337217
 tmu_pipe,core_area_um2,871084
