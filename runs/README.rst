@@ -26,12 +26,15 @@ R14  both         6810f14  sign-off   +0.026    0          +0.036     -         
 R15  both         762ce29  sign-off   +0.026    0          +0.036     -              0       947,853 cells
 R16  pegasus_tmu  b59843b  timing     +0.219    0          +0.107     -              -       43,945 cells
 R17  both         b59843b  sign-off   +0.219    0          +0.080     -              0       43,945 cells
+R18  both         337041e  ECO        +0.219    0          +0.080     -              0       44,168 cells
+R19  both         6382254  ECO        +0.219    0          +0.080     -              0       44,168 cells
 ===  ===========  =======  =========  ========  =========  =========  =============  ======  =============
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option and
 holds the figures of the last recorded whole run of each level. R01 is the
 width-2 synthesis, and R02 the width-4 placement made before the
-width was set.
+width was set. From R18 on, the top's figures are those of the ECO'd top of
+release 1.2, whose stage column reads ECO.
 
 The overflow of the top's global route counts tracks over the reserved
 capacity, on edges where the router still reports free tracks.
