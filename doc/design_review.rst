@@ -233,3 +233,82 @@ E10   minor     the plan named neither the chain nor its      R18 names the chai
                 length, and section 7.3 named only            scan flop types are both named in section 7.3   floorplan check's chain lengths on the ECO'd
                 ``sg13g2_sdfrbp`` flops                                                                       top (R18)
 ====  ========  ============================================  ==============================================  =============================================
+
+7 Review of the Release 1.3 Spare Cells
+========================================
+
+The release 1.3 plan (specification, section 12, with the top's timing view
+in 12.6) was reviewed against the requirements and the specification alone,
+before the stage script was run. The review worked a fix of two flops and an
+XOR at a bank read multiplexer, a fix in the register file where the release
+1.2 cells stand, a fix in the merge, a clock and a scan enable for a spare
+flop, the tie nets, every check that spares could slip past, the budgets,
+leakage and IR drop, and the reset and scan ports of the view. Section 12
+was changed as the table says before the stage ran.
+
+The findings are listed below.
+
+====  ========  ============================================  ==============================================  =============================================
+No.   Severity  Failing case                                  Fix or answer                                   Covered by
+====  ========  ============================================  ==============================================  =============================================
+P1    fault     spare groups in the channels broke section    8.2 widened to repeaters and spare groups; the  check-floorplan-ship (channel lines count the
+                8.2's rule, which the floorplan check         check accepts ``spare_`` cells there; 12.2      spares); check-spare-distance at the channel
+                enforces, and their count was not derived     gives the repeaters' spread (x = 344 to 1,722   repeaters
+                                                              um), two or three groups a channel
+P2    fault     no logic 1 in a group, and spare flops held   one ``sg13g2_tiehi`` a group ties the flops'    stage report (cells by kind); sign-off
+                in reset, so a used flop needed its reset     reset pins and six gate inputs high; the group  cells_added goal
+                cut too                                       stays at 13 cells, since 16 low inputs need
+                                                              two ``sg13g2_tielo``
+P3    fault     an XOR ahead of a bank read capture flop      12.4: fixes on read data go after the capture   none: a rule for later fixes; the pipe's
+                breaks section 8.3 and its 1.196 ns           flop                                            read paths keep their sign-off slack
+P4    fault     a group has no delay cell for the ~1 ns of    12.4: a fix on a bank input joins the input of  none: a rule for later fixes
+                hold that bank inputs need                    the existing hold buffers
+P5    risk      no count or distance of clock nets with a     the stage reports, for each group, the nearest  stage report spare_sources (run R20)
+                load to spare outside the register file       net of each kind with a load to spare; 12.4
+                                                              gives the way through a full leaf
+P6    risk      joining the spare clock buffer moves the      not tried: no fix is made in this release; the  open (README, open items)
+                arrival at its parent's leaves                fix's own timing run must show it
+P7    fault     a used spare flop outside the chains breaks   12.4: a fix joins a used spare flop to a chain  none: a rule for later fixes; chain lengths in
+                full scan                                     of its clock, its scan enable from a net with   the floorplan check
+                                                              a spare load or through the group's buffer
+P8    fault     one clock buffer cannot give a group's two    12.4: such a fix cuts the buffer's output net;  stage report spare_sources (fabric_clk rows)
+                flops different clocks; no fabric_clk         fabric flops join chain 19 only
+                source was reported
+P9    risk      the merge's placement region could keep the   the region is a placement step of release 1.1   check-spare-distance over the east spine
+                east spine's groups out                       and is not kept in the routed database
+P10   risk      a tie net drawn as a tree strands pins when   12.4: the fix checks every remaining tied pin;  open (a rule for later fixes)
+                one is cut                                    not checked by this stage
+P11   risk      spares could slip past or break DRC, LVS,     every check runs on the shipped levels          sign-off of both spare configurations; own
+                equivalence, scan and other checks                                                            checks (run R20 and the release run)
+P12   risk      free sites under standing Metal1 or Metal2    the stage routes again every standing net       sign-off drc (whole deck) and the router's DRC
+                wires                                         whose wires a new cell blocks                   report
+P13   risk      legalization may push a kind past 250 um;     distance measured on the final DEF; 34 and 94   check-spare-distance on both final DEFs
+                the scan input buffers were left out          cells of budget left for repair
+P14   fault     the hand-off bounds end on pins that the      12.6 states that the ports need no release      check-views (resets rows); integration notes
+                abstract lacks, and the 100 ns minimum is     timing in func and where the 100 ns stands;
+                not in the view                               the bound is kept in the hand-off SDC, which
+                                                              goes with the netlist and SPEF
+P15   fault     in the mode shift the reset ports reach       12.6: the view is func only, and the            integration notes; flat timing in shift
+                every reset pin, which a func view cannot     integrator times shift on the flat netlist
+                show
+P16   risk      no arc from a reset port also drops the       kept: the reset-to-output path of               check-views (fabric_rst_n bound row)
+                reset-to-``ahb_hreadyout`` arc                ``fabric_rst_n`` is bounded by the same line,
+                                                              whose output budget a view reads 0.44 ns
+                                                              optimistic; the notes give its delay
+P17   minor     the bound's option was not named              12.6 names ``-ignore_clock_latency``            constraints of both modes
+P18   risk      one buffer may not drive 0.36 pF, and repair  ``sg13g2_buf_4`` (1.2 pF limit); slew of the    sign-off electrical; cells_added goal
+                would rebuffer                                20 nets in the run record
+P19   fault     the scan input buffers change more than the   12.6 lists every change; the frozen             check-spare-lef (antenna figures of the
+                antenna figures                               exceptions name the buffers and the new nets    scan inputs changed, nothing else)
+P20   minor     the view is written from the layout           the view reads the hand-off constraints with    check-views, every port group of both levels
+                constraints                                   extracted SPEF, as before
+P21   minor     placed cells undefined, and fill removal      12.3 counts as the sign-off does, without fill  sign-off placed_cells goal
+                conflicted with "nothing moves"
+P22   minor     no leakage or IR figure                       the run record gives both                       sign-off power and IR (run R20)
+P23   minor     "every output but one" and the inverter's     12.1 reworded                                   none needed
+                reason were wrong
+P24   risk      no free-track figure for a fix crossing the   not measured in this release                    open (README, open items)
+                channels
+P25   minor     the plan named neither the goals' keys nor    12.3 names the configurations and keys; the     sign-off goals; runs/signoff.csv
+                where the distance is recorded                distance goes in the run record
+====  ========  ============================================  ==============================================  =============================================

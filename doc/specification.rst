@@ -619,7 +619,7 @@ the wiring. The rules of placement are listed below.
   the placer's buffers whose loads all lie in the merge join it there.
 - Every register on a port's own net is placed beside that port.
 - Every signal net with pins in both spines gets one repeater half way along
-  the channel nearest its pins, and no other cell stands in a channel. Such
+  the channel nearest its pins, and no other cell but a spare group (section 12.2) stands in a channel. Such
   a net is left unbuffered until its repeater stands, and repair may then
   size its drivers but not rebuffer it, so that it crosses the column only
   once. The scan enable tree's nets across the column get their repeaters
@@ -774,3 +774,210 @@ fanout and slew repair) and removed 66. The read multiplexer's output is
 kept as a net in the RTL, so that the copied cones stop at the routed
 top's multiplexer, which an ECO without it copied whole (276 gates in a
 trial).
+
+12 Release 1.3 Spare Cells
+===========================
+
+Release 1.3 adds spare cells to both levels of the signed-off layout, so
+that a fault found after the base-layer tape-out can be mended by a change
+of metal and via masks alone. The spares are added as a placement ECO on
+the routed databases: release 1.1's pipe and release 1.2's top. The
+function, the RTL, the testbench and the model are release 1.2's, and no
+standing cell moves, changes size or is removed.
+
+12.1 Group
+-----------
+
+Spares stand in groups. Every group holds the cells below, all from the
+approved list.
+
+=====================  =====  ==================================================
+Cell                   Count  Reason
+=====================  =====  ==================================================
+``sg13g2_inv_1``       1      inversion
+``sg13g2_buf_2``       1      a buffer, or a branch off a full clock, scan
+                              enable or reset net
+``sg13g2_nand2_1``     1      the usual gate, with an inverter any AND or OR
+``sg13g2_nor2_1``      1      the usual gate, with an inverter any AND or OR
+``sg13g2_mux2_1``      1      a select, or a hold loop for an enabled register
+``sg13g2_xor2_1``      1      a compare, a parity or an inverted bit
+``sg13g2_a21oi_1``     1      an AND-OR-invert, a gated term in one cell
+``sg13g2_sdfrbpq_1``   2      the scan flop that every register maps to
+``sg13g2_buf_4``       1      the spare flops' clock buffer, of the leaves' size
+``sg13g2_tielo``       2      logic 0 for 16 inputs
+``sg13g2_tiehi``       1      logic 1 for 7 inputs, and a 1 for a fix
+=====================  =====  ==================================================
+
+A group holds 13 cells. Every input is tied: the flops' reset pins, both
+NAND inputs, the AND inputs of the AND-OR-invert and the multiplexer's
+select are tied high, and the other 16 inputs low. Each tie cell drives at
+most 8 inputs of its own group, the library's fanout limit. The tie cell's
+output diffusion joins every tie net, so an untouched tie net carries no
+antenna risk. The clock buffer's input is tied low and its output drives
+both flops' clock pins, so the flops hold a constant and draw no clock
+power. The other 9 outputs are left open. No spare is in a chain.
+
+12.2 Placement
+---------------
+
+Every standard cell must lie within 250 um (Manhattan distance, centre to
+centre) of a spare of each kind. A group therefore reaches every cell
+within a planned radius R, which leaves room for the group's own spread
+and for legalization, and no group serves more than 2,000 cells, so that
+groups stand denser where the logic is denser.
+
+The places are derived from the routed layout by a script. Cells no more
+than 40 um apart form one region. A region wider than 1.5 R (the pipe's
+logic band) takes a lattice: Manhattan circles of radius R tile the plane
+when their centres lie on two square grids of pitch 2R offset by R in both
+directions, and the offset that needs the fewest groups is kept. A narrower
+region (each spine of the top) takes one line of groups along its middle, at
+a pitch of 2R less the region's width. Cells in no region take groups along
+their own row. These are the top's channel repeaters, which stand from
+x = 344 to 1,722 um in release 1.2's channels, so each channel takes two or
+three groups. A group that serves more than 2,000 cells is split in two,
+and a cell left out of reach gets a group of its own. The figures below were
+found on release 1.1's pipe and release 1.2's top.
+
+=========  ======  ======  ===================================  ==========
+Level      R       Groups  Where                                Largest
+=========  ======  ======  ===================================  ==========
+pipe       215 um  22      logic band, on the lattice           214.8 um
+top        225 um  42      20 west spine, 14 east spine,        221.1 um
+                           8 in the channels
+=========  ======  ======  ===================================  ==========
+
+The west spine's groups stand from the register file and the AXI reader at
+its north end down through span setup, the stepper and the dispatch
+registers, and the east spine's along the return FIFOs and the merge.
+Section 8.2's rule that a channel holds repeaters alone is widened in
+release 1.3 to repeaters and spare groups, and the floorplan check accepts
+spare cells there by name. The largest distance from a standard cell to a
+spare of each kind is measured again on the final DEF of each level
+(``make check-spare-distance``), which fails above 250 um. The scan input
+buffers of section 12.6 are standard cells and count there.
+
+12.3 Cell Budget
+-----------------
+
+The pipe gains 286 spare cells (22 groups) and the top 546 (42 groups) and
+the 20 scan input buffers of section 12.6, 566 in all. The stage may add at
+most 1.5% of the standing placed cells, 320 in the pipe (21,485 cells) and
+660 in the top (44,168 cells), which leaves 34 and 94 cells for what the
+router's repair adds on the new nets. The placed cells then stay within
+22,000 in the pipe (21,771) and 45,000 in the top (44,734). Placed cells
+are counted as the sign-off counts them, without fill. Fill cells are
+removed before the groups are placed and put back after, and no other cell
+moves, changes size or is removed. The sign-off configurations
+``tmu_pipe_spare`` and ``pegasus_tmu_spare`` hold these limits as goals
+(``cells_added``, ``cells_moved``, ``cells_removed``, ``cells_resized``,
+``placed_cells``).
+
+12.4 Metal-Only Change
+-----------------------
+
+A later fix may change Metal1 to Metal5 and Via1 to Via4 in the pipe, where
+TopMetal1 carries only supply, and Metal1 to TopMetal1 with Via1 to TopVia1
+in the top, where TopMetal2 carries only supply. Every spare pin is on
+Metal1, so no fix needs a contact or any base layer. A fix cuts a tie net
+next to the pin it frees. The router draws a tie net as a tree, so a cut can
+leave a pin further along without its tie, and the fix must check that every
+remaining tied pin still reaches its tie cell. A fix cannot add a diode, so
+a new long net is kept within the antenna rule by changing layers, which
+the antenna check confirms.
+
+Logic goes where a register stands today, with these limits:
+
+- Bank read data is captured with no logic ahead (section 8.3), so a fix on
+  read data goes after the capture flop, whose next stage has a full cycle.
+- A bank input needs up to about 1 ns of hold at the slow corner and a group
+  holds no delay cell, so a fix that drives a bank input joins the input of
+  the existing hold buffers there.
+- A spare flop gets its clock through its group's ``sg13g2_buf_4``, whose
+  input is joined to a net of its clock one level above the leaves with a
+  load to spare, which gives the spare flops the leaves' insertion delay.
+  Where no such net is near, one sink of a full leaf moves to the buffer's
+  output and the buffer takes its place on the leaf, which adds one buffer
+  delay at that sink and must be timed again. The stage reports, for each
+  group, the nearest net of each kind with a load to spare.
+- Both spare flops of a group share the clock buffer. A fix with flops on
+  ``core_clk`` and ``fabric_clk`` cuts the buffer's output net and clocks
+  the second flop from another group or a leaf of its own clock.
+- A fix that uses a spare flop joins it to a chain of its own clock
+  (``fabric_clk`` flops to chain 19 only) between two chain flops nearby,
+  and drives its scan enable from a net with a load to spare, or through
+  the group's ``sg13g2_buf_2`` placed on a full net in place of one of its
+  loads. The chains hold at most 1,145 flops against the limit of 1,200.
+- The flops' reset pins are tied high. A fix that needs a reset joins the
+  pin to the nearest net of its domain's reset tree with a load to spare,
+  or through the group's ``sg13g2_buf_2``.
+
+The spare flops join no chain now, because a flop in a chain needs a clock
+and a scan enable today: that would put 44 flops in the pipe and 84 in the
+top on the clock and scan enable trees, whose leaves near the logic are
+full, change the frozen clock tree, and add clock power and hold repair for
+flops with no function to test.
+
+12.5 Stage
+-----------
+
+The stage is a script on the routed database of each level. Fill cells are
+removed, each group is placed on free sites near its place with every
+standing cell locked, and the ties are joined. Only the new nets and the
+standing nets whose wires the new cells block are routed again,
+incrementally. Antenna repair where the check finds a violation, fill,
+extraction, the GDS and the hand-off views follow. The pipe's views must
+keep the pins and obstructions of release 1.1's abstract, and the top reads
+the new pipe's views and GDS. Each stage has its own sign-off configuration
+with a [frozen] table against its starting layout, whose exceptions name
+only what the stage adds.
+
+12.6 Top Timing View
+---------------------
+
+The top's own Liberty view is written from the layout constraints of the
+mode func at each corner, in a session of its own. Two port groups of that
+view read more slack than the sign-off in release 1.2.
+
+The reset ports are asserted asynchronously and released through a
+two-stage synchronizer in their own domain (section 7.2). Both stages take
+the port on their reset pins, and the second stage takes the first's output,
+so the release can meet any clock edge: the first stage may go metastable
+and the second then resolves it. The synchronizer therefore needs no
+recovery or removal relation between the port and the clock, only a bound
+on the wire, one period of the domain from the port to the synchronizer's
+reset pins regardless of clock latency (7.299 ns for ``core_rst_n`` and
+10.0 ns for ``fabric_rst_n``, 40 ns in the mode shift). A Liberty view can
+hold a port only as an arc against a clock at its pin, which counts the
+latency that the bound leaves out. ``fabric_rst_n`` also holds
+``ahb_hreadyout`` high through one gate (interface document, section 6),
+and the same bound covers that path less the output's budget. The view
+counts that budget from the fabric clock's reference latency, which a
+bound without latency never adds back, so it read the path 0.44 ns better
+than the sign-off. The view is therefore written with no arc from either
+reset port, and the bound is handed to the integrator as the set_max_delay
+and set_false_path lines of the sign-off constraints, which the hand-off
+constraints of every mode and corner carry unchanged. The sign-off keeps
+timing the bound on the layout, and the integration notes give the delay
+from each reset port to its synchronizer and to ``ahb_hreadyout``. No
+bound changes.
+
+The bound is a set_max_delay with ``-ignore_clock_latency`` and no hold
+check. In the mode func the ports need no timing of their release against
+any clock. In the mode shift the reset bypass drives every reset pin from
+its port, which the tester holds released while it shifts, under a bound
+of 40 ns. The view is written in the mode func alone, so the integrator
+times the mode shift on the flat netlist with the hand-off SPEF. The
+minimum reset length of 100 ns is stated in the interface document and not
+in the view.
+
+Each scan input drives up to 0.36 pF of wire to its first cell in release
+1.2, and the view lumps that wire into the port's capacitance, which reads
+hold up to 0.095 ns better than the distributed wire does. Release 1.3 puts
+one ``sg13g2_buf_4`` (1.2 pF limit) at each of the 20 ``scan_in`` pins.
+Every load of the port's net, release 1.2's repair diode included, moves
+to a new net behind the buffer, so that the port sees one buffer input and
+a short wire, and the long wire lies inside the view's arc. This changes
+the top's netlist at these 20 nets, the ports' capacitance and arcs in the
+Liberty view, and their antenna figures in the abstract, which must show no
+other change. The [frozen] exceptions name the buffers and the new nets.
