@@ -1,4 +1,4 @@
-include = "signoff/pegasus_tmu.limits.toml"
+include = ["signoff/pegasus_tmu.limits.toml", "signoff/pegasus_tmu_eco_faults.toml"]
 design = "designs/pegasus_tmu_eco.json"
 
 # At about 105,000 cells flat and 7 mm2 the whole run needs more than the
