@@ -296,18 +296,23 @@ if {$level eq "tmu_pipe"} {
             pass [format "channel: %.2f um between u_pipe%d and u_pipe%d" $channel [expr {$index - 1}] $index]
         }
 
-        # A channel holds repeaters of the nets between the spines and no logic.
+        # A channel holds repeaters of the nets between the spines, spare
+        # groups and no other logic.
         set logic {}
+        set spares 0
         foreach inst $cells {
-            if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} continue
-            if {[overlap_area [$inst getBBox] [$lower xMin] [$lower yMax] [$lower xMax] [$upper yMin]] > 0} {
-                lappend logic [$inst getName]
+            if {[overlap_area [$inst getBBox] [$lower xMin] [$lower yMax] [$lower xMax] [$upper yMin]] <= 0} continue
+            if {[string match spare_* [$inst getName]]} {
+                incr spares
+                continue
             }
+            if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} continue
+            lappend logic [$inst getName]
         }
         if {[llength $logic]} {
             fail "channel: [llength $logic] logic cells between u_pipe[expr {$index - 1}] and u_pipe$index, such as [lindex $logic 0]"
         } else {
-            pass "channel: only repeaters between u_pipe[expr {$index - 1}] and u_pipe$index"
+            pass "channel: only repeaters and $spares spare cells between u_pipe[expr {$index - 1}] and u_pipe$index"
         }
     }
 }

@@ -4,8 +4,9 @@
 # ============================================================================
 #
 # Usage: VIEW_LIB=pegasus_tmu_CORNER.lib CELL_LIB=sg13g2_stdcell_CORNER.lib
-#        VIEW_SDC=pegasus_tmu_MODE_CORNER.sdc SIGNOFF_DIR=RUN MODE=func
-#        CORNER=slow_1p08V_125C WORK=DIR  sta -no_init -exit scripts/check_views_top_liberty.tcl
+#        VIEW_SDC=pegasus_tmu_MODE_CORNER.sdc SIGNOFF_SDC=constraints/pegasus_tmu_MODE.sdc
+#        SIGNOFF_DIR=RUN MODE=func CORNER=slow_1p08V_125C WORK=DIR
+#        sta -no_init -exit scripts/check_views_top_liberty.tcl
 
 proc fail {message} {
     if {[info exists ::label]} {
@@ -57,6 +58,7 @@ set insertion_part 0.05
 set view_lib    [input_file VIEW_LIB]
 set cell_lib    [input_file CELL_LIB]
 set view_sdc    [input_file VIEW_SDC]
+set signoff_sdc [input_file SIGNOFF_SDC]
 set signoff_dir [input SIGNOFF_DIR]
 set mode        [input MODE]
 set corner      [input CORNER]
@@ -165,6 +167,10 @@ set_propagated_clock [all_clocks]
 # checks count on the setup and hold sides. The record holds the worst path
 # of each endpoint only, so an input may show a higher slack there than its
 # true worst, which errs to the view's side.
+# The reset ports are asynchronous: their bound lies in the hand-off SDC
+# and not in the view (specification, section 12.6), so the resets group
+# is checked apart below.
+set reset_ports {core_rst_n fabric_rst_n}
 set groups {
     span_inputs  start {span_valid span_data*}
     pix_inputs   start {pix_ready}
@@ -182,6 +188,7 @@ set groups {
 set failures {}
 set compared 0
 set grouped  {}
+set reset_bound {}
 
 foreach {group end patterns} $groups {
     foreach side {max min} check {setup hold} {
@@ -192,10 +199,17 @@ foreach {group end patterns} $groups {
             set port [expr {$end eq "start" ? $start_port : $end_port}]
             if {$port eq "" || ![matches $patterns $port]} continue
             dict set grouped $end,$port 1
+            if {$group eq "resets"} {
+                if {![dict exists $reset_bound $port] || $value < [dict get $reset_bound $port]} {
+                    dict set reset_bound $port $value
+                }
+                continue
+            }
             if {![dict exists $recorded $port] || $value < [dict get $recorded $port]} {
                 dict set recorded $port $value
             }
         }
+        if {$group eq "resets"} continue
         if {![dict size $recorded]} {
             puts "check_views_top_liberty: $label: $group $check: not timed by the sign-off in this mode"
             continue
@@ -256,6 +270,78 @@ foreach {group end patterns} $groups {
         if {[llength $optimistic] > 5} {
             puts "check_views_top_liberty: $label: $group $check: [expr {[llength $optimistic] - 5}] more ports over $optimistic_ns ns"
         }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Reset bounds
+# ----------------------------------------------------------------------------
+
+# The view must hold no check arc at a reset port, and the hand-off SDC must
+# bound each reset port exactly as the sign-off SDC does.
+proc liberty_pin_block {text pin} {
+    set start [string first "pin(\"$pin\")" $text]
+    if {$start < 0} {
+        return ""
+    }
+    set open [string first "\{" $text $start]
+    set depth 0
+    for {set index $open} {$index < [string length $text]} {incr index} {
+        switch -- [string index $text $index] {
+            "\{" { incr depth }
+            "\}" {
+                incr depth -1
+                if {$depth == 0} {
+                    return [string range $text $start $index]
+                }
+            }
+        }
+    }
+    return ""
+}
+
+proc reset_lines {text port} {
+    set lines {}
+    foreach line [split $text \n] {
+        set line [regsub -all {\s+} [string trim $line] " "]
+        if {[regexp "^set_\\w+ .*-from \\\[get_ports \\\{?$port\\\}?\\\]" $line]} {
+            lappend lines $line
+        }
+    }
+    return [lsort $lines]
+}
+
+set handle [open $view_lib]
+set lib_text [read $handle]
+close $handle
+set handle [open $signoff_sdc]
+set signoff_sdc_text [read $handle]
+close $handle
+foreach port $reset_ports {
+    set block [liberty_pin_block $lib_text $port]
+    if {$block eq ""} {
+        lappend failures "resets: no pin $port in $view_lib"
+        continue
+    }
+    if {[regexp {timing_type\s*:\s*"?(\w+)} $block -> arc_type]} {
+        lappend failures "resets: $port has a $arc_type arc in the view, which the bound in the hand-off SDC replaces"
+    }
+    if {[regexp "related_pin\\s*:\\s*\"$port\"" $lib_text]} {
+        lappend failures "resets: an arc in the view starts at $port, which the bound in the hand-off SDC replaces"
+    }
+    set handoff_lines [reset_lines $sdc_text $port]
+    set signoff_lines [reset_lines $signoff_sdc_text $port]
+    if {![llength $signoff_lines]} {
+        lappend failures "resets: the sign-off SDC $signoff_sdc has no bound from $port"
+    } elseif {$handoff_lines ne $signoff_lines} {
+        lappend failures "resets: the hand-off SDC bounds $port otherwise than the sign-off SDC: [join $handoff_lines {; }]"
+    }
+    if {[dict exists $reset_bound $port]} {
+        puts [format "check_views_top_liberty: %s: resets       bound %-12s no arc in the view, hand-off SDC as sign-off (%d lines), sign-off slack %8.4f ns" \
+            $label $port [llength $signoff_lines] [dict get $reset_bound $port]]
+    } else {
+        puts [format "check_views_top_liberty: %s: resets       bound %-12s no arc in the view, hand-off SDC as sign-off (%d lines), not timed in this mode" \
+            $label $port [llength $signoff_lines]]
     }
 }
 

@@ -4,13 +4,17 @@
 # Pins and obstructions of two abstracts compared
 # ============================================================================
 #
-# Usage: $PYTHON_EXE scripts/compare_lef.py --macro NAME BEFORE.lef AFTER.lef
+# Usage: $PYTHON_EXE scripts/compare_lef.py --macro NAME [--antenna-changed PATTERN]
+#            BEFORE.lef AFTER.lef
 #
 # Each pin's direction, use and port shapes and the macro's obstructions
 # must be equal in both abstracts, shape for shape. The size and the site
-# must be equal too. Anything else in the files may differ.
+# must be equal too. Anything else in the files may differ. The pins that
+# --antenna-changed names must differ in their antenna figures and in
+# nothing else.
 
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -59,6 +63,8 @@ def parts(body):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--macro", required=True)
+    parser.add_argument("--antenna-changed", action="append", default=[],
+                        help="pins whose antenna figures must change, as shell patterns")
     parser.add_argument("before")
     parser.add_argument("after")
     args = parser.parse_args()
@@ -69,6 +75,7 @@ def main():
         sys.exit(f"compare_lef: {args.before} holds no pins or no obstructions")
 
     failures = []
+    changed = []
     if normalise(header_before) != normalise(header_after):
         failures.append(f"size, site or class differ: {header_before} against {header_after}")
     for name in sorted(set(pins_before) | set(pins_after)):
@@ -76,6 +83,17 @@ def main():
             failures.append(f"pin {name} is missing from {args.after}")
         elif name not in pins_before:
             failures.append(f"pin {name} is new in {args.after}")
+        elif any(fnmatch.fnmatchcase(name, pattern) for pattern in args.antenna_changed):
+            antenna_before = [line for line in pins_before[name] if line.startswith("ANTENNA")]
+            antenna_after = [line for line in pins_after[name] if line.startswith("ANTENNA")]
+            rest_before = [line for line in pins_before[name] if not line.startswith("ANTENNA")]
+            rest_after = [line for line in pins_after[name] if not line.startswith("ANTENNA")]
+            if rest_before != rest_after:
+                failures.append(f"pin {name} differs beyond its antenna figures")
+            elif antenna_before == antenna_after:
+                failures.append(f"pin {name} keeps its antenna figures, which were to change")
+            else:
+                changed.append(f"{name}: {' '.join(antenna_before)} -> {' '.join(antenna_after)}")
         elif pins_before[name] != pins_after[name]:
             failures.append(f"pin {name} differs")
     if obs_before != obs_after:
@@ -86,8 +104,11 @@ def main():
     if failures:
         sys.exit(1)
     shapes = sum(1 for lines in pins_before.values() for line in lines if line.startswith(("RECT", "POLYGON")))
+    for line in changed:
+        print(f"compare_lef: antenna figures changed at {line}")
     print(f"compare_lef: PASS: {len(pins_before)} pins with {shapes} shapes and "
-          f"{sum(1 for line in obs_before if line.startswith(('RECT', 'POLYGON')))} obstruction shapes equal")
+          f"{sum(1 for line in obs_before if line.startswith(('RECT', 'POLYGON')))} obstruction shapes equal, "
+          f"antenna figures changed at {len(changed)} pins as named and nowhere else")
 
 
 if __name__ == "__main__":

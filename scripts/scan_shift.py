@@ -5,6 +5,7 @@
 # ============================================================================
 
 import argparse
+import fnmatch
 import pathlib
 import re
 import subprocess
@@ -18,6 +19,7 @@ parser.add_argument("--macro-liberty", action="append", default=[], help="Libert
 parser.add_argument("--work", required=True)
 parser.add_argument("--max-chain", type=int, default=1200)
 parser.add_argument("--period", type=float, default=40.0)
+parser.add_argument("--spare", action="append", default=[], help="spare flops outside the chains, as shell patterns")
 args = parser.parse_args()
 
 work = pathlib.Path(args.work)
@@ -92,13 +94,25 @@ def masters_of(module):
     return re.findall(r"^\s*([A-Za-z]\w*)\s+(?:\\\S+|\w+)\s*\(", modules[module], flags=re.M)
 
 
+def instances_of(module):
+    return re.findall(r"^\s*([A-Za-z]\w*)\s+(\\\S+|\w+)\s*\(", modules[module], flags=re.M)
+
+
+# Spare flops stand outside every chain, so they are counted apart.
+spare_flops = 0
+
+
 def scan_flops_in(module):
+    global spare_flops
     count = 0
-    for master in masters_of(module):
+    for master, instance in instances_of(module):
         if master in modules:
             count += scan_flops_in(master)
         elif re.match(r"sg13g2_sdfrbp", master):
-            count += 1
+            if any(fnmatch.fnmatchcase(instance.lstrip("\\"), pattern) for pattern in args.spare):
+                spare_flops += 1
+            else:
+                count += 1
     return count
 
 
@@ -234,4 +248,6 @@ if failures == 0 and total != scan_flops:
     failures += 1
 if failures:
     fail(f"{failures} of {chains} chains")
+if spare_flops:
+    print(f"scan_shift: {spare_flops} spare flops outside the chains")
 print(f"scan_shift: PASS, {chains} chains, {total} scan flops")
