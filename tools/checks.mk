@@ -107,9 +107,9 @@ FLAT_MODES        := func shift
 FLAT_CORNERS      := slow fast
 FLAT_PIPES        := u_pipe0 u_pipe1 u_pipe2 u_pipe3
 FLAT_TOP_NETLIST  ?= $(SHIP_TOP_DIR)/final.v
-FLAT_PIPE_NETLIST ?= $(PIPE_VIEWS)/tmu_pipe.v
+FLAT_PIPE_NETLIST ?= $(SHIP_PIPE_VIEWS)/tmu_pipe.v
 FLAT_TOP_SPEF     ?= $(SHIP_TOP_VIEWS)/pegasus_tmu_CORNER.spef
-FLAT_PIPE_SPEF    ?= $(PIPE_VIEWS)/tmu_pipe_CORNER.spef
+FLAT_PIPE_SPEF    ?= $(SHIP_PIPE_VIEWS)/tmu_pipe_CORNER.spef
 FLAT_LEFS         := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
                      $(PLATFORM_DIR)/lef/$(BANK_CELL).lef
 FLAT_LIBS_slow    := $(SLOW_LIB) $(BANK_SLOW)
@@ -255,13 +255,13 @@ macro_antenna_compare = \
     test $$scaled -gt $$plain
 
 .PHONY: macro-antenna macro-antenna-bad
-macro-antenna: $(SHIP_TOP_DIR)/final.odb $(PIPE_HANDOFF)
+macro-antenna: $(SHIP_TOP_DIR)/final.odb $(SHIP_PIPE_HANDOFF)
 	mkdir -p $(MACRO_ANTENNA_DIR)
-	@$(call macro_antenna_compare,$(PIPE_LEF),handoff)
+	@$(call macro_antenna_compare,$(SHIP_PIPE_LEF),handoff)
 
-macro-antenna-bad: $(SHIP_TOP_DIR)/final.odb $(PIPE_HANDOFF)
+macro-antenna-bad: $(SHIP_TOP_DIR)/final.odb $(SHIP_PIPE_HANDOFF)
 	mkdir -p $(MACRO_ANTENNA_DIR)
-	grep -v 'ANTENNA' $(PIPE_LEF) > $(MACRO_ANTENNA_DIR)/stripped.lef
+	grep -v 'ANTENNA' $(SHIP_PIPE_LEF) > $(MACRO_ANTENNA_DIR)/stripped.lef
 	@if ( $(call macro_antenna_compare,$(MACRO_ANTENNA_DIR)/stripped.lef,stripped) ); then \
 	    echo "macro-antenna-bad: a LEF without antenna values passed"; exit 1; fi
 	@echo "macro-antenna-bad: the LEF without antenna values failed, as it must"
@@ -284,19 +284,23 @@ check-eco-except-bad: $(ECO_LAYOUT)/final.odb
 	    echo "check-eco-except-bad: a list with a cell more passed"; exit 1; fi
 	@echo "check-eco-except-bad: the longer list failed, as it must"
 
-# Every chain of the ECO'd netlist, through the pipes' own netlist
-.PHONY: scan-shift-eco
-scan-shift-eco: $(ECO_LAYOUT)/final.v $(PIPE_HANDOFF)
+# Every chain of the shipped top's netlist, through the shipped pipe's own
+# netlist, and every chain of the shipped pipe
+.PHONY: scan-shift-ship
+scan-shift-ship: $(SHIP_TOP_DIR)/final.v $(SHIP_PIPE_HANDOFF)
+	$(PYTHON_EXE) scripts/scan_shift.py --top tmu_pipe --liberty $(SLOW_LIB) \
+	    --macro-liberty $(BANK_SLOW) --max-chain 1200 \
+	    --spare 'spare_*' --netlist $(SHIP_PIPE_DIR)/final.v --work $(SHIP_PIPE_DIR)/scan_shift
 	$(PYTHON_EXE) scripts/scan_shift.py --top pegasus_tmu --liberty $(SLOW_LIB) \
 	    --macro-liberty $(BANK_SLOW) --max-chain 1200 \
-	    --netlist $(ECO_LAYOUT)/final.v --netlist $(PIPE_VIEWS)/tmu_pipe.v --work $(ECO_LAYOUT)/scan_shift
+	    --spare 'spare_*' --netlist $(SHIP_TOP_DIR)/final.v --netlist $(SHIP_PIPE_VIEWS)/tmu_pipe.v --work $(SHIP_TOP_DIR)/scan_shift
 
-# Approved cells in the pipe's and the ECO'd top's final netlist and GDS
-.PHONY: check-cells-eco
-check-cells-eco: $(PIPE_DIR)/final.v $(PIPE_GDS) $(ECO_LAYOUT)/final.v $(ECO_GDS)
-	$(CHECK_CELLS) --netlist $(PIPE_DIR)/final.v --gds $(PIPE_GDS)
-	$(CHECK_CELLS) --macro tmu_pipe --netlist $(ECO_LAYOUT)/final.v
-	$(CHECK_CELLS) --macro tmu_pipe --gds $(ECO_GDS)
+# Approved cells in the shipped pipe's and top's final netlist and GDS
+.PHONY: check-cells-ship
+check-cells-ship: $(SHIP_PIPE_DIR)/final.v $(SHIP_PIPE_GDS) $(SHIP_TOP_DIR)/final.v $(SHIP_TOP_GDS)
+	$(CHECK_CELLS) --netlist $(SHIP_PIPE_DIR)/final.v --gds $(SHIP_PIPE_GDS)
+	$(CHECK_CELLS) --macro tmu_pipe --netlist $(SHIP_TOP_DIR)/final.v
+	$(CHECK_CELLS) --macro tmu_pipe --gds $(SHIP_TOP_GDS)
 
 # The four-state reset check on the patched RTL
 .PHONY: xprop-eco
@@ -312,16 +316,18 @@ xprop-eco: $(ECO_SRC)/patched.stamp
 	        || ! grep -q '^XPROP PASS pegasus_tmu:' $(XPROP_DIR)/eco/pegasus_tmu.log; then \
 	    echo "xprop-eco: failed (exit $$status), see $(XPROP_DIR)/eco/pegasus_tmu.log"; exit 1; fi
 
-# The floorplan and scan targets on the ECO'd top's final DEF, with the
-# pipes' chain lengths from the pipe's own check
-.PHONY: check-floorplan-eco
-check-floorplan-eco: $(ECO_LAYOUT)/final.odb $(PIPE_LEF)
+# The floorplan and scan targets on the shipped levels' final DEFs, the
+# top with the pipes' chain lengths from the pipe's own check
+.PHONY: check-floorplan-ship
+check-floorplan-ship: $(SHIP_PIPE_DIR)/final.odb $(SHIP_TOP_DIR)/final.odb $(SHIP_PIPE_HANDOFF)
 	mkdir -p $(CHECK_DIR)
-	test -s $(CHECK_DIR)/tmu_pipe.log || { echo "check-floorplan-eco: run check-floorplan first"; exit 1; }
-	CHECK_LEVEL=pegasus_tmu CHECK_DEF=$(ECO_LAYOUT)/final.def PIPE_LEF=$(PIPE_LEF) \
-	PIPE_CHAINS="$$(sed -n 's/^check_floorplan: ok   scan: chain \([0-9]*\) holds \([0-9]*\) flops.*/\2/p' $(CHECK_DIR)/tmu_pipe.log)" \
-	    openroad -exit -no_init scripts/check_floorplan.tcl > $(CHECK_DIR)/pegasus_tmu_eco.log 2>&1; \
-	    status=$$?; grep '^check_floorplan:' $(CHECK_DIR)/pegasus_tmu_eco.log; test $$status -eq 0
+	CHECK_LEVEL=tmu_pipe CHECK_DEF=$(SHIP_PIPE_DIR)/final.def \
+	    openroad -exit -no_init scripts/check_floorplan.tcl > $(CHECK_DIR)/tmu_pipe_ship.log 2>&1; \
+	    status=$$?; grep '^check_floorplan:' $(CHECK_DIR)/tmu_pipe_ship.log; test $$status -eq 0
+	CHECK_LEVEL=pegasus_tmu CHECK_DEF=$(SHIP_TOP_DIR)/final.def PIPE_LEF=$(SHIP_PIPE_LEF) \
+	PIPE_CHAINS="$$(sed -n 's/^check_floorplan: ok   scan: chain \([0-9]*\) holds \([0-9]*\) flops.*/\2/p' $(CHECK_DIR)/tmu_pipe_ship.log)" \
+	    openroad -exit -no_init scripts/check_floorplan.tcl > $(CHECK_DIR)/pegasus_tmu_ship.log 2>&1; \
+	    status=$$?; grep '^check_floorplan:' $(CHECK_DIR)/pegasus_tmu_ship.log; test $$status -eq 0
 
 # The bench checks on internals with the patched RTL, testbench and model,
 # for every run of the ECO's design file
@@ -343,20 +349,20 @@ bench-checks-eco: $(ECO_SRC)/patched.stamp
 
 # Integration figures of the pipe and the top that ships, one corner a
 # session, for the integration notes
-.PHONY: measure-integration-eco
-measure-integration-eco: $(PIPE_HANDOFF) $(SHIP_TOP_HANDOFF)
+.PHONY: measure-integration-ship
+measure-integration-ship: $(SHIP_PIPE_HANDOFF) $(SHIP_TOP_HANDOFF)
 	rm -rf $(MEASURE_DIR)
 	mkdir -p $(MEASURE_DIR)
 	for corner in $(MEASURE_CORNERS); do \
-	    MEASURE_DESIGN=$(PIPE_DIR)/final.odb MEASURE_VIEW_LEF=$(PIPE_LEF) \
+	    MEASURE_DESIGN=$(SHIP_PIPE_DIR)/final.odb MEASURE_VIEW_LEF=$(SHIP_PIPE_LEF) \
 	    MEASURE_SDC=constraints/tmu_pipe_func.sdc MEASURE_CORNER=$$corner \
-	    MEASURE_SPEF=$(PIPE_VIEWS)/tmu_pipe_$$corner.spef \
+	    MEASURE_SPEF=$(SHIP_PIPE_VIEWS)/tmu_pipe_$$corner.spef \
 	        $(LAYPNR) -exit scripts/measure_integration.tcl > $(MEASURE_DIR)/tmu_pipe_$$corner.log 2>&1 \
 	        || { tail -20 $(MEASURE_DIR)/tmu_pipe_$$corner.log; exit 1; }; \
 	    MEASURE_DESIGN=$(SHIP_TOP_DIR)/final.odb MEASURE_VIEW_LEF=$(SHIP_TOP_VIEWS)/pegasus_tmu.lef \
 	    MEASURE_SDC=constraints/pegasus_tmu_func.sdc MEASURE_CORNER=$$corner \
 	    MEASURE_SPEF=$(SHIP_TOP_VIEWS)/pegasus_tmu_$$corner.spef \
-	    MEASURE_MACRO_LIBS=$(PIPE_VIEWS)/tmu_pipe_$$corner.lib \
+	    MEASURE_MACRO_LIBS=$(SHIP_PIPE_VIEWS)/tmu_pipe_$$corner.lib \
 	        $(LAYPNR) -exit scripts/measure_integration.tcl > $(MEASURE_DIR)/pegasus_tmu_$$corner.log 2>&1 \
 	        || { tail -20 $(MEASURE_DIR)/pegasus_tmu_$$corner.log; exit 1; }; \
 	done
