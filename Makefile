@@ -25,7 +25,8 @@ $(TOP_DIR)/%.def: $(TOP_DIR)/%.odb ;
 # views through its own, and the layout picture.
 .PHONY: all
 all: cells final-tmu_pipe handoff-tmu_pipe scan-shift-tmu_pipe final-pegasus_tmu handoff-pegasus_tmu \
-     picture-final-pegasus_tmu eco-pegasus_tmu handoff-eco picture-eco picture-eco-cells
+     picture-final-pegasus_tmu eco-pegasus_tmu handoff-eco picture-eco picture-eco-cells \
+     handoff-spare-tmu_pipe handoff-spare-pegasus_tmu picture-spare picture-spare-cells
 
 # ----------------------------------------------------------------------------
 # Tests
@@ -35,9 +36,9 @@ all: cells final-tmu_pipe handoff-tmu_pipe scan-shift-tmu_pipe final-pegasus_tmu
 # levels, in the sign-off command's own simulator set-up.
 BENCH_CHECKS := lock,design,bench,mutants,coverage
 
-.PHONY: test bench bench-tmu_pipe bench-pegasus_tmu bench-pegasus_tmu_eco
+.PHONY: test bench bench-tmu_pipe bench-pegasus_tmu bench-pegasus_tmu_eco bench-tmu_pipe_spare bench-pegasus_tmu_spare
 test: bench
-bench: bench-tmu_pipe bench-pegasus_tmu bench-pegasus_tmu_eco
+bench: bench-tmu_pipe bench-pegasus_tmu bench-pegasus_tmu_eco bench-tmu_pipe_spare bench-pegasus_tmu_spare
 
 bench-tmu_pipe bench-pegasus_tmu: bench-%:
 	signoff run signoff/$*.toml --only $(BENCH_CHECKS) -j 4 --out $(BUILD)/signoff/bench/$*
@@ -45,6 +46,16 @@ bench-tmu_pipe bench-pegasus_tmu: bench-%:
 # Release 1.2's bench on its patched RTL, testbench and model
 bench-pegasus_tmu_eco: eco-sources
 	signoff run signoff/pegasus_tmu_eco.toml --only $(BENCH_CHECKS) -j 4 --out $(BUILD)/signoff/bench/pegasus_tmu_eco
+
+# Release 1.3's configurations read the same sources as release 1.1's pipe
+# and release 1.2's top, whose mutants and coverage the runs above hold.
+SPARE_BENCH_CHECKS := lock,design,bench
+
+bench-tmu_pipe_spare:
+	signoff run signoff/tmu_pipe_spare.toml --only $(SPARE_BENCH_CHECKS) -j 4 --out $(BUILD)/signoff/bench/tmu_pipe_spare
+
+bench-pegasus_tmu_spare: eco-sources
+	signoff run signoff/pegasus_tmu_spare.toml --only $(SPARE_BENCH_CHECKS) -j 4 --out $(BUILD)/signoff/bench/pegasus_tmu_spare
 
 # ----------------------------------------------------------------------------
 # Release 1.2 sources
@@ -75,6 +86,7 @@ $(ECO_SRC)/patched.stamp: $(ECO_DIR)/sources.stamp
 	touch $@
 
 include tools/eco.mk
+include tools/spare.mk
 include tools/checks.mk
 
 # The cells that the ECO added, in the north part of the west spine, drawn
@@ -112,9 +124,9 @@ CELL_REPORT_BAD := $(BUILD)/cells/approved_cells_bad.rst
 REPORT_CELLS     = $(PYTHON_EXE) scripts/cell_report.py --cells $(CELLS_DIR)
 
 .PHONY: cell-report check-cell-report check-cell-report-bad
-cell-report: $(DONT_USE) $(PIPE_DIR)/final.v $(PIPE_GDS) $(SHIP_TOP_DIR)/final.v $(SHIP_TOP_GDS)
+cell-report: $(DONT_USE) $(SHIP_PIPE_DIR)/final.v $(SHIP_PIPE_GDS) $(SHIP_TOP_DIR)/final.v $(SHIP_TOP_GDS)
 	$(REPORT_CELLS) --macro $(BANK_CELL) --macro tmu_pipe --build $$(git log -1 --format=%h) \
-	    --final tmu_pipe $(PIPE_DIR)/final.v $(PIPE_GDS) \
+	    --final tmu_pipe $(SHIP_PIPE_DIR)/final.v $(SHIP_PIPE_GDS) \
 	    --final pegasus_tmu $(SHIP_TOP_DIR)/final.v $(SHIP_TOP_GDS) --out $(CELL_REPORT)
 
 check-cell-report: $(DONT_USE)
@@ -137,7 +149,7 @@ check-cell-report-bad: $(DONT_USE)
 # build of commit 5d3fefa, whose nets crossed with no repeater, must fail:
 # its netlist is rebuilt by no target, so the bad case reads the crossing
 # rule on a DEF written from the final one with a repeater bypassed.
-SPINE_NETS = DEF=$(1) PIPE_LEF=$(PIPE_LEF) PIPE_LIB=$(PIPE_LIB) SDC=$(TOP_SDC) SPEF=$(2) \
+SPINE_NETS = DEF=$(1) PIPE_LEF=$(SHIP_PIPE_LEF) PIPE_LIB=$(SHIP_PIPE_LIB) SDC=$(TOP_SDC) SPEF=$(2) \
              openroad -exit scripts/check_spine_nets.tcl
 
 # ----------------------------------------------------------------------------
@@ -188,7 +200,7 @@ check-spine-nets-bad: $(SHIP_TOP_DIR)/final.odb
 # Each level's views as an integrator reads them, after make signoff. The
 # cell Liberty is the layout platform's, which the sign-off command reads.
 VIEWS_CHECK_DIR  ?= $(BUILD)/check_views
-SIGNOFF_PIPE_RUN ?= $(BUILD)/signoff/tmu_pipe
+SIGNOFF_PIPE_RUN ?= $(BUILD)/signoff/$(SHIP_PIPE_CONFIG)
 SIGNOFF_TOP_RUN  ?= $(BUILD)/signoff/$(SHIP_TOP_CONFIG)
 PIPE_OUTLINE     := 1598.88 820.26
 TOP_OUTLINE      := 2078.88 3417.12
@@ -196,7 +208,7 @@ VIEW_CELL_LIB    := $(PLATFORM_DIR)/lib/sg13g2_stdcell_CORNER.lib
 VIEW_LEF         := openroad -python -exit scripts/check_views_lef.py --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
                     --interface doc/interface.rst
 VIEW_PIPE_LEF    := $(VIEW_LEF) --macro tmu_pipe --size $(PIPE_OUTLINE) --section "1.2 Pipe" \
-                    --def $(PIPE_DIR)/final.def --bank-lef $(PLATFORM_DIR)/lef/$(BANK_CELL).lef
+                    --def $(SHIP_PIPE_DIR)/final.def --bank-lef $(PLATFORM_DIR)/lef/$(BANK_CELL).lef
 
 # One session: $(1) pipe view folder, $(2) log, $(3) mode, $(4) corner,
 # $(5) folder of the hand-off SDC. Each reads the plain hand-off SDC of its
@@ -212,21 +224,22 @@ view_top_timing = TOP_NETLIST=$(SHIP_TOP_VIEWS)/pegasus_tmu.v TOP_SPEF=$(SHIP_TO
 # The top's own timing view, as the pipe's: $(1) view folder, $(2) log,
 # $(3) mode, $(4) corner, $(5) folder of the hand-off SDC
 view_top_liberty = VIEW_LIB=$(1)/pegasus_tmu_$${corner%%_*}.lib CELL_LIB=$(subst CORNER,$(4),$(VIEW_CELL_LIB)) \
-    VIEW_SDC=$(5)/pegasus_tmu_$(3)_$${corner%%_*}.sdc SIGNOFF_DIR=$(SIGNOFF_TOP_RUN) MODE=$(3) CORNER=$(4) \
+    VIEW_SDC=$(5)/pegasus_tmu_$(3)_$${corner%%_*}.sdc SIGNOFF_SDC=constraints/pegasus_tmu_$(3).sdc \
+    SIGNOFF_DIR=$(SIGNOFF_TOP_RUN) MODE=$(3) CORNER=$(4) \
     WORK=$(VIEWS_CHECK_DIR)/wrapper sta -no_init -exit scripts/check_views_top_liberty.tcl > $(2) 2>&1
 
 .PHONY: check-views check-views-bad
-check-views: $(PIPE_HANDOFF) $(SHIP_TOP_HANDOFF)
+check-views: $(SHIP_PIPE_HANDOFF) $(SHIP_TOP_HANDOFF)
 	mkdir -p $(VIEWS_CHECK_DIR)
 	@status=0; \
-	$(VIEW_PIPE_LEF) --lef $(PIPE_LEF) > $(VIEWS_CHECK_DIR)/lef_tmu_pipe.log 2>&1 || status=1; \
+	$(VIEW_PIPE_LEF) --lef $(SHIP_PIPE_LEF) > $(VIEWS_CHECK_DIR)/lef_tmu_pipe.log 2>&1 || status=1; \
 	$(VIEW_LEF) --macro pegasus_tmu --size $(TOP_OUTLINE) --section "1.1 Top" \
 	    --lef $(SHIP_TOP_VIEWS)/pegasus_tmu.lef > $(VIEWS_CHECK_DIR)/lef_pegasus_tmu.log 2>&1 || status=1; \
 	for mode in func shift; do for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
 	    if [ $$corner != typ_1p20V_25C ]; then \
-	        $(call view_pipe_timing,$(PIPE_VIEWS),$(VIEWS_CHECK_DIR)/pipe_$${mode}_$$corner.log,$${mode},$$corner,$(PIPE_VIEWS)) \
+	        $(call view_pipe_timing,$(SHIP_PIPE_VIEWS),$(VIEWS_CHECK_DIR)/pipe_$${mode}_$$corner.log,$${mode},$$corner,$(SHIP_PIPE_VIEWS)) \
 	            || status=1; fi; \
-	    $(call view_top_timing,$(PIPE_VIEWS),$(VIEWS_CHECK_DIR)/top_$${mode}_$$corner.log,$${mode},$$corner,$(SHIP_TOP_VIEWS)) \
+	    $(call view_top_timing,$(SHIP_PIPE_VIEWS),$(VIEWS_CHECK_DIR)/top_$${mode}_$$corner.log,$${mode},$$corner,$(SHIP_TOP_VIEWS)) \
 	        || status=1; \
 	    $(call view_top_liberty,$(SHIP_TOP_VIEWS),$(VIEWS_CHECK_DIR)/top_liberty_$${mode}_$$corner.log,$${mode},$$corner,$(SHIP_TOP_VIEWS)) \
 	        || status=1; \
@@ -237,24 +250,25 @@ check-views: $(PIPE_HANDOFF) $(SHIP_TOP_HANDOFF)
 # A LEF with in_valid on the east edge, out_valid on Metal2 and the south
 # banks open; a fast view with out_valid 0.3 ns early; a typical view with
 # every pipe output 0.5 ns early, which breaks hold into the return FIFOs;
-# and at each level the repository's mode SDC, which needs the sign-off
-# command's helper, in place of the hand-off SDC.
+# at each level the repository's mode SDC, which needs the sign-off
+# command's helper, in place of the hand-off SDC; and release 1.2's top
+# view, which holds arcs at the reset ports.
 VIEWS_BAD := $(VIEWS_CHECK_DIR)/bad
-check-views-bad: $(PIPE_HANDOFF) $(SHIP_TOP_HANDOFF)
+check-views-bad: $(SHIP_PIPE_HANDOFF) $(SHIP_TOP_HANDOFF)
 	rm -rf $(VIEWS_BAD)
 	mkdir -p $(VIEWS_BAD)
 	$(PYTHON_EXE) tests/cases/liberty_arc_shift.py --pin out_valid --shift -0.3 \
-	    $(PIPE_VIEWS)/tmu_pipe_fast.lib $(VIEWS_BAD)/tmu_pipe_fast.lib
+	    $(SHIP_PIPE_VIEWS)/tmu_pipe_fast.lib $(VIEWS_BAD)/tmu_pipe_fast.lib
 	$(PYTHON_EXE) tests/cases/liberty_arc_shift.py --pin 'out_.*' --shift -0.5 \
-	    $(PIPE_VIEWS)/tmu_pipe_typ.lib $(VIEWS_BAD)/tmu_pipe_typ.lib
-	cp $(PIPE_VIEWS)/tmu_pipe_slow.lib $(VIEWS_BAD)/tmu_pipe_slow.lib
+	    $(SHIP_PIPE_VIEWS)/tmu_pipe_typ.lib $(VIEWS_BAD)/tmu_pipe_typ.lib
+	cp $(SHIP_PIPE_VIEWS)/tmu_pipe_slow.lib $(VIEWS_BAD)/tmu_pipe_slow.lib
 	cp constraints/tmu_pipe_func.sdc $(VIEWS_BAD)/tmu_pipe_func_slow.sdc
 	cp constraints/pegasus_tmu_func.sdc $(VIEWS_BAD)/pegasus_tmu_func_slow.sdc
 	@if $(VIEW_PIPE_LEF) --lef tests/cases/check_views_pipe_bad.lef > $(VIEWS_BAD)/lef.log 2>&1; then \
 	    echo "check-views-bad: the bad LEF passed"; exit 1; fi
 	@grep -q 'not on the west edge: in_valid' $(VIEWS_BAD)/lef.log && grep -q 'not on Metal3: out_valid' $(VIEWS_BAD)/lef.log \
 	    && grep -q 'u_bank2.u_sram on Metal1' $(VIEWS_BAD)/lef.log || { echo "check-views-bad: LEF faults not named"; exit 1; }
-	@corner=fast_1p32V_m40C; if $(call view_pipe_timing,$(VIEWS_BAD),$(VIEWS_BAD)/pipe.log,func,fast_1p32V_m40C,$(PIPE_VIEWS)); then \
+	@corner=fast_1p32V_m40C; if $(call view_pipe_timing,$(VIEWS_BAD),$(VIEWS_BAD)/pipe.log,func,fast_1p32V_m40C,$(SHIP_PIPE_VIEWS)); then \
 	    echo "check-views-bad: the early out_valid passed"; exit 1; fi
 	@grep -q 'outputs setup: at out_valid the view is' $(VIEWS_BAD)/pipe.log || { echo "check-views-bad: out_valid not named"; exit 1; }
 	@corner=typ_1p20V_25C; if $(call view_top_timing,$(VIEWS_BAD),$(VIEWS_BAD)/top.log,shift,typ_1p20V_25C,$(SHIP_TOP_VIEWS)); then \
@@ -264,7 +278,7 @@ check-views-bad: $(PIPE_HANDOFF) $(SHIP_TOP_HANDOFF)
 	@corner=slow_1p08V_125C; if $(call view_pipe_timing,$(VIEWS_BAD),$(VIEWS_BAD)/pipe_sdc.log,func,slow_1p08V_125C,$(VIEWS_BAD)); then \
 	    echo "check-views-bad: the pipe's SDC with the helper passed"; exit 1; fi
 	@grep -q "needs the sign-off command's helper" $(VIEWS_BAD)/pipe_sdc.log || { echo "check-views-bad: the pipe's helper not named"; exit 1; }
-	@corner=slow_1p08V_125C; if $(call view_top_timing,$(PIPE_VIEWS),$(VIEWS_BAD)/top_sdc.log,func,slow_1p08V_125C,$(VIEWS_BAD)); then \
+	@corner=slow_1p08V_125C; if $(call view_top_timing,$(SHIP_PIPE_VIEWS),$(VIEWS_BAD)/top_sdc.log,func,slow_1p08V_125C,$(VIEWS_BAD)); then \
 	    echo "check-views-bad: the top's SDC with the helper passed"; exit 1; fi
 	@grep -q "needs the sign-off command's helper" $(VIEWS_BAD)/top_sdc.log || { echo "check-views-bad: the top's helper not named"; exit 1; }
 	$(PYTHON_EXE) tests/cases/liberty_arc_shift.py --pin pix_valid --shift -0.3 \
@@ -273,6 +287,11 @@ check-views-bad: $(PIPE_HANDOFF) $(SHIP_TOP_HANDOFF)
 	    echo "check-views-bad: the early pix_valid passed"; exit 1; fi
 	@grep -q 'pix_outputs setup: at pix_valid the view is' $(VIEWS_BAD)/top_liberty.log \
 	    || { echo "check-views-bad: pix_valid not named"; exit 1; }
+	cp $(ECO_VIEWS)/pegasus_tmu_slow.lib $(VIEWS_BAD)/pegasus_tmu_slow.lib
+	@corner=slow_1p08V_125C; if $(call view_top_liberty,$(VIEWS_BAD),$(VIEWS_BAD)/top_resets.log,func,slow_1p08V_125C,$(SHIP_TOP_VIEWS)); then \
+	    echo "check-views-bad: release 1.2's view with arcs at the reset ports passed"; exit 1; fi
+	@grep -q 'resets: core_rst_n has a setup_rising arc in the view' $(VIEWS_BAD)/top_resets.log \
+	    || { echo "check-views-bad: the reset arc not named"; exit 1; }
 	@echo "check-views-bad: every bad view failed for its own reason, as it must"
 
 # ----------------------------------------------------------------------------
@@ -281,24 +300,77 @@ check-views-bad: $(PIPE_HANDOFF) $(SHIP_TOP_HANDOFF)
 
 # The sign-off command on the levels that ship, the pipe first because the
 # top's levels check reads its run, then the project's own checks. Release
-# 1.2's top is the ECO'd top, whose frozen check reads release 1.1's routed
-# top as make builds it. Every step runs, and the target fails at the end if
-# any one failed.
+# 1.3 ships the pipe and the top with spare cells, whose frozen checks read
+# release 1.1's routed pipe and release 1.2's ECO'd top as make builds them.
+# Every step runs, and the target fails at the end if any one failed.
 SIGNOFF_JOBS  ?= 8
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := prove-fadd prove-fadd-bad macro-antenna macro-antenna-bad checks xprop-eco check-cells-eco scan-shift-tmu_pipe \
-              scan-shift-eco check-floorplan check-floorplan-eco bench-checks bench-checks-eco check-spine-nets check-spine-nets-bad \
-              check-eco-except check-eco-except-bad check-eco-lef check-eco-lef-bad check-views check-views-bad cell-report
+OWN_CHECKS := prove-fadd prove-fadd-bad macro-antenna macro-antenna-bad checks xprop-eco check-cells-ship scan-shift-ship \
+              check-floorplan check-floorplan-ship bench-checks bench-checks-eco check-spine-nets check-spine-nets-bad \
+              check-eco-except check-eco-except-bad check-eco-lef check-eco-lef-bad check-spare-lef check-spare-lef-bad \
+              check-spare-distance check-spare-distance-bad check-views check-views-bad cell-report
 
 .PHONY: signoff
 signoff: all
 	@status=0; \
-	signoff run signoff/tmu_pipe.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(SHIP_PIPE_CONFIG).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/$(SHIP_TOP_CONFIG).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Every standard cell of each shipped level lies within 250 um of a spare of
+# each kind (specification, section 12.2). The bad case drops the spares of
+# one stretch of the top's west spine from a copy of its DEF and must fail.
+SPARE_KINDS    := sg13g2_inv_1 sg13g2_buf_2 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_mux2_1 sg13g2_xor2_1 \
+                  sg13g2_a21oi_1 sg13g2_sdfrbpq_1 sg13g2_buf_4 sg13g2_tielo sg13g2_tiehi
+SPARE_DISTANCE  = $(PYTHON_EXE) scripts/spare_distance.py --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+                  --lef $(PLATFORM_DIR)/lef/$(BANK_CELL).lef --lef $(SHIP_PIPE_LEF) $(addprefix --kind ,$(SPARE_KINDS)) --limit 250
+
+.PHONY: check-spare-distance check-spare-distance-bad
+check-spare-distance: $(SHIP_PIPE_DIR)/final.odb $(SHIP_TOP_DIR)/final.odb $(SHIP_PIPE_HANDOFF)
+	$(SPARE_DISTANCE) --def $(SHIP_PIPE_DIR)/final.def --report $(SHIP_PIPE_DIR)/reports/spare_distance.txt
+	$(SPARE_DISTANCE) --def $(SHIP_TOP_DIR)/final.def --report $(SHIP_TOP_DIR)/reports/spare_distance.txt
+
+check-spare-distance-bad: $(SHIP_TOP_DIR)/final.odb $(SHIP_PIPE_HANDOFF)
+	$(PYTHON_EXE) tests/cases/spare_distance_drop.py $(SHIP_TOP_DIR)/final.def $(SHIP_TOP_DIR)/spare_distance_bad.def \
+	    --window 0 1500 270 2100
+	@if $(SPARE_DISTANCE) --def $(SHIP_TOP_DIR)/spare_distance_bad.def --report $(SHIP_TOP_DIR)/spare_distance_bad.txt; then \
+	    echo "check-spare-distance-bad: the top without a stretch of its spares passed"; exit 1; fi
+	@echo "check-spare-distance-bad: the top without a stretch of its spares failed, as it must"
+
+# The spare stages keep each level's abstract: the pipe's equal to release
+# 1.1's, the top's equal to release 1.2's but for the antenna figures of the
+# buffered scan inputs, which must change. The bad case moves one pin shape
+# of the pipe's abstract in a copy and must fail.
+SPARE_LEF_BAD := $(SHIP_PIPE_DIR)/views_work/tmu_pipe_bad.lef
+
+.PHONY: check-spare-lef check-spare-lef-bad
+check-spare-lef: $(PIPE_HANDOFF) $(SHIP_PIPE_HANDOFF) $(ECO_VIEWS)/handoff.stamp $(SHIP_TOP_HANDOFF)
+	$(PYTHON_EXE) scripts/compare_lef.py --macro tmu_pipe $(PIPE_LEF) $(SHIP_PIPE_LEF)
+	$(PYTHON_EXE) scripts/compare_lef.py --macro pegasus_tmu --antenna-changed 'scan_in*' \
+	    $(ECO_VIEWS)/pegasus_tmu.lef $(SHIP_TOP_VIEWS)/pegasus_tmu.lef
+
+check-spare-lef-bad: $(PIPE_HANDOFF) $(SHIP_PIPE_HANDOFF)
+	awk '/^ *PIN in_valid *$$/ { pin = 1 } pin && /RECT/ && !moved { $$2 = sprintf("%.3f", $$2 + 0.48); $$4 = sprintf("%.3f", $$4 + 0.48); moved = 1 } { print }' \
+	    $(SHIP_PIPE_LEF) > $(SPARE_LEF_BAD)
+	! cmp -s $(SHIP_PIPE_LEF) $(SPARE_LEF_BAD)
+	@if $(PYTHON_EXE) scripts/compare_lef.py --macro tmu_pipe $(PIPE_LEF) $(SPARE_LEF_BAD); then \
+	    echo "check-spare-lef-bad: a moved pin passed"; exit 1; fi
+	@echo "check-spare-lef-bad: the moved pin failed, as it must"
+
+# The spare groups of each shipped level, drawn over the standing cells
+.PHONY: picture-spare-cells
+picture-spare-cells: $(SHIP_PIPE_DIR)/final.odb $(SHIP_TOP_DIR)/final.odb $(SHIP_PIPE_HANDOFF)
+	$(PYTHON_EXE) scripts/spare_picture.py --def $(SHIP_PIPE_DIR)/final.def --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	    --lef $(PLATFORM_DIR)/lef/$(BANK_CELL).lef --out $(SHIP_PIPE_DIR)/spare_cells.png --resolution 2.0
+	$(PYTHON_EXE) scripts/spare_picture.py --def $(SHIP_TOP_DIR)/final.def --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	    --lef $(PLATFORM_DIR)/lef/$(BANK_CELL).lef --lef $(SHIP_PIPE_LEF) --out $(SHIP_TOP_DIR)/spare_cells.png --resolution 3.0
 
 .PHONY: clean
 clean:
