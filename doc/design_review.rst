@@ -299,7 +299,8 @@ P17   minor     the bound's option was not named              12.6 names ``-igno
 P18   risk      one buffer may not drive 0.36 pF, and repair  ``sg13g2_buf_4`` (1.2 pF limit); slew of the    sign-off electrical; cells_added goal
                 would rebuffer                                20 nets in the run record
 P19   fault     the scan input buffers change more than the   12.6 lists every change; the frozen             check-spare-lef (antenna figures of the
-                antenna figures                               exceptions name the buffers and the new nets    scan inputs changed, nothing else)
+                antenna figures                               exceptions name the buffers and the first       scan inputs changed, nothing else); sign-off
+                                                              cell of each scan input's net                   frozen netlist item
 P20   minor     the view is written from the layout           the view reads the hand-off constraints with    check-views, every port group of both levels
                 constraints                                   extracted SPEF, as before
 P21   minor     placed cells undefined, and fill removal      12.3 counts as the sign-off does, without fill  sign-off placed_cells goal

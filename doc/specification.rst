@@ -980,4 +980,5 @@ to a new net behind the buffer, so that the port sees one buffer input and
 a short wire, and the long wire lies inside the view's arc. This changes
 the top's netlist at these 20 nets, the ports' capacitance and arcs in the
 Liberty view, and their antenna figures in the abstract, which must show no
-other change. The [frozen] exceptions name the buffers and the new nets.
+other change. The [frozen] exceptions name the buffers and the first cell
+of each scan input's net, whose input the buffer now drives.

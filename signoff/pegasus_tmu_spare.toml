@@ -35,10 +35,14 @@ reason = "release 1.3 adds spare cell groups on free sites of release 1.2's rout
 except = [
     # Spare cells and their tie cells, with open outputs and tied inputs
     "spare_*",
-    # Buffers at the scan input pins, and the nets from them to the loads
-    # that the ports drove before
+    # Buffers at the scan input pins
     "scan_in_buffer_*",
-    "scan_in_buffered_*",
+    # The first cell of each scan input's net, which the buffer now drives
+    # in place of the port
+    "input15189", "input15190", "input15191", "input15192", "input15193",
+    "input15194", "input15195", "input15196", "input15197", "input15198",
+    "input15199", "input15200", "input15201", "load_slew15591", "rebuffer1297",
+    "rebuffer1299", "rebuffer1300", "rebuffer6654", "rebuffer11012", "rebuffer16101",
 ]
 
 [[mode]]
