@@ -619,7 +619,8 @@ the wiring. The rules of placement are listed below.
   the placer's buffers whose loads all lie in the merge join it there.
 - Every register on a port's own net is placed beside that port.
 - Every signal net with pins in both spines gets one repeater half way along
-  the channel nearest its pins, and no other cell but a spare group (section 12.2) stands in a channel. Such
+  the channel nearest its pins, and no other cell but a spare group
+  (section 12.2) stands in a channel. Such
   a net is left unbuffered until its repeater stands, and repair may then
   size its drivers but not rebuffer it, so that it crosses the column only
   once. The scan enable tree's nets across the column get their repeaters

@@ -28,13 +28,16 @@ R16  pegasus_tmu  b59843b  timing     +0.219    0          +0.107     -         
 R17  both         b59843b  sign-off   +0.219    0          +0.080     -              0       43,945 cells
 R18  both         337041e  ECO        +0.219    0          +0.080     -              0       44,168 cells
 R19  both         6382254  ECO        +0.219    0          +0.080     -              0       44,168 cells
+R20  both         6ddfeb1  spares     +0.217    0          +0.080     -              0       44,734 cells
+R21  both         da258da  spares     +0.217    0          +0.080     -              0       44,734 cells
 ===  ===========  =======  =========  ========  =========  =========  =============  ======  =============
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option and
 holds the figures of the last recorded whole run of each level. R01 is the
 width-2 synthesis, and R02 the width-4 placement made before the
 width was set. From R18 on, the top's figures are those of the ECO'd top of
-release 1.2, whose stage column reads ECO.
+release 1.2, whose stage column reads ECO, and from R20 on those of release
+1.3's top with spare cells, whose stage column reads spares.
 
 The overflow of the top's global route counts tracks over the reserved
 capacity, on edges where the router still reports free tracks.
