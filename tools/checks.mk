@@ -375,18 +375,18 @@ measure-integration-ship: $(SHIP_PIPE_HANDOFF) $(SHIP_TOP_HANDOFF)
 	    cat $(MEASURE_DIR)/$${level}_latency.rst; \
 	done
 
-# The ECO'd top's abstract keeps release 1.1's pins and obstructions. The bad
-# case moves one pin shape in a copy and must fail.
+# Release 1.2's ECO'd top keeps release 1.1's pins and obstructions in its
+# abstract. The bad case moves one pin shape in a copy and must fail.
 ECO_LEF_BAD := $(ECO_LAYOUT)/views_work/pegasus_tmu_bad.lef
 
 .PHONY: check-eco-lef check-eco-lef-bad
-check-eco-lef: $(TOP_HANDOFF_DIR)/handoff.stamp $(SHIP_TOP_HANDOFF)
-	$(PYTHON_EXE) scripts/compare_lef.py --macro pegasus_tmu $(TOP_HANDOFF_DIR)/pegasus_tmu.lef $(SHIP_TOP_VIEWS)/pegasus_tmu.lef
+check-eco-lef: $(TOP_HANDOFF_DIR)/handoff.stamp $(ECO_VIEWS)/handoff.stamp
+	$(PYTHON_EXE) scripts/compare_lef.py --macro pegasus_tmu $(TOP_HANDOFF_DIR)/pegasus_tmu.lef $(ECO_VIEWS)/pegasus_tmu.lef
 
-check-eco-lef-bad: $(TOP_HANDOFF_DIR)/handoff.stamp $(SHIP_TOP_HANDOFF)
+check-eco-lef-bad: $(TOP_HANDOFF_DIR)/handoff.stamp $(ECO_VIEWS)/handoff.stamp
 	awk '/^ *PIN scan_en *$$/ { pin = 1 } pin && /RECT/ && !moved { $$2 = sprintf("%.3f", $$2 + 0.48); $$4 = sprintf("%.3f", $$4 + 0.48); moved = 1 } { print }' \
-	    $(SHIP_TOP_VIEWS)/pegasus_tmu.lef > $(ECO_LEF_BAD)
-	! cmp -s $(SHIP_TOP_VIEWS)/pegasus_tmu.lef $(ECO_LEF_BAD)
+	    $(ECO_VIEWS)/pegasus_tmu.lef > $(ECO_LEF_BAD)
+	! cmp -s $(ECO_VIEWS)/pegasus_tmu.lef $(ECO_LEF_BAD)
 	@if $(PYTHON_EXE) scripts/compare_lef.py --macro pegasus_tmu $(TOP_HANDOFF_DIR)/pegasus_tmu.lef $(ECO_LEF_BAD); then \
 	    echo "check-eco-lef-bad: a moved pin passed"; exit 1; fi
 	@echo "check-eco-lef-bad: the moved pin failed, as it must"
