@@ -3,10 +3,12 @@ Pegasus-TMU Integration Notes
 =============================
 
 The Pegasus-TMU is delivered as two hardened levels on IHP SG13G2. The top
-``pegasus_tmu`` is the block that a chip integrator places. Release 1.2
-delivers the top as changed by an ECO on release 1.1's routed layout, which
-adds the register ERROR_ADDRESS (interface document, section 5.1) and
-leaves the outline, pins, supply straps and clock ports as they were. It contains four
+``pegasus_tmu`` is the block that a chip integrator places. Release 1.3
+delivers both levels with groups of spare cells for metal-only changes
+(section 6), added on the routed layouts of release 1.1's pipe and release
+1.2's top, which holds the register ERROR_ADDRESS (interface document,
+section 5.1). The release also puts a buffer at each scan input pin of the
+top. The outline, pins, supply straps and clock ports are as they were. It contains four
 instances of the pixel pipe ``tmu_pipe`` (``u_pipe0`` to ``u_pipe3``), each
 with four RM_IHPSG13_1P_256x64_c2_bm_bist banks, and the bus interfaces,
 span setup, stepper and merge around them. The pipe is delivered with its own
@@ -15,7 +17,7 @@ behaviour are given in the interface document, and the clocking and
 floorplan in the specification.
 
 The outline, pin, supply, obstruction and latency figures below were
-measured on the final layouts of release 1.2's build (run R19) by
+measured on the final layouts of release 1.3's build (run R21) by
 ``scripts/measure_integration.tcl``. The script reads a level's final
 database with the delivered SPEF and the constraints of one mode, one corner
 a session.
@@ -29,10 +31,13 @@ a session.
 Every view is written from the final routed database of its level. The
 views of each level and the make target that builds them are listed below.
 ``LEVEL`` stands for ``tmu_pipe`` or ``pegasus_tmu``. The pipe's files are
-in ``build/tmu_pipe/views`` and made by ``handoff-tmu_pipe``, and the ECO'd
-top's are in ``build/eco/layout/views`` and made by ``handoff-eco``, unless
-the table names another folder. ``build/pegasus_tmu/views`` holds release
-1.1's top, from which the ECO starts.
+in ``build/spare/tmu_pipe/views`` and the top's in
+``build/spare/pegasus_tmu/views``, unless the table names another folder,
+and ``handoff-LEVEL`` stands for ``handoff-spare-tmu_pipe`` and
+``handoff-spare-pegasus_tmu``. ``build/tmu_pipe/views``,
+``build/pegasus_tmu/views`` and ``build/eco/layout/views`` hold the views of
+release 1.1's pipe and top and of release 1.2's top, from which the spare
+stages start.
 
 ==========================  ============================================  ==========================
 View                        Files                                         Make target
@@ -50,15 +55,17 @@ SDC, each mode and corner   ``LEVEL_MODE_CORNER.sdc``, such as            ``hand
                             ``LEVEL_func_slow.sdc``
 SDC, mode func              ``constraints/LEVEL_func.sdc`` (helper)       in the repository
 SDC, mode shift             ``constraints/LEVEL_shift.sdc`` (helper)      in the repository
-GDS of the flow             ``build/tmu_pipe/tmu_pipe.gds``,              ``gds-tmu_pipe``,
-                            ``build/eco/layout/pegasus_tmu.gds``          ``gds-eco``
-final database and SPEF     ``final.odb``, ``final.def``,                 ``final-tmu_pipe``,
-                            ``final_slow.spef``, ``final_fast.spef`` in   ``eco-pegasus_tmu``
-                            ``build/tmu_pipe`` and ``build/eco/layout``
+GDS of the flow             ``build/spare/tmu_pipe/tmu_pipe.gds``,        ``handoff-LEVEL``
+                            ``build/spare/pegasus_tmu/pegasus_tmu.gds``
+final database and SPEF     ``final.odb``, ``final.def``,                 ``spare-tmu_pipe``,
+                            ``final_slow.spef``, ``final_fast.spef`` in   ``spare-pegasus_tmu``
+                            ``build/spare/tmu_pipe`` and
+                            ``build/spare/pegasus_tmu``
 ==========================  ============================================  ==========================
 
-``make`` builds both levels with all their views, release 1.1's top and
-the ECO on it, and ``make handoff-eco`` builds everything it needs first. The banks' fast view is
+``make`` builds both levels with all their views, release 1.1's top, the
+ECO on it and both spare stages, and ``make handoff-spare-pegasus_tmu``
+builds everything it needs first. The banks' fast view is
 characterized at -55 C, the cells' at -40 C, and the fast Liberty of each
 level combines the two.
 
@@ -91,7 +98,10 @@ The timing views of each corner are written from the layout constraints of
 that corner in the same form, without their ``set_driving_cell`` lines, so
 that a view carries no driver. At the pipe these are the layout
 constraints, which leave ``scan_en`` and ``test_mode`` free and time every
-path at the core period, and at the top those of the mode func.
+path at the core period, and at the top those of the mode func with
+``constraints/pegasus_tmu_view.sdc`` appended. That file disables the
+timing of the cells on the reset ports' nets, so that the top's view holds
+no arc from ``core_rst_n`` or ``fabric_rst_n`` (section 4).
 
 The pipe's ``core_clk`` pin joins a port net of about 490 ohm and 89 fF
 (slow corner). A Liberty pin can hold only its lumped capacitance, so a
@@ -113,12 +123,9 @@ read more slack than the pipe's sign-off at any port group by more than
 0.010 ns. The top's netlist with its hand-off SPEF, the pipe's views and
 the hand-off SDC must give the worst setup and hold slack of the top's
 sign-off to within 1%, in every mode and corner. The top's own view is held
-to its sign-off in the same way as the pipe's, in every mode and corner.
-It passes at every port group but two, which are open (section 7): the
-reset inputs, whose bound is a maximum delay from the port that ignores
-clock latency and that a timing view turns into an arc against the
-synchronizer's clock, and the hold of the scan inputs, which drive up to
-0.36 pF of wire ahead of their first cell.
+to its sign-off in the same way as the pipe's, in every mode and corner,
+and must hold no arc at a reset port, whose bound the hand-off SDC must
+state as the sign-off's constraints do.
 
 2 Physical Data
 ===============
@@ -239,7 +246,7 @@ The top's straps run east to west over the whole core, VDD and VSS in turn
 every 20 um, and end 10.08 um inside the west and east edges. The parent
 grid must join every strap on TopMetal2, at its ends or by a strap of the
 same net drawn over it, because the abstract leaves no other layer open
-(section 2.4). The static IR drop (section 7) was measured with the supply
+(section 2.4). The static IR drop (section 8) was measured with the supply
 fed over the level's own pins, so every strap should be fed. A
 parent TopMetal2 line wider than 5 um that runs beside one of these straps
 for more than 50 um must keep 5 um from it (TM2.bR). The straps themselves
@@ -329,7 +336,7 @@ core_clk    slow    all registers  8256   2.828  3.129  0.301  2.971
 core_clk    slow    span           156    3.035  3.060  0.025
 core_clk    slow    pixel          336    2.862  2.996  0.134
 core_clk    slow    AXI4 read      122    2.989  3.071  0.082
-core_clk    slow    scan input     11     2.981  3.045  0.063
+core_clk    slow    scan input     11     2.982  3.045  0.063
 core_clk    slow    scan output    19     2.846  3.047  0.202
 core_clk    slow    every port     641    2.846  3.071  0.226
 fabric_clk  slow    all registers  90     0.417  0.423  0.005  0.420
@@ -341,7 +348,7 @@ core_clk    typ     all registers  8256   1.749  1.920  0.171  1.826
 core_clk    typ     span           156    1.861  1.875  0.014
 core_clk    typ     pixel          336    1.761  1.834  0.073
 core_clk    typ     AXI4 read      122    1.835  1.878  0.042
-core_clk    typ     scan input     11     1.830  1.866  0.037
+core_clk    typ     scan input     11     1.830  1.866  0.036
 core_clk    typ     scan output    19     1.760  1.867  0.107
 core_clk    typ     every port     641    1.760  1.878  0.118
 fabric_clk  typ     all registers  90     0.263  0.266  0.004  0.265
@@ -349,8 +356,8 @@ fabric_clk  typ     AHB-Lite       76     0.263  0.266  0.004
 fabric_clk  typ     scan input     1      0.264  0.264  0.000
 fabric_clk  typ     scan output    1      0.264  0.264  0.000
 fabric_clk  typ     every port     77     0.263  0.266  0.004
-core_clk    fast    all registers  8256   1.122  1.231  0.108  1.169
-core_clk    fast    span           156    1.182  1.198  0.016
+core_clk    fast    all registers  8256   1.123  1.231  0.108  1.169
+core_clk    fast    span           156    1.182  1.198  0.015
 core_clk    fast    pixel          336    1.128  1.167  0.039
 core_clk    fast    AXI4 read      122    1.176  1.194  0.018
 core_clk    fast    scan input     11     1.169  1.193  0.023
@@ -398,7 +405,7 @@ core_clk  fast    every port     519    0.549  0.592  0.044
 ========  ======  =============  =====  =====  =====  =====  =====
 
 These figures rest on the delivered SPEF. With its own extraction, the
-sign-off timing run of release 1.2's build gives the pipe the same mean
+sign-off timing run of release 1.3's build gives the pipe the same mean
 clock arrival of 1.440 ns at the slow corner.
 
 3.3 Port Budgets
@@ -431,7 +438,8 @@ AHB-Lite                                                   north  fabric_clk  5.
 In the mode func ``scan_en`` and ``test_mode`` must be held low. The reset
 ports carry no budget. Each is bounded by a maximum delay of one period of its
 own domain from the port to its synchronizer (7.299 ns for ``core_rst_n``,
-10.0 ns for ``fabric_rst_n``), and has no hold check.
+10.0 ns for ``fabric_rst_n``), which ignores clock latency, and has no hold
+check (section 4).
 
 In the mode shift every core port (chains 0 to 18, span, pixel and AXI4)
 and every fabric port (chain 19 and AHB-Lite) has 10.0 ns each way against
@@ -488,6 +496,34 @@ every asynchronous reset pin follows its reset port directly. The tester
 must then hold both resets high during shift, because a reset pulse reaches
 every flop of its domain at once.
 
+The reset ports need no timing of their release against any clock, since
+each synchronizer takes the release at any edge. Their bound is the
+set_max_delay with ``-ignore_clock_latency`` and the set_false_path
+``-hold`` of the constraints of each mode, which the hand-off SDC of every
+mode and corner carries unchanged, and the top's sign-off meets it. The
+top's timing view holds no arc from either port, because a Liberty arc is
+always counted against a clock at the pin. This includes the path from
+``fabric_rst_n`` through one gate to ``ahb_hreadyout``, which the same
+bound covers less the output's budget, and which a view read 0.44 ns
+better than the sign-off because it counted the budget from the fabric
+clock's reference latency. An integrator keeps the bounds below in its own
+constraints, from its reset source to the block's pin, less the delay inside
+the block, which the sign-off slack below leaves. The mode shift is timed on
+the flat netlist with the hand-off SPEF, because the view is written in the
+mode func alone, and the 100 ns minimum length is held in no view.
+
+The bounds and the top's sign-off slack at the slow corner (run R21) are
+listed below.
+
+=================  =====  =============================================  =========
+Port               Mode   Bound                                          Slack
+=================  =====  =============================================  =========
+``core_rst_n``     func   7.299 ns to ``u_core_reset``                   +4.308 ns
+``fabric_rst_n``   func   10.0 ns to ``u_fabric_reset``, and 10.0 ns     +4.456 ns
+                          less the 5.0 ns budget to ``ahb_hreadyout``
+both               shift  40 ns to every reset pin                       +29.456 ns
+=================  =====  =============================================  =========
+
 5 Test
 ======
 
@@ -506,7 +542,7 @@ through a buffer tree in both levels.
 ---------------
 
 Every chain is clocked by one domain and no chain ends on the first stage of
-a synchronizer. The chains of release 1.2's build are listed below.
+a synchronizer. The chains of release 1.3's build are listed below.
 The top's flops are counted as scan stitching reports them, and the pipe's
 chains are added to them. At the top, chain 4k + i passes through chain i of
 ``u_pipek``.
@@ -533,7 +569,18 @@ The top's chains hold 17,874 flops in all, the 8,346 of the top and 2,382 in
 each pipe. The ECO's 29 flops of ERROR_ADDRESS were stitched into chain 3,
 which grew from 1,116 flops. Chains 4 to 11 hold no top flop ahead of their
 pipe. The longest chain has 1,145 flops, against a limit of 1,200, and a
-full load takes 1,145 cycles of 40 ns.
+full load takes 1,145 cycles of 40 ns. The spare flops (44 in each pipe and
+84 in the top) are in no chain (section 6).
+
+Each ``scan_in`` pin of the top drives one ``sg13g2_buf_4`` placed at the
+pin, which drives the chain's first cell. Release 1.2's ports drove up to
+0.36 pF of wire to that cell directly. The buffer changes the pins'
+capacitance and arcs in the Liberty views and their antenna figures in the
+abstract, whose other contents equal release 1.2's (``make
+check-spare-lef``). At ``scan_in[0]``, for example, the gate area seen from
+the pin is 0.3146 um2 on Metal3 (0.1807 um2 on Metal4 before) and the
+largest area ratio 20.3 (73.4 before). The repair diodes that release 1.2
+put on those nets now stand behind the buffers.
 
 5.3 Shift Simulation
 --------------------
@@ -547,12 +594,76 @@ falling edge before each rising edge. A chain passes when the zeros come out
 as zeros and the pattern comes out whole, which also gives its length, and
 the lengths must add up to the scan flops of the netlist.
 
-Both levels of release 1.2's build passed: the pipe's 4 chains of 2,382
-flops and the ECO'd top's 20 chains of 17,874 flops, through the pipes'
-final netlists. The simulation covers shift only, and no capture or ATPG
-patterns are delivered.
+Both levels of release 1.3's build passed: the pipe's 4 chains of 2,382
+flops and the top's 20 chains of 17,874 flops, through the pipes' final
+netlists. The spare flops are counted apart, 44 in the pipe and 260 in the
+top with its pipes. The simulation covers shift only, and no capture or
+ATPG patterns are delivered.
 
-6 Approved Cells
+6 Spare Cells
+=============
+
+Both levels hold groups of spare cells, so that a fault found after the
+base-layer tape-out can be mended by a change of metal and via masks
+alone. Every group holds the 13 cells below, all of them approved cells.
+
+=====================  =====  ====================================================
+Cell                   Count  Pins
+=====================  =====  ====================================================
+``sg13g2_inv_1``       1      input low
+``sg13g2_buf_2``       1      input low
+``sg13g2_nand2_1``     1      both inputs high
+``sg13g2_nor2_1``      1      both inputs low
+``sg13g2_mux2_1``      1      data inputs low, select high
+``sg13g2_xor2_1``      1      both inputs low
+``sg13g2_a21oi_1``     1      A1 and A2 high, B1 low
+``sg13g2_sdfrbpq_1``   2      D, SCD and SCE low, RESET_B high, CLK from the
+                              group's ``sg13g2_buf_4``
+``sg13g2_buf_4``       1      input low, output to both flops' clock pins
+``sg13g2_tielo``       2      8 inputs each
+``sg13g2_tiehi``       1      7 inputs
+=====================  =====  ====================================================
+
+The instances are named ``spare_NN_KIND``, and their tie nets
+``spare_NN_tied_K``. Every output but the ties' and the clock buffer's is
+left open. The groups, placed as specification section 12.2 describes, are
+listed below, with the largest distance from a standard cell to the nearest
+spare of any kind (``make check-spare-distance``, run R21).
+
+============  ======  ==========================================  ==========
+Level         Groups  Where                                       Largest
+============  ======  ==========================================  ==========
+tmu_pipe      22      logic band, on a lattice of 215 um          224.2 um
+pegasus_tmu   42      20 in the west spine, 14 in the east        233.8 um
+                      spine, 8 in the channels between the pipes
+============  ======  ==========================================  ==========
+
+A metal-only change may use Metal1 to Metal5 and Via1 to Via4 in the pipe,
+and Metal1 to TopMetal1 and Via1 to TopVia1 in the top. TopMetal1 in the
+pipe and TopMetal2 in the top carry only supply, and every spare pin is on
+Metal1. A spare flop gets its clock by joining its group's ``sg13g2_buf_4``
+input to a net of its clock one level above the leaves that has a load to
+spare, which gives it the leaves' insertion delay, and joins a chain of its
+own clock nearby. The stage reports the nearest net of each kind for each
+group (``reports/spare_sources.txt`` beside each final database). The counts
+of such nets in release 1.3's build are listed below.
+
+==============================  ========  ===========
+Nets with a load to spare       tmu_pipe  pegasus_tmu
+==============================  ========  ===========
+``core_clk`` leaves             28        9
+``core_clk`` one level above    20        58
+``fabric_clk`` leaves           none      12
+``fabric_clk`` one level above  none      2
+``scan_en`` tree                1         22
+==============================  ========  ===========
+
+Where no such net is near, one sink of a full leaf moves behind the spare
+buffer, which adds one buffer delay at that sink, and the change must be
+timed again. The specification (section 12.4) gives the other rules of a
+metal-only change.
+
+7 Approved Cells
 ================
 
 Only a yield-approved subset of the standard-cell library may ship. The list
@@ -565,28 +676,21 @@ list check on the final netlist and GDS of both levels. Any cell that the
 integration adds inside or beside the block, such as repair buffers, ties or
 fill cells, must come from the same list.
 
-7 Open Items and Estimates
+8 Open Items and Estimates
 ==========================
 
 The items below are open or rest on estimates. The project status
 (Pegasus-TMU, section 2) keeps the full list.
 
-- The pipe and the ECO'd top gave SIGNOFF PASS in the sign-off run R19 of
-  release 1.2's build. ``make signoff`` ended with one own check failing,
-  the check of the top's own timing view, which stands in the pending list.
-- The top's own timing view reads more slack than the top's sign-off at two
-  port groups, in every mode and corner. At the reset inputs the excess is
-  up to 3.445 ns in the mode func and 6.640 ns in the mode shift
-  (``core_rst_n``, slow corner) and 0.440 ns at ``fabric_rst_n``, because
-  the bound of each is a maximum delay from the port that ignores clock
-  latency, which the view turns into an arc against the synchronizer's
-  clock, and the view is written in the mode func only. An integrator should
-  keep the bounds of section 3.3 on the reset ports as constraints of its
-  own. At the scan inputs the view reads up to 0.095 ns more hold slack
-  (``scan_in[2]``, slow corner) than the sign-off. These ports drive up to
-  0.36 pF of wire ahead of their first cell, which the view holds as a
-  lumped pin capacitance. Every other port group of the top's view is
-  within 0.010 ns of the sign-off, once its clock arcs are aligned.
+- The pipe and the top with spare cells gave SIGNOFF PASS in the sign-off
+  run R21 of release 1.3's build, and every own check passed.
+- The top's timing view holds no arc from the reset ports (section 4). An
+  integrator holds their bound in its own constraints, and times the mode
+  shift on the flat netlist. Every port group of the view is within 0.010 ns
+  of the sign-off in every mode and corner, once its clock arcs are aligned.
+- No metal-only change has been made on the spares, so the effect of
+  joining a spare flop to the clock tree, the routing room across the
+  channels and the cut of a tie net are not measured (section 6).
 - The top's DRC runs the kit's whole deck with the pipe as a black box,
   once the pipe's own sign-off run has passed on the same GDS. Run without
   that, the deck read the kit's SRAM layout inside the pipe in an earlier
@@ -594,17 +698,16 @@ The items below are open or rest on estimates. The project status
   run R12).
 - Density was not checked at either level, and no metal fill is inserted
   (section 2.5).
-- The pipe's views and the top's netlist with its hand-off SPEF pass the
-  view checks (``make check-views``) in every mode and corner against the
-  sign-off timing runs of release 1.2's build. Flat timing of the ECO'd top
-  with the four pipes' netlists and parasitics passes every mode and corner
-  (setup +0.218 ns, hold +0.080 ns).
-- The ECO'd top's abstract has the same pins, with the same shapes and
-  antenna figures, and the same obstructions as release 1.1's
-  (``make check-eco-lef``).
+- Every view passes the view checks (``make check-views``) in every mode
+  and corner against the sign-off timing runs of release 1.3's build. Flat
+  timing of the top with the four pipes' netlists and parasitics passes
+  every mode and corner (setup +0.216 ns, hold +0.080 ns).
+- The pipe's abstract equals release 1.1's, and the top's equals release
+  1.2's but for the antenna figures of the 20 scan inputs
+  (``make check-spare-lef``).
 - Equivalence is proved in the mode func only. The mode shift is covered by
   the scan shift simulation and by the benches' test-mode resets.
-- In the sign-off run R19 the static IR drop is 0.056% (0.672 mV) in the
+- In the sign-off run R21 the static IR drop is 0.056% (0.672 mV) in the
   pipe and 0.070% (0.834 mV) in the top, each with the supply fed over its
   own pins. It leaves out the top's grid, the parent grid and the package,
   whose drops add to it.
