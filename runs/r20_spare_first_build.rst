@@ -5,7 +5,8 @@ R20 Spare Cells, First Build
 The spare stages of release 1.3 were first run in the working build of
 commit 6ddfeb1, on release 1.1's pipe and release 1.2's top as R19 built
 them, and both levels were signed off there. The run found two faults of
-the stage and its configuration, both mended before the release run R21.
+the stage and its configuration, both mended before the clean builds R21
+and R22.
 
 1 Stages
 ========
@@ -26,6 +27,18 @@ logs gave the lines below.
                 spare: largest distance of a spare from its group's place 48.1 um
                 spare: 208 nets routed again
                 antenna: 0 violations after the spare routing
+
+The groups stand as drawn below (``make picture-spare-cells``, spare cells
+in red over the standing cells), the pipe's 22 on its logic band and the
+top's 42 along both spines and in the three channels.
+
+.. image:: ../doc/images/spare_cells_pipe.png
+   :alt: Spare groups of the pipe
+   :width: 400
+
+.. image:: ../doc/images/spare_cells_top.png
+   :alt: Spare groups of the top
+   :width: 250
 
 The pipe's group at the west edge (``spare_13``, planned at x = 5.8 um among
 the input registers) found free sites only up to 103 um away, which the
