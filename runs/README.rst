@@ -30,6 +30,7 @@ R18  both         337041e  ECO        +0.219    0          +0.080     -         
 R19  both         6382254  ECO        +0.219    0          +0.080     -              0       44,168 cells
 R20  both         6ddfeb1  spares     +0.217    0          +0.080     -              0       44,734 cells
 R21  both         da258da  spares     +0.217    0          +0.080     -              0       44,734 cells
+R22  both         a6a397f  spares     +0.217    0          +0.080     -              0       44,734 cells
 ===  ===========  =======  =========  ========  =========  =========  =============  ======  =============
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option and

@@ -35,6 +35,24 @@ pegasus_tmu_eco,synth_cells,34036
 pegasus_tmu_eco,timed_endpoints,37985
 pegasus_tmu_eco,trilinear_rate_per_filter_texel,500
 pegasus_tmu_eco,wire_length_um,3.67685e+06
+pegasus_tmu_spare,bench_bilinear_pixels_per_kcycle,2000
+pegasus_tmu_spare,bench_filter_texels,2
+pegasus_tmu_spare,bench_trilinear_pixels_per_kcycle,1000
+pegasus_tmu_spare,bilinear_rate_per_filter_texel,1000
+pegasus_tmu_spare,cell_area_um2,879088
+pegasus_tmu_spare,core_area_um2,6.9882e+06
+pegasus_tmu_spare,die_area_um2,7.10378e+06
+pegasus_tmu_spare,excepted_endpoints,2570
+pegasus_tmu_spare,exceptions,20
+pegasus_tmu_spare,hold_slack_ns,0.10686
+pegasus_tmu_spare,max_delays_ns,57.299
+pegasus_tmu_spare,period_ns,7.299
+pegasus_tmu_spare,power_mw,102.633
+pegasus_tmu_spare,setup_slack_ns,0.216823
+pegasus_tmu_spare,synth_cells,34036
+pegasus_tmu_spare,timed_endpoints,37985
+pegasus_tmu_spare,trilinear_rate_per_filter_texel,500
+pegasus_tmu_spare,wire_length_um,3.68453e+06
 tmu_pipe,bench_pipe_latency_cycles,22
 tmu_pipe,cell_area_um2,337217
 tmu_pipe,core_area_um2,871084
@@ -48,3 +66,16 @@ tmu_pipe,setup_slack_ns,0.573628
 tmu_pipe,synth_cells,18736
 tmu_pipe,timed_endpoints,10330
 tmu_pipe,wire_length_um,976698
+tmu_pipe_spare,bench_pipe_latency_cycles,22
+tmu_pipe_spare,cell_area_um2,342366
+tmu_pipe_spare,core_area_um2,871084
+tmu_pipe_spare,die_area_um2,1.3115e+06
+tmu_pipe_spare,excepted_endpoints,0
+tmu_pipe_spare,exceptions,4
+tmu_pipe_spare,hold_slack_ns,0.079791
+tmu_pipe_spare,period_ns,7.299
+tmu_pipe_spare,power_mw,15.1758
+tmu_pipe_spare,setup_slack_ns,0.571927
+tmu_pipe_spare,synth_cells,18736
+tmu_pipe_spare,timed_endpoints,10330
+tmu_pipe_spare,wire_length_um,980263
