@@ -17,7 +17,7 @@ behaviour are given in the interface document, and the clocking and
 floorplan in the specification.
 
 The outline, pin, supply, obstruction and latency figures below were
-measured on the final layouts of release 1.3's build (run R21) by
+measured on the final layouts of release 1.3's build (run R22) by
 ``scripts/measure_integration.tcl``. The script reads a level's final
 database with the delivered SPEF and the constraints of one mode, one corner
 a session.
@@ -512,7 +512,7 @@ the block, which the sign-off slack below leaves. The mode shift is timed on
 the flat netlist with the hand-off SPEF, because the view is written in the
 mode func alone, and the 100 ns minimum length is held in no view.
 
-The bounds and the top's sign-off slack at the slow corner (run R21) are
+The bounds and the top's sign-off slack at the slow corner (run R22) are
 listed below.
 
 =================  =====  =============================================  =========
@@ -628,7 +628,7 @@ The instances are named ``spare_NN_KIND``, and their tie nets
 ``spare_NN_tied_K``. Every output but the ties' and the clock buffer's is
 left open. The groups, placed as specification section 12.2 describes, are
 listed below, with the largest distance from a standard cell to the nearest
-spare of any kind (``make check-spare-distance``, run R21).
+spare of any kind (``make check-spare-distance``, run R22).
 
 ============  ======  ==========================================  ==========
 Level         Groups  Where                                       Largest
@@ -683,7 +683,7 @@ The items below are open or rest on estimates. The project status
 (Pegasus-TMU, section 2) keeps the full list.
 
 - The pipe and the top with spare cells gave SIGNOFF PASS in the sign-off
-  run R21 of release 1.3's build, and every own check passed.
+  run R22 of release 1.3's build, and every own check passed.
 - The top's timing view holds no arc from the reset ports (section 4). An
   integrator holds their bound in its own constraints, and times the mode
   shift on the flat netlist. Every port group of the view is within 0.010 ns
@@ -707,7 +707,7 @@ The items below are open or rest on estimates. The project status
   (``make check-spare-lef``).
 - Equivalence is proved in the mode func only. The mode shift is covered by
   the scan shift simulation and by the benches' test-mode resets.
-- In the sign-off run R21 the static IR drop is 0.056% (0.672 mV) in the
+- In the sign-off run R22 the static IR drop is 0.056% (0.672 mV) in the
   pipe and 0.070% (0.834 mV) in the top, each with the supply fed over its
   own pins. It leaves out the top's grid, the parent grid and the package,
   whose drops add to it.
