@@ -70,6 +70,7 @@ module pegasus_tmu
 
   // Span path
   logic                    hold;
+  logic                    port_hold;
   logic                    beat_valid;
   logic                    beat_ready;
   logic [127:0]            beat_data;
@@ -120,6 +121,7 @@ module pegasus_tmu
   logic                    desc_rejected;
   logic                    bus_error;
   logic                    burst_error;
+  logic [28:0]             failed_beat_address;
   logic [2:0]              pixel_increment;
   logic                    merge_busy;
 
@@ -261,31 +263,33 @@ module pegasus_tmu
   // ==========================================================================
 
   tmu_regs u_regs (
-    .clk                (core_clk),
-    .rst_n              (north_reset_n),
-    .bridge_request     (bridge_request),
-    .bridge_address     (bridge_address),
-    .bridge_write       (bridge_write),
-    .bridge_write_data  (bridge_write_data),
-    .bridge_acknowledge (bridge_acknowledge),
-    .bridge_read_data   (bridge_read_data),
-    .bridge_error       (bridge_error),
-    .core_active        (core_active),
-    .hold               (hold),
-    .window_valid       (window_valid),
-    .loading            (loading),
-    .busy               (setup_busy || !stepper_idle || merge_busy),
-    .skid_empty         (skid_empty),
-    .set_bus_error      (bus_error),
-    .set_burst_error    (burst_error),
-    .set_desc_rejected  (desc_rejected),
-    .set_invalid_span   (invalid_span),
-    .set_bad_beat       (bad_beat),
-    .tex_base           (tex_base),
-    .tex_format         ({tex_clamp_v, tex_clamp_u, tex_levels, tex_log_height, tex_log_width, tex_format}),
-    .pixel_increment    (pixel_increment),
-    .span_executed      (span_executed),
-    .load_executed      (load_executed)
+    .clk                 (core_clk),
+    .rst_n               (north_reset_n),
+    .bridge_request      (bridge_request),
+    .bridge_address      (bridge_address),
+    .bridge_write        (bridge_write),
+    .bridge_write_data   (bridge_write_data),
+    .bridge_acknowledge  (bridge_acknowledge),
+    .bridge_read_data    (bridge_read_data),
+    .bridge_error        (bridge_error),
+    .core_active         (core_active),
+    .hold                (hold),
+    .port_hold           (port_hold),
+    .window_valid        (window_valid),
+    .loading             (loading),
+    .busy                (setup_busy || !stepper_idle || merge_busy),
+    .skid_empty          (skid_empty),
+    .set_bus_error       (bus_error),
+    .set_burst_error     (burst_error),
+    .failed_beat_address (failed_beat_address),
+    .set_desc_rejected   (desc_rejected),
+    .set_invalid_span    (invalid_span),
+    .set_bad_beat        (bad_beat),
+    .tex_base            (tex_base),
+    .tex_format          ({tex_clamp_v, tex_clamp_u, tex_levels, tex_log_height, tex_log_width, tex_format}),
+    .pixel_increment     (pixel_increment),
+    .span_executed       (span_executed),
+    .load_executed       (load_executed)
   );
 
   // ==========================================================================
@@ -295,7 +299,7 @@ module pegasus_tmu
   tmu_span_in u_span_in (
     .clk        (core_clk),
     .rst_n      (span_reset_n),
-    .hold       (hold),
+    .hold       (port_hold),
     .span_valid (span_valid),
     .span_ready (span_ready),
     .span_data  (span_data),
@@ -393,44 +397,45 @@ module pegasus_tmu
   // ==========================================================================
 
   tmu_axi_reader u_axi_reader (
-    .clk             (core_clk),
-    .rst_n           (north_reset_n),
-    .load_start      (load_start),
-    .load_base       (load_base),
-    .load_format     (load_format),
-    .load_log_width  (load_log_width),
-    .load_log_height (load_log_height),
-    .load_levels     (load_levels),
-    .load_clamp_u    (load_clamp_u),
-    .load_clamp_v    (load_clamp_v),
-    .tex_base        (tex_base),
-    .tex_format      (tex_format),
-    .tex_log_width   (tex_log_width),
-    .tex_log_height  (tex_log_height),
-    .tex_levels      (tex_levels),
-    .tex_clamp_u     (tex_clamp_u),
-    .tex_clamp_v     (tex_clamp_v),
-    .window_valid    (window_valid),
-    .loading         (loading),
-    .desc_rejected   (desc_rejected),
-    .bus_error       (bus_error),
-    .burst_error     (burst_error),
-    .axi_arvalid     (axi_arvalid),
-    .axi_arready     (axi_arready),
-    .axi_araddr      (axi_araddr),
-    .axi_arlen       (axi_arlen),
-    .axi_arsize      (axi_arsize),
-    .axi_arburst     (axi_arburst),
-    .axi_arprot      (axi_arprot),
-    .axi_arcache     (axi_arcache),
-    .axi_rvalid      (axi_rvalid),
-    .axi_rready      (axi_rready),
-    .axi_rdata       (axi_rdata),
-    .axi_rresp       (axi_rresp),
-    .axi_rlast       (axi_rlast),
-    .ld_valid        (ld_valid),
-    .ld_addr         (ld_addr),
-    .ld_data         (ld_data)
+    .clk                 (core_clk),
+    .rst_n               (north_reset_n),
+    .load_start          (load_start),
+    .load_base           (load_base),
+    .load_format         (load_format),
+    .load_log_width      (load_log_width),
+    .load_log_height     (load_log_height),
+    .load_levels         (load_levels),
+    .load_clamp_u        (load_clamp_u),
+    .load_clamp_v        (load_clamp_v),
+    .tex_base            (tex_base),
+    .tex_format          (tex_format),
+    .tex_log_width       (tex_log_width),
+    .tex_log_height      (tex_log_height),
+    .tex_levels          (tex_levels),
+    .tex_clamp_u         (tex_clamp_u),
+    .tex_clamp_v         (tex_clamp_v),
+    .window_valid        (window_valid),
+    .loading             (loading),
+    .desc_rejected       (desc_rejected),
+    .bus_error           (bus_error),
+    .burst_error         (burst_error),
+    .failed_beat_address (failed_beat_address),
+    .axi_arvalid         (axi_arvalid),
+    .axi_arready         (axi_arready),
+    .axi_araddr          (axi_araddr),
+    .axi_arlen           (axi_arlen),
+    .axi_arsize          (axi_arsize),
+    .axi_arburst         (axi_arburst),
+    .axi_arprot          (axi_arprot),
+    .axi_arcache         (axi_arcache),
+    .axi_rvalid          (axi_rvalid),
+    .axi_rready          (axi_rready),
+    .axi_rdata           (axi_rdata),
+    .axi_rresp           (axi_rresp),
+    .axi_rlast           (axi_rlast),
+    .ld_valid            (ld_valid),
+    .ld_addr             (ld_addr),
+    .ld_data             (ld_data)
   );
 
   // ==========================================================================

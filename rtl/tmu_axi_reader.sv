@@ -34,6 +34,7 @@ module tmu_axi_reader
   output logic                   desc_rejected,
   output logic                   bus_error,
   output logic                   burst_error,
+  output logic [28:0]            failed_beat_address,
 
   // AXI4 read
   output logic                   axi_arvalid,
@@ -172,6 +173,12 @@ module tmu_axi_reader
   assign beat_bad_response  = beat_valid && !failed && (beat_response != 2'b00);
   assign beat_bad_last      = beat_valid && !failed && (beat_response == 2'b00) && (beat_last != beat_expected_last);
   assign beat_write         = beat_valid && !failed && (beat_response == 2'b00) && (beat_last == beat_expected_last);
+
+  // Address of the failed beat
+  // Valid while bus_error or burst_error is high: beat_index has then counted
+  // the failed beat, and axi_araddr holds its burst, since no burst follows an
+  // error. No burst crosses a 2 KiB page, so the low eight bits take the sum.
+  assign failed_beat_address = {axi_araddr[31:11], axi_araddr[10:3] + beat_index[7:0] - 8'd1};
 
   // R channel capture
   always_ff @(posedge clk or negedge rst_n) begin

@@ -19,6 +19,7 @@ module tmu_regs (
 
   // Control
   output logic        hold,
+  output logic        port_hold,
 
   // Status
   input  logic        window_valid,
@@ -32,6 +33,7 @@ module tmu_regs (
   input  logic        set_desc_rejected,
   input  logic        set_invalid_span,
   input  logic        set_bad_beat,
+  input  logic [28:0] failed_beat_address,
 
   // Descriptor
   input  logic [28:0] tex_base,
@@ -51,6 +53,7 @@ module tmu_regs (
   localparam logic [2:0] OFFSET_PIXEL_COUNT = 3'd5;
   localparam logic [2:0] OFFSET_SPAN_COUNT  = 3'd6;
   localparam logic [2:0] OFFSET_LOAD_COUNT  = 3'd7;
+  localparam logic [5:0] WORD_ERROR_ADDRESS = 6'd8;
 
   typedef enum logic [1:0] {
     WAIT_RELEASE,
@@ -62,9 +65,11 @@ module tmu_regs (
   logic        request_seen;
   logic        access;
   logic        mapped;
+  logic        error_address_read;
   logic        write_strobe;
   logic [2:0]  offset;
   logic [31:0] read_value;
+  logic [28:0] error_address;
   logic [4:0]  error_bits;
   logic [4:0]  error_set;
   logic [31:0] pixel_count;
@@ -72,6 +77,8 @@ module tmu_regs (
   logic [31:0] span_count;
   logic [31:0] load_count;
   logic        held;
+  logic        stop_on_error;
+  logic        load_error;
 
   // Request synchronizer
   // No reset, so after a core reset a request still raised is seen and
@@ -117,39 +124,53 @@ module tmu_regs (
   assign offset       = bridge_address[2:0];
   assign mapped       = (bridge_address[5:3] == 3'd0);
   assign write_strobe = access && mapped && bridge_write;
+  assign error_address_read = (bridge_address == WORD_ERROR_ADDRESS);
 
   // Response payload
   // Loaded only as an access is made and never reset, for the same reason
-  // as the request payload.
+  // as the request payload. A write returns zero.
   always_ff @(posedge clk) begin
     if (access) begin
       bridge_read_data <= bridge_write ? 32'd0 : read_value;
-      bridge_error     <= !mapped;
+      bridge_error     <= !(mapped || error_address_read);
     end
   end
 
-  // Read multiplexer
-  assign held = hold && skid_empty;
+  // Span port hold
+  // CONTROL.hold, or CONTROL.stop_on_error with a load error in ERROR
+  assign load_error = |error_bits[2:0];
+  assign port_hold  = hold || (stop_on_error && load_error);
 
+  // Read multiplexer
+  assign held = port_hold && skid_empty;
+
+  // Words 0 to 7 by the low three address bits, word 8 ERROR_ADDRESS. An
+  // unmapped word, answered with ERROR, reads the register of its low bits.
   always_comb begin
-    case (offset)
-      OFFSET_CONTROL:     read_value = {31'd0, hold};
-      OFFSET_STATUS:      read_value = {28'd0, held, busy, loading, window_valid};
-      OFFSET_ERROR:       read_value = {27'd0, error_bits};
-      OFFSET_TEX_BASE:    read_value = {tex_base, 3'd0};
-      OFFSET_TEX_FORMAT:  read_value = {19'd0, tex_format};
-      OFFSET_PIXEL_COUNT: read_value = pixel_count;
-      OFFSET_SPAN_COUNT:  read_value = span_count;
-      default:            read_value = load_count;
-    endcase
+    if (error_address_read) begin
+      read_value = {error_address, 3'd0};
+    end else begin
+      case (offset)
+        OFFSET_CONTROL:     read_value = {30'd0, stop_on_error, hold};
+        OFFSET_STATUS:      read_value = {28'd0, held, busy, loading, window_valid};
+        OFFSET_ERROR:       read_value = {27'd0, error_bits};
+        OFFSET_TEX_BASE:    read_value = {tex_base, 3'd0};
+        OFFSET_TEX_FORMAT:  read_value = {19'd0, tex_format};
+        OFFSET_PIXEL_COUNT: read_value = pixel_count;
+        OFFSET_SPAN_COUNT:  read_value = span_count;
+        default:            read_value = load_count;
+      endcase
+    end
   end
 
   // Control
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      hold <= 1'b0;
+      hold          <= 1'b0;
+      stop_on_error <= 1'b0;
     end else if (write_strobe && offset == OFFSET_CONTROL) begin
-      hold <= bridge_write_data[0];
+      hold          <= bridge_write_data[0];
+      stop_on_error <= bridge_write_data[1];
     end
   end
 
@@ -164,6 +185,16 @@ module tmu_regs (
       error_bits <= (error_bits & ~bridge_write_data[4:0]) | error_set;
     end else begin
       error_bits <= error_bits | error_set;
+    end
+  end
+
+  // Error address
+  // Loaded at the same edge as the ERROR bit of a load's first error.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      error_address <= 29'd0;
+    end else if (set_bus_error || set_burst_error) begin
+      error_address <= failed_beat_address;
     end
   end
 
