@@ -7,7 +7,10 @@
 # Clocks
 # ----------------------------------------------------------------------------
 
-create_clock -name core_clk   -period 7.299 [get_ports core_clk]
+# Period and budgets of the speed grade that GRADE names
+source constraints/grade.tcl
+
+create_clock -name core_clk   -period $::core_period [get_ports core_clk]
 create_clock -name fabric_clk -period 10.0  [get_ports fabric_clk]
 
 set_clock_uncertainty -setup 0.22 [get_clocks core_clk]
@@ -47,9 +50,9 @@ set core [at_mean_arrival core_clk]
 set span_inputs  [get_ports {span_valid span_data[*]}]
 set span_outputs [get_ports span_ready]
 
-set_input_delay  {*}$core -max 4.75 $span_inputs
+set_input_delay  {*}$core -max $::span_budget $span_inputs
 set_input_delay  {*}$core -min 0.0  $span_inputs
-set_output_delay {*}$core -max 4.75 $span_outputs
+set_output_delay {*}$core -max $::span_budget $span_outputs
 set_output_delay {*}$core -min 0.0  $span_outputs
 
 # ----------------------------------------------------------------------------
@@ -59,9 +62,9 @@ set_output_delay {*}$core -min 0.0  $span_outputs
 set pix_inputs  [get_ports pix_ready]
 set pix_outputs [get_ports {pix_valid pix_data[*] pix_mask[*] pix_end}]
 
-set_input_delay  {*}$core -max 3.3 $pix_inputs
+set_input_delay  {*}$core -max $::pix_budget $pix_inputs
 set_input_delay  {*}$core -min 0.0 $pix_inputs
-set_output_delay {*}$core -max 3.3 $pix_outputs
+set_output_delay {*}$core -max $::pix_budget $pix_outputs
 set_output_delay {*}$core -min 0.0 $pix_outputs
 
 # ----------------------------------------------------------------------------
@@ -72,9 +75,9 @@ set axi_inputs  [get_ports {axi_arready axi_rvalid axi_rdata[*] axi_rresp[*] axi
 set axi_outputs [get_ports {axi_arvalid axi_araddr[*] axi_arlen[*] axi_arsize[*] axi_arburst[*]
                             axi_arprot[*] axi_arcache[*] axi_rready}]
 
-set_input_delay  {*}$core -max 2.9 $axi_inputs
+set_input_delay  {*}$core -max $::axi_budget $axi_inputs
 set_input_delay  {*}$core -min 0.0 $axi_inputs
-set_output_delay {*}$core -max 2.9 $axi_outputs
+set_output_delay {*}$core -max $::axi_budget $axi_outputs
 set_output_delay {*}$core -min 0.0 $axi_outputs
 
 # ----------------------------------------------------------------------------
@@ -123,7 +126,7 @@ set_output_delay {*}$fabric -min 0.0 [get_ports {scan_out[19]}]
 # reset synchronizer in their own domain. Bound the wire to the synchronizer
 # at one period of that domain and drop the hold check, which the
 # synchronizer makes irrelevant.
-set_max_delay 7.299 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $::core_period -ignore_clock_latency -from [get_ports core_rst_n]
 # Hold on the core reset input is covered by the synchronizer, as above
 set_false_path -hold -from [get_ports core_rst_n]
 
@@ -141,9 +144,9 @@ set_false_path -hold -from [get_ports fabric_rst_n]
 # registers are held stable for the whole handshake. Bound every crossing
 # path to one core period so the payload settles before the synchronized
 # request is seen.
-set_max_delay 7.299 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+set_max_delay $::core_period -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 # Same bound on the acknowledge and read data back into the fabric domain
-set_max_delay 7.299 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+set_max_delay $::core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 # The clocks have no phase relation, so a hold check across the bridge has no
 # meaning and is removed in both directions
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]

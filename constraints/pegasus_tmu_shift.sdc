@@ -8,6 +8,9 @@
 # ----------------------------------------------------------------------------
 
 # Both clock ports carry the tester clock
+# Period and budgets of the speed grade that GRADE names
+source constraints/grade.tcl
+
 create_clock -name core_clk   -period 40.0 [get_ports core_clk]
 create_clock -name fabric_clk -period 40.0 [get_ports fabric_clk]
 
@@ -101,9 +104,9 @@ set_false_path -hold -from [get_ports fabric_rst_n]
 
 # Chains never cross domains, so only the bridge's capture paths join the
 # clocks. Keep the functional bound of one core period on them.
-set_max_delay 7.299 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+set_max_delay $::core_period -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 # Same bound on the acknowledge and read data back into the fabric domain
-set_max_delay 7.299 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+set_max_delay $::core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 # The bridge's synchronizers make a hold check across it meaningless
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 # Hold across the bridge, core to fabric, as above

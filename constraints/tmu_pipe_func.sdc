@@ -7,7 +7,10 @@
 # Clock core_clk
 # ----------------------------------------------------------------------------
 
-create_clock -name core_clk -period 7.299 [get_ports core_clk]
+# Period and budgets of the speed grade that GRADE names
+source constraints/grade.tcl
+
+create_clock -name core_clk -period $::core_period [get_ports core_clk]
 set_clock_uncertainty -setup 0.22 [get_clocks core_clk]
 set_clock_uncertainty -hold  0.05 [get_clocks core_clk]
 

@@ -85,6 +85,21 @@ foreach line [split [string trimright $text \n] \n] {
     if {[regexp {^\s*source\s+\S*/signoff/sdc\.tcl\s*$} $line]} {
         continue
     }
+    # The grade's file is read once, and its values are written in place of
+    # its variables, so that the hand-off SDC stands alone.
+    if {[regexp {^\s*source\s+constraints/grade\.tcl\s*$} $line]} {
+        if {[llength $lines] && [string match {# Period and budgets of the speed grade*} [lindex $lines end]]} {
+            set lines [lrange $lines 0 end-1]
+        }
+        lappend lines "# Period and budgets of the $::grade MHz grade"
+        continue
+    }
+    foreach {match name} [regexp -all -inline {\$::(\w+)} $line] {
+        if {![info exists ::$name]} {
+            fail "no value for $match in: $line"
+        }
+        set line [string map [list $match [set ::$name]] $line]
+    }
     if {[regexp {^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$} $line -> name clock]} {
         set reference [dict get $references $name]
         lappend lines [format "# %s budgets count from %s, %.4f ns late and %.4f ns early (%s)" \
