@@ -67,7 +67,9 @@
       "+test=quad_order +seed=8",
       "+test=resets +seed=5",
       "+test=resets +seed=6 +verilator+rand+reset+2",
-      "+test=bridge_sweep +seed=7"
+      "+test=bridge_sweep +seed=7",
+      "+test=error_address +seed=9",
+      "+test=stop_on_error +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

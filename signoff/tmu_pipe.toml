@@ -1,38 +1,25 @@
-include = "signoff/tmu_pipe.limits.toml"
+# ============================================================================
+# tmu_pipe.toml
+# Release 2.0's pipe at the 137 MHz grade
+# ============================================================================
+
+include = [
+    "signoff/tmu_pipe.limits.toml",
+    "signoff/tmu_pipe_layout.toml",
+]
 design = "designs/tmu_pipe.json"
 
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-# The router's databases are read as DEF.
-[files]
-synth = "build/tmu_pipe/synth/tmu_pipe.v"
-def   = "build/tmu_pipe/final.def"
-gds   = "build/tmu_pipe/tmu_pipe.gds"
-
+# The mode SDC files take the grade's period from constraints/grade.tcl.
 [[mode]]
 name = "func"
 sdc  = ["constraints/tmu_pipe_func.sdc"]
+vars = { GRADE = "137" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/tmu_pipe_shift.sdc"]
+vars = { GRADE = "137" }
 
-# The pipe's inputs leave a register stage of the top beside its west edge,
-# and its outputs enter a return FIFO beside its east edge.
-[[timing.port]]
-name      = "*"
-input_ns  = [0.0, 2.5]
-output_ns = [0.0, 2.5]
-driver    = "sg13g2_buf_4"
-load_ff   = 20
-
-[[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan chains are stitched after global placement"
-
-# Activity for power comes from the bench's sustained workload.
-[power]
-workload = "test=workload"
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min    = 0.55                      # release 1.4's pipe margin at 137 MHz

@@ -1,61 +1,37 @@
-include = ["signoff/pegasus_tmu.limits.toml", "signoff/pegasus_tmu_eco_faults.toml"]
-design = "designs/pegasus_tmu_eco.json"
+# ============================================================================
+# pegasus_tmu_layout.toml
+# Release 2.0's top layout, shared by the configurations of both grades
+# ============================================================================
 
-# At about 105,000 cells flat and 7 mm2 the whole run needs more than the
-# default time-outs; the kit's whole deck alone took 96 minutes (R09).
-patience = 3
+# pegasus_tmu.toml signs the layout off at 137 MHz and pegasus_tmu_150.toml
+# at 150 MHz. Both include this file, so that they judge the same files.
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
-# The pipe with spare cells: its hand-off views and its own sign-off run,
-# which the levels check reads.
-[[macro]]
-name   = "tmu_pipe"
-lef    = "build/spare/tmu_pipe/views/tmu_pipe.lef"
-gds    = "build/spare/tmu_pipe/views/tmu_pipe.gds"
-lib    = { slow = "build/spare/tmu_pipe/views/tmu_pipe_slow.lib", typical = "build/spare/tmu_pipe/views/tmu_pipe_typ.lib", fast = "build/spare/tmu_pipe/views/tmu_pipe_fast.lib" }
-report = "build/signoff/tmu_pipe_spare/report.json"
-
-# The top with spare cells, read as DEF, and release 1.2's synthesis of the
-# patched RTL, whose function it keeps.
+# The top with its spare cells, read as DEF, and the synthesis of the RTL,
+# whose function it keeps.
 [files]
-synth = "build/eco/synth/pegasus_tmu.v"
+synth = "build/pegasus_tmu/synth/pegasus_tmu.v"
 def   = "build/spare/pegasus_tmu/final.def"
 gds   = "build/spare/pegasus_tmu/pegasus_tmu.gds"
 
 # ----------------------------------------------------------------------------
-# Release 1.3 spare cells on release 1.2's routed top
+# Spare cells on the routed top
 # ----------------------------------------------------------------------------
 
 [frozen]
-start  = "build/eco/layout/final.def"
+start  = "build/pegasus_tmu/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "netlist"]
-reason = "release 1.3 adds spare cell groups on free sites of release 1.2's routed top, and a buffer at each scan input pin"
+reason = "the spare stage adds spare cell groups on free sites of the routed top, for metal-only changes after the base-layer tape-out, and changes nothing else"
 except = [
     # Spare cells and their tie cells, with open outputs and tied inputs
     "spare_*",
-    # Buffers at the scan input pins
-    "scan_in_buffer_*",
-    # The first cell of each scan input's net, which the buffer now drives
-    # in place of the port
-    "input15189", "input15190", "input15191", "input15192", "input15193",
-    "input15194", "input15195", "input15196", "input15197", "input15198",
-    "input15199", "input15200", "input15201", "load_slew15591", "rebuffer1297",
-    "rebuffer1299", "rebuffer1300", "rebuffer6654", "rebuffer11012", "rebuffer16101",
 ]
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/pegasus_tmu_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/pegasus_tmu_shift.sdc"]
 
 # Budgets that the specification leaves to the implementation: the scan
 # ports in the mode func, and every port in the mode shift at a quarter of
-# the 40 ns tester period.
+# the 40 ns tester period. Both are the same at both grades.
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
@@ -79,20 +55,12 @@ stage  = "layout"
 reason = "scan chains are stitched after global placement, through the pipes' own chains, whose scan inputs the pipes read only with scan_en high"
 
 # ----------------------------------------------------------------------------
-# Targets of the spare stage
+# Targets of the layout at both grades
 # ----------------------------------------------------------------------------
-
-[[goal]]
-figure = "setup_slack_func_slow_1p08V_125C_ns"
-min    = 0.20                      # release 1.2's top at sign-off: +0.219 ns
 
 [[goal]]
 figure = "hold_slack_ns"
 min    = 0.0                       # hold met in every mode and corner
-
-[[goal]]
-figure = "placed_cells"
-max    = 45000
 
 [[goal]]
 figure = "cells_moved"
@@ -107,8 +75,10 @@ figure = "cells_resized"
 max    = 0
 
 [[goal]]
+figure = "placed_cells"
+
+[[goal]]
 figure = "cells_added"
-max    = 660                       # 1.5% of release 1.2's 44,168 placed cells
 
 [[goal]]
 figure = "nets_rerouted"

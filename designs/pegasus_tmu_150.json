@@ -15,20 +15,20 @@
     "rtl/tmu_filter.sv",
     "rtl/tmu_pipe.sv",
     "rtl/tmu_ahb_slave.sv",
-    "build/eco/src/rtl/tmu_regs.sv",
+    "rtl/tmu_regs.sv",
     "rtl/tmu_span_in.sv",
     "rtl/tmu_span_setup.sv",
     "rtl/tmu_stepper.sv",
-    "build/eco/src/rtl/tmu_axi_reader.sv",
+    "rtl/tmu_axi_reader.sv",
     "rtl/tmu_merge.sv",
-    "build/eco/src/rtl/pegasus_tmu.sv"
+    "rtl/pegasus_tmu.sv"
   ],
   "inc": [],
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 7.299,
-      "target_ns": 7.299
+      "period_ns": 6.667,
+      "target_ns": 6.667
     },
     {
       "port": "fabric_clk",
@@ -51,8 +51,8 @@
   "bench": {
     "top": "pegasus_tmu_tb",
     "files": [
-      "build/eco/src/model/tmu_model_pkg.sv",
-      "build/eco/src/tb/pegasus_tmu_tb.sv"
+      "model/tmu_model_pkg.sv",
+      "tb/pegasus_tmu_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -68,11 +68,12 @@
       "+test=resets +seed=5",
       "+test=resets +seed=6 +verilator+rand+reset+2",
       "+test=bridge_sweep +seed=7",
-      "+test=error_address +seed=9"
+      "+test=error_address +seed=9",
+      "+test=stop_on_error +seed=10"
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "build/eco/src/model/tmu_model_pkg.sv",
+  "model": "model/tmu_model_pkg.sv",
   "macros": [
     "RM_IHPSG13_1P_256x64_c2_bm_bist",
     "tmu_pipe"

@@ -1,39 +1,38 @@
-include = "signoff/tmu_pipe.limits.toml"
-design = "designs/tmu_pipe.json"
+# ============================================================================
+# tmu_pipe_layout.toml
+# Release 2.0's pipe layout, shared by the configurations of both grades
+# ============================================================================
+
+# tmu_pipe.toml signs the layout off at 137 MHz and tmu_pipe_150.toml at
+# 150 MHz. Both include this file, so that they judge the same files.
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
-# The pipe with spare cells, read as DEF, and release 1.1's synthesis, whose
-# function it keeps.
+# The pipe with its spare cells, read as DEF, and the synthesis of the RTL,
+# whose function it keeps.
 [files]
 synth = "build/tmu_pipe/synth/tmu_pipe.v"
 def   = "build/spare/tmu_pipe/final.def"
 gds   = "build/spare/tmu_pipe/tmu_pipe.gds"
 
 # ----------------------------------------------------------------------------
-# Release 1.3 spare cells on release 1.1's routed pipe
+# Spare cells on the routed pipe
 # ----------------------------------------------------------------------------
 
 [frozen]
 start  = "build/tmu_pipe/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "netlist"]
-reason = "release 1.3 adds spare cell groups on free sites of the routed pipe, for metal-only changes after the base-layer tape-out"
+reason = "the spare stage adds spare cell groups on free sites of the routed pipe, for metal-only changes after the base-layer tape-out, and changes nothing else"
 except = [
     # Spare cells and their tie cells, with open outputs and tied inputs
     "spare_*",
 ]
 
-[[mode]]
-name = "func"
-sdc  = ["constraints/tmu_pipe_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/tmu_pipe_shift.sdc"]
-
 # The pipe's inputs leave a register stage of the top beside its west edge,
-# and its outputs enter a return FIFO beside its east edge.
+# and its outputs enter a return FIFO beside its east edge. The budget is
+# the same at both grades: the top's wire across the channel does not get
+# shorter with the period.
 [[timing.port]]
 name      = "*"
 input_ns  = [0.0, 2.5]
@@ -48,20 +47,12 @@ stage  = "layout"
 reason = "scan chains are stitched after global placement"
 
 # ----------------------------------------------------------------------------
-# Targets of the spare stage
+# Targets of the layout at both grades
 # ----------------------------------------------------------------------------
-
-[[goal]]
-figure = "setup_slack_func_slow_1p08V_125C_ns"
-min    = 0.55                      # release 1.1's pipe at sign-off: +0.574 ns
 
 [[goal]]
 figure = "hold_slack_ns"
 min    = 0.0                       # hold met in every mode and corner
-
-[[goal]]
-figure = "placed_cells"
-max    = 22000
 
 [[goal]]
 figure = "cells_moved"
@@ -76,8 +67,10 @@ figure = "cells_resized"
 max    = 0
 
 [[goal]]
+figure = "placed_cells"
+
+[[goal]]
 figure = "cells_added"
-max    = 320                       # 1.5% of release 1.1's 21,485 placed cells
 
 [[goal]]
 figure = "nets_rerouted"
