@@ -198,11 +198,28 @@ proc repair_round {{edits ""}} {
     report_slack eco
 }
 
-# Up to three rounds, while a miss stays
+# Up to three rounds, while a miss stays. Each round routes again what it
+# changed, and the new wiring can read later than the old: in one build of
+# the top at 150 MHz the rounds went from -0.021 to +0.074, +0.048 and
+# -0.018 ns. A round that leaves setup worse than it found it, where hold
+# had already met its target, is taken back with its wiring and
+# parasitics, and the rounds end.
 set rounds 0
 while {$failing && $rounds < 3} {
+    set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold_before  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    begin_trial
     repair_round
     incr rounds
+    set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    if {$setup_after < $setup_before && $hold_before >= $hold_target} {
+        end_trial -undo
+        puts [format "eco: round %d taken back, setup WNS %.3f ns after it against %.3f ns before" \
+            $rounds $setup_after $setup_before]
+        report_slack eco
+        break
+    }
+    end_trial -keep
     set failing [expr {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_target || [sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_target}]
 }
 

@@ -52,6 +52,37 @@ dict for {name -} $east_members {
 }
 puts "place: [dict size $east_members] cells held in the east spine"
 
+# Span setup's three lanes exchange operands every cycle of the span
+# schedule (the q lane's products and start values feed the s and t lanes,
+# and the s lane's feed the q lane), and the one-cycle float add and the
+# multipliers behind them are the top's longest logic. Left free, the
+# stepper's broadcast to the four pipes pulled the lanes up to 2.4 mm apart
+# along the west spine, with 1.7 ns of wire and buffers on the worst path
+# at 150 MHz. Its cells are held in a region at the south end of the west
+# spine, sized for 55% of their area: at the spine's middle, beside the
+# span port, the region pushed the stepper and the reader to the ends and
+# their nets to the pipes overflowed global routing (R25).
+set span_density 0.55
+set span_members [unit_members $block {^u_span_setup[./]} {^$}]
+set span_area 0
+dict for {name -} $span_members {
+    set master [[$block findInst $name] getMaster]
+    set span_area [expr {$span_area + double([$master getWidth]) * [$master getHeight]}]
+}
+set span_width  [expr {$pipe_west - [$core xMin]}]
+set span_height [expr {round($span_area / $span_density / $span_width)}]
+set span_bottom [$core yMin]
+set span_top    [expr {min([$core yMax], $span_bottom + $span_height)}]
+set span_region [odb::dbRegion_create $block span_setup]
+$span_region setRegionType INCLUSIVE
+odb::dbBox_create $span_region [$core xMin] $span_bottom $pipe_west $span_top
+set span_group [odb::dbGroup_create $span_region span_setup]
+dict for {name -} $span_members {
+    $span_group addInst [$block findInst $name]
+}
+puts [format "place: %d span setup cells held in the west spine from y %.1f to %.1f um" \
+    [dict size $span_members] [expr {double($span_bottom) / $dbu}] [expr {double($span_top) / $dbu}]]
+
 set west_members [dict create]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock] && ![dict exists $east_members [$inst getName]]} {
@@ -101,6 +132,8 @@ if {$placed_before} {
 }
 odb::dbGroup_destroy $east_group
 odb::dbRegion_destroy $region
+odb::dbGroup_destroy $span_group
+odb::dbRegion_destroy $span_region
 
 if {!$placed_before} {
     source flow/common/tie_cells.tcl

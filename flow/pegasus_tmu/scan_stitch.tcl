@@ -269,7 +269,10 @@ proc string_flops {net ordered} {
     return $net
 }
 
-# The port's input net, or a new one
+# The net behind a buffer at the port. The port drives only the buffer,
+# which stands at the pin and drives the chain's wire, so that the tester
+# sees one gate's input at each scan input and the top's timing view lumps
+# no long wire into the port.
 proc input_net {chain} {
     set bterm [dict get $::chain_inputs $chain]
     set net [$bterm getNet]
@@ -277,7 +280,21 @@ proc input_net {chain} {
         set net [odb::dbNet_create $::block "scan_in_$chain"]
         $bterm connect $net
     }
-    return $net
+    set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_buf_4] "scan_in_buffer_$chain"]
+    set buffered [odb::dbNet_create $::block "scan_in_buffered_$chain"]
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $buffered
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffered
+    set box  [$bterm getBBox]
+    set core [$::block getCoreArea]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $buffered
 }
 
 # The port leaves its old net, which goes with its tie cell once unread.
@@ -353,5 +370,8 @@ for {set chain 0} {$chain < 20} {incr chain} {
 foreach net $held_nets {
     $net setDoNotTouch 1
 }
+
+# Supplies of the scan input buffers
+global_connect
 
 save_stage $::env(STAGE_OUT)
