@@ -11,7 +11,9 @@
 # Spares named in USED.txt, one a line, carry logic and count as standard
 # cells.
 #
-# Distances are Manhattan, cell centre to cell centre, in um.
+# Distances are Manhattan, cell centre to cell centre, in um. A spare's group
+# is the start of its name (spare_07 of spare_07_mux2), and every cell must
+# reach a spare of each kind in two groups.
 
 import argparse
 import re
@@ -20,6 +22,7 @@ import sys
 import numpy
 
 SPARE_PREFIX = "spare_"
+SPARE_GROUP  = re.compile(r"^(spare_\d+)_")
 
 # Cells that hold no logic
 IDLE_MASTER = re.compile(r"^sg13g2_(fill|decap)_")
@@ -130,19 +133,28 @@ def centre(place, size):
     return x + width / 2, y + height / 2
 
 
-def nearest(cells, spares):
-    """Distance from every cell to its nearest spare, and that spare's index."""
+def nearest(cells, spares, groups):
+    """Distance from every cell to its nearest spare and to the nearest spare
+    of another group, with the index of each spare."""
     block = max(1, BLOCK_ELEMENTS // len(spares))
-    distance = numpy.empty(len(cells))
-    which = numpy.empty(len(cells), dtype=numpy.int64)
+    first = numpy.empty(len(cells))
+    second = numpy.full(len(cells), numpy.inf)
+    first_index = numpy.empty(len(cells), dtype=numpy.int64)
+    second_index = numpy.full(len(cells), -1, dtype=numpy.int64)
     for start in range(0, len(cells), block):
         part = cells[start:start + block]
+        rows = numpy.arange(len(part))
         span = (numpy.abs(part[:, 0, None] - spares[None, :, 0])
                 + numpy.abs(part[:, 1, None] - spares[None, :, 1]))
         index = span.argmin(axis=1)
-        which[start:start + block] = index
-        distance[start:start + block] = span[numpy.arange(len(part)), index]
-    return distance, which
+        first_index[start:start + block] = index
+        first[start:start + block] = span[rows, index]
+        other = numpy.where(groups[None, :] == groups[index][:, None], numpy.inf, span)
+        index = other.argmin(axis=1)
+        reached = numpy.isfinite(other[rows, index])
+        second_index[start:start + block] = numpy.where(reached, index, -1)
+        second[start:start + block] = other[rows, index]
+    return first, first_index, second, second_index
 
 
 def main():
@@ -211,6 +223,9 @@ def main():
             cell_points.append(point)
     if unplaced:
         finish(args.report, [f"{len(unplaced)} cells not placed: {' '.join(unplaced[:5])}"])
+    ungrouped = [name for group in spares.values() for name, _ in group if not SPARE_GROUP.match(name)]
+    if ungrouped:
+        finish(args.report, [f"{len(ungrouped)} spares name no group: {' '.join(ungrouped[:5])}"])
     if not cell_points:
         finish(args.report, [f"no standard cell in {args.def_path}"])
     cells = numpy.array(cell_points)
@@ -220,24 +235,42 @@ def main():
         f"limit {args.limit:.1f} um")
     say("")
 
-    # Nearest spare of each kind
-    header = f"{'kind':<18} {'spares':>6} {'largest um':>10}  {'worst cell':<40} {'x um':>9} {'y um':>9}  nearest spare"
+    # Nearest spare of each kind, and nearest in a second group
+    say("first:  largest distance from a cell to its nearest spare of the kind")
+    say("second: largest distance from a cell to the nearest spare of the kind in another group,")
+    say("        at the worst cell, with the two spares that it reaches")
+    say("")
+    header = (f"{'kind':<18} {'spares':>6} {'groups':>6} {'first um':>9} {'second um':>9}  {'worst cell':<40} "
+              f"{'x um':>9} {'y um':>9}  spares reached")
     say(header)
     say("-" * len(header))
     for kind in args.kind:
-        group = spares.get(kind, [])
-        if not group:
-            say(f"{kind:<18} {0:>6} {'-':>10}  {'-':<40} {'-':>9} {'-':>9}  -")
+        found = spares.get(kind, [])
+        if not found:
+            say(f"{kind:<18} {0:>6} {0:>6} {'-':>9} {'-':>9}  {'-':<40} {'-':>9} {'-':>9}  -")
             failures.append(f"no spare of kind {kind}")
             continue
-        points = numpy.array([point for _, point in group])
-        distance, which = nearest(cells, points)
-        worst = int(distance.argmax())
+        names = [name for name, _ in found]
+        points = numpy.array([point for _, point in found])
+        group_names, groups = numpy.unique([SPARE_GROUP.match(name).group(1) for name in names], return_inverse=True)
+        first, first_index, second, second_index = nearest(cells, points, groups.ravel())
+        worst = int(second.argmax())
         x, y = cells[worst]
-        say(f"{kind:<18} {len(group):>6} {distance[worst]:>10.1f}  {cell_names[worst]:<40} {x:>9.2f} {y:>9.2f}  "
-            f"{group[which[worst]][0]}")
-        if distance[worst] > args.limit:
-            failures.append(f"{kind}: {cell_names[worst]} is {distance[worst]:.1f} um from the nearest spare, "
+        reached = names[first_index[worst]]
+        if second_index[worst] >= 0:
+            reached += ", " + names[second_index[worst]]
+        second_text = f"{second[worst]:.1f}" if numpy.isfinite(second[worst]) else "-"
+        say(f"{kind:<18} {len(found):>6} {len(group_names):>6} {first.max():>9.1f} {second_text:>9}  "
+            f"{cell_names[worst]:<40} {x:>9.2f} {y:>9.2f}  {reached}")
+
+        far = int(first.argmax())
+        if first[far] > args.limit:
+            failures.append(f"{kind}: {cell_names[far]} is {first[far]:.1f} um from the nearest spare, "
+                            f"over {args.limit:.1f} um")
+        if not numpy.isfinite(second[worst]):
+            failures.append(f"{kind}: every spare is in one group, {group_names[0]}")
+        elif second[worst] > args.limit:
+            failures.append(f"{kind}: {cell_names[worst]} is {second[worst]:.1f} um from a spare of a second group, "
                             f"over {args.limit:.1f} um")
 
     other = sorted(set(spares) - set(args.kind))

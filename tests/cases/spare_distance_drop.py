@@ -5,9 +5,11 @@
 # ============================================================================
 #
 # Usage: $PYTHON_EXE tests/cases/spare_distance_drop.py SOURCE.def TARGET.def
-#            (--window X0 Y0 X1 Y1 | --kind MASTER)
+#            (--window X0 Y0 X1 Y1 [--keep X Y] | --kind MASTER)
 #
-# The window is in um and takes the spares whose origin lies in it.
+# The window is in um and takes the spares whose origin lies in it. With
+# --keep it takes whole groups, those whose spares lie in it on average, and
+# the one of them nearest to X Y stays.
 
 import argparse
 import re
@@ -19,7 +21,10 @@ parser.add_argument("target")
 choice = parser.add_mutually_exclusive_group(required=True)
 choice.add_argument("--window", type=float, nargs=4)
 choice.add_argument("--kind")
+parser.add_argument("--keep", type=float, nargs=2)
 args = parser.parse_args()
+if args.keep and not args.window:
+    sys.exit("spare_distance_drop: --keep needs --window")
 
 text = open(args.source).read()
 units = re.search(r"^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text, flags=re.M)
@@ -30,9 +35,44 @@ scale = float(units.group(1))
 
 # Spares to drop
 placement = re.compile(r"\+\s*(?:PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+statements = re.findall(r"[^;]*;", section.group(4))
+places = {}
+for statement in statements:
+    fields = statement.split()
+    name = fields[1].replace("\\", "") if len(fields) > 2 else ""
+    place = placement.search(statement)
+    if name.startswith("spare_") and place:
+        places[name] = (int(place.group(1)) / scale, int(place.group(2)) / scale)
+
+
+def in_window(point):
+    x0, y0, x1, y1 = args.window
+    return x0 <= point[0] <= x1 and y0 <= point[1] <= y1
+
+
+if args.kind:
+    inside = set()
+elif not args.keep:
+    inside = {name for name, point in places.items() if in_window(point)}
+else:
+    groups = {}
+    for name, point in places.items():
+        group = re.match(r"^(spare_\d+)_", name)
+        if not group:
+            sys.exit(f"spare_distance_drop: {name} names no group")
+        groups.setdefault(group.group(1), []).append((name, point))
+    middles = {group: tuple(sum(point[axis] for _, point in members) / len(members) for axis in (0, 1))
+               for group, members in groups.items()}
+    taken = [group for group, middle in middles.items() if in_window(middle)]
+    if not taken:
+        sys.exit(f"spare_distance_drop: no group in the window of {args.source}")
+    kept_group = min(taken, key=lambda group: abs(middles[group][0] - args.keep[0])
+                     + abs(middles[group][1] - args.keep[1]))
+    inside = {name for group in taken if group != kept_group for name, _ in groups[group]}
+
 kept = []
 dropped = set()
-for statement in re.findall(r"[^;]*;", section.group(4)):
+for statement in statements:
     fields = statement.split()
     name = fields[1].replace("\\", "") if len(fields) > 2 else ""
     drop = False
@@ -40,11 +80,7 @@ for statement in re.findall(r"[^;]*;", section.group(4)):
         if args.kind:
             drop = fields[2] == args.kind
         else:
-            place = placement.search(statement)
-            if place:
-                x, y = int(place.group(1)) / scale, int(place.group(2)) / scale
-                x0, y0, x1, y1 = args.window
-                drop = x0 <= x <= x1 and y0 <= y <= y1
+            drop = name in inside
     if drop:
         dropped.add(fields[1])
     else:
@@ -65,4 +101,5 @@ tail = connection.sub(lambda match: "" if match.group(1) in dropped else match.g
 
 with open(args.target, "w") as handle:
     handle.write(head + section.group(1) + str(len(kept)) + section.group(3) + body + tail)
-print(f"spare_distance_drop: {args.target} has {len(dropped)} spares fewer, {len(kept)} components")
+kept_text = f", {kept_group} kept" if args.keep else ""
+print(f"spare_distance_drop: {args.target} has {len(dropped)} spares fewer{kept_text}, {len(kept)} components")
