@@ -22,131 +22,55 @@ $(TOP_DIR)/%.def: $(TOP_DIR)/%.odb ;
 
 # Every result from the committed files: the cell list, the pipe through its
 # final database and hand-off views with its scan shift, the top on those
-# views through its own, and the layout picture.
+# views through its final database, the spare cells of both levels with the
+# views that ship, and the layout pictures. Earlier releases build from
+# their own commits (README, section 3).
 .PHONY: all
-all: cells final-tmu_pipe handoff-tmu_pipe scan-shift-tmu_pipe final-pegasus_tmu handoff-pegasus_tmu \
-     picture-final-pegasus_tmu eco-pegasus_tmu handoff-eco picture-eco picture-eco-cells \
-     handoff-spare-tmu_pipe handoff-spare-pegasus_tmu picture-spare picture-spare-cells \
-     synth-stop metal-eco handoff-stop picture-stop picture-stop-nets
+all: cells final-tmu_pipe handoff-tmu_pipe scan-shift-tmu_pipe final-pegasus_tmu picture-final-pegasus_tmu \
+     handoff-spare-tmu_pipe handoff-spare-pegasus_tmu picture-spare picture-spare-cells
 
 # ----------------------------------------------------------------------------
 # Tests
 # ----------------------------------------------------------------------------
 
 # The locked limits, design files, benches, mutants and coverage of both
-# levels, in the sign-off command's own simulator set-up.
+# levels at both grades, in the sign-off command's own simulator set-up.
 BENCH_CHECKS := lock,design,bench,mutants,coverage
+BENCH_CONFIGS := tmu_pipe_150 pegasus_tmu_150 tmu_pipe pegasus_tmu
 
-.PHONY: test bench bench-tmu_pipe bench-pegasus_tmu bench-pegasus_tmu_eco bench-tmu_pipe_spare bench-pegasus_tmu_spare \
-        bench-pegasus_tmu_stop
+.PHONY: test bench $(addprefix bench-,$(BENCH_CONFIGS))
 test: bench
-bench: bench-tmu_pipe bench-pegasus_tmu bench-pegasus_tmu_eco bench-tmu_pipe_spare bench-pegasus_tmu_spare \
-       bench-pegasus_tmu_stop
+bench: $(addprefix bench-,$(BENCH_CONFIGS))
 
-bench-tmu_pipe bench-pegasus_tmu: bench-%:
+$(addprefix bench-,$(BENCH_CONFIGS)): bench-%:
 	signoff run signoff/$*.toml --only $(BENCH_CHECKS) -j 4 --out $(BUILD)/signoff/bench/$*
 
-# Release 1.2's bench on its patched RTL, testbench and model
-bench-pegasus_tmu_eco: eco-sources
-	signoff run signoff/pegasus_tmu_eco.toml --only $(BENCH_CHECKS) -j 4 --out $(BUILD)/signoff/bench/pegasus_tmu_eco
-
-# Release 1.3's configurations read the same sources as release 1.1's pipe
-# and release 1.2's top, whose mutants and coverage the runs above hold.
-SPARE_BENCH_CHECKS := lock,design,bench
-
-bench-tmu_pipe_spare:
-	signoff run signoff/tmu_pipe_spare.toml --only $(SPARE_BENCH_CHECKS) -j 4 --out $(BUILD)/signoff/bench/tmu_pipe_spare
-
-bench-pegasus_tmu_spare: eco-sources
-	signoff run signoff/pegasus_tmu_spare.toml --only $(SPARE_BENCH_CHECKS) -j 4 --out $(BUILD)/signoff/bench/pegasus_tmu_spare
-
-# Release 1.4's bench on its patched RTL, testbench and model. Its mutants,
-# coverage and faults run in make signoff.
-bench-pegasus_tmu_stop: stop-sources
-	signoff run signoff/pegasus_tmu_stop.toml --only $(SPARE_BENCH_CHECKS) -j 4 --out $(BUILD)/signoff/bench/pegasus_tmu_stop
-
-# ----------------------------------------------------------------------------
-# Release 1.2 sources
-# ----------------------------------------------------------------------------
-
-# Release 1.2 is an ECO on release 1.1, whose RTL, testbench and model stay
-# as committed. The patches in eco/ apply to a copy of them, which the ECO's
-# synthesis and sign-off configuration read.
-ECO_DIR     := $(BUILD)/eco
-ECO_SRC     := $(ECO_DIR)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_SOURCES := $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.f model/*.sv))
-
-.PHONY: eco-sources
-eco-sources: $(ECO_SRC)/patched.stamp
-
-$(ECO_DIR)/sources.stamp: FORCE
-	@$(STAMP) $@ $(ECO_SOURCES) $(ECO_PATCHES)
-
-$(ECO_SRC)/patched.stamp: $(ECO_DIR)/sources.stamp
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb model $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do \
-	    patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch --reject-file=- < $$patch \
-	        || { echo "eco-sources: $$patch does not apply"; exit 1; }; \
-	done
-	touch $@
-
-# ----------------------------------------------------------------------------
-# Release 1.4 sources
-# ----------------------------------------------------------------------------
-
-# Release 1.4 is a metal-only ECO on release 1.3. Its patches in eco/stop/
-# apply after release 1.2's to another copy of the committed RTL, testbench
-# and model, so every earlier release builds as before.
-STOP_DIR     := $(BUILD)/stop
-STOP_SRC     := $(STOP_DIR)/src
-STOP_PATCHES := $(sort $(wildcard eco/stop/*.patch))
-
-.PHONY: stop-sources
-stop-sources: $(STOP_SRC)/patched.stamp
-
-$(STOP_DIR)/sources.stamp: FORCE
-	@$(STAMP) $@ $(ECO_SOURCES) $(ECO_PATCHES) $(STOP_PATCHES)
-
-$(STOP_SRC)/patched.stamp: $(STOP_DIR)/sources.stamp
-	rm -rf $(STOP_SRC)
-	mkdir -p $(STOP_SRC)
-	cp -r rtl tb model $(STOP_SRC)/
-	for patch in $(ECO_PATCHES) $(STOP_PATCHES); do \
-	    patch -d $(STOP_SRC) -p1 --forward --no-backup-if-mismatch --reject-file=- < $$patch \
-	        || { echo "stop-sources: $$patch does not apply"; exit 1; }; \
-	done
-	touch $@
-
-include tools/eco.mk
 include tools/spare.mk
-include tools/stop.mk
 include tools/checks.mk
-
-# The cells that the ECO added, in the north part of the west spine, drawn
-# over the standing cells' outlines
-.PHONY: picture-eco-cells
-picture-eco-cells: $(ECO_LAYOUT)/final.odb
-	$(PYTHON_EXE) scripts/eco_picture.py --def $(ECO_LAYOUT)/final.def --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-	    --added $(ECO_LAYOUT)/reports/eco_added.txt --area 0 2500 270 3417 --pixels 300 --out $(ECO_LAYOUT)/eco_cells.png
+include tools/fold.mk
+include tools/release14.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# Benches (release 1.2's on its patched sources too), the pipe flow through
-# global placement with equivalence, the early checks of both levels and
-# the floorplan check. The benches and the flow are independent, so CI runs
-# them side by side (make -j 3).
-.PHONY: ci early
-ci: bench ci-tmu_pipe early prove-fadd prove-fadd-bad check-floorplan check-floorplan-bad bench-checks bench-checks-eco bench-checks-stop \
+# The 150 MHz configurations' lock, design files, benches, mutants and
+# coverage, the 137 MHz ones' lock, design files and benches, the pipe flow
+# through global placement at 150 MHz with equivalence, the early checks of
+# both levels and the floorplan check. The benches and the flow are
+# independent, so CI runs them side by side (make -j 3).
+.PHONY: ci early bench-ci
+ci: bench-ci ci-tmu_pipe early prove-fadd prove-fadd-bad check-floorplan check-floorplan-bad bench-checks \
     check-cell-report check-cell-report-bad
 
+bench-ci: bench-tmu_pipe_150 bench-pegasus_tmu_150
+	for config in tmu_pipe pegasus_tmu; do \
+	    signoff run signoff/$$config.toml --only lock,design,bench -j 4 --out $(BUILD)/signoff/bench/$$config || exit 1; \
+	done
+
 early: $(PIPE_DIR)/placed.odb $(TOP_DIR)/placed.odb
-	signoff run signoff/tmu_pipe.toml --early $(PIPE_DIR)/placed.def --out $(BUILD)/signoff/early/tmu_pipe
-	signoff run signoff/pegasus_tmu.toml --early $(TOP_DIR)/placed.def --out $(BUILD)/signoff/early/pegasus_tmu
+	signoff run signoff/tmu_pipe_150.toml --early $(PIPE_DIR)/placed.def --out $(BUILD)/signoff/early/tmu_pipe_150
+	signoff run signoff/pegasus_tmu_150.toml --early $(TOP_DIR)/placed.def --out $(BUILD)/signoff/early/pegasus_tmu_150
 
 # ----------------------------------------------------------------------------
 # Approved-cell report
@@ -238,6 +162,9 @@ check-spine-nets-bad: $(SHIP_TOP_DIR)/final.odb
 VIEWS_CHECK_DIR  ?= $(BUILD)/check_views
 SIGNOFF_PIPE_RUN ?= $(BUILD)/signoff/$(SHIP_PIPE_CONFIG)
 SIGNOFF_TOP_RUN  ?= $(BUILD)/signoff/$(SHIP_TOP_CONFIG)
+# The 137 MHz grade's hand-off SDC stand in a folder of the views
+VIEWS_SDC_150    :=
+VIEWS_SDC_137    := /grade_137
 PIPE_OUTLINE     := 1598.88 820.26
 TOP_OUTLINE      := 2078.88 3417.12
 VIEW_CELL_LIB    := $(PLATFORM_DIR)/lib/sg13g2_stdcell_CORNER.lib
@@ -264,31 +191,43 @@ view_top_liberty = VIEW_LIB=$(1)/pegasus_tmu_$${corner%%_*}.lib CELL_LIB=$(subst
     SIGNOFF_DIR=$(SIGNOFF_TOP_RUN) MODE=$(3) CORNER=$(4) \
     WORK=$(VIEWS_CHECK_DIR)/wrapper sta -no_init -exit scripts/check_views_top_liberty.tcl > $(2) 2>&1
 
-.PHONY: check-views check-views-bad
-check-views: $(SHIP_PIPE_HANDOFF) $(SHIP_TOP_HANDOFF)
-	mkdir -p $(VIEWS_CHECK_DIR)
+# Both grades: each reads the sign-off runs of its grade and the hand-off
+# SDC of its grade, with GRADE set for the repository's mode SDC.
+.PHONY: check-views check-views-150 check-views-137 check-views-bad
+check-views: check-views-150 check-views-137
+
+check-views-150: SIGNOFF_PIPE_RUN = $(BUILD)/signoff/tmu_pipe_150
+check-views-150: SIGNOFF_TOP_RUN  = $(BUILD)/signoff/pegasus_tmu_150
+check-views-137: SIGNOFF_PIPE_RUN = $(BUILD)/signoff/tmu_pipe
+check-views-137: SIGNOFF_TOP_RUN  = $(BUILD)/signoff/pegasus_tmu
+check-views-137: export GRADE     = 137
+
+check-views-150 check-views-137: check-views-%: $(SHIP_PIPE_HANDOFF) $(SHIP_TOP_HANDOFF)
+	mkdir -p $(VIEWS_CHECK_DIR)/$*
 	@status=0; \
-	$(VIEW_PIPE_LEF) --lef $(SHIP_PIPE_LEF) > $(VIEWS_CHECK_DIR)/lef_tmu_pipe.log 2>&1 || status=1; \
+	$(VIEW_PIPE_LEF) --lef $(SHIP_PIPE_LEF) > $(VIEWS_CHECK_DIR)/$*/lef_tmu_pipe.log 2>&1 || status=1; \
 	$(VIEW_LEF) --macro pegasus_tmu --size $(TOP_OUTLINE) --section "1.1 Top" \
-	    --lef $(SHIP_TOP_VIEWS)/pegasus_tmu.lef > $(VIEWS_CHECK_DIR)/lef_pegasus_tmu.log 2>&1 || status=1; \
+	    --lef $(SHIP_TOP_VIEWS)/pegasus_tmu.lef > $(VIEWS_CHECK_DIR)/$*/lef_pegasus_tmu.log 2>&1 || status=1; \
 	for mode in func shift; do for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
 	    if [ $$corner != typ_1p20V_25C ]; then \
-	        $(call view_pipe_timing,$(SHIP_PIPE_VIEWS),$(VIEWS_CHECK_DIR)/pipe_$${mode}_$$corner.log,$${mode},$$corner,$(SHIP_PIPE_VIEWS)) \
+	        $(call view_pipe_timing,$(SHIP_PIPE_VIEWS),$(VIEWS_CHECK_DIR)/$*/pipe_$${mode}_$$corner.log,$${mode},$$corner,$(SHIP_PIPE_VIEWS)$(VIEWS_SDC_$*)) \
 	            || status=1; fi; \
-	    $(call view_top_timing,$(SHIP_PIPE_VIEWS),$(VIEWS_CHECK_DIR)/top_$${mode}_$$corner.log,$${mode},$$corner,$(SHIP_TOP_VIEWS)) \
+	    $(call view_top_timing,$(SHIP_PIPE_VIEWS),$(VIEWS_CHECK_DIR)/$*/top_$${mode}_$$corner.log,$${mode},$$corner,$(SHIP_TOP_VIEWS)$(VIEWS_SDC_$*)) \
 	        || status=1; \
-	    $(call view_top_liberty,$(SHIP_TOP_VIEWS),$(VIEWS_CHECK_DIR)/top_liberty_$${mode}_$$corner.log,$${mode},$$corner,$(SHIP_TOP_VIEWS)) \
+	    $(call view_top_liberty,$(SHIP_TOP_VIEWS),$(VIEWS_CHECK_DIR)/$*/top_liberty_$${mode}_$$corner.log,$${mode},$$corner,$(SHIP_TOP_VIEWS)$(VIEWS_SDC_$*)) \
 	        || status=1; \
 	done; done; \
-	grep -h -E '^check_views_(lef|pipe|top|top_liberty): .*(PASS|FAIL)' $(VIEWS_CHECK_DIR)/*.log; \
-	if [ $$status -ne 0 ]; then echo "check-views: failed, logs in $(VIEWS_CHECK_DIR)"; exit 1; fi
+	echo "check-views: $* MHz"; \
+	grep -h -E '^check_views_(lef|pipe|top|top_liberty): .*(PASS|FAIL)' $(VIEWS_CHECK_DIR)/$*/*.log; \
+	if [ $$status -ne 0 ]; then echo "check-views: failed at $* MHz, logs in $(VIEWS_CHECK_DIR)/$*"; exit 1; fi
 
 # A LEF with in_valid on the east edge, out_valid on Metal2 and the south
 # banks open; a fast view with out_valid 0.3 ns early; a typical view with
 # every pipe output 0.5 ns early, which breaks hold into the return FIFOs;
 # at each level the repository's mode SDC, which needs the sign-off
-# command's helper, in place of the hand-off SDC; and release 1.2's top
-# view, which holds arcs at the reset ports.
+# command's helper, in place of the hand-off SDC; and a copy of the top's
+# view with the arcs of span_valid given to core_rst_n, as a view written
+# without the view-only constraints holds them.
 VIEWS_BAD := $(VIEWS_CHECK_DIR)/bad
 check-views-bad: $(SHIP_PIPE_HANDOFF) $(SHIP_TOP_HANDOFF)
 	rm -rf $(VIEWS_BAD)
@@ -323,9 +262,10 @@ check-views-bad: $(SHIP_PIPE_HANDOFF) $(SHIP_TOP_HANDOFF)
 	    echo "check-views-bad: the early pix_valid passed"; exit 1; fi
 	@grep -q 'pix_outputs setup: at pix_valid the view is' $(VIEWS_BAD)/top_liberty.log \
 	    || { echo "check-views-bad: pix_valid not named"; exit 1; }
-	cp $(ECO_VIEWS)/pegasus_tmu_slow.lib $(VIEWS_BAD)/pegasus_tmu_slow.lib
+	$(PYTHON_EXE) tests/cases/liberty_reset_arc.py --from span_valid --to core_rst_n \
+	    $(SHIP_TOP_VIEWS)/pegasus_tmu_slow.lib $(VIEWS_BAD)/pegasus_tmu_slow.lib
 	@corner=slow_1p08V_125C; if $(call view_top_liberty,$(VIEWS_BAD),$(VIEWS_BAD)/top_resets.log,func,slow_1p08V_125C,$(SHIP_TOP_VIEWS)); then \
-	    echo "check-views-bad: release 1.2's view with arcs at the reset ports passed"; exit 1; fi
+	    echo "check-views-bad: a view with arcs at a reset port passed"; exit 1; fi
 	@grep -q 'resets: core_rst_n has a setup_rising arc in the view' $(VIEWS_BAD)/top_resets.log \
 	    || { echo "check-views-bad: the reset arc not named"; exit 1; }
 	@echo "check-views-bad: every bad view failed for its own reason, as it must"
@@ -334,24 +274,27 @@ check-views-bad: $(SHIP_PIPE_HANDOFF) $(SHIP_TOP_HANDOFF)
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The sign-off command on the levels that ship, the pipe first because the
-# top's levels check reads its run, then the project's own checks. Release
-# 1.3 ships the pipe and the top with spare cells, whose frozen checks read
-# release 1.1's routed pipe and release 1.2's ECO'd top as make builds them.
+# The sign-off command on the levels that ship, at both grades: each pipe
+# configuration before the top of its grade, because the top's levels check
+# reads the pipe's run of the same grade. Then the project's own checks.
 # Every step runs, and the target fails at the end if any one failed.
 SIGNOFF_JOBS  ?= 8
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := prove-fadd prove-fadd-bad macro-antenna macro-antenna-bad checks xprop-eco check-cells-ship scan-shift-ship \
-              check-floorplan check-floorplan-ship bench-checks bench-checks-eco check-spine-nets check-spine-nets-bad \
-              check-eco-except check-eco-except-bad check-eco-lef check-eco-lef-bad check-spare-lef check-spare-lef-bad \
-              check-spare-distance check-spare-distance-bad check-views check-views-bad cell-report \
-              xprop-stop bench-checks-stop check-stop-lef route-changes-stop
+OWN_CHECKS := prove-fadd prove-fadd-bad macro-antenna macro-antenna-bad checks check-cells-ship scan-shift-ship \
+              check-floorplan check-floorplan-ship bench-checks check-spine-nets check-spine-nets-bad \
+              check-spare-lef check-spare-lef-bad check-spare-distance check-spare-distance-bad \
+              check-spare-distance-second-bad check-views check-views-bad fold-equiv fold-equiv-bad \
+              check-pins-1.4 check-pins-1.4-bad check-pin-places cell-report
 
 .PHONY: signoff
 signoff: all
 	@status=0; \
-	signoff run signoff/$(SHIP_PIPE_CONFIG).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/$(SHIP_TOP_CONFIG).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	for grade in 150 137; do \
+	    pipe=$$([ $$grade = 150 ] && echo tmu_pipe_150 || echo tmu_pipe); \
+	    top=$$([ $$grade = 150 ] && echo pegasus_tmu_150 || echo pegasus_tmu); \
+	    signoff run signoff/$$pipe.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	    signoff run signoff/$$top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	done; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
@@ -362,14 +305,16 @@ signoff: all
 # ----------------------------------------------------------------------------
 
 # Every standard cell of each shipped level lies within 250 um of a spare of
-# each kind (specification, section 12.2). The bad case drops the spares of
-# one stretch of the top's west spine from a copy of its DEF and must fail.
+# each kind in two groups (specification, section 12.2). The first bad case
+# drops the spares of one stretch of the top's west spine from a copy of its
+# DEF and must fail; the second keeps one group of that stretch, and must
+# fail on the second group alone.
 SPARE_KINDS    := sg13g2_inv_1 sg13g2_buf_2 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_mux2_1 sg13g2_xor2_1 \
                   sg13g2_a21oi_1 sg13g2_sdfrbpq_1 sg13g2_buf_4 sg13g2_tielo sg13g2_tiehi
 SPARE_DISTANCE  = $(PYTHON_EXE) scripts/spare_distance.py --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
                   --lef $(PLATFORM_DIR)/lef/$(BANK_CELL).lef --lef $(SHIP_PIPE_LEF) $(addprefix --kind ,$(SPARE_KINDS)) --limit 250
 
-.PHONY: check-spare-distance check-spare-distance-bad
+.PHONY: check-spare-distance check-spare-distance-bad check-spare-distance-second-bad
 check-spare-distance: $(SHIP_PIPE_DIR)/final.odb $(SHIP_TOP_DIR)/final.odb $(SHIP_PIPE_HANDOFF)
 	$(SPARE_DISTANCE) --def $(SHIP_PIPE_DIR)/final.def --report $(SHIP_PIPE_DIR)/reports/spare_distance.txt
 	$(SPARE_DISTANCE) --def $(SHIP_TOP_DIR)/final.def --report $(SHIP_TOP_DIR)/reports/spare_distance.txt \
@@ -382,17 +327,26 @@ check-spare-distance-bad: $(SHIP_TOP_DIR)/final.odb $(SHIP_PIPE_HANDOFF)
 	    echo "check-spare-distance-bad: the top without a stretch of its spares passed"; exit 1; fi
 	@echo "check-spare-distance-bad: the top without a stretch of its spares failed, as it must"
 
-# The spare stages keep each level's abstract: the pipe's equal to release
-# 1.1's, the top's equal to release 1.2's but for the antenna figures of the
-# buffered scan inputs, which must change. The bad case moves one pin shape
-# of the pipe's abstract in a copy and must fail.
+check-spare-distance-second-bad: $(SHIP_TOP_DIR)/final.odb $(SHIP_PIPE_HANDOFF)
+	$(PYTHON_EXE) tests/cases/spare_distance_drop.py $(SHIP_TOP_DIR)/final.def \
+	    $(SHIP_TOP_DIR)/spare_distance_second_bad.def --window 0 1050 270 1350 --keep 135 1200
+	@if $(SPARE_DISTANCE) --def $(SHIP_TOP_DIR)/spare_distance_second_bad.def \
+	        --report $(SHIP_TOP_DIR)/spare_distance_second_bad.txt; then \
+	    echo "check-spare-distance-second-bad: the top with one group along a stretch passed"; exit 1; fi
+	@if grep -q 'from the nearest spare' $(SHIP_TOP_DIR)/spare_distance_second_bad.txt; then \
+	    echo "check-spare-distance-second-bad: the copy fails on the nearest spare too, so it tests nothing"; exit 1; fi
+	@grep -q 'from a spare of a second group' $(SHIP_TOP_DIR)/spare_distance_second_bad.txt || \
+	    { echo "check-spare-distance-second-bad: the copy failed without a second-group failure"; exit 1; }
+	@echo "check-spare-distance-second-bad: the top with one group along a stretch failed on the second group, as it must"
+
+# The pipe's spare stage keeps its abstract equal to the routed pipe's. The
+# bad case moves one pin shape of the pipe's abstract in a copy and must
+# fail.
 SPARE_LEF_BAD := $(SHIP_PIPE_DIR)/views_work/tmu_pipe_bad.lef
 
 .PHONY: check-spare-lef check-spare-lef-bad
-check-spare-lef: $(PIPE_HANDOFF) $(SPARE_PIPE_HANDOFF) $(ECO_VIEWS)/handoff.stamp $(SPARE_TOP_HANDOFF)
+check-spare-lef: $(PIPE_HANDOFF) $(SPARE_PIPE_HANDOFF)
 	$(PYTHON_EXE) scripts/compare_lef.py --macro tmu_pipe $(PIPE_LEF) $(SPARE_PIPE_LEF)
-	$(PYTHON_EXE) scripts/compare_lef.py --macro pegasus_tmu --antenna-changed 'scan_in*' \
-	    $(ECO_VIEWS)/pegasus_tmu.lef $(SPARE_TOP_VIEWS)/pegasus_tmu.lef
 
 check-spare-lef-bad: $(PIPE_HANDOFF) $(SHIP_PIPE_HANDOFF)
 	awk '/^ *PIN in_valid *$$/ { pin = 1 } pin && /RECT/ && !moved { $$2 = sprintf("%.3f", $$2 + 0.48); $$4 = sprintf("%.3f", $$4 + 0.48); moved = 1 } { print }' \
@@ -401,35 +355,6 @@ check-spare-lef-bad: $(PIPE_HANDOFF) $(SHIP_PIPE_HANDOFF)
 	@if $(PYTHON_EXE) scripts/compare_lef.py --macro tmu_pipe $(PIPE_LEF) $(SPARE_LEF_BAD); then \
 	    echo "check-spare-lef-bad: a moved pin passed"; exit 1; fi
 	@echo "check-spare-lef-bad: the moved pin failed, as it must"
-
-# The metal-only ECO keeps the top's abstract of release 1.3 whole, antenna
-# figures included.
-.PHONY: check-stop-lef
-check-stop-lef: $(SPARE_TOP_HANDOFF) $(STOP_HANDOFF)
-	$(PYTHON_EXE) scripts/compare_lef.py --macro pegasus_tmu $(SPARE_TOP_VIEWS)/pegasus_tmu.lef $(STOP_VIEWS)/pegasus_tmu.lef
-
-# Nets whose wiring the metal-only ECO changed, the layers that changed, and
-# the length and layers of each net that it made
-STOP_NEW_NETS := stop_on_error stop_on_error_next stop_on_error_read_n stop_on_error_read read_data_1_select \
-                 load_error_01_n load_error_2_n load_error stop_on_load_error_n stop_on_load_error_far_n port_hold
-
-STOP_JOINED_NETS := _25502_ eco_03346 _01833_ _01834_ u_regs.error_bits[0] u_regs.error_bits[1] u_regs.error_bits[2] \
-                    u_ahb_slave.bridge_write_data[1] u_regs.load_count[22] net5256 scan_enable_1_93 net21879 \
-                    clknet_13_20__f_core_clk spare_00_clock
-
-.PHONY: route-changes-stop
-route-changes-stop: $(STOP_HANDOFF)
-	$(PYTHON_EXE) scripts/route_changes.py --start $(SPARE_TOP)/final.def --final $(STOP_LAYOUT)/final.def \
-	    --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(addprefix --net ,$(STOP_NEW_NETS)) \
-	    --out $(STOP_LAYOUT)/reports/route_changes.txt
-	for corner in slow fast; do \
-	    NETLIST=$(STOP_LAYOUT)/final.v SPEF=$(STOP_VIEWS)/pegasus_tmu_$$corner.spef SDC=$(TOP_SDC) CORNER=$$corner \
-	    TOP=pegasus_tmu MACRO_LIBS=$(SPARE_PIPE_LIBS) NETS="$(STOP_NEW_NETS) $(STOP_JOINED_NETS)" \
-	        sta -no_init -exit scripts/net_loads.tcl > $(STOP_LAYOUT)/reports/net_loads_$$corner.txt 2>&1 \
-	        || { tail -5 $(STOP_LAYOUT)/reports/net_loads_$$corner.txt; exit 1; }; \
-	    grep -q '^net_loads: done' $(STOP_LAYOUT)/reports/net_loads_$$corner.txt || exit 1; \
-	done
-	grep '^net_loads: ' $(STOP_LAYOUT)/reports/net_loads_slow.txt
 
 # The spare groups of each shipped level, drawn over the standing cells
 .PHONY: picture-spare-cells

@@ -5,13 +5,13 @@
 # ============================================================================
 #
 # Usage: $PYTHON_EXE scripts/compare_lef.py --macro NAME [--antenna-changed PATTERN]
-#            BEFORE.lef AFTER.lef
+#            [--ignore-antenna] BEFORE.lef AFTER.lef
 #
 # Each pin's direction, use and port shapes and the macro's obstructions
 # must be equal in both abstracts, shape for shape. The size and the site
 # must be equal too. Anything else in the files may differ. The pins that
 # --antenna-changed names must differ in their antenna figures and in
-# nothing else.
+# nothing else. With --ignore-antenna no pin's antenna figures are compared.
 
 import argparse
 import fnmatch
@@ -65,12 +65,20 @@ def main():
     parser.add_argument("--macro", required=True)
     parser.add_argument("--antenna-changed", action="append", default=[],
                         help="pins whose antenna figures must change, as shell patterns")
+    parser.add_argument("--ignore-antenna", action="store_true",
+                        help="compare no pin's antenna figures")
     parser.add_argument("before")
     parser.add_argument("after")
     args = parser.parse_args()
+    if args.ignore_antenna and args.antenna_changed:
+        parser.error("--ignore-antenna and --antenna-changed exclude each other")
 
     header_before, pins_before, obs_before = parts(macro_text(args.before, args.macro))
     header_after, pins_after, obs_after = parts(macro_text(args.after, args.macro))
+    if args.ignore_antenna:
+        for pins in (pins_before, pins_after):
+            for name in pins:
+                pins[name] = [line for line in pins[name] if not line.startswith("ANTENNA")]
     if not pins_before or not obs_before:
         sys.exit(f"compare_lef: {args.before} holds no pins or no obstructions")
 
@@ -106,9 +114,14 @@ def main():
     shapes = sum(1 for lines in pins_before.values() for line in lines if line.startswith(("RECT", "POLYGON")))
     for line in changed:
         print(f"compare_lef: antenna figures changed at {line}")
-    print(f"compare_lef: PASS: {len(pins_before)} pins with {shapes} shapes and "
-          f"{sum(1 for line in obs_before if line.startswith(('RECT', 'POLYGON')))} obstruction shapes equal, "
-          f"antenna figures changed at {len(changed)} pins as named and nowhere else")
+    obstruction_shapes = sum(1 for line in obs_before if line.startswith(("RECT", "POLYGON")))
+    if args.ignore_antenna:
+        print(f"compare_lef: PASS: {len(pins_before)} pins with {shapes} shapes and "
+              f"{obstruction_shapes} obstruction shapes equal, antenna figures not compared")
+    else:
+        print(f"compare_lef: PASS: {len(pins_before)} pins with {shapes} shapes and "
+              f"{obstruction_shapes} obstruction shapes equal, "
+              f"antenna figures changed at {len(changed)} pins as named and nowhere else")
 
 
 if __name__ == "__main__":
