@@ -3,7 +3,7 @@
 # Four-state reset, TopMetal2 spacing and flat timing checks
 # ============================================================================
 
-# Included after tools.mk, pegasus_tmu.mk and eco.mk, whose variables it
+# Included after tools.mk, pegasus_tmu.mk and spare.mk, whose variables it
 # uses. The top's checks read the top that ships, SHIP_TOP_DIR.
 
 POPPY      ?= poppy
@@ -155,13 +155,17 @@ grep -q '^flat_timing: $(3)/$(4): PASS$$' $(2)/$(3)_$(4).log || status=1;
 endef
 
 .PHONY: flat-timing flat-timing-placed flat-timing-bad
+# Both grades, each in a folder of its own, one session a mode and corner
+FLAT_GRADES := 150 137
+
 flat-timing:
 	rm -rf $(FLAT_DIR)/final
-	mkdir -p $(FLAT_DIR)/final
+	$(foreach grade,$(FLAT_GRADES),mkdir -p $(FLAT_DIR)/final/$(grade);)
 	@status=0; \
-	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_session,final,$(FLAT_DIR)/final,$(mode),$(corner),constraints/pegasus_tmu_$(mode).sdc))) \
+	$(foreach grade,$(FLAT_GRADES),export GRADE=$(grade); echo "flat-timing: $(grade) MHz"; \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_session,final,$(FLAT_DIR)/final/$(grade),$(mode),$(corner),constraints/pegasus_tmu_$(mode).sdc)))) \
 	if [ $$status -ne 0 ]; then echo "flat-timing: failed, logs in $(FLAT_DIR)/final"; exit 1; fi; \
-	echo "flat-timing: every mode and corner passed"
+	echo "flat-timing: every mode and corner passed at $(FLAT_GRADES) MHz"
 
 flat-timing-placed:
 	rm -rf $(FLAT_DIR)/placed
@@ -266,24 +270,6 @@ macro-antenna-bad: $(SHIP_TOP_DIR)/final.odb $(SHIP_PIPE_HANDOFF)
 	    echo "macro-antenna-bad: a LEF without antenna values passed"; exit 1; fi
 	@echo "macro-antenna-bad: the LEF without antenna values failed, as it must"
 
-# ----------------------------------------------------------------------------
-# Checks of the ECO'd top
-# ----------------------------------------------------------------------------
-
-# The frozen check's exceptions name exactly the cells that the ECO removed.
-# The bad case drops one of them from a copy of the list and must fail.
-.PHONY: check-eco-except check-eco-except-bad
-check-eco-except: $(ECO_LAYOUT)/final.odb
-	$(PYTHON_EXE) scripts/eco_except.py --removed $(ECO_LAYOUT)/reports/eco_removed.txt --check signoff/pegasus_tmu_eco.toml
-
-check-eco-except-bad: $(ECO_LAYOUT)/final.odb
-	cp $(ECO_LAYOUT)/reports/eco_removed.txt $(ECO_LAYOUT)/reports/eco_removed_bad.txt
-	echo eco_cell_never_removed >> $(ECO_LAYOUT)/reports/eco_removed_bad.txt
-	@if $(PYTHON_EXE) scripts/eco_except.py --removed $(ECO_LAYOUT)/reports/eco_removed_bad.txt \
-	        --check signoff/pegasus_tmu_eco.toml; then \
-	    echo "check-eco-except-bad: a list with a cell more passed"; exit 1; fi
-	@echo "check-eco-except-bad: the longer list failed, as it must"
-
 # Every chain of the shipped top's netlist, through the shipped pipe's own
 # netlist, and every chain of the shipped pipe
 .PHONY: scan-shift-ship
@@ -303,20 +289,6 @@ check-cells-ship: $(SHIP_PIPE_DIR)/final.v $(SHIP_PIPE_GDS) $(SHIP_TOP_DIR)/fina
 	$(CHECK_CELLS) --macro tmu_pipe --netlist $(SHIP_TOP_DIR)/final.v
 	$(CHECK_CELLS) --macro tmu_pipe --gds $(SHIP_TOP_GDS)
 
-# The four-state reset check on the patched RTL
-.PHONY: xprop-eco
-xprop-eco: $(ECO_SRC)/patched.stamp
-	mkdir -p $(XPROP_DIR)/eco
-	sed -E 's#^rtl/(tmu_regs|tmu_axi_reader|pegasus_tmu)\.sv$$#$(ECO_SRC)/rtl/\1.sv#' tests/xprop/pegasus_tmu_xprop.f \
-	    > $(XPROP_DIR)/eco/pegasus_tmu_xprop.f
-	test $$(grep -c '^$(ECO_SRC)/rtl/' $(XPROP_DIR)/eco/pegasus_tmu_xprop.f) -eq 3
-	$(POPPY) sim -f $(XPROP_DIR)/eco/pegasus_tmu_xprop.f --top pegasus_tmu_xprop_tb --seed 1 --threads 1 \
-	    > $(XPROP_DIR)/eco/pegasus_tmu.log 2>&1; status=$$?; \
-	grep -E -m 25 'XPROP' $(XPROP_DIR)/eco/pegasus_tmu.log; \
-	if [ $$status -ne 0 ] || grep -q '^ERROR' $(XPROP_DIR)/eco/pegasus_tmu.log \
-	        || ! grep -q '^XPROP PASS pegasus_tmu:' $(XPROP_DIR)/eco/pegasus_tmu.log; then \
-	    echo "xprop-eco: failed (exit $$status), see $(XPROP_DIR)/eco/pegasus_tmu.log"; exit 1; fi
-
 # The floorplan and scan targets on the shipped levels' final DEFs, the
 # top with the pipes' chain lengths from the pipe's own check
 .PHONY: check-floorplan-ship
@@ -329,54 +301,6 @@ check-floorplan-ship: $(SHIP_PIPE_DIR)/final.odb $(SHIP_TOP_DIR)/final.odb $(SHI
 	PIPE_CHAINS="$$(sed -n 's/^check_floorplan: ok   scan: chain \([0-9]*\) holds \([0-9]*\) flops.*/\2/p' $(CHECK_DIR)/tmu_pipe_ship.log)" \
 	    openroad -exit -no_init scripts/check_floorplan.tcl > $(CHECK_DIR)/pegasus_tmu_ship.log 2>&1; \
 	    status=$$?; grep '^check_floorplan:' $(CHECK_DIR)/pegasus_tmu_ship.log; test $$status -eq 0
-
-# The bench checks on internals with the patched RTL, testbench and model,
-# for every run of the ECO's design file
-.PHONY: bench-checks-eco
-bench-checks-eco: $(ECO_SRC)/patched.stamp
-	mkdir -p $(BENCH_CHECKS_DIR)/eco
-	sed -E -e 's#^rtl/(tmu_regs|tmu_axi_reader|pegasus_tmu)\.sv$$#$(ECO_SRC)/rtl/\1.sv#' \
-	    -e 's#^(tb/pegasus_tmu_tb|model/tmu_model_pkg)\.sv$$#$(ECO_SRC)/\1.sv#' tb/pegasus_tmu.f \
-	    > $(BENCH_CHECKS_DIR)/eco/pegasus_tmu.f
-	test $$(grep -c '^$(ECO_SRC)/' $(BENCH_CHECKS_DIR)/eco/pegasus_tmu.f) -eq 5
-	$(PYTHON_EXE) scripts/bench_runs.py designs/pegasus_tmu_eco.json > $(BENCH_CHECKS_DIR)/eco/runs.txt
-	run=0; while read -r args; do \
-	    run=$$((run + 1)); log=$(BENCH_CHECKS_DIR)/eco/run$$run.log; \
-	    $(POPPY) sim -f $(BENCH_CHECKS_DIR)/eco/pegasus_tmu.f --top pegasus_tmu_tb --seed 1 $$args > $$log 2>&1 \
-	        || { echo "bench-checks-eco: run $$run ($$args) failed, see $$log"; tail -5 $$log; exit 1; }; \
-	    grep -q '^BENCH PASS' $$log || { echo "bench-checks-eco: run $$run gave no BENCH PASS"; exit 1; }; \
-	done < $(BENCH_CHECKS_DIR)/eco/runs.txt; \
-	test $$run -gt 0; echo "bench-checks-eco: passed $$run runs"
-
-# The four-state reset check and the bench checks on internals with release
-# 1.4's patched RTL, testbench and model
-.PHONY: xprop-stop bench-checks-stop
-xprop-stop: $(STOP_SRC)/patched.stamp
-	mkdir -p $(XPROP_DIR)/stop
-	sed -E 's#^rtl/(tmu_regs|tmu_axi_reader|pegasus_tmu)\.sv$$#$(STOP_SRC)/rtl/\1.sv#' tests/xprop/pegasus_tmu_xprop.f \
-	    > $(XPROP_DIR)/stop/pegasus_tmu_xprop.f
-	test $$(grep -c '^$(STOP_SRC)/rtl/' $(XPROP_DIR)/stop/pegasus_tmu_xprop.f) -eq 3
-	$(POPPY) sim -f $(XPROP_DIR)/stop/pegasus_tmu_xprop.f --top pegasus_tmu_xprop_tb --seed 1 --threads 1 \
-	    > $(XPROP_DIR)/stop/pegasus_tmu.log 2>&1; status=$$?; \
-	grep -E -m 25 'XPROP' $(XPROP_DIR)/stop/pegasus_tmu.log; \
-	if [ $$status -ne 0 ] || grep -q '^ERROR' $(XPROP_DIR)/stop/pegasus_tmu.log \
-	        || ! grep -q '^XPROP PASS pegasus_tmu:' $(XPROP_DIR)/stop/pegasus_tmu.log; then \
-	    echo "xprop-stop: failed (exit $$status), see $(XPROP_DIR)/stop/pegasus_tmu.log"; exit 1; fi
-
-bench-checks-stop: $(STOP_SRC)/patched.stamp
-	mkdir -p $(BENCH_CHECKS_DIR)/stop
-	sed -E -e 's#^rtl/(tmu_regs|tmu_axi_reader|pegasus_tmu)\.sv$$#$(STOP_SRC)/rtl/\1.sv#' \
-	    -e 's#^(tb/pegasus_tmu_tb|model/tmu_model_pkg)\.sv$$#$(STOP_SRC)/\1.sv#' tb/pegasus_tmu.f \
-	    > $(BENCH_CHECKS_DIR)/stop/pegasus_tmu.f
-	test $$(grep -c '^$(STOP_SRC)/' $(BENCH_CHECKS_DIR)/stop/pegasus_tmu.f) -eq 5
-	$(PYTHON_EXE) scripts/bench_runs.py designs/pegasus_tmu_stop.json > $(BENCH_CHECKS_DIR)/stop/runs.txt
-	run=0; while read -r args; do \
-	    run=$$((run + 1)); log=$(BENCH_CHECKS_DIR)/stop/run$$run.log; \
-	    $(POPPY) sim -f $(BENCH_CHECKS_DIR)/stop/pegasus_tmu.f --top pegasus_tmu_tb --seed 1 $$args > $$log 2>&1 \
-	        || { echo "bench-checks-stop: run $$run ($$args) failed, see $$log"; tail -5 $$log; exit 1; }; \
-	    grep -q '^BENCH PASS' $$log || { echo "bench-checks-stop: run $$run gave no BENCH PASS"; exit 1; }; \
-	done < $(BENCH_CHECKS_DIR)/stop/runs.txt; \
-	test $$run -gt 0; echo "bench-checks-stop: passed $$run runs"
 
 # Integration figures of the pipe and the top that ships, one corner a
 # session, for the integration notes
@@ -405,19 +329,3 @@ measure-integration-ship: $(SHIP_PIPE_HANDOFF) $(SHIP_TOP_HANDOFF)
 	    echo; echo "measure_integration: $$level clock latency at the registers, mode func (ns)"; echo; \
 	    cat $(MEASURE_DIR)/$${level}_latency.rst; \
 	done
-
-# Release 1.2's ECO'd top keeps release 1.1's pins and obstructions in its
-# abstract. The bad case moves one pin shape in a copy and must fail.
-ECO_LEF_BAD := $(ECO_LAYOUT)/views_work/pegasus_tmu_bad.lef
-
-.PHONY: check-eco-lef check-eco-lef-bad
-check-eco-lef: $(TOP_HANDOFF_DIR)/handoff.stamp $(ECO_VIEWS)/handoff.stamp
-	$(PYTHON_EXE) scripts/compare_lef.py --macro pegasus_tmu $(TOP_HANDOFF_DIR)/pegasus_tmu.lef $(ECO_VIEWS)/pegasus_tmu.lef
-
-check-eco-lef-bad: $(TOP_HANDOFF_DIR)/handoff.stamp $(ECO_VIEWS)/handoff.stamp
-	awk '/^ *PIN scan_en *$$/ { pin = 1 } pin && /RECT/ && !moved { $$2 = sprintf("%.3f", $$2 + 0.48); $$4 = sprintf("%.3f", $$4 + 0.48); moved = 1 } { print }' \
-	    $(ECO_VIEWS)/pegasus_tmu.lef > $(ECO_LEF_BAD)
-	! cmp -s $(ECO_VIEWS)/pegasus_tmu.lef $(ECO_LEF_BAD)
-	@if $(PYTHON_EXE) scripts/compare_lef.py --macro pegasus_tmu $(TOP_HANDOFF_DIR)/pegasus_tmu.lef $(ECO_LEF_BAD); then \
-	    echo "check-eco-lef-bad: a moved pin passed"; exit 1; fi
-	@echo "check-eco-lef-bad: the moved pin failed, as it must"

@@ -41,8 +41,8 @@ TOP_NETLIST  := $(TOP_SYNTH)/pegasus_tmu.v
 .PHONY: synth-pegasus_tmu
 synth-pegasus_tmu: $(TOP_NETLIST)
 
-$(TOP_SYNTH)/inputs.stamp: FORCE
-	@$(STAMP) $@ tools/pegasus_tmu.mk $(TOP_SDC) $(DONT_USE) $(TOP_SOURCES)
+$(TOP_SYNTH)/inputs.stamp: FORCE | $(GRADE_FILE)
+	@$(STAMP) $@ tools/pegasus_tmu.mk $(TOP_SDC) $(GRADE_INPUTS) $(DONT_USE) $(TOP_SOURCES)
 
 # Registers keep their names and polarity, and equal ones stay apart
 # (set_keep_registers): the load bus and reset copies of each pipe are equal
@@ -52,10 +52,12 @@ $(TOP_SYNTH)/inputs.stamp: FORCE
 TOP_LAYOUT_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 
 # Span setup's adders, whose loop from the operand registers through the
-# one-cycle add is the top's longest logic, are synthesized for 6.6 ns. Built
-# to the bare period, the loop took 20 of the layout's repair inverters and
-# ended the top's ECO at +0.125 ns (R16).
-TOP_SYNTH_ADDER_DELAY := 6.6
+# one-cycle add is the top's longest logic, are synthesized for 90% of the
+# period. Built to the bare period, the loop took 20 of the layout's repair
+# inverters and ended the top's ECO at +0.125 ns at 137 MHz (R16); 6.6 ns
+# served there, and 6.0 ns serves the 150 MHz grade that the layout is built
+# for.
+TOP_SYNTH_ADDER_DELAY := 6.0
 
 $(TOP_NETLIST): $(TOP_SYNTH)/inputs.stamp $(DONT_USE) $(PIPE_HANDOFF) $(TOP_SOURCES)
 	mkdir -p $(TOP_SYNTH)
@@ -107,15 +109,20 @@ TOP_SCRIPT_final         := flow/common/final.tcl
 # A stage reruns when its own script, a script that it sources or the
 # constraints change.
 TOP_SOURCED_floorplan     := flow/pegasus_tmu/pipes.tcl flow/pegasus_tmu/spines.tcl
+TOP_SOURCED_pins          := flow/pegasus_tmu/pin_places.tcl
 TOP_SOURCED_place_initial := flow/pegasus_tmu/spines.tcl flow/common/tie_cells.tcl flow/pegasus_tmu/channels.tcl
 TOP_SOURCED_placed        := flow/pegasus_tmu/spines.tcl flow/pegasus_tmu/channels.tcl
 TOP_SOURCED_eco           := flow/pegasus_tmu/eco_edits.tcl flow/pegasus_tmu/channels.tcl flow/common/tie_cells.tcl
 
 # Every stage times and repairs at the slow and the fast corner, with the
-# pipes by their hand-off views. The tree is balanced for skew alone, as at
-# the pipe, and laypnr's tree builder counts the pipes' clock insertion delay
-# from their views (max_clock_tree_path) into the balance.
-TOP_CTS_OPTIONS := -max_skew 0.30 -no_timing -no_inverters
+# pipes by their hand-off views. laypnr's tree builder counts the pipes'
+# clock insertion delay from their views (max_clock_tree_path) into the
+# balance, so the top's registers sit about 3 ns behind the clock port, and
+# the 5% derates on clock paths that part near the root cost a path up to
+# 0.35 ns. Balanced for skew alone, as at the pipe, the tree left span
+# setup's lanes 0.2 ns short at 150 MHz; the tree may therefore spend up to
+# 0.30 ns of skew where a data path gains by it (R25).
+TOP_CTS_OPTIONS := -max_skew 0.30 -useful_skew 0.30 -no_inverters
 
 # The ECO round keeps slew and load 20% inside the limits, so that the long
 # nets of the spines and channels stay inside them in the sign-off's
@@ -132,9 +139,9 @@ TOP_ENV = LEVEL=pegasus_tmu STAGE_DIR=$(TOP_DIR) SDC=$(TOP_SDC) DONT_USE=$(DONT_
           REPAIR_MARGIN=$(TOP_REPAIR_MARGIN) ECO_SETUP_TARGET=$(TOP_ECO_TARGET)
 
 define top_stage
-$(TOP_DIR)/stamps/$(1).stamp: FORCE
+$(TOP_DIR)/stamps/$(1).stamp: FORCE | $(GRADE_FILE)
 	@$(STAMP) $$@ $(TOP_SCRIPT_$(1)) $(TOP_SOURCED_$(1)) flow/pegasus_tmu/layers.tcl flow/pegasus_tmu/optimization.tcl \
-	    flow/common/libraries.tcl flow/common/corners.tcl $(TOP_SDC) $(DONT_USE)
+	    flow/common/libraries.tcl flow/common/corners.tcl $(TOP_SDC) $(GRADE_INPUTS) $(DONT_USE)
 
 $(TOP_DIR)/$(1).odb: $(TOP_DIR)/stamps/$(1).stamp $(2) $(PIPE_HANDOFF)
 	mkdir -p $(TOP_DIR)/logs

@@ -1,11 +1,11 @@
 # ============================================================================
 # spare.mk
-# Release 1.3 spare cells on both routed levels
+# Spare cells on both routed levels, and the views that ship
 # ============================================================================
 
-# Included after eco.mk. The pipe's stage starts from release 1.1's routed
-# pipe, $(PIPE_DIR)/final.odb, and the top's from release 1.2's ECO'd top,
-# $(ECO_LAYOUT)/final.odb, which make builds from the unchanged scripts.
+# Included after pegasus_tmu.mk. The pipe's stage starts from the routed
+# pipe, $(PIPE_DIR)/final.odb, and the top's from the routed top,
+# $(TOP_DIR)/final.odb. Both levels ship from these stages.
 
 SPARE_DIR       := $(BUILD)/spare
 SPARE_PIPE      := $(SPARE_DIR)/tmu_pipe
@@ -13,9 +13,11 @@ SPARE_TOP       := $(SPARE_DIR)/pegasus_tmu
 SPARE_SCRIPTS   := flow/common/spare_cells.tcl flow/common/libraries.tcl flow/common/corners.tcl
 SPARE_PER_GROUP := 2000
 
-# Planned reach of a group (specification, section 12.2)
-SPARE_PIPE_RADIUS := 215
+# Planned reach of a group, and every standard cell within reach of two
+# groups (specification, section 12.2)
+SPARE_PIPE_RADIUS := 225
 SPARE_TOP_RADIUS  := 225
+SPARE_COVER       := 2
 
 # ----------------------------------------------------------------------------
 # Group places
@@ -25,13 +27,13 @@ $(SPARE_PIPE)/anchors.tcl: $(PIPE_DIR)/final.odb scripts/spare_anchors.py
 	mkdir -p $(SPARE_PIPE)
 	$(PYTHON_EXE) scripts/spare_anchors.py --def $(PIPE_DIR)/final.def \
 	    --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --lef $(PLATFORM_DIR)/lef/$(BANK_CELL).lef \
-	    --radius $(SPARE_PIPE_RADIUS) --cells-per-group $(SPARE_PER_GROUP) --out $@
+	    --radius $(SPARE_PIPE_RADIUS) --cells-per-group $(SPARE_PER_GROUP) --cover $(SPARE_COVER) --out $@
 
-$(SPARE_TOP)/anchors.tcl: $(ECO_LAYOUT)/final.odb $(PIPE_HANDOFF) scripts/spare_anchors.py
+$(SPARE_TOP)/anchors.tcl: $(TOP_DIR)/final.odb $(PIPE_HANDOFF) scripts/spare_anchors.py
 	mkdir -p $(SPARE_TOP)
-	$(PYTHON_EXE) scripts/spare_anchors.py --def $(ECO_LAYOUT)/final.def \
+	$(PYTHON_EXE) scripts/spare_anchors.py --def $(TOP_DIR)/final.def \
 	    --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --lef $(PIPE_LEF) \
-	    --radius $(SPARE_TOP_RADIUS) --cells-per-group $(SPARE_PER_GROUP) --out $@
+	    --radius $(SPARE_TOP_RADIUS) --cells-per-group $(SPARE_PER_GROUP) --cover $(SPARE_COVER) --out $@
 
 # ----------------------------------------------------------------------------
 # Pipe stage with laypnr
@@ -45,8 +47,8 @@ SPARE_PIPE_ENV = LEVEL=tmu_pipe STAGE_DIR=$(SPARE_PIPE) SDC=$(PIPE_FLOW_SDC) DON
 spare-tmu_pipe: $(SPARE_PIPE)/final.odb $(SPARE_PIPE)/final.v
 spare-pegasus_tmu: $(SPARE_TOP)/final.odb $(SPARE_TOP)/final.v
 
-$(SPARE_PIPE)/stamps/final.stamp: FORCE
-	@$(STAMP) $@ $(SPARE_SCRIPTS) flow/tmu_pipe/layers.tcl $(PIPE_FLOW_SDC) $(DONT_USE)
+$(SPARE_PIPE)/stamps/final.stamp: FORCE | $(GRADE_FILE)
+	@$(STAMP) $@ $(SPARE_SCRIPTS) flow/tmu_pipe/layers.tcl $(PIPE_FLOW_SDC) $(GRADE_INPUTS) $(DONT_USE)
 
 $(SPARE_PIPE)/final.odb: $(SPARE_PIPE)/stamps/final.stamp $(SPARE_PIPE)/anchors.tcl $(PIPE_DIR)/final.odb
 	mkdir -p $(SPARE_PIPE)/logs
@@ -81,9 +83,10 @@ $(SPARE_PIPE_GDS): $(SPARE_PIPE)/final.odb flow/common/gds_merge.py
 # Pipe hand-off views with laypnr
 # ----------------------------------------------------------------------------
 
-# Made as release 1.1's (tools.mk): extraction over the DEF, one plain SDC a
-# mode and corner, one Liberty a corner in a session of its own with its
-# clock arcs aligned with flat timing, and the abstract.
+# Made as the routed pipe's (tools.mk): extraction over the DEF, one plain
+# SDC a mode and corner at each grade (the 137 MHz grade's in grade_137/),
+# one Liberty a corner in a session of its own with its clock arcs aligned
+# with flat timing, and the abstract.
 SPARE_PIPE_VIEWS   := $(SPARE_PIPE)/views
 SPARE_PIPE_WORK    := $(SPARE_PIPE)/views_work
 SPARE_PIPE_HANDOFF := $(SPARE_PIPE_VIEWS)/handoff.stamp
@@ -98,13 +101,14 @@ $(SPARE_PIPE_HANDOFF): $(SPARE_PIPE)/final.odb $(SPARE_PIPE)/final.v $(SPARE_PIP
                        flow/tmu_pipe/views.tcl $(HANDOFF_SCRIPTS) scripts/view_clock_offset.tcl \
                        scripts/align_view_clock.py
 	rm -rf $(SPARE_PIPE_VIEWS) $(SPARE_PIPE_WORK)
-	mkdir -p $(SPARE_PIPE_VIEWS)/logs $(SPARE_PIPE_WORK)
+	mkdir -p $(SPARE_PIPE_VIEWS)/logs $(SPARE_PIPE_VIEWS)/grade_137 $(SPARE_PIPE_WORK)
 	LEVEL=tmu_pipe VIEWS_DIR=$(SPARE_PIPE_VIEWS) STAGE_DEF=$(SPARE_PIPE)/final.def \
 	    openroad -exit flow/common/extract_views.tcl > $(SPARE_PIPE_VIEWS)/logs/extract.log 2>&1 \
 	    || { tail -30 $(SPARE_PIPE_VIEWS)/logs/extract.log; exit 1; }
 	for corner in $(HANDOFF_CORNERS); do \
 	    for mode in $(HANDOFF_MODES); do \
 	        $(call handoff_sdc,$(SPARE_PIPE_VIEWS),tmu_pipe,constraints/tmu_pipe_$$mode.sdc,$(SPARE_PIPE_VIEWS)/tmu_pipe_$${mode}_$$corner.sdc); \
+	        GRADE=137 $(call handoff_sdc,$(SPARE_PIPE_VIEWS),tmu_pipe,constraints/tmu_pipe_$$mode.sdc,$(SPARE_PIPE_VIEWS)/grade_137/tmu_pipe_$${mode}_$$corner.sdc); \
 	    done; \
 	    $(call handoff_sdc,$(SPARE_PIPE_VIEWS),tmu_pipe,$(PIPE_FLOW_SDC),$(SPARE_PIPE_WORK)/flow_$$corner.sdc); \
 	    grep -v '^ *set_driving_cell' $(SPARE_PIPE_WORK)/flow_$$corner.sdc > $(SPARE_PIPE_WORK)/views_$$corner.sdc; \
@@ -123,7 +127,9 @@ $(SPARE_PIPE_HANDOFF): $(SPARE_PIPE)/final.odb $(SPARE_PIPE)/final.v $(SPARE_PIP
 	    $(PYTHON_EXE) scripts/align_view_clock.py --flat $(SPARE_PIPE_WORK)/flat_$$corner.tsv \
 	        --view $(SPARE_PIPE_WORK)/view_$$corner.tsv --clock core_clk $(SPARE_PIPE_VIEWS)/tmu_pipe_$$corner.lib || exit 1; \
 	done
-	! grep -l -E 'signoff/sdc\.tcl|at_mean_arrival|reference_pin' $(SPARE_PIPE_VIEWS)/*.sdc $(SPARE_PIPE_WORK)/*.sdc
+	! grep -l -E 'signoff/sdc\.tcl|at_mean_arrival|reference_pin' $(SPARE_PIPE_VIEWS)/*.sdc $(SPARE_PIPE_VIEWS)/grade_137/*.sdc $(SPARE_PIPE_WORK)/*.sdc
+	grep -q -- '-period 6.667' $(SPARE_PIPE_VIEWS)/tmu_pipe_func_slow.sdc
+	grep -q -- '-period 7.299' $(SPARE_PIPE_VIEWS)/grade_137/tmu_pipe_func_slow.sdc
 	test -s $(SPARE_PIPE_LEF)
 	cp $(SPARE_PIPE_GDS) $(SPARE_PIPE_VIEWS)/tmu_pipe.gds
 	cp $(SPARE_PIPE)/final.v $(SPARE_PIPE_VIEWS)/tmu_pipe.v
@@ -135,17 +141,17 @@ $(SPARE_PIPE_HANDOFF): $(SPARE_PIPE)/final.odb $(SPARE_PIPE)/final.v $(SPARE_PIP
 # Top stage with laypnr
 # ----------------------------------------------------------------------------
 
-# The new pipe's views time the top. The top's database keeps the pipe's
-# abstract of release 1.1, which check-spare-lef holds equal to the new one.
+# The new pipe's views time the top. The top's database keeps the routed
+# pipe's abstract, which check-spare-lef holds equal to the new one.
 SPARE_TOP_ENV = LEVEL=pegasus_tmu STAGE_DIR=$(SPARE_TOP) SDC=$(TOP_SDC) DONT_USE=$(DONT_USE) \
                 MACRO_LEFS=$(SPARE_PIPE_LEF) MACRO_LIBS=$(SPARE_PIPE_LIBS) CORNERS="slow fast" \
-                SPARE_START=$(ECO_LAYOUT)/final.odb SPARE_START_SPEF=$(ECO_LAYOUT)/final_CORNER.spef \
-                SPARE_ANCHORS=$(SPARE_TOP)/anchors.tcl SCAN_INPUT_BUFFERS=1
+                SPARE_START=$(TOP_DIR)/final.odb SPARE_START_SPEF=$(TOP_DIR)/final_CORNER.spef \
+                SPARE_ANCHORS=$(SPARE_TOP)/anchors.tcl
 
-$(SPARE_TOP)/stamps/final.stamp: FORCE
-	@$(STAMP) $@ $(SPARE_SCRIPTS) flow/pegasus_tmu/layers.tcl flow/pegasus_tmu/optimization.tcl $(TOP_SDC) $(DONT_USE)
+$(SPARE_TOP)/stamps/final.stamp: FORCE | $(GRADE_FILE)
+	@$(STAMP) $@ $(SPARE_SCRIPTS) flow/pegasus_tmu/layers.tcl flow/pegasus_tmu/optimization.tcl $(TOP_SDC) $(GRADE_INPUTS) $(DONT_USE)
 
-$(SPARE_TOP)/final.odb: $(SPARE_TOP)/stamps/final.stamp $(SPARE_TOP)/anchors.tcl $(ECO_LAYOUT)/final.odb $(SPARE_PIPE_HANDOFF)
+$(SPARE_TOP)/final.odb: $(SPARE_TOP)/stamps/final.stamp $(SPARE_TOP)/anchors.tcl $(TOP_DIR)/final.odb $(SPARE_PIPE_HANDOFF)
 	mkdir -p $(SPARE_TOP)/logs
 	$(SPARE_TOP_ENV) $(LAYPNR) -exit flow/common/spare_cells.tcl > $(SPARE_TOP)/logs/spare_cells.log 2>&1 \
 	    || { tail -30 $(SPARE_TOP)/logs/spare_cells.log; exit 1; }
@@ -179,7 +185,7 @@ $(SPARE_TOP_GDS): $(SPARE_TOP)/final.odb $(SPARE_PIPE_HANDOFF) flow/common/gds_m
 # Top hand-off views with laypnr
 # ----------------------------------------------------------------------------
 
-# As release 1.2's (eco.mk), with the view-only additions of
+# As the pipe's, with the view-only additions of
 # constraints/pegasus_tmu_view.sdc appended to each corner's constraints.
 SPARE_TOP_VIEWS   := $(SPARE_TOP)/views
 SPARE_TOP_WORK    := $(SPARE_TOP)/views_work
@@ -193,7 +199,7 @@ $(SPARE_TOP_HANDOFF): $(SPARE_TOP)/final.odb $(SPARE_TOP)/final.v $(SPARE_TOP_GD
                       constraints/pegasus_tmu_view.sdc flow/pegasus_tmu/views.tcl $(HANDOFF_SCRIPTS) \
                       scripts/view_clock_offset.tcl scripts/align_view_clock.py
 	rm -rf $(SPARE_TOP_VIEWS) $(SPARE_TOP_WORK)
-	mkdir -p $(SPARE_TOP_VIEWS)/logs $(SPARE_TOP_WORK)
+	mkdir -p $(SPARE_TOP_VIEWS)/logs $(SPARE_TOP_VIEWS)/grade_137 $(SPARE_TOP_WORK)
 	LEVEL=pegasus_tmu VIEWS_DIR=$(SPARE_TOP_VIEWS) STAGE_DEF=$(SPARE_TOP)/final.def MACRO_LEFS=$(SPARE_PIPE_LEF) \
 	    openroad -exit flow/common/extract_views.tcl > $(SPARE_TOP_VIEWS)/logs/extract.log 2>&1 \
 	    || { tail -30 $(SPARE_TOP_VIEWS)/logs/extract.log; exit 1; }
@@ -201,6 +207,7 @@ $(SPARE_TOP_HANDOFF): $(SPARE_TOP)/final.odb $(SPARE_TOP)/final.v $(SPARE_TOP_GD
 	for corner in $(HANDOFF_CORNERS); do \
 	    for mode in $(HANDOFF_MODES); do \
 	        $(call handoff_sdc,$(SPARE_TOP_VIEWS),pegasus_tmu,constraints/pegasus_tmu_$$mode.sdc,$(SPARE_TOP_VIEWS)/pegasus_tmu_$${mode}_$$corner.sdc); \
+	        GRADE=137 $(call handoff_sdc,$(SPARE_TOP_VIEWS),pegasus_tmu,constraints/pegasus_tmu_$$mode.sdc,$(SPARE_TOP_VIEWS)/grade_137/pegasus_tmu_$${mode}_$$corner.sdc); \
 	    done; \
 	    { grep -v '^ *set_driving_cell' $(SPARE_TOP_VIEWS)/pegasus_tmu_func_$$corner.sdc; \
 	      cat constraints/pegasus_tmu_view.sdc; } > $(SPARE_TOP_WORK)/views_$$corner.sdc; \
@@ -222,7 +229,9 @@ $(SPARE_TOP_HANDOFF): $(SPARE_TOP)/final.odb $(SPARE_TOP)/final.v $(SPARE_TOP_GD
 	            $(SPARE_TOP_VIEWS)/pegasus_tmu_$$corner.lib || exit 1; \
 	    done; \
 	done
-	! grep -l -E 'signoff/sdc\.tcl|at_mean_arrival|reference_pin' $(SPARE_TOP_VIEWS)/*.sdc $(SPARE_TOP_WORK)/*.sdc
+	! grep -l -E 'signoff/sdc\.tcl|at_mean_arrival|reference_pin' $(SPARE_TOP_VIEWS)/*.sdc $(SPARE_TOP_VIEWS)/grade_137/*.sdc $(SPARE_TOP_WORK)/*.sdc
+	grep -q -- '-period 6.667' $(SPARE_TOP_VIEWS)/pegasus_tmu_func_slow.sdc
+	grep -q -- '-period 7.299' $(SPARE_TOP_VIEWS)/grade_137/pegasus_tmu_func_slow.sdc
 	test -s $(SPARE_TOP_VIEWS)/pegasus_tmu.lef
 	cp $(SPARE_TOP_GDS) $(SPARE_TOP_VIEWS)/pegasus_tmu.gds
 	cp $(SPARE_TOP)/final.v $(SPARE_TOP_VIEWS)/pegasus_tmu.v
@@ -242,8 +251,11 @@ picture-spare: $(SPARE_PIPE)/final.odb $(SPARE_TOP)/final.odb $(SPARE_PIPE_HANDO
 	test $$(stat -c %s $(SPARE_TOP)/final.png) -lt 307200
 
 # ----------------------------------------------------------------------------
-# Levels that ship in release 1.3
+# Levels that ship in release 2.0
 # ----------------------------------------------------------------------------
+
+# Both grades sign off the same layouts: the 150 MHz configurations first,
+# the grade that the layout is built for, then the 137 MHz ones.
 
 SHIP_PIPE_DIR     := $(SPARE_PIPE)
 SHIP_PIPE_GDS     := $(SPARE_PIPE_GDS)
@@ -251,10 +263,12 @@ SHIP_PIPE_VIEWS   := $(SPARE_PIPE_VIEWS)
 SHIP_PIPE_HANDOFF := $(SPARE_PIPE_HANDOFF)
 SHIP_PIPE_LEF     := $(SPARE_PIPE_LEF)
 SHIP_PIPE_LIB     := $(SPARE_PIPE_VIEWS)/tmu_pipe_slow.lib
-SHIP_PIPE_CONFIG  := tmu_pipe_spare
+SHIP_PIPE_CONFIG  := tmu_pipe_150
+SHIP_PIPE_CONFIGS := tmu_pipe_150 tmu_pipe
 
 SHIP_TOP_DIR      := $(SPARE_TOP)
 SHIP_TOP_GDS      := $(SPARE_TOP_GDS)
 SHIP_TOP_VIEWS    := $(SPARE_TOP_VIEWS)
 SHIP_TOP_HANDOFF  := $(SPARE_TOP_HANDOFF)
-SHIP_TOP_CONFIG   := pegasus_tmu_spare
+SHIP_TOP_CONFIG   := pegasus_tmu_150
+SHIP_TOP_CONFIGS  := pegasus_tmu_150 pegasus_tmu

@@ -76,6 +76,19 @@ PIPE_SOURCES := $(PIPE_PKG) $(filter-out rtl/tmu_pkg.sv,$(PIPE_RTL))
 PIPE_NETLIST := $(PIPE_SYNTH)/tmu_pipe.v
 PIPE_FLOW_SDC := constraints/tmu_pipe_flow.sdc
 
+# Both levels are laid out at the 150 MHz grade. Every SDC sources
+# constraints/grade.tcl, which takes the grade from GRADE; the checks and
+# views of the 137 MHz grade set GRADE=137 on their own command lines. The
+# grade is written to a file, so that a stage reruns when it changes.
+FLOW_GRADE   := 150
+export GRADE := $(FLOW_GRADE)
+GRADE_FILE   := $(BUILD)/stamps/flow_grade.txt
+GRADE_INPUTS := constraints/grade.tcl $(GRADE_FILE)
+
+$(GRADE_FILE): FORCE
+	@mkdir -p $(dir $@)
+	@echo $(FLOW_GRADE) | cmp -s - $@ || echo $(FLOW_GRADE) > $@
+
 .PHONY: synth-tmu_pipe
 synth-tmu_pipe: $(PIPE_NETLIST)
 
@@ -84,8 +97,8 @@ $(PIPE_SYNTH)/rtl/tmu_pkg.sv: rtl/tmu_pkg.sv
 	sed -E 's/(localparam int FILTER_TEXELS *= *)[0-9]+;/\1$(FILTER_TEXELS);/' $< > $@
 	grep -q 'FILTER_TEXELS = $(FILTER_TEXELS);' $@
 
-$(PIPE_SYNTH)/inputs.stamp: FORCE | $(DONT_USE)
-	@$(STAMP) $@ tools/synth.tcl $(PIPE_FLOW_SDC) $(DONT_USE) $(PIPE_RTL)
+$(PIPE_SYNTH)/inputs.stamp: FORCE | $(DONT_USE) $(GRADE_FILE)
+	@$(STAMP) $@ tools/synth.tcl $(PIPE_FLOW_SDC) $(GRADE_INPUTS) $(DONT_USE) $(PIPE_RTL)
 
 $(PIPE_NETLIST): $(PIPE_SYNTH)/inputs.stamp $(DONT_USE) $(PIPE_SOURCES)
 	rm -rf $(PIPE_SYNTH)/stages
@@ -134,9 +147,9 @@ PIPE_ENV = LEVEL=tmu_pipe STAGE_DIR=$(PIPE_DIR) SDC=$(PIPE_FLOW_SDC) \
 LAYPNR_FATAL := \[WARNING STA-[0-9]+\] .*(not found|does nothing)|^Error
 
 define pipe_stage
-$(PIPE_DIR)/stamps/$(1).stamp: FORCE | $(DONT_USE)
+$(PIPE_DIR)/stamps/$(1).stamp: FORCE | $(DONT_USE) $(GRADE_FILE)
 	@$(STAMP) $$@ $(PIPE_SCRIPT_$(1)) $(PIPE_SOURCED_$(1)) flow/common/libraries.tcl flow/common/corners.tcl flow/tmu_pipe/layers.tcl \
-	    $(PIPE_FLOW_SDC) $(DONT_USE)
+	    $(PIPE_FLOW_SDC) $(GRADE_INPUTS) $(DONT_USE)
 
 $(PIPE_DIR)/$(1).odb: $(PIPE_DIR)/stamps/$(1).stamp $(2)
 	mkdir -p $(PIPE_DIR)/logs
@@ -232,9 +245,11 @@ HANDOFF_SCRIPTS := flow/common/extract_views.tcl flow/common/corners.tcl scripts
 
 # One plain SDC: $(1) views folder, $(2) level, $(3) source SDC, $(4) output,
 # with the corner from the calling shell.
+# The log's name holds the output's folder, as the grades' SDC share names.
 handoff_sdc = NETLIST=$(1)/../final.v TOP=$(2) CORNER=$$corner SPEF=$(1)/$(2)_$$corner.spef SDC=$(3) OUT=$(4) \
-    sta -no_init -exit scripts/write_handoff_sdc.tcl > $(1)/logs/$(notdir $(4)).log 2>&1 \
-    || { tail -20 $(1)/logs/$(notdir $(4)).log; exit 1; }
+    sta -no_init -exit scripts/write_handoff_sdc.tcl > $(1)/logs/$(call handoff_log,$(4)) 2>&1 \
+    || { tail -20 $(1)/logs/$(call handoff_log,$(4)); exit 1; }
+handoff_log = $(notdir $(patsubst %/,%,$(dir $(1))))_$(notdir $(1)).log
 
 .PHONY: handoff-tmu_pipe
 handoff-tmu_pipe: $(HANDOFF_DIR)/handoff.stamp
