@@ -19,8 +19,10 @@ times (``u_pipe0`` to ``u_pipe3``). Each pipe keeps its own copy of the
 texture window in four 256x64 single-port SRAM banks, so the unit has sixteen
 SRAMs.
 
-The unit runs at 137 MHz (7.299 ns) on ``core_clk``. The AHB-Lite slave runs on
-``fabric_clk`` at 100 MHz, asynchronous to ``core_clk``.
+The unit runs at 137 MHz (7.299 ns) on ``core_clk``, and from release 2.0
+the same layouts also at 150 MHz (6.667 ns, section 14). The AHB-Lite slave
+runs on ``fabric_clk`` at 100 MHz, asynchronous to ``core_clk``, at both
+grades.
 
 1.1 Units
 ---------
@@ -507,10 +509,12 @@ The clocks are listed below.
 Clock           Mode    Period    Setup unc.  Hold uncertainty
 ==============  ======  ========  ==========  ================
 ``core_clk``    func    7.299 ns  0.22 ns     0.05 ns
+``core_clk``    func    6.667 ns  0.22 ns     0.05 ns
 ``fabric_clk``  func    10.0 ns   0.30 ns     0.05 ns
 both            shift   40 ns     0.30 ns     0.05 ns
 ==============  ======  ========  ==========  ================
 
+The second ``core_clk`` row is the 150 MHz grade (section 14).
 ``fabric_clk`` is asynchronous to ``core_clk``. Only the AHB bridge crosses
 between them (interface document, section 5.3).
 
@@ -685,6 +689,10 @@ checked against the list.
 11 Release 1.2 Change
 ======================
 
+Release 2.0 holds this logic in ``rtl/`` as ordinary RTL (section 14).
+This section describes the change as release 1.2 made it, from that
+release's commit.
+
 Release 1.2 adds the register ERROR_ADDRESS (interface document, sections
 4.3, 5.1 and 7) to the signed-off release 1.1. The change is made as an ECO
 on release 1.1's routed top, whose RTL, testbench, model and scripts stay as
@@ -776,8 +784,8 @@ kept as a net in the RTL, so that the copied cones stop at the routed
 top's multiplexer, which an ECO without it copied whole (276 gates in a
 trial).
 
-12 Release 1.3 Spare Cells
-===========================
+12 Spare Cells
+===============
 
 Release 1.3 adds spare cells to both levels of the signed-off layout, so
 that a fault found after the base-layer tape-out can be mended by a change
@@ -785,6 +793,11 @@ of metal and via masks alone. The spares are added as a placement ECO on
 the routed databases: release 1.1's pipe and release 1.2's top. The
 function, the RTL, the testbench and the model are release 1.2's, and no
 standing cell moves, changes size or is removed.
+
+Release 2.0 adds the same groups with the same stage to its own routed
+layouts of both levels. It places more of them, so that every standard cell
+reaches spares of two groups (section 12.2), and keeps the goals of release
+1.3: no standing cell moves, changes size or is removed.
 
 12.1 Group
 -----------
@@ -822,57 +835,119 @@ power. The other 9 outputs are left open. No spare is in a chain.
 ---------------
 
 Every standard cell must lie within 250 um (Manhattan distance, centre to
-centre) of a spare of each kind. A group therefore reaches every cell
-within a planned radius R, which leaves room for the group's own spread
-and for legalization, and no group serves more than 2,000 cells, so that
-groups stand denser where the logic is denser.
+centre) of a spare of each kind in two different groups. A spare's group is
+the start of its name (``spare_07`` for ``spare_07_mux2``). Release 1.3 asked
+for one group. The fix of release 1.4 then used twelve spares of three
+groups at the north end of the west spine, after which cells there lay up
+to 602 um from an unused spare of seven kinds. With two groups in reach, a
+fix that uses up one group's spare of a kind still leaves one within
+250 um.
 
-The places are derived from the routed layout by a script. Cells no more
-than 40 um apart form one region. A region wider than 1.5 R (the pipe's
-logic band) takes a lattice: Manhattan circles of radius R tile the plane
-when their centres lie on two square grids of pitch 2R offset by R in both
-directions, and the offset that needs the fewest groups is kept. A narrower
-region (each spine of the top) takes one line of groups along its middle, at
-a pitch of 2R less the region's width. Cells in no region take groups along
-their own row. These are the top's channel repeaters, which stand from
-x = 344 to 1,722 um in release 1.2's channels, so each channel takes two or
-three groups. A group that serves more than 2,000 cells is split in two,
-and a cell left out of reach gets a group of its own. The figures below were
-found on release 1.1's pipe and release 1.2's top.
+A group place reaches every cell within a planned radius R of 225 um at
+both levels, which leaves 25 um for the spread of the group's own cells and
+for legalization. In release 1.3 the final DEFs read at most 9.4 um (pipe)
+and 12.7 um (top) more than the plan, and a pipe group placed where the
+logic left no free sites had a spare 109 um from its place. Release 2.0
+prefers places with room, which keeps that spread small, and plans the pipe
+at 225 um where release 1.3 planned 215 um.
 
-=========  ======  ======  ===================================  ==========
-Level      R       Groups  Where                                Largest
-=========  ======  ======  ===================================  ==========
-pipe       215 um  22      logic band, on the lattice           214.8 um
-top        225 um  42      20 west spine, 14 east spine,        221.1 um
-                           8 in the channels
-=========  ======  ======  ===================================  ==========
+The places are derived from each level's routed layout by a script, asked
+for two groups. Candidates lie on a 10 um grid, on a row
+and off every macro, so that no group stands over a pipe or a bank. A place
+has room when the fill within 20 um of it in x and in y holds the area of
+one group (234 um2) and two runs of free sites as wide as the scan flop
+(16.8 um). A place without room, or closer than 20 um to a chosen place, is
+taken only for cells that no other place reaches. Cells are counted in
+10 um bins, and a place reaches a bin when it reaches every cell in it.
+
+Two plans are made and the one with fewer groups is kept. The first starts
+from the regions of release 1.3 (cells no more than 40 um apart). A strip,
+such as a spine, takes one line of groups along its middle, and a wider
+region, such as the pipe's logic band, a square grid of pitch R, on which
+Manhattan circles of radius R cover the plane twice. The second plan starts
+with no group. Each plan then adds the place that reaches the most bins
+still short of two groups until none is short, drops every place whose bins
+are all reached by three groups or more, and replaces two places by one
+wherever one place reaches every bin that the two leave short. A group that
+is the nearest for more than 2,000 cells gets a neighbour, so that groups
+stand denser where the logic is denser.
+
+On a strip of width w, a group on the middle line reaches R - w/2 along
+each edge, so two groups reach every point of an edge at a pitch of
+R - w/2, half the pitch of release 1.3. A strip of length L therefore takes
+L / (R - w/2), rounded up, plus one group at the far end: 36 on the west
+spine (254 um wide, 3,391 um long) and 28 on the east spine (195 um wide),
+before the room rule moves some. A channel's repeaters take groups in pairs
+along the channel.
+
+The table below gives the places found on the routed layouts of each
+release, with the largest distance from a standard cell to the nearest
+group place and to the second nearest.
+
+=======  =====  ======  ======  =============================  ========  ========
+Release  Level  R       Groups  Where                          Nearest   Second
+=======  =====  ======  ======  =============================  ========  ========
+1.3      pipe   215 um  22      logic band, on the lattice     214.8 um  -
+1.3      top    225 um  42      20 west spine, 14 east spine,  221.1 um  -
+                                8 in the channels
+2.0      pipe   225 um  34      logic band                     223.0 um  223.7 um
+2.0      top    225 um  84      38 west spine, 29 east spine,  217.4 um  224.6 um
+                                17 in the channels (6, 5 and
+                                6 from south to north)
+=======  =====  ======  ======  =============================  ========  ========
+
+The release 2.0 figures are estimates until the stage has run. Each group's
+cells were put on the free sites nearest its place, as the legalizer does,
+and the largest distance from a standard cell to a spare of each kind in a
+second group then read 238.1 um in the pipe and 239.4 um at the top. The
+same estimate on the places of release 1.3 read 226.4 um and 234.8 um to
+the nearest spare, against 224.2 um and 233.8 um on its final DEFs.
 
 The west spine's groups stand from the register file and the AXI reader at
 its north end down through span setup, the stepper and the dispatch
 registers, and the east spine's along the return FIFOs and the merge.
 Section 8.2's rule that a channel holds repeaters alone is widened in
 release 1.3 to repeaters and spare groups, and the floorplan check accepts
-spare cells there by name. The largest distance from a standard cell to a
-spare of each kind is measured again on the final DEF of each level
-(``make check-spare-distance``), which fails above 250 um. The scan input
-buffers of section 12.6 are standard cells and count there.
+spare cells there by name.
+
+The spare check (``make check-spare-distance``) reads the final DEF of each
+level. For every standard cell and each kind, it measures the distance to
+the nearest spare and to the nearest spare of another group, and it fails
+when the second is above 250 um. Spares that a metal-only fix has used
+count as standard cells, and so do the scan input buffers of section 12.6.
+Two copies of the top's final DEF must fail. The first has no spares on the
+west spine between y = 1,500 and 2,100 um (``make
+check-spare-distance-bad``). The second keeps only the middle one of the
+groups whose places lie on the west spine between y = 1,050 and 1,350 um,
+and it must fail on the second group alone (``make
+check-spare-distance-second-bad``).
 
 12.3 Cell Budget
 -----------------
 
-The pipe gains 286 spare cells (22 groups) and the top 546 (42 groups) and
-the 20 scan input buffers of section 12.6, 566 in all. The stage may add at
-most 1.5% of the standing placed cells, 320 in the pipe (21,485 cells) and
-660 in the top (44,168 cells), which leaves 34 and 94 cells for what the
-router's repair adds on the new nets. The placed cells then stay within
-22,000 in the pipe (21,771) and 45,000 in the top (44,734). Placed cells
-are counted as the sign-off counts them, without fill. Fill cells are
-removed before the groups are placed and put back after, and no other cell
-moves, changes size or is removed. The sign-off configurations
-``tmu_pipe_spare`` and ``pegasus_tmu_spare`` hold these limits as goals
-(``cells_added``, ``cells_moved``, ``cells_removed``, ``cells_resized``,
-``placed_cells``).
+In release 1.3 the pipe gains 286 spare cells (22 groups) and the top 546
+(42 groups) and the 20 scan input buffers of section 12.6, 566 in all. The
+stage may add at most 1.5% of the standing placed cells, 320 in the pipe
+(21,485 cells) and 660 in the top (44,168 cells), which leaves 34 and 94
+cells for what the router's repair adds on the new nets. The placed cells
+then stay within 22,000 in the pipe (21,771) and 45,000 in the top
+(44,734). Placed cells are counted as the sign-off counts them, without
+fill. Fill cells are removed before the groups are placed and put back
+after, and no other cell moves, changes size or is removed. The sign-off
+configurations ``tmu_pipe_spare`` and ``pegasus_tmu_spare`` hold these
+limits as goals (``cells_added``, ``cells_moved``, ``cells_removed``,
+``cells_resized``, ``placed_cells``).
+
+In release 2.0 the scan input buffers are placed by the top's scan stitch
+(section 12.6) and the spare stage adds spare groups alone. The plan, made
+on the routed layouts of the first release 2.0 builds, gave 34 groups (442
+cells) in the pipe and 84 (1,092 cells) at the top; the release build's
+figures and the stage's own counts are in the run record Speed Grade and
+the README. The stage may add at most 2.2% of the routed level's placed
+cells in the pipe and 2.6% at the top, which leaves about 34 and 94 cells
+for the router's repair as in release 1.3; the sign-off configurations
+record ``cells_added`` and ``placed_cells`` and hold no cell moved,
+resized or removed, as in release 1.3.
 
 12.4 Metal-Only Change
 -----------------------
@@ -915,9 +990,9 @@ Logic goes where a register stands today, with these limits:
 
 The spare flops join no chain now, because a flop in a chain needs a clock
 and a scan enable today: that would put 44 flops in the pipe and 84 in the
-top on the clock and scan enable trees, whose leaves near the logic are
-full, change the frozen clock tree, and add clock power and hold repair for
-flops with no function to test.
+top (68 and 168 in release 2.0) on the clock and scan enable trees, whose
+leaves near the logic are full, change the frozen clock tree, and add clock
+power and hold repair for flops with no function to test.
 
 12.5 Stage
 -----------
@@ -984,8 +1059,17 @@ Liberty view, and their antenna figures in the abstract, which must show no
 other change. The [frozen] exceptions name the buffers and the first cell
 of each scan input's net, whose input the buffer now drives.
 
+In release 2.0 the top's scan stitch puts the buffer at each pin as it
+joins the chain, ahead of the second placement, so that the placed and
+routed top holds it before the spare stage, which then adds spare cells
+alone and whose [frozen] check names no exception but the spare cells.
+
 13 Release 1.4 Stop on Load Error
 ==================================
+
+Release 2.0 holds this logic in ``rtl/`` as ordinary RTL (section 14).
+This section describes the change as release 1.4 made it, from that
+release's commit.
 
 Release 1.4 adds CONTROL.stop_on_error (interface document, section 5.4)
 as a metal-only change of release 1.3's routed top. The new logic is built
@@ -1248,3 +1332,189 @@ slack of at least +0.20 ns in the mode func at the slow corner, hold met in
 every mode and corner, and at most 45,000 placed cells (44,734 in release
 1.3). The spare distance of section 12.2 is measured again over the unused
 spares, with the used ones counted as logic.
+
+14 Speed Grades
+================
+
+Release 2.0 adds a 150 MHz grade of the unit. It is a new base-layer
+implementation of both levels with exactly release 1.4's function, the same
+ports, the same outlines and the same top pin places, so that the 150 MHz
+part drops into the floorplan of the 137 MHz part. The same layouts are
+signed off at both grades.
+
+14.1 Clocks and Port Budgets
+-----------------------------
+
+The grades differ only in the period of ``core_clk`` and in the budgets of
+the ports timed on it. Each such port keeps the share of the period that it
+has at 137 MHz, because its neighbour runs on the same faster clock.
+
+============================  ===========  ===========
+Item                          137 MHz      150 MHz
+============================  ===========  ===========
+``core_clk`` period           7.299 ns     6.667 ns
+setup / hold uncertainty      0.22 / 0.05  0.22 / 0.05
+``span_*`` in and out         4.75 ns      4.339 ns
+``pix_*`` in and out          3.3 ns       3.014 ns
+``axi_*`` in and out          2.9 ns       2.649 ns
+left inside the top, span     2.549 ns     2.328 ns
+left inside the top, pix      3.999 ns     3.653 ns
+left inside the top, axi      4.399 ns     4.018 ns
+``ahb_*`` in and out          5.0 ns       5.0 ns
+``fabric_clk`` period         10.0 ns      10.0 ns
+mode ``shift``, period        40 ns        40 ns
+mode ``shift``, budgets       10 ns        10 ns
+pipe ports (both ways)        2.5 ns       2.5 ns
+``core_rst_n`` and crossings  7.299 ns     6.667 ns
+``fabric_rst_n``              10.0 ns      10.0 ns
+============================  ===========  ===========
+
+The span ports' 4.75 ns is 65.08% of 7.299 ns, so their share at 6.667 ns
+is 4.339 ns, which the constraints use. The sign-off limits of the 150 MHz
+grade give 4.334 ns (65%), which the constraints meet, and which would have
+given the top 5 ps more than its share (review G3).
+
+"Left inside the top" is the period less the budget, from which the
+uncertainty, the register's own times and the wire to the pin come. The
+pipe's budgets stay at 2.5 ns: they cover the top's register and a channel
+of wire with repeaters, whose delay does not shrink with the period, so the
+pipe's own share of its port paths shrinks by 0.632 ns.
+
+The bank read path (section 8.3) keeps 0.564 ns for wire and clock skew at
+150 MHz, against 1.196 ns at 137 MHz:
+
+===============================  ========  ========
+Item                             137 MHz   150 MHz
+===============================  ========  ========
+period                           7.299     6.667
+setup uncertainty                -0.220    -0.220
+SRAM clock to output, slow       -5.460    -5.460
+5% late derate on that arc       -0.273    -0.273
+capture flop setup               -0.150    -0.150
+left for wire and clock skew     1.196     0.564
+===============================  ========  ========
+
+One set of constraint files serves both grades: each mode's SDC reads the
+period and the budgets of the grade that the variable ``GRADE`` names (137
+or 150) from one file, ``constraints/grade.tcl``, and stops when none or
+another is named. Layout is built at 150 MHz. The hand-off SDC of each mode
+and corner are written for both grades.
+
+14.2 What Stays Fixed
+----------------------
+
+- The function: release 1.4's, register for register (the folded RTL is
+  proved equal to release 1.4's patched sources, run record Fold
+  Equivalence).
+- The schedule of span setup (section 4.3) and the stage table of the pipe
+  (section 5): the pipe's latency of at most 22 cycles from ``in_valid`` to
+  ``out_valid`` (section 5.7), span setup's interval of at most 12 cycles
+  and the throughput of the bench's workload.
+- The interface document's timing at the ports, as shares of the period.
+- The ports, the outlines (pipe 1,598.88 x 820.26 um, top 2,078.88 x
+  3,417.12 um), the channels of at most 40 um and the top's pins in name,
+  layer, shape and place. Antenna figures may change.
+- The targets. At 150 MHz setup and hold are met in every mode and corner
+  at both levels. At 137 MHz setup is at least +0.55 ns in the pipe and
+  +0.20 ns in the top, release 1.4's margins, and hold is met. Both hold
+  for every path, those whose constraints do not scale with ``core_clk``
+  (``fabric_clk``, the ``ahb_*`` ports and the reset bounds) included, so
+  the top's 137 MHz goal holds those at +0.20 ns too. A pipe that meets
+  150 MHz has at least 0.632 ns at 137 MHz, above its +0.55 ns.
+
+14.3 Failing Paths at 150 MHz
+------------------------------
+
+Release 1.4's layouts were timed at 6.667 ns with its own parasitics and
+the constraints of section 14.1 (run record Speed Grade, section 1). The
+failing paths by class, at the slow corner in the mode ``func``, are listed
+below.
+
+=====  ===============================================  ========  =========
+Level  Class                                            Worst ns  Endpoints
+=====  ===============================================  ========  =========
+pipe   bank 2 read data into its capture flops          -0.060    2
+pipe   filter: ``fy_row`` through rebuffers to          -0.059    3
+       ``level_pixel`` and ``out_pixel``
+pipe   reciprocal's error term, ``error_error``         -0.044    1
+pipe   texel address ``v_beat``                         -0.038    2
+top    span setup's one-cycle add into the operand      -0.416    121
+       registers and into ``start`` and ``middle``
+top    span setup's numerators and multiplier stages    -0.380    60
+top    ERROR_ADDRESS, ``axi_arlen`` and the load count  -0.074    4
+top    the pipes' classes above, inside the four pipes  -0.060    32
+=====  ===============================================  ========  =========
+
+No port path and no path across the pipe column failed: the port budgets
+keep their share, and the crossings keep their repeaters, with at least
+0.3 ns to spare. The top's worst path ran 46 cells deep with 6.1 ns of
+logic and wire; the lanes of span setup lay up to 2.4 mm apart along the
+west spine, pulled by the stepper's broadcast to the four pipes.
+
+14.4 Plan
+----------
+
+Each fix is made at its cause. The measured outcome of each is in the run
+record Speed Grade.
+
+- **Span setup's adds, RTL.** The schedule of section 4.3 takes 11 of the
+  12 cycles of the span interval, and every cycle on its longest chain is
+  used: two multiplies, three dependent adds (A xf + B yf, c0, cm), the
+  multiplies that read c0 and cm, the numerators and the log term. An add
+  in two cycles would lengthen that chain by at least three cycles, and the
+  one spare cycle relieves one add of six. The add is already built in a
+  near and a far path (section 4.3). The RTL is therefore not changed, and
+  the fix is physical.
+- **Span setup, synthesis.** The adders' loop from the operand registers is
+  synthesized for 6.0 ns, 90% of the period, as 6.6 ns was at 137 MHz.
+- **Span setup, placement.** Span setup's cells (its registers and every
+  cell whose loads are all span setup's) are held in a region at the south
+  end of the west spine, sized for 55% of their area (1,480 um of the
+  spine). The lanes then lie within 1.5 mm of each other and of the
+  ``span_s0`` to ``span_q0`` registers that feed the stepper.
+- **Clock tree.** The top's registers sit about 3 ns behind the clock port,
+  because the tree balances them against the pipes' insertion delay; the
+  5% derates on clock paths that part near the root cost a path up to
+  0.35 ns. The tree may spend up to 0.30 ns of skew where a data path gains
+  by it, within the same 0.30 ns bound on skew as before.
+- **Pipe.** The pipe's flow repairs at 6.667 ns; the bank read path keeps
+  0.564 ns for wire and skew, which the bank's clock pin on the nearest leaf
+  net meets. No floorplan change.
+- **ECO rounds.** A repair round that leaves setup worse than it found it
+  is taken back with its wiring (the rounds of one build went from +0.074
+  to -0.018 ns).
+- **Scan inputs.** The buffer at each of the top's 20 scan inputs (section
+  12.6) is placed by the scan stitch, ahead of placement, instead of by the
+  spare stage.
+- **Spare cells.** Every standard cell lies within 250 um of a spare of
+  each kind in two groups (section 12.2).
+- **Power and IR drop.** Dynamic power scales with the clock, about 9.5%
+  more at 150 MHz; release 1.4's IR drop of 0.070% at the top (share 1.0%)
+  and the pipe's (share 2.0%) leave room many times over.
+- **Hold.** Hold is repaired at the fast corner at every stage with the new
+  tree, and the ECO asks for 0.02 ns of hold in its own extraction.
+- **Drop-in.** The floorplan is unchanged. The top's pins are placed from a
+  table written from release 1.4's abstract (``make pin-places``), since
+  the pin placer, left to release 1.0's edge ranges, moved 454 of 550 pins
+  in the first build. The top's abstract is compared with release 1.4's,
+  built from its commit, in name, direction, layer, shape and place of
+  every pin, supply pins included, and in outline and obstructions
+  (``make check-pins-1.4``). Antenna figures may change, as the statement
+  of work allows; the integration notes say so.
+- **test_mode.** Both modes' constraints hold ``test_mode`` constant, so
+  the port buffering leaves it. A buffer at its pin takes its loads, the
+  reset bypass muxes along the west spine.
+
+14.5 Outcome
+-------------
+
+The measured outcome of each fix is in the run record Speed Grade, and the
+sign-off figures of both grades in the README. Two departures from the
+floorplan of section 8.2 follow from the region: the dispatch and load
+registers of ``u_pipe2`` and ``u_pipe3`` stand north of span setup's region,
+up to 1.5 mm from their pipes' west pins, and the wire to those pins is
+buffered like any other; the pipe's input budget of 2.5 ns holds, as the
+sign-off and flat timing show at both grades. Not measured: the
+synchronizers' resolution time at 150 MHz against a metastability figure,
+which the library does not give, and the free tracks across each channel
+(review P24).
