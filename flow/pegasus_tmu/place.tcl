@@ -327,8 +327,18 @@ if {$placed_before} {
 }
 
 # The margins keep slew and load clear of the limits that routing would
-# otherwise reach on the spines' longer nets.
+# otherwise reach on the spines' longer nets. Both modes' constraints hold
+# test_mode constant, which hides its net's slew from repair, while the
+# sign-off's electrical check judges every net: behind its pin's buffer the
+# net still drove 0.79 pF of wire, 2.9 ns of slew (R26). Repair takes it as
+# a switching net here.
+if {$placed_before} {
+    unset_case_analysis [get_ports test_mode]
+}
 repair_design -slew_margin 20 -cap_margin 20
+if {$placed_before} {
+    set_case_analysis 0 [get_ports test_mode]
+}
 
 if {$placed_before} {
     detailed_placement
