@@ -296,6 +296,26 @@ if {$placed_before} {
         }
     }
     puts "place: [repeat_crossing_nets $block $channels] planned repeaters on the nets between the spines"
+
+    # test_mode is a constant of both modes' constraints, so buffer_ports
+    # leaves it, and its port drove 0.79 pF of wire to the reset bypass
+    # muxes along the west spine, a slew of 3.16 ns at the slow corner
+    # against the library's 2.5 ns (R26). A buffer at the pin takes every
+    # load, and the repairs then treat the net as any other.
+    set test_mode [$block findBTerm test_mode]
+    set loads {}
+    foreach iterm [[$test_mode getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    lassign [pin_center $test_mode] pin_x pin_y
+    set pin_x [expr {min(max($pin_x, [$core xMin]), [$core xMax])}]
+    set pin_y [expr {min(max($pin_y, [$core yMin]), [$core yMax])}]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+        -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
+        -buffer_name test_mode_buffer -net_name test_mode_buffered
+    puts "place: test_mode buffered at its pin for [llength $loads] loads"
 }
 
 # Every switching port gets a buffer of its own, which the sign-off's
@@ -308,15 +328,16 @@ if {$placed_before} {
 
 # The margins keep slew and load clear of the limits that routing would
 # otherwise reach on the spines' longer nets. Both modes' constraints hold
-# test_mode constant, so neither the port buffering nor a plain repair
-# touches its net, while the sign-off's electrical check judges every net:
-# its port drove 0.79 pF of wire to the reset bypass muxes along the west
-# spine, a slew of 3.16 ns at the slow corner against 2.5 ns (R26). The
-# second run's repair buffers the nets of such ports too.
+# test_mode constant, which hides its net's slew from repair, while the
+# sign-off's electrical check judges every net: behind its pin's buffer the
+# net still drove 0.79 pF of wire, 2.9 ns of slew (R26). Repair takes it as
+# a switching net here.
 if {$placed_before} {
-    repair_design -slew_margin 20 -cap_margin 20 -case_ports
-} else {
-    repair_design -slew_margin 20 -cap_margin 20
+    unset_case_analysis [get_ports test_mode]
+}
+repair_design -slew_margin 20 -cap_margin 20
+if {$placed_before} {
+    set_case_analysis 0 [get_ports test_mode]
 }
 
 if {$placed_before} {
