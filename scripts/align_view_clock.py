@@ -22,8 +22,9 @@ import sys
 
 # The outputs must agree on the offset to within this, in ns, or the
 # difference is not the clock's. The top's core clock outputs spread over
-# 7 ps at the slow corner, with its scan outputs at both ends, so the top's
-# rule passes a wider spread.
+# 7 ps at the slow corner in release 1.4, with its scan outputs at both
+# ends, and over 10.1 ps in release 2.0, so the top's rule passes a wider
+# spread.
 SPREAD_NS = 0.002
 
 TIMING = re.compile(r"^\s*timing\s*\(\s*\)\s*\{")
