@@ -191,6 +191,14 @@ SPARE_TOP_VIEWS   := $(SPARE_TOP)/views
 SPARE_TOP_WORK    := $(SPARE_TOP)/views_work
 SPARE_TOP_HANDOFF := $(SPARE_TOP_VIEWS)/handoff.stamp
 
+# The clock arcs move by the mean offset of the outputs, so each output
+# keeps at most half the spread of the offsets against flat timing, and
+# check-views holds every view to 0.010 ns of the sign-off. The top's
+# core_clk outputs spread over 7 ps in release 1.4 and over 10.1 ps (all of
+# them pix_data outputs, 0.0 to 10.1 ps) at the slow corner of release 2.0,
+# whose tree spends skew on data paths (R26).
+TOP_VIEW_SPREAD := 0.020
+
 .PHONY: handoff-spare-pegasus_tmu
 handoff-spare-pegasus_tmu: $(SPARE_TOP_HANDOFF)
 
@@ -225,7 +233,7 @@ $(SPARE_TOP_HANDOFF): $(SPARE_TOP)/final.odb $(SPARE_TOP)/final.v $(SPARE_TOP_GD
 	    done; \
 	    for clock in core_clk fabric_clk; do \
 	        $(PYTHON_EXE) scripts/align_view_clock.py --flat $(SPARE_TOP_WORK)/flat_$$corner.tsv \
-	            --view $(SPARE_TOP_WORK)/view_$$corner.tsv --clock $$clock --spread 0.010 \
+	            --view $(SPARE_TOP_WORK)/view_$$corner.tsv --clock $$clock --spread $(TOP_VIEW_SPREAD) \
 	            $(SPARE_TOP_VIEWS)/pegasus_tmu_$$corner.lib || exit 1; \
 	    done; \
 	done
