@@ -112,7 +112,8 @@ TOP_SOURCED_floorplan     := flow/pegasus_tmu/pipes.tcl flow/pegasus_tmu/spines.
 TOP_SOURCED_pins          := flow/pegasus_tmu/pin_places.tcl
 TOP_SOURCED_place_initial := flow/pegasus_tmu/spines.tcl flow/common/tie_cells.tcl flow/pegasus_tmu/channels.tcl
 TOP_SOURCED_placed        := flow/pegasus_tmu/spines.tcl flow/pegasus_tmu/channels.tcl
-TOP_SOURCED_eco           := flow/pegasus_tmu/eco_edits.tcl flow/pegasus_tmu/channels.tcl flow/common/tie_cells.tcl
+TOP_SOURCED_eco           := flow/pegasus_tmu/eco_edits.tcl flow/pegasus_tmu/channels.tcl flow/common/tie_cells.tcl \
+                             flow/common/antenna_check.tcl
 
 # Every stage times and repairs at the slow and the fast corner, with the
 # pipes by their hand-off views. laypnr's tree builder counts the pipes'
