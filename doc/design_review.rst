@@ -404,7 +404,7 @@ taken or recomputed from the requirements and the specification, and none
 comes from a build of release 2.0. The plan was then changed where the
 table says (specification, sections 12 and 14), and each row gives what was
 done or answered and the run that covers it; the runs are the working
-builds of run record R26 and the release run R27.
+builds of run record R26 and the release run R28.
 
 The findings are listed below.
 
@@ -412,29 +412,29 @@ The findings are listed below.
 No.   Severity  Failing case                                  Fix or answer                                   Covered by
 ====  ========  ============================================  ==============================================  =============================================
 G1    fault     14.2 gives setup targets at 137 MHz only. At  Adopted: 14.2 states the targets of both        sign-off goals of tmu_pipe_150 (setup met)
-                150 MHz a pipe target of +0.55 ns leaves      grades as the statement of work sets them. At   and tmu_pipe (+0.55 ns) on one layout (R27)
+                150 MHz a pipe target of +0.55 ns leaves      grades as the statement of work sets them. At   and tmu_pipe (+0.55 ns) on one layout (R28)
                 0.014 ns of the read budget's 0.564 ns for    150 MHz each level meets setup; a pipe that
                 wire and skew, where bank 2 used 0.624 ns in  does so keeps at least 0.632 ns more at 137
                 release 1.4, and a target of zero gives the   MHz, above its +0.55 ns, and the read budget
                 margin away                                   keeps 0.564 ns at 150 MHz (14.1)
 G2    fault     ``fabric_clk`` paths, the ``ahb_*`` ports     Answered: the top's 137 MHz goal reads the      sign-off goals of pegasus_tmu at 137 MHz
-                and the ``fabric_rst_n`` bounds,              worst setup of the mode func at the slow        (R27)
+                and the ``fabric_rst_n`` bounds,              worst setup of the mode func at the slow        (R28)
                 ``ahb_hreadyout`` included, keep their        corner over every clock and bound, fabric_clk,
                 constraints at both grades, so their slack    the ahb_* ports and the reset bounds included,
                 does not grow at 137 MHz. A path at +0.05 ns  so such a path fails it; 14.2 says so
                 passes a 150 MHz run judged at zero and
                 fails the top's +0.20 ns at 137 MHz
 G3    minor     4.334 ns is 65.0% of 6.667 ns, but 4.75 ns    Adopted: the constraints give the span ports    sign-off sdc check of pegasus_tmu_150 (the
-                is 65.08% of 7.299 ns, whose share at 150     4.339 ns at 150 MHz, the exact share, and 14.1  SDC's budget at least the limit's), R27
+                is 65.08% of 7.299 ns, whose share at 150     4.339 ns at 150 MHz, the exact share, and 14.1  SDC's budget at least the limit's), R28
                 MHz is 4.339 ns. The span port gives the      states that the limits' 4.334 ns rounds it
                 block 5 ps more than its 137 MHz share
 G4    risk      the pipe's 150 MHz classes (filter,           Answered by 14.2 and 14.4: no register is       bench: pipe latency of 22 cycles and the
-                reciprocal, ``v_beat``) lie in a stage table  added and the RTL is release 1.4's, proved      workload's rates at both grades (R27); fold
+                reciprocal, ``v_beat``) lie in a stage table  added and the RTL is release 1.4's, proved      workload's rates at both grades (R28); fold
                 at the 22-cycle bound with no spare cycle,    equal                                           equivalence (R25)
                 and span setup uses 11 of its 12 cycles, so
                 a fix by an added register breaks either
                 bound
-G5    fault     the worst class (-0.416 ns) includes the add  Not adopted: the region and the tree's useful   sign-off timing of pegasus_tmu_150 (R27); run
+G5    fault     the worst class (-0.416 ns) includes the add  Not adopted: the region and the tree's useful   sign-off timing of pegasus_tmu_150 (R28); run
                 back into its own operand registers, a one-   skew met span setup's classes at both grades    record Speed Grade (R26), classes before and
                 cycle path on which skew moves launch and     (run record Speed Grade), so no clock branch    after
                 capture alike. The derate that 14.4 names as  of its own was built
@@ -442,7 +442,7 @@ G5    fault     the worst class (-0.416 ns) includes the add  Not adopted: the r
                 near the root, and spending skew does not
                 remove it
 G6    fault     the region spans the west spine from its      Measured and accepted: the region is closed to  flat timing at both grades; sign-off timing
-                south end to about y = 1,480 um, where the    other cells while the placer runs, so the       of pegasus_tmu_150 and pegasus_tmu (R27)
+                south end to about y = 1,480 um, where the    other cells while the placer runs, so the       of pegasus_tmu_150 and pegasus_tmu (R28)
                 dispatch and load register stages of          dispatch and load registers of u_pipe2 and
                 ``u_pipe3`` and ``u_pipe2`` stand beside      u_pipe3 stand north of it, up to 1.5 mm from
                 their pipes' pins (8.2). An exclusive region  their pins; their paths meet both grades, and
@@ -450,20 +450,20 @@ G6    fault     the region spans the west spine from its      Measured and accep
                 and an open one shares its 55% with them and
                 with the spare groups
 G7    risk      "the lanes within 1.5 mm" is the region's     Not adopted: the lanes' order is left to the    run record Speed Grade (R26); sign-off timing
-                length, not a measurement. The q lane's       placer; the run record gives the lane centres   at 150 MHz (R27)
+                length, not a measurement. The q lane's       placer; the run record gives the lane centres   at 150 MHz (R28)
                 products drive 72 operand register inputs of
                 the s and t lanes (numerator class, -0.380
                 ns), and with q at one end of the region
                 they cross about 1 mm
 G8    fault     14.4 lets the tree spend 0.30 ns of skew on   Answered by the sign-off's clocks check, which  sign-off clocks of pegasus_tmu_150 and
-                any register, while the sign-off holds        holds the registers of port paths to that rule  pegasus_tmu (R27)
+                any register, while the sign-off holds        holds the registers of port paths to that rule  pegasus_tmu (R28)
                 registers on port paths within 2% of the      at each grade; the tree's skew bound stays
                 period or 300 ps of their mean. 2% is 0.133   0.30 ns
                 ns at 150 MHz, and a register moved by 0.30
                 ns reaches 300 ps before the tree's own
                 spread is added
 G9    risk      the pipe's 2.5 ns budgets assume the top's    Answered by flat timing, which times the four   flat timing at both grades and both corners
-                dispatch, load and return FIFO registers at   pipes' netlists with the top's tree             (R27)
+                dispatch, load and return FIFO registers at   pipes' netlists with the top's tree             (R28)
                 the pipes' insertion delay. Skew spent on
                 them takes from the pipe's share, which the
                 pipe's own sign-off cannot see, so its +0.55
@@ -471,19 +471,19 @@ G9    risk      the pipe's 2.5 ns budgets assume the top's    Answered by flat t
                 keeps
 G10   fault     hold repair is planned at the fast corner     Answered: the top's flow repairs hold in the    sign-off hold in func and shift at every
                 with no mode named. A flop whose clock the    mode func; hold in the mode shift is judged by  corner at both grades; flat timing; scan
-                tree moves later fails hold on its shift      the sign-off and by flat timing, and every      shift of every chain (R27)
+                tree moves later fails hold on its shift      the sign-off and by flat timing, and every      shift of every chain (R28)
                 link, which has no logic, in the mode shift.  chain by shift simulation
                 The ECO's 0.02 ns of hold rests on no
                 comparison with the sign-off's extraction
 G11   risk      the bank read path keeps 0.564 ns for wire    Measured: the pipe meets its bank read class    sign-off timing of tmu_pipe_150 (slack and
-                and skew and bank 2 used 0.624 ns, but no     at 150 MHz; the banks' minimum period and       pulse width), R27
+                and skew and bank 2 used 0.624 ns, but no     at 150 MHz; the banks' minimum period and       pulse width), R28
                 figure shows what the bank's clock pin on     pulse width are part of the sign-off's timing
                 the nearest leaf net gains. That leaf may
                 already drive 8 loads, the library's limit,
                 and the bank's minimum period and pulse
                 widths at 6.667 ns are not checked
 G12   risk      the 0.3 ns of spare across the pipe column    Measured on the release layout by the spine-    make check-spine-nets; sign-off electrical at
-                was measured on release 1.4's placement. The  net check                                       both grades (R27)
+                was measured on release 1.4's placement. The  net check                                       both grades (R28)
                 region draws span setup south, and with it
                 the stepper that ends the credit returns,
                 which lengthens the west ends of nets that
@@ -494,47 +494,47 @@ G13   risk      the two-flop synchronizers of the bridge and  Open: the library 
                 large factor, and the plan gives no figure
                 at either grade
 G14   risk      an ECO round is judged by setup alone, so a   Adopted in part: a round that leaves setup      sign-off timing and electrical at both grades
-                round that gains setup and loses hold, slew   worse is taken back only where hold had met     (R27)
+                round that gains setup and loses hold, slew   worse is taken back only where hold had met     (R28)
                 or the +0.20 ns of the ``fabric_clk`` paths   its target; slew and load are judged by the
                 (G2) is kept                                  sign-off
 G15   fault     the plan does not say how the flow, CI and    Adopted: each configuration sets GRADE in each  sign-off clocks (period) at both grades
-                each sign-off configuration obtain            mode; the make include exports the flow's       (R27); the stage's period check, seen to fail
+                each sign-off configuration obtain            mode; the make include exports the flow's       (R28); the stage's period check, seen to fail
                 ``GRADE``. A 150 MHz run in a shell where     grade, which overrides a calling shell's; each  on SDC written with the grade's variables in
                 ``GRADE`` is 137 times the layout at 7.299    hand-off SDC names its grade in its header,     them (R26); check-views at both grades
                 ns and passes, and the hand-off SDC of the    the 137 MHz ones stand in a folder of their
                 two grades differ only in their figures       own, and the hand-off stage checks each one's
                                                               period
 G16   fault     14.2 lets the top pins' antenna figures       Not adopted: the statement of work lets         make check-pins-1.4 compares everything but
-                change. A chip route that met the antenna     antenna figures change; the integration notes   antenna figures (R27)
+                change. A chip route that met the antenna     antenna figures change; the integration notes   antenna figures (R28)
                 rule against release 1.4's figures breaks it  say that chip routing is to be checked against
                 when a pin's gate or diffusion area falls or  release 2.0's abstract
                 its partial metal area grows, so the part is
                 not a drop-in
 G17   risk      ``make check-pins-1.4`` compares the signal   Answered: the check compares every pin, supply  make check-pins-1.4 and check-pins-1.4-bad
-                pins, and a drop-in also needs the outline,   pins included, with its direction and use, the  (R27)
+                pins, and a drop-in also needs the outline,   pins included, with its direction and use, the  (R28)
                 the supply pins and the obstructions. Its     outline and the obstructions, and the abstract
                 reference is rebuilt from release 1.4's       rebuilt from release 1.4's commit equals the
                 commit through four layout stages, and is     one that run R24 shipped, byte for byte
                 not shown equal to the abstract that was
                 shipped
-G18   risk      a scan input buffer placed by the scan        Measured: the buffers stand at their pins on    check-views at both grades (R27)
+G18   risk      a scan input buffer placed by the scan        Measured: the buffers stand at their pins on    check-views at both grades (R28)
                 stitch ahead of placement is free to move,    the routed top, and the view checks judge the
                 so the placer can pull it to its loads and    scan_in ports
                 put the long wire back on the port, which
                 the view lumps (0.095 ns of hold in release
                 1.2), and repair can rebuffer the port's net
 G19   minor     12.3 still counts the 20 scan input buffers   Adopted: 12.3 and 12.6 say that release 2.0's   sign-off frozen and goals (cells_added) of
-                among the stage's 1,112 cells, and 12.6's     spare stage adds spare cells alone              both levels (R27)
+                among the stage's 1,112 cells, and 12.6's     spare stage adds spare cells alone              both levels (R28)
                 frozen exceptions name them, while 14.4 puts
                 them in the base layout
 G20   risk      34 and 84 groups and the goals of 22,127 and  Answered: the stage plans its groups on the     sign-off goals of both levels at both grades
-                43,940 placed cells come from routed layouts  release layout itself, and the goals record     (R27)
+                43,940 placed cells come from routed layouts  release layout itself, and the goals record     (R28)
                 made before the release build, so before the  cells_added and placed_cells
                 region, the tree's skew and the 150 MHz
                 repair. The pipe keeps 34 cells for repair,
                 so three more groups (39 cells) fail
                 ``cells_added``
-G21   risk      the estimates leave 11.9 um (pipe) and 10.6   Measured by the spare check on the final DEFs   make check-spare-distance (R27)
+G21   risk      the estimates leave 11.9 um (pipe) and 10.6   Measured by the spare check on the final DEFs   make check-spare-distance (R28)
                 um (top) for the spread of a group, yet a
                 place without room is still taken for cells
                 that no other place reaches, and in release
@@ -547,7 +547,7 @@ G22   risk      17 groups stand in the 37.80 um channels      Open, as P24: the 
                 (P24) is still open, so a fix there may find
                 no track
 G23   risk      the plan scales power by the clock alone      Measured: power and IR of each level at each    sign-off power and ir of all four
-                (+9.5%), while repair at 150 MHz, the tree's  grade with the workload's activity; the README  configurations (R27)
+                (+9.5%), while repair at 150 MHz, the tree's  grade with the workload's activity; the README  configurations (R28)
                 skew buffers and the region's 55% density     gives them against the shares
                 add power and gather it in the west spine.
                 The pipe's IR figure is not given, nor

@@ -4,7 +4,7 @@ R26 Speed Grade
 
 This record follows the working builds that took both levels to 150 MHz
 (6.667 ns) on the folded RTL of release 2.0, from commit 37873d6 to
-18291ac. Each build was made in the working build folder, or in a copy of
+8e8b015. Each build was made in the working build folder, or in a copy of
 it, from the scripts of its time. Flow figures are the router's final stage
 at the slow corner in the mode ``func`` (worst over the slow and fast
 corners for hold), read from the stage logs; sign-off figures come from
@@ -82,7 +82,14 @@ i      g with up to 0.30 ns of useful skew                 -0.018           span
        back
 5      span budget 4.339 ns at 150 MHz (review G3)         +0.158           a new placement draw
 6      pins from release 1.4's table                       +0.200           ``make check-pins-1.4`` passes
-7      ``test_mode`` buffered at its pin                   +0.179           the layout signed off in R27
+7      ``test_mode`` buffered at its pin                   +0.179           the buffered net still 2.9 ns of
+                                                                            slew behind the buffer
+8      ``test_mode``'s port net repaired as ports under    +0.200           the repair left the net whole
+       case analysis are, in place of 7                                     (its estimated slew met the limit)
+9      7, with the constant lifted for the second          +0.131           electrical passes; the layout of
+       placement's repair                                                   R27
+10     9, with OpenROAD's antenna check and a diode at     +0.132           the layout of R28
+       each pin that it names, in the ECO
 =====  ==================================================  ===============  ==================================
 
 Build 1 met timing without a change for the grade, but build 2, with one
@@ -112,10 +119,10 @@ Registers, s, t, q     Release 1.4 (y, um)  Build 2 (y, um)      Build 7 (y, um)
 ``stage_high``         268, 742, 125        2,467, 132, 825      509, 986, 463
 =====================  ===================  ===================  ===================
 
-In build 7 the dispatch and load registers of ``u_pipe3`` stand at y =
+Builds 7 to 10 keep these places. In build 7 the dispatch and load registers of ``u_pipe3`` stand at y =
 1,572 to 2,408 um (mean 2,005 um), north of the region, where the pipe's
 pins lie at y = 11 to 831 um, and those of ``u_pipe2`` at 1,554 to 2,427
-um (pins at 869 to 1,690 um); their paths meet both grades (R27).
+um (pins at 869 to 1,690 um); their paths meet both grades (R28).
 
 3 Sign-Off Timing of the Working Build
 ======================================
@@ -124,7 +131,10 @@ um (pins at 869 to 1,690 um); their paths meet both grades (R27).
 grades but ``electrical``: ``test_mode``, a constant of both modes that the
 port buffering leaves, drove 0.79 pF of wire from its port to six reset
 bypass muxes, 3.16 ns of slew at the slow corner against 2.507 ns. Build 7
-buffers it at the pin.
+buffers it at the pin, and build 9 lets the second placement's repair
+take its net as switching; on build 9 the timing checks of the top at 150
+MHz passed, ``electrical`` among them (setup +0.212 ns, hold +0.007 ns in
+the mode shift at the fast corner).
 
 .. code-block:: text
 
@@ -174,13 +184,13 @@ grade's values in their place:
 The group planner, run on each build's routed levels, placed 34 groups
 (442 cells) in the pipe and 80 to 85 groups at the top. On build 7 the
 check read, for the largest distance from a standard cell to a spare of
-each kind in a second group, at most 236.8 um in the pipe and the figures
-of R27 at the top, against 250 um; both bad cases failed for their own
-reasons.
+each kind in a second group, at most 236.8 um in the pipe, against 250 um,
+and passed at the top; both bad cases failed for their own reasons. The
+release figures are R28's.
 
 7 Not Checked
 =============
 
 The builds were compared at the flow's stages and by partial sign-off runs;
-only R27 ran the whole sign-off. The placer's seed was not varied, so the
+only R27 and R28 ran the whole sign-off. The placer's seed was not varied, so the
 swing between builds 1 and 2 was not measured over several draws.
