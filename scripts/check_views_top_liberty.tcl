@@ -317,6 +317,20 @@ close $handle
 set handle [open $signoff_sdc]
 set signoff_sdc_text [read $handle]
 close $handle
+# The repository's SDC reads the grade's period and budgets from
+# constraints/grade.tcl, as variables, where the hand-off SDC holds their
+# values: read them for the grade that GRADE names and compare the values.
+if {[string match {*constraints/grade.tcl*} $signoff_sdc_text]} {
+    if {[catch {source constraints/grade.tcl} message]} {
+        fail "the sign-off SDC reads constraints/grade.tcl, which did not load: $message"
+    }
+    foreach {match name} [regexp -all -inline {\$::(\w+)} $signoff_sdc_text] {
+        if {![info exists ::$name]} {
+            fail "no value of $match from constraints/grade.tcl"
+        }
+        set signoff_sdc_text [string map [list $match [set ::$name]] $signoff_sdc_text]
+    }
+}
 foreach port $reset_ports {
     set block [liberty_pin_block $lib_text $port]
     if {$block eq ""} {
