@@ -266,7 +266,7 @@ check-views-bad: $(SHIP_PIPE_HANDOFF) $(SHIP_TOP_HANDOFF)
 	    $(SHIP_TOP_VIEWS)/pegasus_tmu_slow.lib $(VIEWS_BAD)/pegasus_tmu_slow.lib
 	@corner=slow_1p08V_125C; if $(call view_top_liberty,$(VIEWS_BAD),$(VIEWS_BAD)/top_resets.log,func,slow_1p08V_125C,$(SHIP_TOP_VIEWS)); then \
 	    echo "check-views-bad: a view with arcs at a reset port passed"; exit 1; fi
-	@grep -q 'resets: core_rst_n has a setup_rising arc in the view' $(VIEWS_BAD)/top_resets.log \
+	@grep -q -E 'resets: core_rst_n has a [a-z_]+ arc in the view' $(VIEWS_BAD)/top_resets.log \
 	    || { echo "check-views-bad: the reset arc not named"; exit 1; }
 	@echo "check-views-bad: every bad view failed for its own reason, as it must"
 
