@@ -471,9 +471,9 @@ G9    risk      the pipe's 2.5 ns budgets assume the top's    Answered by flat t
                 keeps
 G10   fault     hold repair is planned at the fast corner     Answered: the top's flow repairs hold in the    sign-off hold in func and shift at every
                 with no mode named. A flop whose clock the    mode func; hold in the mode shift is judged by  corner at both grades; flat timing; scan
-                tree moves later fails hold on its shift      the sign-off and by flat timing, and every      shift of every chain (R28)
-                link, which has no logic, in the mode shift.  chain by shift simulation
-                The ECO's 0.02 ns of hold rests on no
+                tree moves later fails hold on its shift      the sign-off and by flat timing, and passed     shift of every chain (R28)
+                link, which has no logic, in the mode shift.  with +0.007 ns at the fast corner on span_data
+                The ECO's 0.02 ns of hold rests on no         inputs; every chain is shifted in simulation
                 comparison with the sign-off's extraction
 G11   risk      the bank read path keeps 0.564 ns for wire    Measured: the pipe meets its bank read class    sign-off timing of tmu_pipe_150 (slack and
                 and skew and bank 2 used 0.624 ns, but no     at 150 MHz; the banks' minimum period and       pulse width), R28
@@ -482,11 +482,11 @@ G11   risk      the bank read path keeps 0.564 ns for wire    Measured: the pipe
                 already drive 8 loads, the library's limit,
                 and the bank's minimum period and pulse
                 widths at 6.667 ns are not checked
-G12   risk      the 0.3 ns of spare across the pipe column    Measured on the release layout by the spine-    make check-spine-nets; sign-off electrical at
-                was measured on release 1.4's placement. The  net check                                       both grades (R28)
-                region draws span setup south, and with it
-                the stepper that ends the credit returns,
-                which lengthens the west ends of nets that
+G12   risk      the 0.3 ns of spare across the pipe column    Measured on the release layout: every net       make check-spine-nets (R28); sign-off
+                was measured on release 1.4's placement. The  across the column passes through a channel      electrical at both grades (R28)
+                region draws span setup south, and with it    repeater, and two nets exceed the spine-net
+                the stepper that ends the credit returns,     check's 80% margin with the limits met
+                which lengthens the west ends of nets that    (pending)
                 repair may size but not rebuffer
 G13   risk      the two-flop synchronizers of the bridge and  Open: the library gives no metastability        not covered
                 the core reset lose 0.632 ns of resolution    figure, so no MTBF is given at either grade;
@@ -517,12 +517,13 @@ G17   risk      ``make check-pins-1.4`` compares the signal   Answered: the chec
                 commit through four layout stages, and is     one that run R24 shipped, byte for byte
                 not shown equal to the abstract that was
                 shipped
-G18   risk      a scan input buffer placed by the scan        Measured: the buffers stand at their pins on    check-views at both grades (R28)
-                stitch ahead of placement is free to move,    the routed top, and the view checks judge the
-                so the placer can pull it to its loads and    scan_in ports
-                put the long wire back on the port, which
-                the view lumps (0.095 ns of hold in release
-                1.2), and repair can rebuffer the port's net
+G18   risk      a scan input buffer placed by the scan        Not met: placement and repair moved and         check-views at both grades (R28), failing on
+                stitch ahead of placement is free to move,    resized the buffers (scan_in_buffer_8 stands    the scan inputs alone; signoff/pending
+                so the placer can pull it to its loads and    1.5 mm from its pin as a buf_1), and the view
+                put the long wire back on the port, which     reads the scan inputs' hold up to 0.100 ns
+                the view lumps (0.095 ns of hold in release   above the sign-off; the fix, buffers fixed at
+                1.2), and repair can rebuffer the port's net  their pins and kept from repair, needs a new
+                                                              layout and stands in the pending list
 G19   minor     12.3 still counts the 20 scan input buffers   Adopted: 12.3 and 12.6 say that release 2.0's   sign-off frozen and goals (cells_added) of
                 among the stage's 1,112 cells, and 12.6's     spare stage adds spare cells alone              both levels (R28)
                 frozen exceptions name them, while 14.4 puts

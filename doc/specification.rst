@@ -1514,7 +1514,13 @@ floorplan of section 8.2 follow from the region: the dispatch and load
 registers of ``u_pipe2`` and ``u_pipe3`` stand north of span setup's region,
 up to 1.5 mm from their pipes' west pins, and the wire to those pins is
 buffered like any other; the pipe's input budget of 2.5 ns holds, as the
-sign-off and flat timing show at both grades. Not measured: the
+sign-off and flat timing show at both grades. The scan input buffers that
+the scan stitch places at the pins (section 12.6) were moved and resized by
+the later placement and repairs, so some scan inputs drive long wires again
+and the top's timing view reads their hold up to 0.100 ns above the
+sign-off (review G18); buffers fixed at their pins and kept from repair
+would mend it, which needs a new layout, and the item stands in the
+pending list. Not measured: the
 synchronizers' resolution time at 150 MHz against a metastability figure,
 which the library does not give, and the free tracks across each channel
 (review P24).
