@@ -3,28 +3,24 @@ Pegasus-TMU Integration Notes
 =============================
 
 The Pegasus-TMU is delivered as two hardened levels on IHP SG13G2. The top
-``pegasus_tmu`` is the block that a chip integrator places. Release 1.4
-delivers release 1.3's pipe and a top changed in metal and via layers
-only, which adds the register bit CONTROL.stop_on_error (interface
-document, sections 5.1 and 5.4) on twelve of release 1.3's spare cells
-(section 6). Release 1.3 had added groups of spare cells to both levels
-(section 6), on the routed layouts of release 1.1's pipe and release 1.2's
-top, which holds the register ERROR_ADDRESS, and a buffer at each scan
-input pin of the top. The outline, pins, abstract, supply straps, clock
-ports, cells and base layers are as in release 1.3. It contains four
-instances of the pixel pipe ``tmu_pipe`` (``u_pipe0`` to ``u_pipe3``), each
-with four RM_IHPSG13_1P_256x64_c2_bm_bist banks, and the bus interfaces,
-span setup, stepper and merge around them. The pipe is delivered with its own
-views as well, because the top is built on them. The ports and their
-behaviour are given in the interface document, and the clocking and
-floorplan in the specification.
+``pegasus_tmu`` is the block that a chip integrator places. Release 2.0 is a
+new base-layer implementation of both levels, all masks, with release 1.4's
+function (ERROR_ADDRESS and CONTROL.stop_on_error included), release 1.4's
+ports, outlines and top pin places, and spare cells in both levels. The
+same layouts are signed off at two speed grades, 150 MHz and 137 MHz
+(section 1.2), so that the 150 MHz part drops into the floorplan of the 137
+MHz part. It contains four instances of the pixel pipe ``tmu_pipe``
+(``u_pipe0`` to ``u_pipe3``), each with four RM_IHPSG13_1P_256x64_c2_bm_bist
+banks, and the bus interfaces, span setup, stepper and merge around them.
+The pipe is delivered with its own views as well, because the top is built
+on them. The ports and their behaviour are given in the interface document,
+and the clocking and floorplan in the specification.
 
 The outline, pin, supply, obstruction and latency figures below were
-measured on the final layouts of release 1.4's build (run R23, whose
-layouts R24 rebuilt), with the pipe of release 1.3, by
-``scripts/measure_integration.tcl``. The script reads a level's final
-database with the delivered SPEF and the constraints of one mode, one corner
-a session.
+measured on the final layouts of release 2.0's build, whose release run is
+R28, by ``scripts/measure_integration.tcl``. The script reads a level's
+final database with the delivered SPEF and the constraints of one mode and
+grade, one corner a session.
 
 1 Views
 =======
@@ -36,12 +32,10 @@ Every view is written from the final routed database of its level. The
 views of each level and the make target that builds them are listed below.
 ``LEVEL`` stands for ``tmu_pipe`` or ``pegasus_tmu``. The pipe's files are
 in ``build/spare/tmu_pipe/views`` and the top's in
-``build/stop/layout/views``, unless the table names another folder, and
-``handoff-LEVEL`` stands for ``handoff-spare-tmu_pipe`` and
-``handoff-stop``. ``build/tmu_pipe/views``, ``build/pegasus_tmu/views``,
-``build/eco/layout/views`` and ``build/spare/pegasus_tmu/views`` hold the
-views of release 1.1's pipe and top, of release 1.2's top and of release
-1.3's top, from which the later stages start.
+``build/spare/pegasus_tmu/views``, unless the table names another folder,
+and ``handoff-LEVEL`` stands for ``handoff-spare-tmu_pipe`` and
+``handoff-spare-pegasus_tmu``. ``build/tmu_pipe/views`` holds the views of
+the routed pipe before its spare stage, on which the top is laid out.
 
 ==========================  ============================================  ==========================
 View                        Files                                         Make target
@@ -56,20 +50,23 @@ final netlist, no scan      ``LEVEL.noscan.v``                            ``hand
 SPEF, each corner           ``LEVEL_slow.spef``, ``LEVEL_typ.spef``,      ``handoff-LEVEL``
                             ``LEVEL_fast.spef``
 SDC, each mode and corner   ``LEVEL_MODE_CORNER.sdc``, such as            ``handoff-LEVEL``
-                            ``LEVEL_func_slow.sdc``
-SDC, mode func              ``constraints/LEVEL_func.sdc`` (helper)       in the repository
-SDC, mode shift             ``constraints/LEVEL_shift.sdc`` (helper)      in the repository
+at 150 MHz                  ``LEVEL_func_slow.sdc``
+SDC, each mode and corner   ``grade_137/LEVEL_MODE_CORNER.sdc``           ``handoff-LEVEL``
+at 137 MHz
+SDC, mode func              ``constraints/LEVEL_func.sdc`` (helper),      in the repository
+                            with ``constraints/grade.tcl``
+SDC, mode shift             ``constraints/LEVEL_shift.sdc`` (helper),     in the repository
+                            with ``constraints/grade.tcl``
 GDS of the flow             ``build/spare/tmu_pipe/tmu_pipe.gds``,        ``handoff-LEVEL``
-                            ``build/stop/layout/pegasus_tmu.gds``
+                            ``build/spare/pegasus_tmu/pegasus_tmu.gds``
 final database and SPEF     ``final.odb``, ``final.def``,                 ``spare-tmu_pipe``,
-                            ``final_slow.spef``, ``final_fast.spef`` in   ``metal-eco``
+                            ``final_slow.spef``, ``final_fast.spef`` in   ``spare-pegasus_tmu``
                             ``build/spare/tmu_pipe`` and
-                            ``build/stop/layout``
+                            ``build/spare/pegasus_tmu``
 ==========================  ============================================  ==========================
 
-``make`` builds both levels with all their views, release 1.1's top, the
-ECO on it, both spare stages and the metal-only ECO, and ``make
-handoff-stop`` builds everything it needs first. The banks' fast view is
+``make`` builds both levels with all their views, and ``make
+handoff-spare-pegasus_tmu`` builds everything it needs first. The banks' fast view is
 characterized at -55 C, the cells' at -40 C, and the fast Liberty of each
 level combines the two.
 
@@ -86,8 +83,11 @@ sign-off. The views time with the layout platform's Liberty
 (``$FLOW_HOME/platforms/ihp-sg13g2/lib``), the same copies that sign-off
 reads.
 
-The repository's mode constraints count every port budget from a reference
-register through the sign-off command's SDC helper (``/opt/signoff/sdc.tcl``,
+The repository's mode constraints read the period and budgets of the
+grade that the variable ``GRADE`` names (137 or 150) from
+``constraints/grade.tcl``, and stop when none is named. They count every
+port budget from a reference register through the sign-off command's SDC
+helper (``/opt/signoff/sdc.tcl``,
 section 3.3), which an integrator need not have. The hand-off SDC of each
 mode and corner is written from them by ``scripts/write_handoff_sdc.tcl``
 with the helper's reference taken out. Each budget is given from the ideal
@@ -96,10 +96,14 @@ delay and subtracted from an output delay, late for ``-max`` and early for
 ``-min``. A comment line in each file names the reference register and its
 two arrivals. The file reads in a plain STA session and times the ports
 exactly as the mode constraints do in the sign-off. The reference latency
-differs by corner, so each corner has its own file.
+differs by corner, so each corner has its own file, and each grade has its
+own set: those of 150 MHz beside the views and those of 137 MHz in
+``grade_137/``. Each names its grade in a comment where the repository's
+constraints read ``constraints/grade.tcl``, with the grade's values in
+place of its variables, and the hand-off stage checks each file's period.
 
 The timing views of each corner are written from the layout constraints of
-that corner in the same form, without their ``set_driving_cell`` lines, so
+that corner at 150 MHz in the same form, without their ``set_driving_cell`` lines, so
 that a view carries no driver. At the pipe these are the layout
 constraints, which leave ``scan_en`` and ``test_mode`` free and time every
 path at the core period, and at the top those of the mode func with
@@ -130,6 +134,53 @@ sign-off to within 1%, in every mode and corner. The top's own view is held
 to its sign-off in the same way as the pipe's, in every mode and corner,
 and must hold no arc at a reset port, whose bound the hand-off SDC must
 state as the sign-off's constraints do.
+
+1.2 Speed Grades
+----------------
+
+The same layouts, views and GDS serve both grades. Only ``core_clk`` and
+the budgets of the ports that it times differ (specification, section
+14.1):
+
+============================  ===========  ===========
+Item                          137 MHz      150 MHz
+============================  ===========  ===========
+``core_clk`` period           7.299 ns     6.667 ns
+``span_*`` in and out         4.75 ns      4.339 ns
+``pix_*`` in and out          3.3 ns       3.014 ns
+``axi_*`` in and out          2.9 ns       2.649 ns
+``core_rst_n`` bound          7.299 ns     6.667 ns
+crossing bounds, both ways    7.299 ns     6.667 ns
+============================  ===========  ===========
+
+The hand-off SDC of the 137 MHz grade are ``grade_137/LEVEL_MODE_CORNER.sdc``
+and those of the 150 MHz grade ``LEVEL_MODE_CORNER.sdc`` (section 1.1).
+
+``fabric_clk``, the AHB-Lite budgets, ``fabric_rst_n``'s bound, the scan
+ports' budgets and the mode shift are the same at both grades. The Liberty
+views hold no period, so one set serves both grades; an integrator times
+the block with the hand-off SDC of the grade that the part is sold at. The
+span ports' budget at 150 MHz is their exact share of the period, 4.339 ns,
+which meets the 150 MHz sign-off limits' 4.334 ns.
+
+The 150 MHz part is a drop-in for the 137 MHz part: its outline, its pins
+in name, direction, layer, shape and place, and its abstract's
+obstructions equal release 1.4's (``make check-pins-1.4``, which builds
+release 1.4's abstract from its commit). The antenna figures of the pins
+are release 2.0's own, and chip routing to the block must be checked
+against release 2.0's abstract.
+
+The power of each level in the bench's workload at each grade's clock,
+from the sign-off (run R28), is listed below. The top's figure is the
+whole unit's, its four pipes included (66.3 mW at 150 MHz); each pipe's is
+that of one pipe. The leakage is each level's own cells' at 150 MHz's run.
+
+===========  ===========  ===========  ===========
+Level        137 MHz      150 MHz      Leakage
+===========  ===========  ===========  ===========
+tmu_pipe     15.147 mW    16.570 mW    5.22 uW
+pegasus_tmu  102.473 mW   112.069 mW   11.67 uW
+===========  ===========  ===========  ===========
 
 2 Physical Data
 ===============
@@ -174,8 +225,9 @@ west spine               452.16 um - 196.32 um                                25
 west spine density       369,561 um2 / (255.84 x 3,394.44 um)                 42.6%
 =======================  ===================================================  ==========
 
-The top holds 44,168 placed cells at its own level (release 1.1's 43,945,
-with 289 added and 66 removed by the ECO), and each pipe 21,485.
+The top holds 47,582 placed cells at its own level with its spare
+cells, and each pipe 22,093. The cell areas in the derivation above are
+those of release 1.1's build, with which the outline was fixed.
 
 2.2 Signal Pins
 ---------------
@@ -216,15 +268,15 @@ The pipe's pins, which the top reaches across its keep-out, are listed below.
 ====  ============  ====  ======  ======  ======
 Edge  Interface     Pins  Layer   From    To
 ====  ============  ====  ======  ======  ======
-east  pixel output  41    Metal3  269.64  444.36
-east  scan output   4     Metal3  321.72  429.24
-west  core_clk      1     Metal3  323.40  323.40
-west  core_rst_n    1     Metal3  199.92  199.92
-west  pixel input   177   Metal3  159.60  658.56
-west  bank load     75    Metal3  358.68  467.88
-west  scan_en       1     Metal3  404.04  404.04
+east  pixel output  41    Metal3  274.68  505.68
+east  scan output   4     Metal3  348.60  430.92
+west  core_clk      1     Metal3  513.24  513.24
+west  core_rst_n    1     Metal3  598.08  598.08
+west  pixel input   177   Metal3  173.04  635.04
+west  bank load     75    Metal3  372.12  535.08
+west  scan_en       1     Metal3  443.52  443.52
 west  scan input    4     Metal3  133.56  687.12
-west  test_mode     1     Metal3  200.76  200.76
+west  test_mode     1     Metal3  598.92  598.92
 ====  ============  ====  ======  ======  ======
 
 Every pipe pin lies within the logic band between the bank rows (y 132.56 to
@@ -285,8 +337,9 @@ takes for its grid. The top keeps every cell 3.84 um from each pipe with a
 hard keep-out, so that the pipe pins stay reachable on Metal2 and Metal3.
 The channels between the pipes hold only repeaters. Every signal net between
 the two spines passes through one repeater in a channel, and at the slow
-corner the project's spine-net check finds the worst slew at 70.6% of its
-limit and the worst capacitance at 79.0%.
+corner the project's spine-net check finds the worst slew at 86.0% of its
+limit (``test_mode``'s net to ``u_pipe3``) and the worst capacitance at
+81.1%, over its own margin of 80% (section 8).
 
 2.5 Fill and Density
 --------------------
@@ -310,7 +363,9 @@ uncertainties of each clock are given in the specification (section 7.1).
 ==============  =====  =========  ========  ==============================
 Port            Mode   Frequency  Period    Relation
 ==============  =====  =========  ========  ==============================
-``core_clk``    func   137 MHz    7.299 ns  core domain, pipes included
+``core_clk``    func   150 MHz    6.667 ns  core domain, pipes included;
+                                            150 MHz grade
+``core_clk``    func   137 MHz    7.299 ns  the same; 137 MHz grade
 ``fabric_clk``  func   100 MHz    10.0 ns   asynchronous to ``core_clk``
 both            shift  25 MHz     40 ns     one tester clock on both ports
 ==============  =====  =========  ========  ==============================
@@ -336,81 +391,82 @@ The top was measured as listed below (ns).
 ==========  ======  =============  =====  =====  =====  =====  =====
 Clock       Corner  Registers      Count  Min    Max    Skew   Mean
 ==========  ======  =============  =====  =====  =====  =====  =====
-core_clk    slow    all registers  8257   2.828  3.129  0.301  2.971
-core_clk    slow    span           156    3.035  3.060  0.025
-core_clk    slow    pixel          336    2.862  2.996  0.134
-core_clk    slow    AXI4 read      122    2.990  3.072  0.082
-core_clk    slow    scan input     11     2.982  3.045  0.063
-core_clk    slow    scan output    19     2.846  3.047  0.202
-core_clk    slow    every port     641    2.846  3.072  0.226
-fabric_clk  slow    all registers  90     0.417  0.423  0.005  0.420
-fabric_clk  slow    AHB-Lite       76     0.417  0.423  0.005
-fabric_clk  slow    scan input     1      0.419  0.419  0.000
-fabric_clk  slow    scan output    1      0.419  0.419  0.000
-fabric_clk  slow    every port     77     0.417  0.423  0.005
-core_clk    typ     all registers  8257   1.749  1.920  0.171  1.826
-core_clk    typ     span           156    1.861  1.875  0.014
-core_clk    typ     pixel          336    1.761  1.834  0.073
-core_clk    typ     AXI4 read      122    1.836  1.878  0.042
-core_clk    typ     scan input     11     1.830  1.866  0.036
-core_clk    typ     scan output    19     1.760  1.867  0.107
-core_clk    typ     every port     641    1.760  1.878  0.118
-fabric_clk  typ     all registers  90     0.263  0.266  0.004  0.265
-fabric_clk  typ     AHB-Lite       76     0.263  0.266  0.004
-fabric_clk  typ     scan input     1      0.264  0.264  0.000
-fabric_clk  typ     scan output    1      0.264  0.264  0.000
-fabric_clk  typ     every port     77     0.263  0.266  0.004
-core_clk    fast    all registers  8257   1.123  1.231  0.108  1.169
-core_clk    fast    span           156    1.182  1.198  0.015
-core_clk    fast    pixel          336    1.128  1.167  0.039
-core_clk    fast    AXI4 read      122    1.176  1.195  0.019
-core_clk    fast    scan input     11     1.169  1.193  0.023
-core_clk    fast    scan output    19     1.131  1.188  0.057
-core_clk    fast    every port     641    1.128  1.198  0.070
-fabric_clk  fast    all registers  90     0.178  0.180  0.003  0.179
-fabric_clk  fast    AHB-Lite       76     0.178  0.180  0.003
-fabric_clk  fast    scan input     1      0.180  0.180  0.000
-fabric_clk  fast    scan output    1      0.179  0.179  0.000
-fabric_clk  fast    every port     77     0.178  0.180  0.003
+core_clk    slow    all registers  8257   2.747  3.334  0.586  2.942
+core_clk    slow    span           156    2.991  3.233  0.242
+core_clk    slow    pixel          336    2.766  2.904  0.138
+core_clk    slow    AXI4 read      122    2.984  3.019  0.036
+core_clk    slow    scan input     11     2.821  3.228  0.408
+core_clk    slow    scan output    19     2.766  3.330  0.563
+core_clk    slow    every port     636    2.766  3.330  0.563
+fabric_clk  slow    all registers  90     0.473  0.492  0.020  0.486
+fabric_clk  slow    AHB-Lite       76     0.481  0.492  0.011
+fabric_clk  slow    scan input     1      0.492  0.492  0.000
+fabric_clk  slow    scan output    1      0.491  0.491  0.000
+fabric_clk  slow    every port     76     0.481  0.492  0.011
+core_clk    typ     all registers  8257   1.708  2.035  0.327  1.814
+core_clk    typ     span           156    1.834  1.977  0.143
+core_clk    typ     pixel          336    1.718  1.787  0.069
+core_clk    typ     AXI4 read      122    1.827  1.850  0.023
+core_clk    typ     scan input     11     1.734  1.974  0.240
+core_clk    typ     scan output    19     1.718  2.033  0.315
+core_clk    typ     every port     636    1.718  2.033  0.315
+fabric_clk  typ     all registers  90     0.288  0.308  0.020  0.303
+fabric_clk  typ     AHB-Lite       76     0.299  0.308  0.009
+fabric_clk  typ     scan input     1      0.308  0.308  0.000
+fabric_clk  typ     scan output    1      0.301  0.301  0.000
+fabric_clk  typ     every port     76     0.299  0.308  0.009
+core_clk    fast    all registers  8257   1.113  1.289  0.176  1.177
+core_clk    fast    span           156    1.189  1.259  0.070
+core_clk    fast    pixel          336    1.122  1.160  0.038
+core_clk    fast    AXI4 read      122    1.183  1.198  0.015
+core_clk    fast    scan input     11     1.126  1.257  0.131
+core_clk    fast    scan output    19     1.124  1.288  0.164
+core_clk    fast    every port     636    1.122  1.288  0.166
+fabric_clk  fast    all registers  90     0.187  0.205  0.019  0.201
+fabric_clk  fast    AHB-Lite       76     0.197  0.205  0.009
+fabric_clk  fast    scan input     1      0.205  0.205  0.000
+fabric_clk  fast    scan output    1      0.197  0.197  0.000
+fabric_clk  fast    every port     76     0.197  0.205  0.009
 ==========  ======  =============  =====  =====  =====  =====  =====
 
 The top's ``core_clk`` tree is balanced against the pipes' registers, whose
 latency inside each pipe is added to that of the pipe's clock pin. This is
-why the top's core registers arrive about 3.0 ns behind the port at the slow
+why the top's core registers arrive about 2.9 ns behind the port at the slow
 corner, while the fabric registers, which share no tree with the pipes,
-arrive after 0.4 ns.
+arrive after 0.5 ns. Release 2.0's tree may spend up to 0.30 ns of skew on
+data paths within its 0.30 ns bound on the tree's own skew, so the top's
+registers spread over 0.586 ns at the slow corner (0.301 ns in release
+1.4), the scan output registers over 0.563 ns.
 
 The pipe was measured as listed below (ns), from its own ``core_clk`` pin.
 
 ========  ======  =============  =====  =====  =====  =====  =====
 Clock     Corner  Registers      Count  Min    Max    Skew   Mean
 ========  ======  =============  =====  =====  =====  =====  =====
-core_clk  slow    all registers  2382   1.369  1.511  0.142  1.440
-core_clk  slow    pixel input    177    1.404  1.475  0.071
-core_clk  slow    bank load      300    1.382  1.489  0.107
-core_clk  slow    pixel output   41     1.382  1.463  0.081
-core_clk  slow    scan input     4      1.399  1.463  0.064
-core_clk  slow    scan output    4      1.443  1.463  0.020
-core_clk  slow    every port     519    1.382  1.489  0.107
-core_clk  typ     all registers  2382   0.841  0.933  0.091  0.890
-core_clk  typ     pixel input    177    0.868  0.906  0.038
-core_clk  typ     bank load      300    0.851  0.920  0.069
-core_clk  typ     pixel output   41     0.852  0.900  0.048
-core_clk  typ     scan input     4      0.863  0.907  0.044
-core_clk  typ     scan output    4      0.887  0.900  0.013
-core_clk  typ     every port     519    0.851  0.920  0.069
-core_clk  fast    all registers  2382   0.540  0.606  0.066  0.573
-core_clk  fast    pixel input    177    0.558  0.579  0.020
-core_clk  fast    bank load      300    0.549  0.593  0.044
-core_clk  fast    pixel output   41     0.549  0.578  0.028
-core_clk  fast    scan input     4      0.556  0.586  0.031
-core_clk  fast    scan output    4      0.568  0.577  0.010
-core_clk  fast    every port     519    0.549  0.593  0.044
+core_clk  slow    all registers  2382   1.337  1.492  0.156  1.403
+core_clk  slow    pixel input    177    1.364  1.457  0.093
+core_clk  slow    bank load      300    1.337  1.443  0.106
+core_clk  slow    pixel output   41     1.341  1.492  0.151
+core_clk  slow    scan input     4      1.433  1.457  0.024
+core_clk  slow    scan output    4      1.359  1.492  0.133
+core_clk  slow    every port     518    1.337  1.492  0.156
+core_clk  typ     all registers  2382   0.819  0.919  0.100  0.869
+core_clk  typ     pixel input    177    0.843  0.905  0.062
+core_clk  typ     bank load      300    0.825  0.893  0.069
+core_clk  typ     pixel output   41     0.819  0.919  0.100
+core_clk  typ     scan input     4      0.890  0.905  0.015
+core_clk  typ     scan output    4      0.844  0.919  0.074
+core_clk  typ     every port     518    0.819  0.919  0.100
+core_clk  fast    all registers  2382   0.522  0.588  0.066  0.563
+core_clk  fast    pixel input    177    0.537  0.587  0.050
+core_clk  fast    bank load      300    0.535  0.579  0.044
+core_clk  fast    pixel output   41     0.523  0.588  0.065
+core_clk  fast    scan input     4      0.575  0.586  0.010
+core_clk  fast    scan output    4      0.549  0.588  0.039
+core_clk  fast    every port     518    0.523  0.588  0.065
 ========  ======  =============  =====  =====  =====  =====  =====
 
-These figures rest on the delivered SPEF. With its own extraction, the
-sign-off timing run of release 1.3's build gives the pipe the same mean
-clock arrival of 1.440 ns at the slow corner.
+These figures rest on the delivered SPEF, and are the same at both grades.
 
 3.3 Port Budgets
 ----------------
@@ -424,7 +480,9 @@ port registers to the block's mean latency. Every minimum delay is 0 ns. The
 constraints assume a ``sg13g2_buf_4`` driver on every input and a load of
 20 fF on every output.
 
-The top's budgets in the mode func are listed below.
+The top's budgets in the mode func are listed below, at 137 MHz; at 150 MHz
+the ``span_``, ``pix_`` and AXI4 budgets are 4.339, 3.014 and 2.649 ns
+(section 1.2).
 
 =========================================================  =====  ==========  ===========  ============
 Ports                                                      Edge   Clock       Input delay  Output delay
@@ -441,9 +499,9 @@ AHB-Lite                                                   north  fabric_clk  5.
 
 In the mode func ``scan_en`` and ``test_mode`` must be held low. The reset
 ports carry no budget. Each is bounded by a maximum delay of one period of its
-own domain from the port to its synchronizer (7.299 ns for ``core_rst_n``,
-10.0 ns for ``fabric_rst_n``), which ignores clock latency, and has no hold
-check (section 4).
+own domain from the port to its synchronizer (7.299 ns, or 6.667 ns at 150
+MHz, for ``core_rst_n``, 10.0 ns for ``fabric_rst_n``), which ignores clock
+latency, and has no hold check (section 4).
 
 In the mode shift every core port (chains 0 to 18, span, pixel and AXI4)
 and every fabric port (chain 19 and AHB-Lite) has 10.0 ns each way against
@@ -516,17 +574,19 @@ the block, which the sign-off slack below leaves. The mode shift is timed on
 the flat netlist with the hand-off SPEF, because the view is written in the
 mode func alone, and the 100 ns minimum length is held in no view.
 
-The bounds and the top's sign-off slack at the slow corner (runs R22 and
-R24, which agree) are listed below.
+The bounds and the top's sign-off slack at the slow corner (run R28, as
+the view check reads them) are listed below.
 
-=================  =====  =============================================  =========
-Port               Mode   Bound                                          Slack
-=================  =====  =============================================  =========
-``core_rst_n``     func   7.299 ns to ``u_core_reset``                   +4.308 ns
-``fabric_rst_n``   func   10.0 ns to ``u_fabric_reset``, and 10.0 ns     +4.456 ns
+=================  =====  =============================================  ==========  ==========
+Port               Mode   Bound                                          137 MHz     150 MHz
+=================  =====  =============================================  ==========  ==========
+``core_rst_n``     func   one core period to ``u_core_reset`` (7.299     +4.110 ns   +3.478 ns
+                          or 6.667 ns)
+``fabric_rst_n``   func   10.0 ns to ``u_fabric_reset``, and 10.0 ns     +4.574 ns   +4.574 ns
                           less the 5.0 ns budget to ``ahb_hreadyout``
-both               shift  40 ns to every reset pin                       +29.456 ns
-=================  =====  =============================================  =========
+``core_rst_n``     shift  40 ns to every reset pin                       +33.790 ns  +33.790 ns
+``fabric_rst_n``   shift  40 ns to every reset pin                       +29.574 ns  +29.574 ns
+=================  =====  =============================================  ==========  ==========
 
 5 Test
 ======
@@ -546,7 +606,7 @@ through a buffer tree in both levels.
 ---------------
 
 Every chain is clocked by one domain and no chain ends on the first stage of
-a synchronizer. The chains of release 1.4's build are listed below.
+a synchronizer. The chains of release 2.0's build are listed below.
 The top's flops are counted as scan stitching reports them, and the pipe's
 chains are added to them. At the top, chain 4k + i passes through chain i of
 ``u_pipek``.
@@ -556,38 +616,30 @@ Level        Chains    Clock       Flops                            Ports
 ===========  ========  ==========  ===============================  ==================================
 tmu_pipe     0 to 3    core_clk    594, 596, 596, 596               ``scan_in[3:0]`` west,
                                                                     ``scan_out[3:0]`` east
-pegasus_tmu  0 to 3    core_clk    1,116, 1,115, 1,117, 1,145       ``scan_in[19:0]`` south under the
+pegasus_tmu  0 to 3    core_clk    1,130, 1,130, 1,131, 1,131       ``scan_in[19:0]`` south under the
                                    (through ``u_pipe0``)            west spine, ``scan_out[19:0]``
                                                                     south under the east spine
-pegasus_tmu  4 to 7    core_clk    795, 797, 798, 797
+pegasus_tmu  4 to 7    core_clk    803, 805, 806, 805
                                    (through ``u_pipe1``)
-pegasus_tmu  8 to 11   core_clk    797, 799, 800, 799
+pegasus_tmu  8 to 11   core_clk    794, 796, 797, 796
                                    (through ``u_pipe2``)
-pegasus_tmu  12 to 15  core_clk    1,021, 1,024, 1,024, 1,024
+pegasus_tmu  12 to 15  core_clk    1,009, 1,010, 1,011, 1,011
                                    (through ``u_pipe3``)
 pegasus_tmu  16 to 18  core_clk    939 each, top flops only
 pegasus_tmu  19        fabric_clk  90, top flops only
 ===========  ========  ==========  ===============================  ==================================
 
 The top's chains hold 17,875 flops in all, the 8,347 of the top and 2,382
-in each pipe. The ECO's 29 flops of ERROR_ADDRESS were stitched into chain
-3, which grew from 1,116 flops, and release 1.4's flop of
-CONTROL.stop_on_error, the spare ``spare_00_flop_0``, into chain 0 between
-``u_regs.load_count[22]`` and ``u_regs.span_count[23]``, which grew from
-1,115. Chains 4 to 11 hold no top flop ahead of their pipe. The longest
-chain has 1,145 flops, against a limit of 1,200, and a full load takes
-1,145 cycles of 40 ns. The unused spare flops (44 in each pipe and 83 in
+in each pipe. Chains 4 to 11 hold no top flop ahead of their pipe. The
+longest chain has 1,131 flops, against a limit of 1,200, and a full load
+takes 1,131 cycles of 40 ns. The spare flops (68 in each pipe and 166 in
 the top) are in no chain (section 6).
 
 Each ``scan_in`` pin of the top drives one ``sg13g2_buf_4`` placed at the
-pin, which drives the chain's first cell. Release 1.2's ports drove up to
-0.36 pF of wire to that cell directly. The buffer changes the pins'
-capacitance and arcs in the Liberty views and their antenna figures in the
-abstract, whose other contents equal release 1.2's (``make
-check-spare-lef``). At ``scan_in[0]``, for example, the gate area seen from
-the pin is 0.3146 um2 on Metal3 (0.1807 um2 on Metal4 before) and the
-largest area ratio 20.3 (73.4 before). The repair diodes that release 1.2
-put on those nets now stand behind the buffers.
+pin, which drives the chain's first cell, so that the pin sees one gate's
+input and the view lumps no long wire into the port. Release 2.0 places
+these buffers as the chains are stitched; release 1.3 had added them to
+release 1.2's routed top. ``test_mode`` also drives one buffer at its pin.
 
 5.3 Shift Simulation
 --------------------
@@ -601,10 +653,10 @@ falling edge before each rising edge. A chain passes when the zeros come out
 as zeros and the pattern comes out whole, which also gives its length, and
 the lengths must add up to the scan flops of the netlist.
 
-Both levels of release 1.4's build passed: the pipe's 4 chains of 2,382
+Both levels of release 2.0's build passed: the pipe's 4 chains of 2,382
 flops and the top's 20 chains of 17,875 flops, through the pipes' final
-netlists. The unused spare flops are counted apart, 44 in the pipe and 259
-in the top with its pipes. The simulation covers shift only, and no capture or
+netlists. The spare flops are counted apart, 68 in the pipe and 438 in the
+top with its pipes. The simulation covers shift only, and no capture or
 ATPG patterns are delivered.
 
 6 Spare Cells
@@ -635,15 +687,20 @@ The instances are named ``spare_NN_KIND``, and their tie nets
 ``spare_NN_tied_K``. Every output but the ties' and the clock buffer's is
 left open. The groups, placed as specification section 12.2 describes, are
 listed below, with the largest distance from a standard cell to the nearest
-spare of any kind (``make check-spare-distance``, run R22).
+spare of a kind and to the nearest spare of that kind in a second group
+(``make check-spare-distance``, run R28).
 
-============  ======  ==========================================  ==========
-Level         Groups  Where                                       Largest
-============  ======  ==========================================  ==========
-tmu_pipe      22      logic band, on a lattice of 215 um          224.2 um
-pegasus_tmu   42      20 in the west spine, 14 in the east        233.8 um
-                      spine, 8 in the channels between the pipes
-============  ======  ==========================================  ==========
+============  ======  ==================================  ==========  ==========
+Level         Groups  Where                               Nearest     Second
+============  ======  ==================================  ==========  ==========
+tmu_pipe      34      logic band                          224.3 um    236.8 um
+pegasus_tmu   83      west and east spines and the        226.0 um    243.9 um
+                      channels between the pipes
+============  ======  ==================================  ==========  ==========
+
+Every standard cell lies within 250 um of a spare of each kind in two
+different groups, so that a first fix that uses a group's spares leaves a
+second group in reach for the next.
 
 A metal-only change may use Metal1 to Metal5 and Via1 to Via4 in the pipe,
 and Metal1 to TopMetal1 and Via1 to TopVia1 in the top. TopMetal1 in the
@@ -653,16 +710,16 @@ input to a net of its clock one level above the leaves that has a load to
 spare, which gives it the leaves' insertion delay, and joins a chain of its
 own clock nearby. The stage reports the nearest net of each kind for each
 group (``reports/spare_sources.txt`` beside each final database). The counts
-of such nets in release 1.3's build are listed below.
+of such nets in release 2.0's build are listed below.
 
 ==============================  ========  ===========
 Nets with a load to spare       tmu_pipe  pegasus_tmu
 ==============================  ========  ===========
-``core_clk`` leaves             28        9
-``core_clk`` one level above    20        58
-``fabric_clk`` leaves           none      12
-``fabric_clk`` one level above  none      2
-``scan_en`` tree                1         22
+``core_clk`` leaves             33        9
+``core_clk`` one level above    26        79
+``fabric_clk`` leaves           none      8
+``fabric_clk`` one level above  none      3
+``scan_en`` tree                1         5
 ==============================  ========  ===========
 
 Where no such net is near, one sink of a full leaf moves behind the spare
@@ -670,31 +727,9 @@ buffer, which adds one buffer delay at that sink, and the change must be
 timed again. The specification (section 12.4) gives the other rules of a
 metal-only change.
 
-Release 1.4 uses the twelve spares below at the north end of the top's west
-spine to build CONTROL.stop_on_error (specification, section 13). Their
-inputs left their ties for the logic's nets, and each tie net kept at least
-two loads. ``spare_00_flop_1`` left the clock buffer's output for the
-group's low tie, so it stays unclocked.
-
-=========  ======================================================  ===========
-Group      Spares used                                             Place (um)
-=========  ======================================================  ===========
-spare_00   ``flop_0`` (the register), ``clkbuf``, ``mux2``,        (132, 3315)
-           ``nand2``, ``inv``
-spare_02   ``mux2``, ``nor2``, ``inv``, ``nand2``, ``a21oi``,      (137, 3107)
-           ``buf``
-spare_06   ``nand2``                                               (136, 2729)
-=========  ======================================================  ===========
-
-The register's clock buffer joined ``clknet_13_20__f_core_clk``, one level
-above the leaves, which made its seven other leaves 2.7 to 3.5 ps later at
-the slow corner (run R23). The register is reset by the core reset through
-``net5256`` of ``u_north_reset``'s tree and sits in chain 0 (section 5.2).
-The change rewired Metal1 to Metal5 and Via1 to Via4 and no other layer.
-Over the unused spares, the largest distance from a standard cell to a
-spare of each kind is now above 250 um for seven kinds at that end of the
-spine, up to 602.4 um for ``sg13g2_inv_1``, so a later fix there reaches
-further for those kinds (section 8).
+Release 1.4 built CONTROL.stop_on_error from twelve of release 1.3's spares
+in metal; release 2.0 holds that logic in its base layers, and every spare
+of both levels is unused.
 
 7 Approved Cells
 ================
@@ -715,37 +750,32 @@ fill cells, must come from the same list.
 The items below are open or rest on estimates. The project status
 (Pegasus-TMU, section 2) keeps the full list.
 
-- The pipe with spare cells and the top after release 1.4's metal-only
-  change gave SIGNOFF PASS in the sign-off run R24 of release 1.4's build,
-  and every own check passed but the spare distance over the top's unused
-  spares, which stands in the pending list (section 6).
+- Both levels gave SIGNOFF PASS at both grades in the release run R28, and
+  every own check passed but the spine-net check's margin: two nets of the
+  top exceed 80% of a Liberty limit at the slow corner with the limits met,
+  ``test_mode``'s net to ``u_pipe3`` at 86.0% of its slew limit and one
+  repair buffer's load at 81.1%. It stands in the pending list.
+- Hold in the mode shift at the fast corner is +0.007 ns at the top's
+  ``span_data`` inputs, against the budgets' 0 ns minimum delay; a tester
+  that drives those inputs with no delay after the clock keeps that margin.
 - The top's timing view holds no arc from the reset ports (section 4). An
   integrator holds their bound in its own constraints, and times the mode
   shift on the flat netlist. Every port group of the view is within 0.010 ns
-  of the sign-off in every mode and corner, once its clock arcs are aligned.
-- Release 1.4 made the first metal-only change, on twelve spares of the
-  west spine. Joining a spare clock buffer to a net above the leaves moved
-  the other leaves by at most 3.5 ps, and cutting tie pins left every tie
-  net with loads. No fix so far has crossed the channels, whose routing
-  room is not measured.
+  of the sign-off in every mode and corner at both grades, once its clock
+  arcs are aligned.
 - The top's DRC runs the kit's whole deck with the pipe as a black box,
-  once the pipe's own sign-off run has passed on the same GDS. Run without
-  that, the deck read the kit's SRAM layout inside the pipe in an earlier
-  build, whose own Metal1 pin shapes lie off the 5 nm grid (667 of them,
-  run R12).
+  once the pipe's own sign-off run has passed on the same GDS.
 - Density was not checked at either level, and no metal fill is inserted
   (section 2.5).
-- Every view passes the view checks (``make check-views``) in every mode
-  and corner against the sign-off timing runs of release 1.3's build. Flat
-  timing of the top with the four pipes' netlists and parasitics passes
-  every mode and corner (setup +0.216 ns, hold +0.080 ns).
-- The pipe's abstract equals release 1.1's, and the top's equals release
-  1.2's but for the antenna figures of the 20 scan inputs
-  (``make check-spare-lef``). The top's abstract of release 1.4 equals
-  release 1.3's whole, antenna figures included (``make check-stop-lef``).
+- Flat timing of the top with the four pipes' netlists and parasitics
+  passes every mode and corner at both grades (150 MHz: setup +0.100 ns,
+  hold +0.017 ns; 137 MHz: setup +0.675 ns, hold +0.017 ns).
+- The top's pins, outline and obstructions equal release 1.4's; the
+  antenna figures of its pins are release 2.0's own (section 1.2).
+- No MTBF figure is given for the synchronizers at either grade.
 - Equivalence is proved in the mode func only. The mode shift is covered by
   the scan shift simulation and by the benches' test-mode resets.
-- In the sign-off run R22 the static IR drop is 0.056% (0.672 mV) in the
-  pipe and 0.070% (0.834 mV) in the top, each with the supply fed over its
-  own pins. It leaves out the top's grid, the parent grid and the package,
-  whose drops add to it.
+- In the sign-off run R28 the static IR drop is 0.062% in the pipe and
+  0.108% in the top at 150 MHz (0.057% and 0.101% at 137 MHz), each with
+  the supply fed over its own pins. It leaves out the top's grid, the parent
+  grid and the package, whose drops add to it.
