@@ -33,6 +33,10 @@ R21  both         da258da  spares     +0.217    0          +0.080     -         
 R22  both         a6a397f  spares     +0.217    0          +0.080     -              0       44,734 cells
 R23  both         9b55dcd  metal ECO  +0.217    0          +0.080     -              0       44,734 cells
 R24  both         9b55dcd  metal ECO  +0.217    0          +0.080     -              0       44,734 cells
+R25  both         37873d6  fold       -         -          -          -              -       -
+R26  pegasus_tmu  8e8b015  flow       +0.132    0          +0.094     -              -       46,503 cells
+R27  both         25b5680  sign-off   +0.212    0          +0.007     -              0       47,581 cells
+R28  both         ea83128  sign-off   +0.212     0          +0.007     -              0       47,582 cells
 ===  ===========  =======  =========  ========  =========  =========  =============  ======  =============
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option and
@@ -43,7 +47,11 @@ release 1.2, whose stage column reads ECO, from R20 on those of release
 1.3's top with spare cells, whose stage column reads spares, and from R23 on
 those of release 1.4's top after the metal-only ECO, whose stage column
 reads metal ECO. R23 was a working build over commits 63d1143 to 9b55dcd,
-whose last state the clean build R24 repeated.
+whose last state the clean build R24 repeated. From R26 on, the figures
+are those of release 2.0 at 150 MHz; R25 is the proof of the folded RTL,
+R26 the working builds of the 150 MHz layout, whose row gives its last
+flow figures, and R27 and R28 the release runs, the first of which failed
+one antenna rule at the top.
 
 The overflow of the top's global route counts tracks over the reserved
 capacity, on edges where the router still reports free tracks.
