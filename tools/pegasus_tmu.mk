@@ -5,7 +5,9 @@
 
 # Included after tools.mk, whose variables and stage checks it uses.
 
-TOP_DIR      := $(BUILD)/pegasus_tmu
+# PLACE_SEED=N builds the top into a folder of its own from another start of
+# global placement, from the same netlist, to measure the layout's spread.
+TOP_DIR      := $(BUILD)/pegasus_tmu$(if $(PLACE_SEED),_seed$(PLACE_SEED))
 TOP_SDC      := constraints/pegasus_tmu_func.sdc
 
 # ----------------------------------------------------------------------------
@@ -35,7 +37,7 @@ PIPE_ONLY    := tmu_recip tmu_coord tmu_addr tmu_bank tmu_texsel tmu_filter tmu_
 TOP_SOURCES  := rtl/tmu_pkg.sv rtl/tmu_float_pkg.sv \
                 $(filter-out rtl/tmu_pkg.sv rtl/tmu_float_pkg.sv $(addprefix rtl/,$(addsuffix .sv,$(PIPE_ONLY))), \
                              $(sort $(wildcard rtl/*.sv)))
-TOP_SYNTH    := $(TOP_DIR)/synth
+TOP_SYNTH    := $(BUILD)/pegasus_tmu/synth
 TOP_NETLIST  := $(TOP_SYNTH)/pegasus_tmu.v
 
 .PHONY: synth-pegasus_tmu
@@ -134,7 +136,13 @@ TOP_REPAIR_MARGIN := 20
 # target with room. Since the flow counts vias as the sign-off does, the
 # flow's final slack reads about 0.016 ns below the sign-off's (R16).
 TOP_ECO_TARGET := 0.20
-TOP_ENV = LEVEL=pegasus_tmu STAGE_DIR=$(TOP_DIR) SDC=$(TOP_SDC) DONT_USE=$(DONT_USE) \
+# Behind the tree the stages time the mode shift beside func, so that hold
+# repair sees the chains' shift paths. test_mode, which both modes hold
+# constant, is repaired as a switching net.
+TOP_SHIFT_SDC := constraints/pegasus_tmu_shift.sdc
+
+TOP_ENV = LEVEL=pegasus_tmu STAGE_DIR=$(TOP_DIR) SDC=$(TOP_SDC) SHIFT_SDC=$(TOP_SHIFT_SDC) \
+          SWITCHING_PORTS=test_mode PLACE_SEED=$(PLACE_SEED) DONT_USE=$(DONT_USE) \
           NETLIST=$(TOP_NETLIST) MACRO_LEFS=$(PIPE_LEF) MACRO_LIBS=$(PIPE_LIBS) \
           CORNERS="slow fast" CTS_OPTIONS="$(TOP_CTS_OPTIONS)" \
           REPAIR_MARGIN=$(TOP_REPAIR_MARGIN) ECO_SETUP_TARGET=$(TOP_ECO_TARGET)
@@ -142,7 +150,7 @@ TOP_ENV = LEVEL=pegasus_tmu STAGE_DIR=$(TOP_DIR) SDC=$(TOP_SDC) DONT_USE=$(DONT_
 define top_stage
 $(TOP_DIR)/stamps/$(1).stamp: FORCE | $(GRADE_FILE)
 	@$(STAMP) $$@ $(TOP_SCRIPT_$(1)) $(TOP_SOURCED_$(1)) flow/pegasus_tmu/layers.tcl flow/pegasus_tmu/optimization.tcl \
-	    flow/common/libraries.tcl flow/common/corners.tcl $(TOP_SDC) $(GRADE_INPUTS) $(DONT_USE)
+	    flow/common/libraries.tcl flow/common/corners.tcl $(TOP_SDC) $(TOP_SHIFT_SDC) $(GRADE_INPUTS) $(DONT_USE)
 
 $(TOP_DIR)/$(1).odb: $(TOP_DIR)/stamps/$(1).stamp $(2) $(PIPE_HANDOFF)
 	mkdir -p $(TOP_DIR)/logs
@@ -374,6 +382,36 @@ check-floorplan-bad: $(PIPE_LEF)
 	        || { echo "check-floorplan-bad: no top failure on $$reason"; exit 1; }; \
 	done
 	@echo "check-floorplan-bad: the check failed on both bad floorplans for each rule they break"
+
+# The placed top with pipe 3's dispatch and load registers 1,000 um north
+# and one span setup register 2,000 um north must fail both placement rules.
+# A first run of the check lists pipe 3's registers, and its verdict is not
+# wanted there.
+.PHONY: check-floorplan-spine-bad
+check-floorplan-spine-bad: $(TOP_DIR)/placed.def $(PIPE_LEF)
+	mkdir -p $(CHECK_DIR)
+	CHECK_DISPATCH=1 CHECK_LIST_DISPATCH=1 CHECK_LEVEL=pegasus_tmu CHECK_DEF=$(TOP_DIR)/placed.def PIPE_LEF=$(PIPE_LEF) \
+	    PIPE_CHAINS="600 600 600 600" \
+	    openroad -exit -no_init scripts/check_floorplan.tcl > $(CHECK_DIR)/spine_list.log 2>&1 || true
+	sed -n 's/^check_floorplan: note dispatch: u_pipe3 register //p' $(CHECK_DIR)/spine_list.log \
+	    > $(CHECK_DIR)/spine_pipe3.txt
+	test -s $(CHECK_DIR)/spine_pipe3.txt \
+	    || { echo "check-floorplan-spine-bad: no register listed for u_pipe3"; tail -5 $(CHECK_DIR)/spine_list.log; exit 1; }
+	$(PYTHON_EXE) tests/cases/west_spine_bad.py $(TOP_DIR)/placed.def $(CHECK_DIR)/spine_dispatch.def 1000 \
+	    --names $(CHECK_DIR)/spine_pipe3.txt
+	$(PYTHON_EXE) tests/cases/west_spine_bad.py $(CHECK_DIR)/spine_dispatch.def $(CHECK_DIR)/spine_bad.def 2000 \
+	    '^u_span_setup[.]blank\b'
+	if CHECK_DISPATCH=1 CHECK_LEVEL=pegasus_tmu CHECK_DEF=$(CHECK_DIR)/spine_bad.def PIPE_LEF=$(PIPE_LEF) \
+	    PIPE_CHAINS="600 600 600 600" \
+	    openroad -exit -no_init scripts/check_floorplan.tcl > $(CHECK_DIR)/spine_bad.log 2>&1; then \
+	    echo "check-floorplan-spine-bad: the check passed a bad west spine"; exit 1; fi
+	grep -q '^check_floorplan: pegasus_tmu FAIL' $(CHECK_DIR)/spine_bad.log \
+	    || { echo "check-floorplan-spine-bad: the check stopped before its verdict"; tail -5 $(CHECK_DIR)/spine_bad.log; exit 1; }
+	for reason in 'dispatch: u_pipe3' 'span setup:'; do \
+	    grep -q "^check_floorplan: FAIL $$reason" $(CHECK_DIR)/spine_bad.log \
+	        || { echo "check-floorplan-spine-bad: no failure on $$reason"; exit 1; }; \
+	done
+	@echo "check-floorplan-spine-bad: the check failed on pipe 3's registers and on span setup"
 
 # ----------------------------------------------------------------------------
 # Integration figures with laypnr
