@@ -201,7 +201,7 @@ puts "cts: scan_en tree planned in $tree_level levels"
 # repair_design then mends slew and load on every net, the scan enable tree
 # included.
 estimate_parasitics -placement
-repair_design
+repair_design_switching
 
 set tree_cells 0
 set queue [list $scan_enable]

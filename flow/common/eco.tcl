@@ -17,8 +17,9 @@ proc extract_all {} {
     extract_parasitics -ext_model_file $::rules
     foreach corner $::corners {
         write_corner_spef $::stage_dir/eco_$corner.spef $corner
-        read_spef -corner $corner $::stage_dir/eco_$corner.spef
+        read_corner_spef $corner $::stage_dir/eco_$corner.spef
     }
+    read_constraints
 }
 
 # Cells, places and masters on each signal net, to find the nets whose
@@ -97,15 +98,16 @@ proc remove_idle_buffers {} {
 extract_all
 report_slack eco
 
-set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 0.05}]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.06}]
 # ECO_SETUP_TARGET asks a round for setup slack above zero, as when the
 # sign-off's extraction reads a path later than this one.
 set setup_target [expr {[info exists ::env(ECO_SETUP_TARGET)] ? $::env(ECO_SETUP_TARGET) : 0.0}]
 # The router's extraction reads about 7% more capacitance than the
 # sign-off's, so hold reads later here: the pipe's bank data inputs met hold
-# by 0.000 ns in the flow and missed by 0.0035 ns at sign-off. A round is
-# asked for below ECO_HOLD_TARGET.
-set hold_target [expr {[info exists ::env(ECO_HOLD_TARGET)] ? $::env(ECO_HOLD_TARGET) : 0.02}]
+# by 0.000 ns in the flow and missed by 0.0035 ns at sign-off, and with a
+# target of 0.02 ns the sign-off read 0.017 ns at the pipe's bank 3 (R28).
+# A round is asked for below ECO_HOLD_TARGET.
+set hold_target [expr {[info exists ::env(ECO_HOLD_TARGET)] ? $::env(ECO_HOLD_TARGET) : 0.05}]
 # REPAIR_MARGIN keeps slew and load that many percent inside their limits,
 # for a level whose long wires the sign-off's extraction reads heavier; only
 # a repair round can meet it, so it asks for one, as do idle buffers.
@@ -162,7 +164,7 @@ proc repair_round {{edits ""}} {
 
     global_route -start_incremental
     if {$edits eq ""} {
-        repair_design -slew_margin $repair_margin -cap_margin $repair_margin
+        repair_design_switching -slew_margin $repair_margin -cap_margin $repair_margin
         repair_timing -setup -setup_margin [expr {max(0.02, $setup_target)}]
         repair_timing -hold -hold_margin $hold_margin
     } else {
@@ -203,16 +205,24 @@ proc repair_round {{edits ""}} {
 # the top at 150 MHz the rounds went from -0.021 to +0.074, +0.048 and
 # -0.018 ns. A round that leaves setup worse than it found it, where hold
 # had already met its target, is taken back with its wiring and
-# parasitics, and the rounds end.
+# parasitics, and the rounds end. Worse means a worst slack lower by more
+# than 5 ps, or lower with no gain in total negative slack: a round of the
+# top that took TNS from -1.88 to -0.82 ns and WNS from -0.256 to -0.259 ns
+# was taken back, and with it the removal of hold cells that held the span
+# inputs 0.18 ns short of setup.
 set rounds 0
 while {$failing && $rounds < 3} {
     set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set tns_before   [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
     set hold_before  [sta::time_sta_ui [sta::worst_slack_cmd min]]
     begin_trial
     repair_round
     incr rounds
     set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
-    if {$setup_after < $setup_before && $hold_before >= $hold_target} {
+    set tns_after   [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+    set worse [expr {$setup_after < $setup_before - 0.005
+                     || ($setup_after < $setup_before && $tns_after <= $tns_before)}]
+    if {$worse && $hold_before >= $hold_target} {
         end_trial -undo
         puts [format "eco: round %d taken back, setup WNS %.3f ns after it against %.3f ns before" \
             $rounds $setup_after $setup_before]
@@ -221,6 +231,14 @@ while {$failing && $rounds < 3} {
     }
     end_trial -keep
     set failing [expr {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_target || [sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_target}]
+}
+
+# A round taken back takes its slew and load repair with it, and detailed
+# routing lengthens some nets: one of the top's repair buffers ended with
+# 81% of its load limit (R27). Slew and load are repaired once more, in a
+# round that is kept.
+if {$repair_margin > 0} {
+    repair_round {repair_design_switching -slew_margin $::repair_margin -cap_margin $::repair_margin}
 }
 
 # The level's own last edits

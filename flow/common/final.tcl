@@ -43,8 +43,9 @@ puts [format "final: %d cells, %.0f um2 without fill" $cells $cell_area]
 extract_parasitics -ext_model_file $rules
 foreach corner $corners {
     write_corner_spef $stage_dir/final_$corner.spef $corner
-    read_spef -corner $corner $stage_dir/final_$corner.spef
+    read_corner_spef $corner $stage_dir/final_$corner.spef
 }
+read_constraints
 report_slack final
 report_checks -path_delay max -digits 3
 report_checks -path_delay min -digits 3

@@ -26,6 +26,7 @@ set_global_routing_layer_adjustment Metal5 0.15
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 
 estimate_parasitics -global_routing
+read_constraints
 report_slack route
 
 # ----------------------------------------------------------------------------
@@ -35,7 +36,7 @@ report_slack route
 set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 0.1}]
 if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
     global_route -start_incremental
-    repair_design
+    repair_design_switching
     repair_timing -setup -setup_margin 0.05
     repair_timing -hold -hold_margin $hold_margin
     detailed_placement

@@ -43,6 +43,31 @@ foreach corner $corners {
 }
 
 # ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+# Behind the tree a level whose flow constraints hold the mode func alone
+# names the mode shift's constraints in SHIFT_SDC. Each corner then gets a
+# second scene in that mode, so that every hold repair, and every removal
+# of a buffer, sees both modes: the top's constraints of func hold scan_en
+# low, and its repairs had never timed the chains' shift paths.
+set shift_sdc [expr {[info exists ::env(SHIFT_SDC)] && [info exists ::clock_tree_built] ? $::env(SHIFT_SDC) : ""}]
+set modes func
+if {$shift_sdc ne ""} {
+    set_mode func
+    set_mode shift
+    foreach corner $corners {
+        set libraries [list [cell_library $corner] [bank_library $bank_cell $corner]]
+        foreach lib $macro_libs {
+            lappend libraries [string map [list CORNER $corner] $lib]
+        }
+        define_scene shift_$corner -mode shift -liberty $libraries
+    }
+    set_mode func
+    lappend modes shift
+}
+
+# ----------------------------------------------------------------------------
 # Approved cells
 # ----------------------------------------------------------------------------
 
@@ -79,14 +104,64 @@ proc apply_settings {} {
 }
 
 # Behind the tree, ::clock_tree_built makes the constraints count the port
-# budgets from the registers' mean clock arrival.
+# budgets from the register nearest the mean clock arrival, which is chosen
+# when they are read. They are read again whenever the wires' parasitics
+# change: chosen on ideal wires, the top's reference register read the span
+# inputs' hold at +0.094 ns where the sign-off read +0.007 ns (R28).
+proc read_constraints {} {
+    read_sdc $::env(SDC)
+    if {$::shift_sdc ne ""} {
+        read_sdc -mode shift $::shift_sdc
+    }
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        for_each_mode {set_propagated_clock [all_clocks]}
+    }
+}
+
+# Runs a command in every mode; the level's only mode is the default one
+proc for_each_mode {command} {
+    if {$::shift_sdc eq ""} {
+        uplevel 1 $command
+        return
+    }
+    foreach mode $::modes {
+        set_mode $mode
+        uplevel 1 $command
+    }
+    set_mode func
+}
+
 proc open_stage {name} {
     read_db $::stage_dir/$name.odb
-    read_sdc $::env(SDC)
-    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-        set_propagated_clock [all_clocks]
-    }
+    read_constraints
     apply_settings
+}
+
+# A corner's parasitics serve its scene in every mode
+proc read_corner_spef {corner path} {
+    read_spef -corner $corner $path
+    if {$::shift_sdc ne ""} {
+        read_spef -corner shift_$corner $path
+    }
+}
+
+# Ports that both modes hold constant (func at 0, shift at 1) still switch
+# when a tester enters test, so slew and load repair judge their nets too
+proc repair_design_switching {args} {
+    set ports [expr {[info exists ::env(SWITCHING_PORTS)] ? $::env(SWITCHING_PORTS) : ""}]
+    for_each_mode {
+        foreach port $ports {
+            unset_case_analysis [get_ports $port]
+        }
+    }
+    repair_design {*}$args
+    set value 0
+    for_each_mode {
+        foreach port $ports {
+            set_case_analysis $value [get_ports $port]
+        }
+        set value 1
+    }
 }
 
 proc report_slack {label} {
@@ -94,7 +169,7 @@ proc report_slack {label} {
         [sta::time_sta_ui [sta::worst_slack_cmd max]] \
         [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
         [sta::time_sta_ui [sta::worst_slack_cmd min]] \
-        [sta::time_sta_ui [sta::total_negative_slack_cmd min]] $::corners]
+        [sta::time_sta_ui [sta::total_negative_slack_cmd min]] [join [concat $::corners $::modes]]]
 }
 
 proc save_stage {name} {

@@ -3,6 +3,7 @@
 # Timing repair behind the clock tree
 # ============================================================================
 
+set ::clock_tree_built 1
 source flow/common/libraries.tcl
 open_stage $::env(STAGE_IN)
 
@@ -11,11 +12,10 @@ open_stage $::env(STAGE_IN)
 # ----------------------------------------------------------------------------
 
 # The port budgets count from the registers' mean clock arrival, which
-# exists only once the tree is built, so the constraints are read again.
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
+# exists only once the tree is built and its wires are estimated, so the
+# constraints are read again.
 estimate_parasitics -placement
+read_constraints
 
 report_worst_slack -max
 report_worst_slack -min
@@ -24,7 +24,7 @@ report_worst_slack -min
 # Repair
 # ----------------------------------------------------------------------------
 
-repair_design
+repair_design_switching
 
 # The banks' inputs need about 1 ns of hold at the slow corner. Hold cells
 # are aimed 0.1 ns past zero, which covers the change from estimated to

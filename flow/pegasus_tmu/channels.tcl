@@ -55,6 +55,7 @@ proc pin_side {iterm pipe_west pipe_east} {
 # its driver. A repeater splits the 1.6 mm crossing into two halves that a
 # 4x buffer drives inside the slew limit. The clock nets are the tree's.
 # With insert 0 the nets are only counted.
+set upsized_drivers 0
 proc repeat_crossing_nets {block channels {insert 1}} {
     set dbu [$block getDefUnits]
     set pipe_box ""
@@ -77,6 +78,7 @@ proc repeat_crossing_nets {block channels {insert 1}} {
         if {[$net isDoNotTouch]} continue
         set driver_side ""
         set driver_y 0
+        set driver_inst ""
         set pins [dict create west {} east {} channel {}]
         foreach iterm [$net getITerms] {
             if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
@@ -86,6 +88,7 @@ proc repeat_crossing_nets {block channels {insert 1}} {
             if {[$iterm getIoType] eq "OUTPUT"} {
                 set driver_side $side
                 set driver_y $y
+                set driver_inst [$iterm getInst]
             } else {
                 dict lappend pins $side [list [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $y]
             }
@@ -139,6 +142,18 @@ proc repeat_crossing_nets {block channels {insert 1}} {
             -load_pins [lmap pin $far_pins {lindex $pin 0}] \
             -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
             -buffer_name channel_repeater -net_name channel_net
+
+        # A register of the smallest size took 1.1 ns to drive its half of
+        # the crossing, and repair leaves the crossing's drivers as they
+        # are, so it gets the next size here.
+        if {$driver_inst ne ""} {
+            set master [[$driver_inst getMaster] getName]
+            set larger [[ord::get_db] findMaster [regsub {_1$} $master _2]]
+            if {[regexp {^sg13g2_s?dfrbpq?_1$} $master] && $larger ne "NULL"} {
+                $driver_inst swapMaster $larger
+                incr ::upsized_drivers
+            }
+        }
         incr planned
     }
     return $planned

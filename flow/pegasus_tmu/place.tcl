@@ -32,6 +32,14 @@ proc pin_center {object} {
 
 set east_members [east_spine_members $block]
 
+# The scan input buffers stand fixed at their pins on the south edge, also
+# where their chain starts in the merge.
+foreach name [dict keys $east_members] {
+    if {[[$block findInst $name] getPlacementStatus] eq "FIRM"} {
+        dict unset east_members $name
+    }
+}
+
 set core      [$block getCoreArea]
 set halo_dbu  [expr {round(3.84 * $dbu)}]
 set pipe_box  [[$block findInst u_pipe0] getBBox]
@@ -52,6 +60,10 @@ dict for {name -} $east_members {
 }
 puts "place: [dict size $east_members] cells held in the east spine"
 
+# ----------------------------------------------------------------------------
+# Span setup
+# ----------------------------------------------------------------------------
+
 # Span setup's three lanes exchange operands every cycle of the span
 # schedule (the q lane's products and start values feed the s and t lanes,
 # and the s lane's feed the q lane), and the one-cycle float add and the
@@ -61,9 +73,15 @@ puts "place: [dict size $east_members] cells held in the east spine"
 # at 150 MHz. Its cells are held in a region at the south end of the west
 # spine, sized for 55% of their area: at the spine's middle, beside the
 # span port, the region pushed the stepper and the reader to the ends and
-# their nets to the pipes overflowed global routing (R25).
+# their nets to the pipes overflowed global routing (R26, build b). A plan
+# with every unit of the spine in a region of its own and each pipe's
+# dispatch and load registers in a strip beside its pins routed, but left
+# a crossing and port paths up to 0.28 ns short at 150 MHz, and moving the
+# dispatch registers of u_pipe2 and u_pipe3 beside their pins after
+# placement overflowed global routing in span setup's region (R29).
 set span_density 0.55
 set span_members [unit_members $block {^u_span_setup[./]} {^$}]
+set ::unit_port_pattern {^(pix_|scan_out)}
 set span_area 0
 dict for {name -} $span_members {
     set master [[$block findInst $name] getMaster]
@@ -80,6 +98,7 @@ set span_group [odb::dbGroup_create $span_region span_setup]
 dict for {name -} $span_members {
     $span_group addInst [$block findInst $name]
 }
+set functions [list [list $span_group $span_region]]
 puts [format "place: %d span setup cells held in the west spine from y %.1f to %.1f um" \
     [dict size $span_members] [expr {double($span_bottom) / $dbu}] [expr {double($span_top) / $dbu}]]
 
@@ -127,13 +146,18 @@ if {!$placed_before} {
 set density 0.62
 if {$placed_before} {
     global_placement -incremental -timing_driven -routability_driven -density $density
+} elseif {[info exists ::env(PLACE_SEED)] && $::env(PLACE_SEED) ne ""} {
+    global_placement -timing_driven -routability_driven -density $density -random_seed $::env(PLACE_SEED)
 } else {
     global_placement -timing_driven -routability_driven -density $density
 }
 odb::dbGroup_destroy $east_group
 odb::dbRegion_destroy $region
-odb::dbGroup_destroy $span_group
-odb::dbRegion_destroy $span_region
+foreach function $functions {
+    lassign $function group function_region
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $function_region
+}
 
 if {!$placed_before} {
     source flow/common/tie_cells.tcl
@@ -196,7 +220,7 @@ foreach inst [$block getInsts] {
 }
 set returned 0
 foreach inst [$block getInsts] {
-    if {![dict exists $west_members [$inst getName]]} continue
+    if {![dict exists $west_members [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
     set box [$inst getBBox]
     if {[$box xMax] > $pipe_west} {
         $inst setLocation [expr {$pipe_west - ([$box xMax] - [$box xMin])}] [$box yMin]
@@ -229,6 +253,7 @@ foreach bterm [$block getBTerms] {
         incr moved
     }
 }
+
 if {$moved} {
     detailed_placement
 }
@@ -296,6 +321,7 @@ if {$placed_before} {
         }
     }
     puts "place: [repeat_crossing_nets $block $channels] planned repeaters on the nets between the spines"
+    puts "place: $upsized_drivers registers that drive a crossing sized up"
 
     # test_mode is a constant of both modes' constraints, so buffer_ports
     # leaves it, and its port drove 0.79 pF of wire to the reset bypass

@@ -272,7 +272,11 @@ proc string_flops {net ordered} {
 # The net behind a buffer at the port. The port drives only the buffer,
 # which stands at the pin and drives the chain's wire, so that the tester
 # sees one gate's input at each scan input and the top's timing view lumps
-# no long wire into the port.
+# no long wire into the port. The buffer is fixed on the free row site
+# nearest its pin and kept from repair: placed and sized freely, such buffers stood
+# up to 1.5 mm from their pins as buf_1 or delay cells, and the view read
+# the scan inputs' hold up to 0.1 ns above the sign-off (R28).
+set scan_buffer_spots {}
 proc input_net {chain} {
     set bterm [dict get $::chain_inputs $chain]
     set net [$bterm getNet]
@@ -290,10 +294,57 @@ proc input_net {chain} {
     [$buffer findITerm X] connect $buffered
     set box  [$bterm getBBox]
     set core [$::block getCoreArea]
-    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
-    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    set east [$core xMax]
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set east [expr {min($east, [[$inst getBBox] xMin] - round(3.84 * [$::block getDefUnits]))}]
+        }
+    }
+    set width  [[$buffer getMaster] getWidth]
+    set pin_x  [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y  [expr {([$box yMin] + [$box yMax]) / 2}]
+
+    # Nearest free site of the rows next to the pin; the pins stand in two
+    # groups a few microns wide, so the buffers of a group share those rows.
+    set best ""
+    foreach row [$::block getRows] {
+        set row_box [$row getBBox]
+        set row_y [$row_box yMin]
+        if {abs($row_y - $pin_y) > 20 * [$::block getDefUnits]} continue
+        set origin [lindex [$row getOrigin] 0]
+        set site [[$row getSite] getWidth]
+        set start [expr {min(max($pin_x - $width / 2, [$core xMin]), $east - $width)}]
+        set start [expr {$origin + (($start - $origin) / $site) * $site}]
+        for {set step -40} {$step <= 40} {incr step} {
+            set x [expr {$start + $step * $site}]
+            if {$x < [$core xMin] || $x + $width > $east} continue
+            set taken 0
+            foreach spot $::scan_buffer_spots {
+                lassign $spot other_x other_y other_width
+                if {$other_y == $row_y && $x < $other_x + $other_width && $other_x < $x + $width} {
+                    set taken 1
+                    break
+                }
+            }
+            if {$taken} continue
+            set distance [expr {abs($x + $width / 2 - $pin_x) + abs($row_y - $pin_y)}]
+            if {$best eq "" || $distance < [lindex $best 0]} {
+                set best [list $distance $x $row]
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "scan_stitch: no free site near scan input [$bterm getName]"
+    }
+    lassign $best - x nearest
+    lappend ::scan_buffer_spots [list $x [[$nearest getBBox] yMin] $width]
+    $buffer setOrient [$nearest getOrient]
+    $buffer setLocation $x [[$nearest getBBox] yMin]
+    set placed [$buffer getBBox]
+    $buffer setLocation [expr {2 * $x - [$placed xMin]}] [expr {2 * [[$nearest getBBox] yMin] - [$placed yMin]}]
+    $buffer setPlacementStatus FIRM
+    $buffer setDoNotTouch 1
+    $net setDoNotTouch 1
     return $buffered
 }
 
