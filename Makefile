@@ -60,7 +60,7 @@ include tools/release14.mk
 # both levels and the floorplan check. The benches and the flow are
 # independent, so CI runs them side by side (make -j 3).
 .PHONY: ci early bench-ci
-ci: bench-ci ci-tmu_pipe early prove-fadd prove-fadd-bad check-floorplan check-floorplan-bad bench-checks \
+ci: bench-ci ci-tmu_pipe early prove-fadd prove-fadd-bad check-floorplan check-floorplan-bad check-floorplan-spine-bad bench-checks \
     check-cell-report check-cell-report-bad
 
 bench-ci: bench-tmu_pipe_150 bench-pegasus_tmu_150
@@ -281,10 +281,10 @@ check-views-bad: $(SHIP_PIPE_HANDOFF) $(SHIP_TOP_HANDOFF)
 SIGNOFF_JOBS  ?= 8
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := prove-fadd prove-fadd-bad macro-antenna macro-antenna-bad checks check-cells-ship scan-shift-ship \
-              check-floorplan check-floorplan-ship bench-checks check-spine-nets check-spine-nets-bad \
+              check-floorplan check-floorplan-ship check-floorplan-spine-bad bench-checks check-spine-nets check-spine-nets-bad \
               check-spare-lef check-spare-lef-bad check-spare-distance check-spare-distance-bad \
-              check-spare-distance-second-bad check-views check-views-bad fold-equiv fold-equiv-bad \
-              check-pins-1.4 check-pins-1.4-bad check-pin-places cell-report
+              check-spare-distance-second-bad check-views-150 check-views-137 check-views-bad fold-equiv fold-equiv-bad \
+              check-pins-1.4 check-pins-1.4-bad check-pin-places check-dispatch channel-tracks channel-tracks-bad cell-report
 
 .PHONY: signoff
 signoff: all
@@ -299,6 +299,51 @@ signoff: all
 	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Dispatch registers
+# ----------------------------------------------------------------------------
+
+# Each pipe's dispatch and load registers within 250 um of the pipe pins
+# that they drive (specification, section 8.2), on the shipped top
+.PHONY: check-dispatch
+check-dispatch: $(SHIP_TOP_DIR)/final.odb $(SHIP_PIPE_HANDOFF)
+	mkdir -p $(CHECK_DIR)
+	CHECK_DISPATCH=1 CHECK_LEVEL=pegasus_tmu CHECK_DEF=$(SHIP_TOP_DIR)/final.def PIPE_LEF=$(SHIP_PIPE_LEF) \
+	    PIPE_CHAINS="600 600 600 600" \
+	    openroad -exit -no_init scripts/check_floorplan.tcl > $(CHECK_DIR)/dispatch.log 2>&1 || true
+	grep '^check_floorplan: .*dispatch:' $(CHECK_DIR)/dispatch.log
+	test $$(grep -c '^check_floorplan: ok   dispatch: u_pipe' $(CHECK_DIR)/dispatch.log) -eq 4
+
+# ----------------------------------------------------------------------------
+# Channel tracks
+# ----------------------------------------------------------------------------
+
+# Routing tracks along each channel of the shipped top, with those that a
+# signal or power wire uses, and the spares and repeaters in the channel.
+# The bad cases read copies of the DEF without the Metal3 tracks and
+# without the pipes, and each must stop with its own error.
+CHANNEL_TRACKS_BAD := $(SHIP_TOP_DIR)/channel_tracks_bad
+CHANNEL_TRACKS      = CHECK_DEF=$(1) PIPE_LEF=$(SHIP_PIPE_LEF) REPORT=$(2) \
+                      openroad -exit -no_init scripts/channel_tracks.tcl > $(3) 2>&1
+
+.PHONY: channel-tracks channel-tracks-bad
+channel-tracks: $(SHIP_TOP_DIR)/final.odb $(SHIP_PIPE_HANDOFF)
+	mkdir -p $(SHIP_TOP_DIR)/reports $(SHIP_TOP_DIR)/logs
+	rm -f $(SHIP_TOP_DIR)/reports/channel_tracks.rst
+	$(call CHANNEL_TRACKS,$(SHIP_TOP_DIR)/final.def,$(SHIP_TOP_DIR)/reports/channel_tracks.rst,$(SHIP_TOP_DIR)/logs/channel_tracks.log) \
+	    || { tail -5 $(SHIP_TOP_DIR)/logs/channel_tracks.log; exit 1; }
+	grep '^channel_tracks:' $(SHIP_TOP_DIR)/logs/channel_tracks.log
+
+channel-tracks-bad: $(SHIP_TOP_DIR)/final.odb $(SHIP_PIPE_HANDOFF)
+	tests/cases/channel_tracks_bad.sh $(SHIP_TOP_DIR)/final.def $(CHANNEL_TRACKS_BAD)
+	@if $(call CHANNEL_TRACKS,$(CHANNEL_TRACKS_BAD)/no_metal3_tracks.def,$(CHANNEL_TRACKS_BAD)/no_metal3_tracks.rst,$(CHANNEL_TRACKS_BAD)/no_metal3_tracks.log); then \
+	    echo "channel-tracks-bad: the DEF without Metal3 tracks passed"; exit 1; fi
+	grep -q 'Metal3 has no TRACKS' $(CHANNEL_TRACKS_BAD)/no_metal3_tracks.log
+	@if $(call CHANNEL_TRACKS,$(CHANNEL_TRACKS_BAD)/no_pipes.def,$(CHANNEL_TRACKS_BAD)/no_pipes.rst,$(CHANNEL_TRACKS_BAD)/no_pipes.log); then \
+	    echo "channel-tracks-bad: the DEF without pipes passed"; exit 1; fi
+	grep -q 'no channel between 0 pipes' $(CHANNEL_TRACKS_BAD)/no_pipes.log
+	@echo "channel-tracks-bad: the DEF without Metal3 tracks and the DEF without pipes failed, as they must"
 
 # ----------------------------------------------------------------------------
 # Spare cells

@@ -25,18 +25,20 @@ proc pass {message} {
 
 set targets {
     tmu_pipe {
-        utilization   {0.45 0.70}
-        keep_out      10.0
-        chains        4
-        limits        signoff/tmu_pipe.limits.toml
+        utilization            {0.45 0.70}
+        keep_out               10.0
+        chains                 4
+        limits                 signoff/tmu_pipe.limits.toml
     }
     pegasus_tmu {
-        utilization   {0.00 0.70}
-        keep_out      3.84
-        chains        20
-        limits        signoff/pegasus_tmu.limits.toml
-        channel_max   40.0
-        side_window   150.0
+        utilization            {0.00 0.70}
+        keep_out               3.84
+        chains                 20
+        limits                 signoff/pegasus_tmu.limits.toml
+        channel_max            40.0
+        side_window            150.0
+        dispatch_max           250.0
+        span_setup_height_max  1700.0
     }
 }
 if {![dict exists $targets $level]} {
@@ -378,6 +380,126 @@ if {$counted == 0} {
     fail "pins: [llength $misplaced] of $counted ports misplaced, such as [lrange $misplaced 0 4]"
 } else {
     pass "pins: $counted ports on their edges"
+}
+
+# ----------------------------------------------------------------------------
+# Dispatch and load registers
+# ----------------------------------------------------------------------------
+
+# Register that drives a net, looking back through buffers, inverters and
+# delay cells
+proc register_behind {net} {
+    for {set depth 0} {$depth < 24 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} break
+        set master [$driver getMaster]
+        if {[$master isBlock]} break
+        if {[regexp {^sg13g2_(s?df|s?dl[lh])} [$master getName]]} { return $driver }
+        if {![regexp {^sg13g2_(buf|inv|dly)} [$master getName]]} break
+        set net NULL
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} { set net [$iterm getNet] }
+        }
+    }
+    return ""
+}
+
+proc box_centre {box} {
+    list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+}
+
+proc median {values} {
+    set sorted [lsort -real $values]
+    set count [llength $sorted]
+    set middle [expr {$count / 2}]
+    if {$count % 2} { return [lindex $sorted $middle] }
+    expr {([lindex $sorted [expr {$middle - 1}]] + [lindex $sorted $middle]) / 2.0}
+}
+
+# Distance from each in_ and ld_ pin of a pipe to the register behind it,
+# judged where CHECK_DISPATCH is 1
+if {$level eq "pegasus_tmu" && [info exists ::env(CHECK_DISPATCH)] && $::env(CHECK_DISPATCH) eq "1"} {
+    set listing [expr {[info exists ::env(CHECK_LIST_DISPATCH)] && $::env(CHECK_LIST_DISPATCH) eq "1"}]
+    set limit [dict get $target dispatch_max]
+    foreach name [lsort [lmap inst $macros {$inst getName}]] {
+        set pipe [$block findInst $name]
+        set distances {}
+        set registers {}
+        set pins 0
+        set untraced {}
+        set worst -1.0
+        set worst_register ""
+        foreach iterm [$pipe getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            if {![regexp {^(in|ld)_} $pin] || ![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            incr pins
+            set register [register_behind [$iterm getNet]]
+            if {$register eq ""} {
+                lappend untraced $pin
+                continue
+            }
+            lassign [box_centre [$iterm getBBox]] pin_x pin_y
+            lassign [box_centre [$register getBBox]] register_x register_y
+            set distance [microns [expr {abs($pin_x - $register_x) + abs($pin_y - $register_y)}]]
+            lappend distances $distance
+            if {$register ni $registers} { lappend registers $register }
+            if {$distance > $worst} {
+                set worst $distance
+                set worst_register [$register getName]
+            }
+        }
+        if {$listing} {
+            foreach register $registers {
+                puts "check_floorplan: note dispatch: $name register [$register getName]"
+            }
+        }
+        set figures [format "%d registers for %d pins, median %.1f um, worst %.1f um at %s" \
+            [llength $registers] $pins [expr {[llength $distances] ? [median $distances] : 0.0}] $worst $worst_register]
+        if {[llength $untraced]} {
+            append figures ", [llength $untraced] pins reach no register, such as [lindex $untraced 0]"
+        }
+        if {[llength $registers] == 0} {
+            fail "dispatch: $name finds no register behind its $pins in_ and ld_ pins"
+        } elseif {$worst > $limit} {
+            fail [format "dispatch: %s %s, limit %.0f um" $name $figures $limit]
+        } else {
+            pass "dispatch: $name $figures"
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Span setup
+# ----------------------------------------------------------------------------
+
+# Extent of the span setup registers
+if {$level eq "pegasus_tmu"} {
+    set xs {}
+    set ys {}
+    foreach inst $cells {
+        if {![regexp {^u_span_setup[./]} [$inst getName]]} continue
+        if {![regexp {^sg13g2_(s?df|s?dl[lh])} [[$inst getMaster] getName]]} continue
+        lassign [box_centre [$inst getBBox]] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set limit [dict get $target span_setup_height_max]
+    if {[llength $ys] == 0} {
+        fail "span setup: no register named u_span_setup"
+    } else {
+        set width  [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]]
+        set height [microns [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+        set figures [format "%d registers in %.1f by %.1f um, from y %.1f to %.1f um" [llength $ys] $width $height \
+            [microns [tcl::mathfunc::min {*}$ys]] [microns [tcl::mathfunc::max {*}$ys]]]
+        if {$height > $limit} {
+            fail [format "span setup: %s, height limit %.0f um" $figures $limit]
+        } else {
+            pass "span setup: $figures"
+        }
+    }
 }
 
 # ----------------------------------------------------------------------------
