@@ -59,7 +59,7 @@ TOP_LAYOUT_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 # inverters and ended the top's ECO at +0.125 ns at 137 MHz (R16); 6.6 ns
 # served there, and 6.0 ns serves the 150 MHz grade that the layout is built
 # for.
-TOP_SYNTH_ADDER_DELAY := 6.0
+TOP_SYNTH_ADDER_DELAY := 5.7
 
 $(TOP_NETLIST): $(TOP_SYNTH)/inputs.stamp $(DONT_USE) $(PIPE_HANDOFF) $(TOP_SOURCES)
 	mkdir -p $(TOP_SYNTH)
