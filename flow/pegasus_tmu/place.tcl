@@ -61,46 +61,186 @@ dict for {name -} $east_members {
 puts "place: [dict size $east_members] cells held in the east spine"
 
 # ----------------------------------------------------------------------------
-# Span setup
+# West spine by function
 # ----------------------------------------------------------------------------
 
+# The west spine is placed by its data flow. Each pipe's dispatch and load
+# registers stand in a strip beside that pipe's west pins, the stepper and
+# the span input around the span pins, span setup south of them, and the
+# AXI reader and the AHB slave at the north pins. Left free, the stepper's
+# broadcast pulled span setup's lanes up to 2.4 mm apart (R26); held at the
+# south end of the spine across its whole width, span setup pushed the
+# dispatch registers of u_pipe2 and u_pipe3 up to 2.5 mm north of their
+# pins (R28); held across the whole width beside the span pins, it pushed
+# the stepper and the reader to the ends of the spine, and their nets to
+# the pipes overflowed global routing (R26, build b). Each unit is held by a region while the placer spreads it; a
+# region is closed to cells of no group, so the rest of the spine stays open
+# to them.
+set functions {}
+set function_members [dict create]
+
+proc cell_area {members} {
+    set area 0.0
+    dict for {name -} $members {
+        set master [[$::block findInst $name] getMaster]
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    }
+    return $area
+}
+
+proc hold_in_region {name members boxes} {
+    set region [odb::dbRegion_create $::block $name]
+    $region setRegionType INCLUSIVE
+    foreach box $boxes {
+        odb::dbBox_create $region {*}$box
+    }
+    set group [odb::dbGroup_create $region $name]
+    set held 0
+    dict for {member -} $members {
+        set inst [$::block findInst $member]
+        if {[$inst getGroup] ne "NULL"} continue
+        $group addInst $inst
+        incr held
+    }
+    lappend ::functions [list $group $region]
+    dict set ::function_members $name $members
+    set extent [lindex $boxes 0]
+    puts [format "place: %d cells of %s held from y %.1f to %.1f um" [dict size $members] $name         [expr {double([lindex $extent 1]) / $::dbu}] [expr {double([lindex $extent 3]) / $::dbu}]]
+}
+
+# Register behind a pin, through buffers, inverters and delay cells
+proc register_behind {iterm} {
+    set net [$iterm getNet]
+    for {set step 0} {$net ne "NULL" && $step < 16} {incr step} {
+        set driver ""
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} {
+                set driver [$pin getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set master [[$driver getMaster] getName]
+        if {[regexp $::register_master_pattern $master]} {
+            return $driver
+        }
+        if {![regexp {^sg13g2_(buf|inv|dly)} $master]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+# The registers with the logic that feeds them alone, such as each
+# register's enable multiplexer. Held apart from its register, that logic
+# stood in the stepper's region, and the register's output ran there and
+# back: global routing overflowed at 349% beside u_pipe2's pins.
+proc with_own_logic {members} {
+    set ::unit_port_pattern {^$}
+    set queue {}
+    dict for {name -} $members {
+        lappend queue {*}[driver_insts [$::block findInst $name]]
+    }
+    while {[llength $queue]} {
+        set next {}
+        foreach inst $queue {
+            set name [$inst getName]
+            set master [$inst getMaster]
+            if {[dict exists $members $name] || [$master isBlock]
+                || [regexp $::register_master_pattern [$master getName]]} continue
+            if {[drives_only_members $inst members]} {
+                dict set members $name 1
+                lappend next {*}[driver_insts $inst]
+            }
+        }
+        set queue $next
+    }
+    return $members
+}
+
+# Dispatch and load registers: each pipe's strip spans its in_ and ld_ pins
+# and is as wide as their area at 50% asks, so that each register stands
+# within the strip's width of the pin that it drives.
+set strip_margin [expr {round(10 * $dbu)}]
+set strip_west $pipe_west
+set strips {}
+set dispatch_members [dict create]
+foreach index {0 1 2 3} {
+    set pipe [$block findInst u_pipe$index]
+    set members [dict create]
+    set pin_low  [$core yMax]
+    set pin_high [$core yMin]
+    foreach iterm [$pipe getITerms] {
+        if {![regexp {^(in_|ld_)} [[$iterm getMTerm] getName]]} continue
+        set register [register_behind $iterm]
+        if {$register ne ""} {
+            dict set members [$register getName] 1
+        }
+        lassign [pin_center $iterm] - pin_y
+        set pin_low  [expr {min($pin_low, $pin_y)}]
+        set pin_high [expr {max($pin_high, $pin_y)}]
+    }
+    if {[dict size $members] == 0} {
+        error "place: no dispatch or load register found behind u_pipe$index"
+    }
+    set members [with_own_logic $members]
+    set low   [expr {$pin_low - $strip_margin}]
+    set high  [expr {$pin_high + $strip_margin}]
+    set width [expr {max(round(20 * $dbu), round([cell_area $members] / 0.50 / ($high - $low)))}]
+    set width [expr {min($width, round(60 * $dbu))}]
+    dict set strips $index [list [expr {$pipe_west - $width}] $low $pipe_west $high]
+    set strip_west [expr {min($strip_west, $pipe_west - $width)}]
+    set dispatch_members [dict merge $dispatch_members $members]
+    hold_in_region dispatch_$index $members [list [dict get $strips $index]]
+}
+
+# Span input and stepper: from just south of the span pins northwards, in
+# the spine's part west of the strips, sized for 60% of their area
+set span_low  [$core yMax]
+set span_high [$core yMin]
+foreach bterm [$block getBTerms] {
+    if {![regexp {^span_} [$bterm getName]]} continue
+    lassign [pin_center $bterm] - pin_y
+    set span_low  [expr {min($span_low, $pin_y)}]
+    set span_high [expr {max($span_high, $pin_y)}]
+}
+set west_width [expr {$strip_west - [$core xMin]}]
+set stepper_members [dict merge [unit_members $block {^u_stepper[./]} {^$}] [unit_members $block {^u_span_in[./]} {^span_}]]
+foreach name [dict keys $dispatch_members] {
+    dict unset stepper_members $name
+}
+set stepper_low  [expr {$span_low - round(60 * $dbu)}]
+set stepper_high [expr {$stepper_low + round([cell_area $stepper_members] / 0.60 / $west_width)}]
+hold_in_region stepper $stepper_members [list [list [$core xMin] $stepper_low $strip_west $stepper_high]]
+
 # Span setup's three lanes exchange operands every cycle of the span
-# schedule (the q lane's products and start values feed the s and t lanes,
-# and the s lane's feed the q lane), and the one-cycle float add and the
-# multipliers behind them are the top's longest logic. Left free, the
-# stepper's broadcast to the four pipes pulled the lanes up to 2.4 mm apart
-# along the west spine, with 1.7 ns of wire and buffers on the worst path
-# at 150 MHz. Its cells are held in a region at the south end of the west
-# spine, sized for 55% of their area: at the spine's middle, beside the
-# span port, the region pushed the stepper and the reader to the ends and
-# their nets to the pipes overflowed global routing (R26, build b). A plan
-# with every unit of the spine in a region of its own and each pipe's
-# dispatch and load registers in a strip beside its pins routed, but left
-# a crossing and port paths up to 0.28 ns short at 150 MHz, and moving the
-# dispatch registers of u_pipe2 and u_pipe3 beside their pins after
-# placement overflowed global routing in span setup's region (R29).
-set span_density 0.55
+# schedule, and the one-cycle add and the multipliers behind it are the
+# top's longest logic, so the lanes are held together south of the stepper,
+# in the west part and in the full width between the southern strips.
 set span_members [unit_members $block {^u_span_setup[./]} {^$}]
+set span_boxes [list [list [$core xMin] [$core yMin] $strip_west $stepper_low]]
+set gap_low [$core yMin]
+foreach index {3 2 1 0} {
+    lassign [dict get $strips $index] - strip_low - strip_high
+    set gap_high [expr {min($strip_low, $stepper_low)}]
+    if {$gap_high > $gap_low} {
+        lappend span_boxes [list $strip_west $gap_low $pipe_west $gap_high]
+    }
+    set gap_low $strip_high
+}
+hold_in_region span_setup $span_members $span_boxes
+
+# AXI reader and AHB slave at the north edge, where their pins are, sized
+# for 60% of their area
+set north_members [dict merge [unit_members $block {^u_axi_reader[./]} {^axi_}] [unit_members $block {^u_ahb_slave[./]} {^ahb_}]]
+foreach name [dict keys $dispatch_members] {
+    dict unset north_members $name
+}
+set north_low [expr {[$core yMax] - round([cell_area $north_members] / 0.60 / $west_width)}]
+hold_in_region north $north_members [list [list [$core xMin] $north_low $strip_west [$core yMax]]]
 set ::unit_port_pattern {^(pix_|scan_out)}
-set span_area 0
-dict for {name -} $span_members {
-    set master [[$block findInst $name] getMaster]
-    set span_area [expr {$span_area + double([$master getWidth]) * [$master getHeight]}]
-}
-set span_width  [expr {$pipe_west - [$core xMin]}]
-set span_height [expr {round($span_area / $span_density / $span_width)}]
-set span_bottom [$core yMin]
-set span_top    [expr {min([$core yMax], $span_bottom + $span_height)}]
-set span_region [odb::dbRegion_create $block span_setup]
-$span_region setRegionType INCLUSIVE
-odb::dbBox_create $span_region [$core xMin] $span_bottom $pipe_west $span_top
-set span_group [odb::dbGroup_create $span_region span_setup]
-dict for {name -} $span_members {
-    $span_group addInst [$block findInst $name]
-}
-set functions [list [list $span_group $span_region]]
-puts [format "place: %d span setup cells held in the west spine from y %.1f to %.1f um" \
-    [dict size $span_members] [expr {double($span_bottom) / $dbu}] [expr {double($span_top) / $dbu}]]
 
 set west_members [dict create]
 foreach inst [$block getInsts] {
@@ -165,41 +305,95 @@ if {!$placed_before} {
 }
 
 # A buffer or tie of the placer's whose loads are all in the merge goes to
-# their centre in the east spine
+# their centre in the east spine. The pass repeats until none joins, so that
+# a chain of buffers joins from its end: the timing-driven placer buffers
+# nets of the merge too, and the east region, closed to cells of no group,
+# pushed such a chain to the west spine, from where a pipe's out_pixel
+# reached the merge across the column twice (R29).
 set joined 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [dict exists $east_members [$inst getName]]} continue
-    if {[dict exists $west_members [$inst getName]]} continue
-    if {![drives_only_members $inst east_members]} continue
-    set x 0
-    set y 0
-    set count 0
-    foreach net [output_nets $inst] {
-        foreach iterm [$net getITerms] {
-            if {[$iterm getIoType] eq "OUTPUT"} continue
-            lassign [pin_center [$iterm getInst]] load_x load_y
-            incr x $load_x
-            incr y $load_y
-            incr count
+set joining 1
+while {$joining} {
+    set joining 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [dict exists $east_members [$inst getName]]} continue
+        if {[dict exists $west_members [$inst getName]]} continue
+        if {![drives_only_members $inst east_members]} continue
+        set x 0
+        set y 0
+        set count 0
+        foreach net [output_nets $inst] {
+            foreach iterm [$net getITerms] {
+                if {[$iterm getIoType] eq "OUTPUT"} continue
+                lassign [pin_center [$iterm getInst]] load_x load_y
+                incr x $load_x
+                incr y $load_y
+                incr count
+            }
         }
+        if {$count == 0} continue
+        set x [expr {max($x / $count, $pipe_east)}]
+        $inst setLocation $x [expr {$y / $count}]
+        dict set east_members [$inst getName] 1
+        incr joined
+        incr joining
     }
-    if {$count == 0} continue
-    set x [expr {max($x / $count, $pipe_east)}]
-    $inst setLocation $x [expr {$y / $count}]
-    dict set east_members [$inst getName] 1
-    incr joined
 }
 puts "place: $joined buffers and ties joined the east spine"
+
+# The same holds in the west spine: a buffer that the placer put on a net
+# of one unit's region goes to its loads in that region.
+set ::unit_port_pattern {^$}
+set rejoined 0
+dict for {name members} $function_members {
+    set joining 1
+    while {$joining} {
+        set joining 0
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {[$master isBlock] || ![regexp {^sg13g2_(buf|inv)_} [$master getName]]} continue
+            if {[dict exists $west_members [$inst getName]] || [dict exists $east_members [$inst getName]]
+                || [dict exists $members [$inst getName]]} continue
+            if {![drives_only_members $inst members]} continue
+            set x 0
+            set y 0
+            set count 0
+            foreach net [output_nets $inst] {
+                foreach iterm [$net getITerms] {
+                    if {[$iterm getIoType] eq "OUTPUT"} continue
+                    lassign [pin_center [$iterm getInst]] load_x load_y
+                    incr x $load_x
+                    incr y $load_y
+                    incr count
+                }
+            }
+            if {$count == 0} continue
+            $inst setLocation [expr {min($x / $count, $pipe_west - [$master getWidth])}] [expr {$y / $count}]
+            dict set members [$inst getName] 1
+            incr rejoined
+            incr joining
+        }
+    }
+}
+set ::unit_port_pattern {^(pix_|scan_out)}
+puts "place: $rejoined buffers joined their unit in the west spine"
 
 # The region does not hold the few other cells that the placer's repair
 # leaves east of the pipes; they go to the near edge of the west spine. The
 # placer's new buffers that drive no merge cell and no east port count as
 # west cells too: left east, those of one build sent the pixel count's adder
-# across the column eight times.
-proc drives_east {inst} {
+# across the column eight times. A chain of the repair's inverters counts
+# as driving east where its end does: judged by its first stage alone, an
+# inverter on the path from a merge register to scan_out[0] went to the
+# west spine, and the path crossed the column twice (R29).
+proc drives_east {inst {depth 0}} {
     foreach net [output_nets $inst] {
         foreach iterm [$net getITerms] {
-            if {[$iterm getIoType] ne "OUTPUT" && [dict exists $::east_members [[$iterm getInst] getName]]} {
+            if {[$iterm getIoType] eq "OUTPUT"} continue
+            set load [$iterm getInst]
+            if {[dict exists $::east_members [$load getName]]} {
+                return 1
+            }
+            if {$depth < 12 && [regexp {^sg13g2_(buf|inv)_} [[$load getMaster] getName]] && [drives_east $load [expr {$depth + 1}]]} {
                 return 1
             }
         }
@@ -254,10 +448,30 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-if {$moved} {
+# Likewise each dispatch and load register stands beside the pipe pin that
+# it drives. Its strip only bounds it to the pins' whole span, and the
+# placer left some 470 um from their pins, pulled by the logic ahead.
+set dispatch_moved 0
+foreach index {0 1 2 3} {
+    foreach iterm [[$block findInst u_pipe$index] getITerms] {
+        if {![regexp {^(in_|ld_)} [[$iterm getMTerm] getName]]} continue
+        set register [register_behind $iterm]
+        if {$register eq ""} continue
+        lassign [pin_center $iterm] pin_x pin_y
+        set box [$register getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {abs($x - $pin_x) + abs($y - $pin_y) < round(50 * $dbu)} continue
+        $register setLocation [expr {$pipe_west - ([$box xMax] - [$box xMin])}] \
+            [expr {$pin_y - ([$box yMax] - [$box yMin]) / 2}]
+        incr dispatch_moved
+    }
+}
+if {$moved || $dispatch_moved} {
     detailed_placement
 }
 puts "place: $moved port registers moved beside their ports"
+puts "place: $dispatch_moved dispatch and load registers moved beside their pipe pins"
 
 set strays {}
 foreach inst [$block getInsts] {
