@@ -580,6 +580,30 @@ if {$placed_before} {
     set_case_analysis 0 [get_ports test_mode]
 }
 
+# test_mode and the nets that it reaches through buffers and inverters are
+# one static control along the west spine and across to the merge. Held
+# unbuffered where it crosses a channel, an inverter of it drove 0.53 pF to
+# the four pipes' pins and the channel, a slew of 3.29 ns against 2.51 ns
+# (R29), so repair may buffer those nets along the spines.
+set test_mode_nets [dict create]
+set queue [list [[$block findBTerm test_mode] getNet]]
+while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [dict exists $test_mode_nets [$net getId]]} continue
+    dict set test_mode_nets [$net getId] 1
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} continue
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal]} {
+                lappend queue [$output getNet]
+            }
+        }
+    }
+}
+
 if {$placed_before} {
     detailed_placement
     set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -596,14 +620,15 @@ if {$placed_before} {
             # Its nets keep the planned crossing: later repair may size their
             # drivers but not rebuffer them. Rebuffered, one path from the
             # merge to the registers crossed the column four times.
-            # The clock's nets go to the tree builder.
+            # The clock's nets go to the tree builder, and test_mode's to
+            # repair.
             foreach iterm [$inst getITerms] {
                 set net [$iterm getNet]
                 if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
                 set clock_pins [lmap pin [$net getITerms] {
                     if {[[$pin getMTerm] getSigType] eq "CLOCK"} { set pin } else continue
                 }]
-                if {[llength $clock_pins] == 0} {
+                if {[llength $clock_pins] == 0 && ![dict exists $test_mode_nets [$net getId]]} {
                     $net setDoNotTouch 1
                 }
             }
