@@ -236,9 +236,13 @@ while {$failing && $rounds < 3} {
 # A round taken back takes its slew and load repair with it, and detailed
 # routing lengthens some nets: one of the top's repair buffers ended with
 # 81% of its load limit (R27). Slew and load are repaired once more, in a
-# round that is kept.
+# round that is kept. Repair reads the global routes' parasitics, which
+# read lighter than the extraction: with the margin of 20% one net kept
+# 80.8% of its load limit in the extraction (R29), so this round keeps 5%
+# more.
 if {$repair_margin > 0} {
-    repair_round {repair_design_switching -slew_margin $::repair_margin -cap_margin $::repair_margin}
+    set last_margin [expr {$repair_margin + 5}]
+    repair_round {repair_design_switching -slew_margin $::last_margin -cap_margin $::last_margin}
 }
 
 # The level's own last edits

@@ -30,6 +30,60 @@ if {$crossing} {
     repair_round channel_edits
 }
 
+# Cells that the rounds' routing put in a channel, such as an antenna diode
+# of the router's (R29), go to the spine 5 um beside the channel's mouth,
+# where legalization finds them a site, since only repeaters and spare
+# groups stand in a channel.
+proc channel_strays {} {
+    set strays {}
+    foreach inst [$::block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [regexp {^sg13g2_(buf|inv|fill|decap)} [$master getName]]} continue
+        set cell [$inst getBBox]
+        foreach channel $::channels {
+            lassign [dict get $channel box] x1 y1 x2 y2
+            if {[$cell xMin] < $x2 && $x1 < [$cell xMax] && [$cell yMin] < $y2 && $y1 < [$cell yMax]} {
+                lappend strays [list $inst $x1 $x2]
+                break
+            }
+        }
+    }
+    return $strays
+}
+
+proc stray_edits {} {
+    foreach stray [channel_strays] {
+        lassign $stray inst x1 x2
+        set cell  [$inst getBBox]
+        set width [expr {[$cell xMax] - [$cell xMin]}]
+        set room  [expr {round(5 * [$::block getDefUnits])}]
+        if {([$cell xMin] + [$cell xMax]) / 2 < ($x1 + $x2) / 2} {
+            set x [expr {$x1 - $width - $room}]
+        } else {
+            set x [expr {$x2 + $room}]
+        }
+        $inst setPlacementStatus PLACED
+        $inst setLocation $x [$cell yMin]
+    }
+}
+
+proc stray_names {} {
+    lmap stray [channel_strays] {
+        set inst [lindex $stray 0]
+        format "%s (%s) at %s" [$inst getName] [[$inst getMaster] getName] [$inst getLocation]
+    }
+}
+
+set strays [stray_names]
+puts "eco: [llength $strays] cells other than repeaters in the channels: [join $strays {, }]"
+if {[llength $strays]} {
+    repair_round stray_edits
+    set strays [stray_names]
+    if {[llength $strays]} {
+        error "eco: [llength $strays] cells other than repeaters stay in the channels: [join $strays {, }]"
+    }
+}
+
 # Antenna ratios on the detailed routes. In release 2.0's first sign-off
 # build one net into a pipe pin broke the cumulative rule on Metal4 in the
 # sign-off's check (237 against 200, at u_pipe3/ld_data[61]), which is
