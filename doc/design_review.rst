@@ -555,3 +555,235 @@ G23   risk      the plan scales power by the clock alone      Measured: power an
                 whether the top's 0.070% carries the pipes'
                 current
 ====  ========  ============================================  ==============================================  =============================================
+
+10 Review of the Release 2.1 Plan
+=================================
+
+The release 2.1 plan (specification, section 15, with sections 4.3, 5.7,
+6.2, 7, 8, 9, 12 and 14 on which it builds, and the interface document) was
+reviewed against the requirements and those documents alone, before the
+release 2.1 build. The review worked the west spine plan against span
+setup's failing classes at 150 MHz and its height promise, the pipes' 2.5 ns
+input budgets with the dispatch and load registers in strips beside the
+pins, the stepper's broadcast, the load bus and the credit returns across
+the channels, routing beside the pipes' west pins, hold in both modes at the
+fast corner with the ECO's removal of hold cells and the port budgets'
+reference register, the scan inputs, ``test_mode`` and the spare groups with
+the new regions. Every figure in the failing cases is taken or recomputed
+from the requirements and those documents, with cell sizes, delays and track
+pitches from the library, and none comes from a build of release 2.1. Each
+pipe's ``in_`` and ``ld_`` pins were taken to span about 460 um (they span
+462 um). The pipes' input budgets gave no finding, because with a register
+within 250 um of its pin the top's share of a pipe input path is one
+register and that wire. Routing beside the pipes' west pins gave no finding
+of its own: the 252 shared trunks that run to the strips of u_pipe2 and
+u_pipe3 take the place of the 504 register-to-pin nets of release 2.0. The
+plan was then changed where the table says (specification, section 15), and
+each row gives what was done or answered and the run that covers it: the
+working builds of run record R29 and the release run R30.
+
+The findings are listed below.
+
+====  ========  ============================================  ==============================================  =============================================
+No.   Severity  Failing case                                  Fix or answer                                   Covered by
+====  ========  ============================================  ==============================================  =============================================
+T1    fault     15.2 starts the stepper's region 60 um south  Answered: the span pins stand at y = 1,589 to   make check-pins-1.4 (pins equal release
+                of the lowest ``span_`` pin and also puts     1,828 um on the west edge (release 1.4's pin    1.4's); floorplan check: span setup's
+                the stepper beside the channel between        table, the pins unchanged), beside the channel  registers within 1,319 um of height (release
+                ``u_pipe1`` and ``u_pipe2`` (y = 1,690 to     between u_pipe1 and u_pipe2; the y = 2,703 um   build, R29 build 14)
+                1,727 um). The two agree only if the pins     of 13.3 is the place of a register in release
+                are at mid-height, as 8.2 says. Yet 13.3      1.3's layout, not of the pins. 15.2 now gives
+                places ``u_span_in.span_ready``, the skid     the range, and the stepper's region runs from
+                buffer's ready flop on a port net, at y =     1,529 um north
+                2,703 um, 1,000 um further north (review
+                M1). With the pins there, the stepper starts
+                near y = 2,640 um, u_pipe3's strip (y = 181
+                to 661 um) is about 2.5 mm from it, not 1.4
+                mm, and span setup's region, which runs up
+                to the stepper, is about 2,630 um tall
+                against the promise of 1,700 um. 14.5 and
+                15.1 also give 1.5 mm and 2.5 mm for the
+                same dispatch registers
+T2    fault     A strip holds 252 scan flops of 16.8 x 3.78   Adopted in part: a strip is sized from the      check-dispatch and the floorplan check on the
+                um (63.5 um2), 16,003 um2 in all. With the    area of its registers and the logic that feeds  placed and the shipped top: every register
+                pins over about 460 um the strip is 480 um    them alone, at 50%, within 20 to 60 um, and     within 99 to 137 um of its pin in the release
+                tall, so at its 60 um maximum it is 55.6%     holds them only while the placer spreads the    build, 215 um in the worst of three draws
+                full with the flops alone, and about 60%      cells; afterwards each register that stands     (R29); release run R30
+                with their 64 clock and scan enable leaves    over 50 um from its pin is moved beside it and
+                and their tie cells, against the planned      legalized, so no register stays bound by the
+                50%. At the 20 um minimum one flop fits in a  strip's width
+                row, 127 in 480 um, half of the 252. Hold
+                cells on the ``in_`` and ``ld_`` paths, now
+                at most 250 um long where u_pipe2 and
+                u_pipe3 had up to 1.5 mm (14.5), would also
+                have to stand there
+T3    fault     Each pipe's credit return enters the west     Answered: each crossing keeps its planned       check-spine-nets on the shipped top (R30);
+                spine at the channel beside that pipe         repeater, and the crossing's driver now takes   bench workload rates (R30)
+                (15.2), with one repeater half way along the  the next size, since repair leaves it; slew
+                channel (8.2) that repair may size but not    and load of every net, the credit returns
+                rebuffer. For ``u_pipe0`` and ``u_pipe3``     included, are held to 80% by the spine-net
+                that is an outer channel, one pipe pitch      check
+                (858 um) from the stepper and the merge
+                centre at mid-height, so each leg runs 799
+                um along the channel and 858 um along a
+                spine, about 1.66 mm without a buffer. The
+                1.6 mm channel nets of D5 and K2 read 2.478
+                to 2.707 ns of slew against 2.507 ns, and
+                the spine-net check allows 80%, 2.006 ns
+T4    fault     15.3 lets the ECO remove a hold cell          Answered: the removal of hold cells is the      sign-off hold of the four configurations in
+                wherever hold is above 0.25 ns in every mode  first step of an ECO round, whose hold repair   func and shift at the three corners (R30)
+                and corner, but a removal takes the cell's    in all four scenes then puts back what the
+                own delay out of the path.                    0.06 ns aim asks for, before the round is
+                ``sg13g2_dlygate4sd3_1`` gives about 0.54 ns  judged; a removal is never the round's last
+                at the slow corner and 0.24 ns at the fast    edit
+                corner at its smallest load in the library's
+                tables, so a path at +0.26 ns at both
+                corners drops to -0.28 ns slow and +0.02 ns
+                fast, below the 0.05 ns target. The bank
+                inputs, which need about 1 ns of hold at the
+                slow corner (8.3), carry chains of such
+                cells
+T5    risk      Span setup's cells take 206,756 um2 (55% of   Adopted: span setup's adders are synthesized    floorplan check: 1,319 to 1,520 um over three
+                1,480 x 254 um, 14.4). 15.2's region runs     for 5.7 ns (85% of the period) to recover what  draws; flow setup at 150 MHz in three draws
+                from the core's south edge to the stepper,    the narrower region costs; the height promise   (+0.128, +0.173, +0.209 ns, R29); sign-off
+                about 1,590 um, less the strips of u_pipe2    of 1,700 um stays a bound on the spread, and    timing (R30)
+                and u_pipe3 (2 x 480 x 60 um), which leaves   the lanes' timing is judged by the flow and
+                345,900 um2, so span setup stands at 59.8%,   the sign-off
+                and at about 61% with the strips of T2. The
+                region that met the classes of 14.3 (-0.416
+                and -0.380 ns) was 254 um wide and 1,480 um
+                tall. The promise of 1,700 um is looser than
+                both regions and bounds neither the lanes
+                nor the path from the q lane's products to
+                72 operand register inputs of the s and t
+                lanes
+T6    risk      15.2 counts the broadcast from the stepper    Answered: the stepper's registers launch the    sign-off timing of pegasus_tmu_150 and flat
+                but does not say which registers launch it.   broadcast, and span setup's result registers    timing at both grades (R30); worst paths of
+                14.3 has the broadcast pulling span setup's   feed the stepper, not the strips, which the     three draws in R29 are span setup's own add
+                lanes 2.4 mm apart, which happens when span   stepper's region between span setup and the     loop
+                setup's result registers (``span_s0`` to      strips keeps short; the load bus is a
+                ``span_q0``) drive the strips. They carry     register-to-register path of one period from
+                s0, t0, q0, the x derivatives and the log     the beat register
+                term, 156 of a pipe's 177 ``in_`` bits, and
+                from span setup's region (below y = 1,600
+                um) the top of u_pipe0's strip (y = 3,236
+                um) is 1.6 to 3.2 mm away. The load bus runs
+                about 3.2 mm from the beat register at the
+                north edge (the reader's flops stood at y =
+                3,340 um and above in release 1.2) to
+                u_pipe3's strip, and its write enable comes
+                from the beat check, in the unit whose class
+                failed by -0.074 ns at 150 MHz (14.3).
+                Neither path has a budget
+T7    risk      15.2 leaves the registers, resets, clock      Adopted: 15.2 says that the regions are closed  R29 builds 11 to 14; floorplan check of the
+                gates and the placer's buffers free but does  to other cells while the placer spreads them    shipped top (R30)
+                not say whether its regions are closed to     and are then removed. The placer's buffers on
+                other cells, as release 2.0's was while the   a region's nets, which the closed regions
+                placer ran (G6). If they are, the spine       pushed out (about 620 a build), are returned
+                south of the stepper is all span setup and    to their loads in the region
+                strips, so the free cells that serve it,
+                such as the reset stages of u_pipe2 and
+                u_pipe3 (7.2) and the placer's buffers on
+                the broadcast and the load bus, are placed
+                north of it, as the dispatch registers of
+                those pipes were in release 2.0 (14.5). The
+                stepper's region also runs northwards with
+                no end given, and the register file (read
+                data flops at y = 2,506 to 3,353 um in
+                release 1.2) then keeps only the gaps
+                between strips
+T8    risk      15.1 reads the constraints again after each   Answered: the reference is the sign-off         sign-off port budgets, sdc and clocks checks
+                change of parasitics, so the reference's      helper's own choice, the register nearest the   at both grades (R30); view check at both
+                latency is current, but the plan does not     mean clock arrival, which the flow now makes    grades (R30)
+                say which register is the reference, that     on the same parasitics; the hand-off SDC
+                the sign-off and the hand-off SDC use the     carries the budgets as values. The +0.007 ns
+                same one, or that the tree's useful skew (up  was in both modes (R28), and 15.1 says so
+                to 0.30 ns, 14.4) keeps off it. A reference
+                moved by 0.30 ns moves every ``core_clk``
+                port budget by 0.30 ns, against the 2.328 ns
+                left inside the top on the span port. 15.1
+                does not name the mode of the +0.007 ns,
+                which G10 reports with the mode shift
+T9    risk      The pipe's ECO asked for 0.02 ns of hold in   Not adopted as asked: the ECO's target of 0.05  sign-off hold of the four configurations
+                its own extraction and the sign-off read      ns is a margin of 0.03 ns over the goal, not    (R30); the difference at the pipe's bank 3 is
+                +0.017 ns, so the two extractions differ by   derived from a comparison of the two            measured there only
+                at least 0.003 ns on that path, and the plan  extractions on many paths
+                measures the difference nowhere else. The
+                new margin of 0.03 ns (0.05 ns target
+                against the 0.02 ns goal) is not derived. A
+                difference in proportion to wire delay, as
+                with the sign-off's capacitance scale of
+                0.88 at the fast corner (K7), takes 0.03 ns
+                from a path with 0.25 ns of wire delay
+T10   risk      The shift scene now repairs hold behind the   Answered: setup repair and hold repair run      flow setup at 150 MHz in three draws (R29);
+                tree with a 0.10 ns aim. A scan link into a   with every scene loaded, so a hold cell that    sign-off setup at both grades;
+                register that the tree delays by 0.30 ns of   would break setup in func is refused; the scan  scan-shift-ship (R30)
+                useful skew (14.4) has no logic and 0.12 to   links of the top are checked by the scan shift
+                0.15 ns of clock to output at the fast        simulation
+                corner, so it needs about 0.2 to 0.3 ns of
+                hold cells. Useful skew is spent where span
+                setup's classes are, and a hold cell placed
+                ahead of a flop's fork into its functional
+                loads adds its delay to paths that failed by
+                up to -0.416 ns in release 1.4
+T11   risk      15.1 finds that a net held constant in both   Not adopted: ``scan_en`` keeps its planned      check-spine-nets on the shipped top (R30)
+                modes is never judged by repair, and lifts    tree of fanout 8, which the clock tree stage
+                the case for ``test_mode`` alone.             builds, and is judged by the spine-net check
+                ``scan_en`` is constant in both of the top's  with every other net
+                scenes too (0 in func, 1 in shift). Its tree
+                is planned at the clock tree stage (9), and
+                its nets across the column stay unbuffered
+                until the ECO round (8.2), the 1.6 mm case
+                that read 2.707 ns against 2.507 ns in D5
+T12   minor     The plan does not say that ``test_mode``'s    Answered: the case analysis is lifted only      check-spine-nets (R30); the flow's check for
+                case analysis returns before timing and hold  around the slew and load repair and restored    unconstrained endpoints after placement
+                repair, the view and the hand-off SDC.        in each mode at once (15.1); the ``test_mode``
+                ``test_mode`` has no budget in 14.1, so a     pin buffer is not fixed and stays open to
+                timing step that runs with the case lifted    repair, as a switching net's driver, and
+                sees its paths through the bypass muxes to    ``test_mode``'s nets are exempt from the rule
+                about 9,000 reset pins (7.2) and to the       that keeps a crossing from rebuffering, since
+                pipes' ``test_mode`` pins as unconstrained.   an inverter of it drove 0.53 pF at 131% of its
+                Its pin buffer (14.4) is neither fixed nor    slew limit (R29 build 12)
+                kept from repair, so repair may move and
+                resize it as it did the scan input buffers
+                (G18)
+T13   minor     The 16 scan inputs of the chains through the  Answered: the 16 buffers of the chains through  check-views-150 and check-views-137: the scan
+                pipes lie within about 4 um of each other at  the pipes share the rows beside their pins,     inputs within 0.010 ns of the sign-off (R30)
+                the south edge. Their 16 ``sg13g2_buf_4``     the nearest free sites, and the 4 of chains 16
+                (3.84 um wide) need 61.4 um of row, so the    to 19 stand at their own pins; the scan ports'
+                free site nearest each pin leaves the last    budgets in func are those of the interface
+                buffers about 30 um (one row) to 57 um (one   document
+                column) from their pins, in whatever region
+                15.2 gives the south edge (span setup's, at
+                full width, in the west spine). 14.1 gives
+                the scan ports' budgets in the mode shift
+                only, while the view that 15.1 mends is
+                written in func
+T14   minor     15.1 says that the pipe's flow constraints    Adopted: 15.1 and 15.3 say that the pipe's      this document
+                leave ``scan_en`` and ``test_mode`` free,     flow constraints leave ``scan_en`` and
+                and 15.3 that they are one mode that holds    ``test_mode`` free as inputs with budgets
+                both, which reads as holding both pins
+                constant. A free ``scan_en`` also times the
+                pipe's scan enable tree against ``core_clk``
+                at 6.667 ns, which no sign-off mode does
+T15   risk      12.3 keeps about 94 cells for the router's    Answered: the spare stage's goals were not      sign-off goals of tmu_pipe_150 and
+                repair at the top within 2.6%. If the goal    changed and are judged on the new layout        pegasus_tmu_150 (cells_added, placed_cells)
+                of 43,940 placed cells (G20) is the standing                                                  and check-spare-distance (R30)
+                cells plus 1,092 spare cells and those 94,
+                the standing cells are 42,754, and 2.6% of
+                them is 1,112, which leaves 20. The pipe's
+                figures agree (2.2% of 21,651 is 476, or 442
+                plus 34). Release 2.1 moves 1,008 registers
+                into strips at the spine's east edge, which
+                a group on the middle line reaches only 98
+                um along, and denser regions leave fewer
+                places with room, so two groups more than
+                release 2.0 (26 cells) fail ``cells_added``
+T16   minor     The floorplan check is seen to fail with a    Not adopted: no bad case just past each limit   open weakness, listed here
+                pipe's registers moved 1,000 um and a span    and no good case just inside it was added; the
+                setup register moved 2,000 um, far past the   check's distances were compared with the
+                limits of 250 um and 1,700 um. A check that   placement only on the builds of R29
+                measured from the wrong pin or edge, or
+                against a larger limit, would fail on these
+                too
+====  ========  ============================================  ==============================================  =============================================

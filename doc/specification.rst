@@ -621,7 +621,9 @@ the wiring. The rules of placement are listed below.
 
 - The merge's cells are held in the east spine by a placement region, and
   the placer's buffers whose loads all lie in the merge join it there.
-- Every register on a port's own net is placed beside that port.
+- Every register on a port's own net is placed beside that port, and
+  every register behind a pipe's ``in_`` or ``ld_`` pin beside that pin
+  (from release 2.1, section 15.2).
 - Every signal net with pins in both spines gets one repeater half way along
   the channel nearest its pins, and no other cell but a spare group
   (section 12.2) stands in a channel. Such
@@ -1524,3 +1526,163 @@ pending list. Not measured: the
 synchronizers' resolution time at 150 MHz against a metastability figure,
 which the library does not give, and the free tracks across each channel
 (review P24).
+
+15 Release 2.1
+===============
+
+Release 2.1 is the tape-out layout of the 150 MHz part. It keeps release
+2.0's function, ports, outlines, channels and top pin places and both
+grades, and lays out both levels again: the top for the items below, the
+pipe for its hold margin. The RTL and the lock are release 2.0's.
+
+15.1 Causes and Fixes
+----------------------
+
+The open items of release 2.0, the cause found for each and its fix are
+listed below.
+
+=============================  ==============================  ==============================
+Item (release 2.0)             Cause                           Fix
+=============================  ==============================  ==============================
+top view reads scan inputs'    the buffer at each scan input   each buffer fixed on the free
+hold up to 0.100 ns above the  was moved and resized by later  row site nearest its pin, kept
+sign-off                       placement and repairs           from repair and resizing, its
+                                                               port's net kept unbuffered
+``test_mode`` net at 86.0% of  both modes hold ``test_mode``   every repair of slew and load
+its slew limit                 constant, so the repairs after  lifts its case analysis in
+                               placement never judged its net  every mode and restores it
+                                                               after, so the net is repaired
+                                                               as a switching net
+a repair buffer's load at      the ECO round that repaired it  a last round of slew and load
+81.1% of its limit             can be taken back, and routing  repair with the 20% margin,
+                               lengthens nets afterwards       which is never taken back
+top hold +0.007 ns on the      the flow picked the port        constraints read again after
+span inputs in both modes at   budgets' reference register     each change of parasitics; the
+the fast corner                when it read the constraints,   ECO asks for 0.05 ns of hold
+                               before any wire was known, and  and aims hold cells 0.06 ns
+                               read that path at +0.094 ns;    past zero
+                               the span input registers are
+                               clocked about 0.1 ns after the
+                               reference at the fast corner
+top repairs hold in func only  the top's flow constraints are  the stages behind the tree time
+                               those of func, which hold       a scene of the mode shift at
+                               ``scan_en`` low                 each corner beside func
+pipe hold +0.017 ns at bank    the ECO asked for 0.02 ns of    the same 0.05 ns target and
+3's SRAM data inputs           hold in its own extraction,     0.06 ns aim as the top
+                               which reads heavier than the
+                               sign-off's
+dispatch registers of          span setup's region took the    the west spine plan of 15.2
+``u_pipe2`` and ``u_pipe3``    whole width of the spine's
+up to 2.5 mm from their pins   southern 1,480 um
+=============================  ==============================  ==============================
+
+The pipe's flow constraints leave ``scan_en`` and ``test_mode`` free, as
+inputs with budgets, so its repairs time the shift paths and the func paths
+of both modes in one, and they are unchanged.
+
+15.2 West Spine Plan
+---------------------
+
+The west spine is placed by its data flow. Each unit below is held in a
+region while the placer spreads it. A region is closed to cells of other
+units, and the regions are removed once the cells are spread, so that the
+tree, the repairs and legalization place their cells freely. Every region is
+found by query: each strip from the pipe's pins, the stepper's from the span
+pins, span setup's from the stepper's and the strips, and the north region
+from the die's north edge. The rest of the spine (the register file, the
+resets, the clock gates and the placer's buffers) stays free.
+
+=====================  ===============================================  =======
+Unit                   Region                                           Density
+=====================  ===============================================  =======
+dispatch and load      a strip beside each pipe's west pins, from the   50%,
+registers of a pipe    lowest to the highest ``in_`` and ``ld_`` pin    up to
+                       with 10 um to spare, 20 to 60 um wide            60 um
+stepper and span       west of the strips, from 60 um south of the      60%
+input                  lowest ``span_`` pin northwards
+span setup             west of the strips from the core's south edge    by area
+                       to the stepper, and the full width between the
+                       strips south of it
+AXI reader and AHB     west of the strips at the north edge             60%
+slave
+=====================  ===============================================  =======
+
+A pipe's dispatch and load registers are the 252 registers behind its
+``in_`` and ``ld_`` pins (177 of the stepper, 75 of the AXI reader), found by
+walking back from each pin through buffers, inverters and delay cells. A
+strip also holds the logic that feeds its registers alone, such as each
+register's enable multiplexer; held apart from it, every register's output
+ran to the stepper's region and back and global routing overflowed. Once
+the regions are removed, each such register that stands more than 50 um
+from its pin is moved beside the pin and legalized. A register that drives
+a net across the pipe column takes the next size, since repair leaves the
+crossing's drivers and repeaters as they are. Span setup's one-cycle adders
+are synthesized for 5.7 ns, 85% of the period, as the strips narrow span
+setup's region from the spine's 262 um to about 206 um.
+
+The stepper sits beside the channel between ``u_pipe1`` and ``u_pipe2``,
+where the span pins are (y = 1,589 to 1,828 um), so its broadcast reaches
+the strips of ``u_pipe1`` and ``u_pipe2`` within about 0.4 mm and the
+farthest, ``u_pipe3``'s and ``u_pipe0``'s, within about 1.4 mm. The load
+bus runs from the AXI reader's beat register at the north edge to each
+strip, a register-to-register path of one period.
+
+The plan promises, on the placed and the shipped top:
+
+- every dispatch and load register within 250 um (Manhattan) of the pin
+  that it drives;
+- span setup's registers within a height of 1,700 um.
+
+The floorplan check holds the placed top and the shipped top to both
+(``make check-dispatch`` on the shipped top), and is seen to fail on a
+placement with ``u_pipe3``'s registers moved 1,000 um north and one span
+setup register moved 2,000 um.
+
+15.3 Hold Across Modes
+-----------------------
+
+Each step that adds, keeps or removes hold cells times both modes at the
+slow and the fast corner.
+
+==========================  ==============================  ===============
+Step                        Modes and corners               Hold aim
+==========================  ==============================  ===============
+repair behind the tree      func and shift, slow and fast   0.10 ns
+repair on global routes     func and shift, slow and fast   0.10 ns
+ECO rounds, extracted       func and shift, slow and fast   0.06 ns, target
+                                                            0.05 ns
+ECO's removal of hold       func and shift, slow and fast   removed only
+cells with hold to spare                                    with over 0.25
+                                                            ns of hold in
+                                                            every scene,
+                                                            then repaired
+                                                            again
+==========================  ==============================  ===============
+
+At the pipe the flow constraints leave ``scan_en`` and ``test_mode`` free,
+so the same steps time both modes' paths there. The goal of all four
+configurations is at least +0.02 ns of hold in every mode and corner.
+
+15.4 Spread of the Layout
+--------------------------
+
+The top is built three times from the same scripts: the release build, and
+two builds whose first global placement starts from another random seed (2
+and 3, against the placer's default of 1), each timed at the flow's final
+stage at 150 MHz. Each must meet setup there.
+
+15.5 Outcome
+-------------
+
+The west spine plan of 15.2 took fourteen working builds (run record West
+Spine). Two causes outside the plan had kept release 2.0's top sensitive to
+small changes: the regions, closed to cells of no group while the placer
+spreads the cells, pushed the placer's own buffers on their nets out of
+them, and the step that returns stray buffers to the west spine judged a
+chain of the repair's inverters by its first stage, so that some paths
+crossed the pipe column twice. Both are mended in the placement script.
+Span setup's adders are synthesized for 5.7 ns. The top then met 150 MHz in
+the flow in three draws of global placement, within 0.081 ns of each other,
+with every dispatch and load register within 215 um of its pin and span
+setup's registers within 1,520 um of height. The sign-off figures of both
+grades are in the README and the run record of the release run.
