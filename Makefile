@@ -353,7 +353,9 @@ channel-tracks-bad: $(SHIP_TOP_DIR)/final.odb $(SHIP_PIPE_HANDOFF)
 # each kind in two groups (specification, section 12.2). The first bad case
 # drops the spares of one stretch of the top's west spine from a copy of its
 # DEF and must fail; the second keeps one group of that stretch, and must
-# fail on the second group alone.
+# fail on the second group alone. Its stretch follows the layout: release
+# 2.0's window of 300 um left cells of release 2.1 without a nearest spare
+# too (R30), so it spans 200 um.
 SPARE_KINDS    := sg13g2_inv_1 sg13g2_buf_2 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_mux2_1 sg13g2_xor2_1 \
                   sg13g2_a21oi_1 sg13g2_sdfrbpq_1 sg13g2_buf_4 sg13g2_tielo sg13g2_tiehi
 SPARE_DISTANCE  = $(PYTHON_EXE) scripts/spare_distance.py --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
@@ -374,7 +376,7 @@ check-spare-distance-bad: $(SHIP_TOP_DIR)/final.odb $(SHIP_PIPE_HANDOFF)
 
 check-spare-distance-second-bad: $(SHIP_TOP_DIR)/final.odb $(SHIP_PIPE_HANDOFF)
 	$(PYTHON_EXE) tests/cases/spare_distance_drop.py $(SHIP_TOP_DIR)/final.def \
-	    $(SHIP_TOP_DIR)/spare_distance_second_bad.def --window 0 1050 270 1350 --keep 135 1200
+	    $(SHIP_TOP_DIR)/spare_distance_second_bad.def --window 0 1100 270 1300 --keep 135 1200
 	@if $(SPARE_DISTANCE) --def $(SHIP_TOP_DIR)/spare_distance_second_bad.def \
 	        --report $(SHIP_TOP_DIR)/spare_distance_second_bad.txt; then \
 	    echo "check-spare-distance-second-bad: the top with one group along a stretch passed"; exit 1; fi
