@@ -3,10 +3,10 @@ Pegasus-TMU Integration Notes
 =============================
 
 The Pegasus-TMU is delivered as two hardened levels on IHP SG13G2. The top
-``pegasus_tmu`` is the block that a chip integrator places. Release 2.0 is a
-new base-layer implementation of both levels, all masks, with release 1.4's
-function (ERROR_ADDRESS and CONTROL.stop_on_error included), release 1.4's
-ports, outlines and top pin places, and spare cells in both levels. The
+``pegasus_tmu`` is the block that a chip integrator places. Release 2.1 is
+the tape-out layout of both levels, all masks, with release 1.4's function
+(ERROR_ADDRESS and CONTROL.stop_on_error included), release 1.4's ports,
+outlines and top pin places, and spare cells in both levels. The
 same layouts are signed off at two speed grades, 150 MHz and 137 MHz
 (section 1.2), so that the 150 MHz part drops into the floorplan of the 137
 MHz part. It contains four instances of the pixel pipe ``tmu_pipe``
@@ -17,8 +17,8 @@ on them. The ports and their behaviour are given in the interface document,
 and the clocking and floorplan in the specification.
 
 The outline, pin, supply, obstruction and latency figures below were
-measured on the final layouts of release 2.0's build, whose release run is
-R28, by ``scripts/measure_integration.tcl``. The script reads a level's
+measured on the final layouts of release 2.1, which equal those of its
+release run R30, by ``scripts/measure_integration.tcl``. The script reads a level's
 final database with the delivered SPEF and the constraints of one mode and
 grade, one corner a session.
 
@@ -167,19 +167,19 @@ The 150 MHz part is a drop-in for the 137 MHz part: its outline, its pins
 in name, direction, layer, shape and place, and its abstract's
 obstructions equal release 1.4's (``make check-pins-1.4``, which builds
 release 1.4's abstract from its commit). The antenna figures of the pins
-are release 2.0's own, and chip routing to the block must be checked
-against release 2.0's abstract.
+are release 2.1's own, and chip routing to the block must be checked
+against release 2.1's abstract.
 
 The power of each level in the bench's workload at each grade's clock,
-from the sign-off (run R28), is listed below. The top's figure is the
-whole unit's, its four pipes included (66.3 mW at 150 MHz); each pipe's is
+from the sign-off (run R30), is listed below. The top's figure is the
+whole unit's, its four pipes included (66.5 mW at 150 MHz); each pipe's is
 that of one pipe. The leakage is each level's own cells' at 150 MHz's run.
 
 ===========  ===========  ===========  ===========
 Level        137 MHz      150 MHz      Leakage
 ===========  ===========  ===========  ===========
-tmu_pipe     15.147 mW    16.570 mW    5.22 uW
-pegasus_tmu  102.473 mW   112.069 mW   11.67 uW
+tmu_pipe     15.193 mW    16.621 mW    5.26 uW
+pegasus_tmu  100.650 mW   110.082 mW   11.02 uW
 ===========  ===========  ===========  ===========
 
 2 Physical Data
@@ -335,13 +335,45 @@ No parent wire may cross the top on any layer, and its pins are reached from
 outside its edges only. Over a pipe only TopMetal2 is free, which the top
 takes for its grid. The top keeps every cell 3.84 um from each pipe with a
 hard keep-out, so that the pipe pins stay reachable on Metal2 and Metal3.
-The channels between the pipes hold only repeaters. Every signal net between
-the two spines passes through one repeater in a channel, and at the slow
-corner the project's spine-net check finds the worst slew at 86.0% of its
-limit (``test_mode``'s net to ``u_pipe3``) and the worst capacitance at
-81.1%, over its own margin of 80% (section 8).
+The channels between the pipes hold only repeaters and spare groups. Every
+signal net between the two spines passes through one repeater in a channel,
+and at the slow corner the project's spine-net check finds the worst slew at
+72.6% of its limit and the worst capacitance at 75.1%, within its own margin
+of 80%.
 
-2.5 Fill and Density
+2.5 Channel Routing Room
+------------------------
+
+The routing tracks that run along each channel on the horizontal layers,
+those that a signal or supply wire takes inside the channel, and the spare
+groups and repeaters that stand in it, on release 2.1's routed top, are
+listed below (``make channel-tracks``). A track counts as taken where a
+wire or via covers its centre line anywhere between the column's west and
+east edges, so a free track is free over the whole 1,599 um; the supply
+rails take the same 7 tracks on each layer.
+
+===============  =========  ======  ======  ======  ====  ======  =========
+Channel          Layer      Tracks  Signal  Supply  Free  Spares  Repeaters
+===============  =========  ======  ======  ======  ====  ======  =========
+u_pipe0/u_pipe1  Metal1     89      15      7       67    7 x 13  27
+u_pipe0/u_pipe1  Metal3     89      24      7       60
+u_pipe0/u_pipe1  Metal5     89      33      7       52
+u_pipe1/u_pipe2  Metal1     89      15      7       67    6 x 13  32
+u_pipe1/u_pipe2  Metal3     89      41      7       44
+u_pipe1/u_pipe2  Metal5     89      56      7       31
+u_pipe2/u_pipe3  Metal1     89      9       7       73    2 x 13  6
+u_pipe2/u_pipe3  Metal3     89      35      7       49
+u_pipe2/u_pipe3  Metal5     89      36      7       48
+===============  =========  ======  ======  ======  ====  ======  =========
+
+The channel beside the span pins and the stepper, between ``u_pipe1`` and
+``u_pipe2``, is the fullest, with 31 free tracks on Metal5 and 44 on
+Metal3. On the vertical layers (Metal2, Metal4, TopMetal1) no more than 222
+of 3,330 Metal2 tracks carry a signal where they cross a channel. Spacing to
+a wire on a neighbouring track, and the cells' own Metal1 shapes, are not
+counted.
+
+2.6 Fill and Density
 --------------------
 
 Neither level contains metal fill. Filler cells close the standard-cell rows,
@@ -391,79 +423,82 @@ The top was measured as listed below (ns).
 ==========  ======  =============  =====  =====  =====  =====  =====
 Clock       Corner  Registers      Count  Min    Max    Skew   Mean
 ==========  ======  =============  =====  =====  =====  =====  =====
-core_clk    slow    all registers  8257   2.747  3.334  0.586  2.942
-core_clk    slow    span           156    2.991  3.233  0.242
-core_clk    slow    pixel          336    2.766  2.904  0.138
-core_clk    slow    AXI4 read      122    2.984  3.019  0.036
-core_clk    slow    scan input     11     2.821  3.228  0.408
-core_clk    slow    scan output    19     2.766  3.330  0.563
-core_clk    slow    every port     636    2.766  3.330  0.563
-fabric_clk  slow    all registers  90     0.473  0.492  0.020  0.486
-fabric_clk  slow    AHB-Lite       76     0.481  0.492  0.011
-fabric_clk  slow    scan input     1      0.492  0.492  0.000
-fabric_clk  slow    scan output    1      0.491  0.491  0.000
-fabric_clk  slow    every port     76     0.481  0.492  0.011
-core_clk    typ     all registers  8257   1.708  2.035  0.327  1.814
-core_clk    typ     span           156    1.834  1.977  0.143
-core_clk    typ     pixel          336    1.718  1.787  0.069
-core_clk    typ     AXI4 read      122    1.827  1.850  0.023
-core_clk    typ     scan input     11     1.734  1.974  0.240
-core_clk    typ     scan output    19     1.718  2.033  0.315
-core_clk    typ     every port     636    1.718  2.033  0.315
-fabric_clk  typ     all registers  90     0.288  0.308  0.020  0.303
-fabric_clk  typ     AHB-Lite       76     0.299  0.308  0.009
-fabric_clk  typ     scan input     1      0.308  0.308  0.000
-fabric_clk  typ     scan output    1      0.301  0.301  0.000
-fabric_clk  typ     every port     76     0.299  0.308  0.009
-core_clk    fast    all registers  8257   1.113  1.289  0.176  1.177
-core_clk    fast    span           156    1.189  1.259  0.070
-core_clk    fast    pixel          336    1.122  1.160  0.038
-core_clk    fast    AXI4 read      122    1.183  1.198  0.015
-core_clk    fast    scan input     11     1.126  1.257  0.131
-core_clk    fast    scan output    19     1.124  1.288  0.164
-core_clk    fast    every port     636    1.122  1.288  0.166
-fabric_clk  fast    all registers  90     0.187  0.205  0.019  0.201
-fabric_clk  fast    AHB-Lite       76     0.197  0.205  0.009
-fabric_clk  fast    scan input     1      0.205  0.205  0.000
-fabric_clk  fast    scan output    1      0.197  0.197  0.000
-fabric_clk  fast    every port     76     0.197  0.205  0.009
+core_clk    slow    all registers  8257   2.562  2.935  0.373  2.675
+core_clk    slow    span           156    2.652  2.720  0.068
+core_clk    slow    pixel          336    2.566  2.662  0.096
+core_clk    slow    AXI4 read      123    2.643  2.720  0.077
+core_clk    slow    scan input     11     2.620  2.857  0.236
+core_clk    slow    scan output    19     2.572  2.864  0.292
+core_clk    slow    every port     644    2.566  2.864  0.298
+fabric_clk  slow    all registers  90     0.441  0.456  0.016  0.448
+fabric_clk  slow    AHB-Lite       76     0.441  0.456  0.015
+fabric_clk  slow    scan input     1      0.449  0.449  0.000
+fabric_clk  slow    scan output    1      0.445  0.445  0.000
+fabric_clk  slow    every port     77     0.441  0.456  0.015
+core_clk    typ     all registers  8257   1.582  1.800  0.218  1.646
+core_clk    typ     span           156    1.626  1.669  0.043
+core_clk    typ     pixel          336    1.582  1.636  0.054
+core_clk    typ     AXI4 read      123    1.617  1.664  0.047
+core_clk    typ     scan input     11     1.620  1.755  0.135
+core_clk    typ     scan output    19     1.588  1.758  0.170
+core_clk    typ     every port     644    1.582  1.758  0.176
+fabric_clk  typ     all registers  90     0.275  0.285  0.010  0.280
+fabric_clk  typ     AHB-Lite       76     0.275  0.285  0.010
+fabric_clk  typ     scan input     1      0.280  0.280  0.000
+fabric_clk  typ     scan output    1      0.277  0.277  0.000
+fabric_clk  typ     every port     77     0.275  0.285  0.010
+core_clk    fast    all registers  8257   1.030  1.161  0.130  1.069
+core_clk    fast    span           156    1.054  1.077  0.022
+core_clk    fast    pixel          336    1.031  1.061  0.030
+core_clk    fast    AXI4 read      123    1.046  1.073  0.027
+core_clk    fast    scan input     11     1.055  1.139  0.084
+core_clk    fast    scan output    19     1.035  1.137  0.102
+core_clk    fast    every port     644    1.031  1.139  0.108
+fabric_clk  fast    all registers  90     0.184  0.192  0.007  0.188
+fabric_clk  fast    AHB-Lite       76     0.184  0.192  0.007
+fabric_clk  fast    scan input     1      0.187  0.187  0.000
+fabric_clk  fast    scan output    1      0.185  0.185  0.000
+fabric_clk  fast    every port     77     0.184  0.192  0.007
 ==========  ======  =============  =====  =====  =====  =====  =====
 
 The top's ``core_clk`` tree is balanced against the pipes' registers, whose
 latency inside each pipe is added to that of the pipe's clock pin. This is
-why the top's core registers arrive about 2.9 ns behind the port at the slow
+why the top's core registers arrive about 2.7 ns behind the port at the slow
 corner, while the fabric registers, which share no tree with the pipes,
-arrive after 0.5 ns. Release 2.0's tree may spend up to 0.30 ns of skew on
-data paths within its 0.30 ns bound on the tree's own skew, so the top's
-registers spread over 0.586 ns at the slow corner (0.301 ns in release
-1.4), the scan output registers over 0.563 ns.
+arrive after 0.45 ns. The tree may spend up to 0.30 ns of skew on data
+paths within its 0.30 ns bound on the tree's own skew, so the top's
+registers spread over 0.373 ns at the slow corner in release 2.1 (0.586 ns
+in release 2.0, 0.301 ns in release 1.4), the scan output registers over
+0.292 ns. The figures are those of release 2.1's layouts, measured by
+``make measure-integration-ship`` on a working build whose final DEFs
+equal those of the release run R30.
 
 The pipe was measured as listed below (ns), from its own ``core_clk`` pin.
 
 ========  ======  =============  =====  =====  =====  =====  =====
 Clock     Corner  Registers      Count  Min    Max    Skew   Mean
 ========  ======  =============  =====  =====  =====  =====  =====
-core_clk  slow    all registers  2382   1.337  1.492  0.156  1.403
-core_clk  slow    pixel input    177    1.364  1.457  0.093
-core_clk  slow    bank load      300    1.337  1.443  0.106
-core_clk  slow    pixel output   41     1.341  1.492  0.151
-core_clk  slow    scan input     4      1.433  1.457  0.024
-core_clk  slow    scan output    4      1.359  1.492  0.133
-core_clk  slow    every port     518    1.337  1.492  0.156
-core_clk  typ     all registers  2382   0.819  0.919  0.100  0.869
-core_clk  typ     pixel input    177    0.843  0.905  0.062
-core_clk  typ     bank load      300    0.825  0.893  0.069
-core_clk  typ     pixel output   41     0.819  0.919  0.100
-core_clk  typ     scan input     4      0.890  0.905  0.015
-core_clk  typ     scan output    4      0.844  0.919  0.074
-core_clk  typ     every port     518    0.819  0.919  0.100
-core_clk  fast    all registers  2382   0.522  0.588  0.066  0.563
-core_clk  fast    pixel input    177    0.537  0.587  0.050
-core_clk  fast    bank load      300    0.535  0.579  0.044
-core_clk  fast    pixel output   41     0.523  0.588  0.065
-core_clk  fast    scan input     4      0.575  0.586  0.010
-core_clk  fast    scan output    4      0.549  0.588  0.039
-core_clk  fast    every port     518    0.523  0.588  0.065
+core_clk  slow    all registers  2382   1.333  1.493  0.160  1.399
+core_clk  slow    pixel input    177    1.362  1.450  0.088
+core_clk  slow    bank load      300    1.336  1.434  0.098
+core_clk  slow    pixel output   41     1.334  1.493  0.159
+core_clk  slow    scan input     4      1.426  1.449  0.023
+core_clk  slow    scan output    4      1.357  1.493  0.136
+core_clk  slow    every port     518    1.334  1.493  0.159
+core_clk  typ     all registers  2382   0.816  0.921  0.105  0.868
+core_clk  typ     pixel input    177    0.836  0.901  0.064
+core_clk  typ     bank load      300    0.826  0.889  0.063
+core_clk  typ     pixel output   41     0.817  0.921  0.104
+core_clk  typ     scan input     4      0.886  0.900  0.014
+core_clk  typ     scan output    4      0.844  0.920  0.076
+core_clk  typ     every port     518    0.817  0.921  0.104
+core_clk  fast    all registers  2382   0.521  0.589  0.068  0.562
+core_clk  fast    pixel input    177    0.532  0.583  0.051
+core_clk  fast    bank load      300    0.532  0.575  0.043
+core_clk  fast    pixel output   41     0.522  0.589  0.067
+core_clk  fast    scan input     4      0.572  0.582  0.009
+core_clk  fast    scan output    4      0.550  0.589  0.039
+core_clk  fast    every port     518    0.522  0.589  0.067
 ========  ======  =============  =====  =====  =====  =====  =====
 
 These figures rest on the delivered SPEF, and are the same at both grades.
@@ -574,18 +609,18 @@ the block, which the sign-off slack below leaves. The mode shift is timed on
 the flat netlist with the hand-off SPEF, because the view is written in the
 mode func alone, and the 100 ns minimum length is held in no view.
 
-The bounds and the top's sign-off slack at the slow corner (run R28, as
+The bounds and the top's sign-off slack at the slow corner (run R30, as
 the view check reads them) are listed below.
 
 =================  =====  =============================================  ==========  ==========
 Port               Mode   Bound                                          137 MHz     150 MHz
 =================  =====  =============================================  ==========  ==========
-``core_rst_n``     func   one core period to ``u_core_reset`` (7.299     +4.110 ns   +3.478 ns
+``core_rst_n``     func   one core period to ``u_core_reset`` (7.299     +3.414 ns   +2.782 ns
                           or 6.667 ns)
-``fabric_rst_n``   func   10.0 ns to ``u_fabric_reset``, and 10.0 ns     +4.574 ns   +4.574 ns
+``fabric_rst_n``   func   10.0 ns to ``u_fabric_reset``, and 10.0 ns     +4.608 ns   +4.608 ns
                           less the 5.0 ns budget to ``ahb_hreadyout``
-``core_rst_n``     shift  40 ns to every reset pin                       +33.790 ns  +33.790 ns
-``fabric_rst_n``   shift  40 ns to every reset pin                       +29.574 ns  +29.574 ns
+``core_rst_n``     shift  40 ns to every reset pin                       +33.631 ns  +33.631 ns
+``fabric_rst_n``   shift  40 ns to every reset pin                       +29.608 ns  +29.608 ns
 =================  =====  =============================================  ==========  ==========
 
 5 Test
@@ -606,7 +641,7 @@ through a buffer tree in both levels.
 ---------------
 
 Every chain is clocked by one domain and no chain ends on the first stage of
-a synchronizer. The chains of release 2.0's build are listed below.
+a synchronizer. The chains of release 2.1's build are listed below.
 The top's flops are counted as scan stitching reports them, and the pipe's
 chains are added to them. At the top, chain 4k + i passes through chain i of
 ``u_pipek``.
@@ -616,30 +651,31 @@ Level        Chains    Clock       Flops                            Ports
 ===========  ========  ==========  ===============================  ==================================
 tmu_pipe     0 to 3    core_clk    594, 596, 596, 596               ``scan_in[3:0]`` west,
                                                                     ``scan_out[3:0]`` east
-pegasus_tmu  0 to 3    core_clk    1,130, 1,130, 1,131, 1,131       ``scan_in[19:0]`` south under the
+pegasus_tmu  0 to 3    core_clk    1,080, 1,082, 1,082, 1,082       ``scan_in[19:0]`` south under the
                                    (through ``u_pipe0``)            west spine, ``scan_out[19:0]``
                                                                     south under the east spine
-pegasus_tmu  4 to 7    core_clk    803, 805, 806, 805
+pegasus_tmu  4 to 7    core_clk    794, 795, 796, 796
                                    (through ``u_pipe1``)
-pegasus_tmu  8 to 11   core_clk    794, 796, 797, 796
+pegasus_tmu  8 to 11   core_clk    802, 803, 804, 804
                                    (through ``u_pipe2``)
-pegasus_tmu  12 to 15  core_clk    1,009, 1,010, 1,011, 1,011
+pegasus_tmu  12 to 15  core_clk    1,059, 1,062, 1,062, 1,062
                                    (through ``u_pipe3``)
-pegasus_tmu  16 to 18  core_clk    939 each, top flops only
+pegasus_tmu  16 to 18  core_clk    939, 941, 940, top flops only
 pegasus_tmu  19        fabric_clk  90, top flops only
 ===========  ========  ==========  ===============================  ==================================
 
 The top's chains hold 17,875 flops in all, the 8,347 of the top and 2,382
-in each pipe. Chains 4 to 11 hold no top flop ahead of their pipe. The
-longest chain has 1,131 flops, against a limit of 1,200, and a full load
-takes 1,131 cycles of 40 ns. The spare flops (68 in each pipe and 166 in
-the top) are in no chain (section 6).
+in each pipe. The longest chain has 1,082 flops, against a limit of 1,200,
+and a full load takes 1,082 cycles of 40 ns. The spare flops (70 in each
+pipe and 162 in the top) are in no chain (section 6).
 
-Each ``scan_in`` pin of the top drives one ``sg13g2_buf_4`` placed at the
-pin, which drives the chain's first cell, so that the pin sees one gate's
-input and the view lumps no long wire into the port. Release 2.0 places
-these buffers as the chains are stitched; release 1.3 had added them to
-release 1.2's routed top. ``test_mode`` also drives one buffer at its pin.
+Each ``scan_in`` pin of the top drives one ``sg13g2_buf_4`` on the free row
+site nearest the pin, which drives the chain's first cell, so that the pin
+sees one gate's input and the view lumps no long wire into the port. The
+scan stitch places these buffers fixed, and later repair may neither move
+nor resize them; the 16 of chains 0 to 15, whose pins lie within 4 um of
+each other, share the rows beside their pins. ``test_mode`` drives one
+buffer at its pin, and its nets are repaired as switching nets.
 
 5.3 Shift Simulation
 --------------------
@@ -653,9 +689,9 @@ falling edge before each rising edge. A chain passes when the zeros come out
 as zeros and the pattern comes out whole, which also gives its length, and
 the lengths must add up to the scan flops of the netlist.
 
-Both levels of release 2.0's build passed: the pipe's 4 chains of 2,382
+Both levels of release 2.1's build passed: the pipe's 4 chains of 2,382
 flops and the top's 20 chains of 17,875 flops, through the pipes' final
-netlists. The spare flops are counted apart, 68 in the pipe and 438 in the
+netlists. The spare flops are counted apart, 70 in the pipe and 442 in the
 top with its pipes. The simulation covers shift only, and no capture or
 ATPG patterns are delivered.
 
@@ -688,13 +724,13 @@ The instances are named ``spare_NN_KIND``, and their tie nets
 left open. The groups, placed as specification section 12.2 describes, are
 listed below, with the largest distance from a standard cell to the nearest
 spare of a kind and to the nearest spare of that kind in a second group
-(``make check-spare-distance``, run R28).
+(``make check-spare-distance``, release 2.1's layouts).
 
 ============  ======  ==================================  ==========  ==========
 Level         Groups  Where                               Nearest     Second
 ============  ======  ==================================  ==========  ==========
-tmu_pipe      34      logic band                          224.3 um    236.8 um
-pegasus_tmu   83      west and east spines and the        226.0 um    243.9 um
+tmu_pipe      35      logic band                          231.5 um    236.3 um
+pegasus_tmu   81      west and east spines and the        219.4 um    239.3 um
                       channels between the pipes
 ============  ======  ==================================  ==========  ==========
 
@@ -710,16 +746,16 @@ input to a net of its clock one level above the leaves that has a load to
 spare, which gives it the leaves' insertion delay, and joins a chain of its
 own clock nearby. The stage reports the nearest net of each kind for each
 group (``reports/spare_sources.txt`` beside each final database). The counts
-of such nets in release 2.0's build are listed below.
+of such nets that the stage gives for release 2.1's build are listed below.
 
 ==============================  ========  ===========
 Nets with a load to spare       tmu_pipe  pegasus_tmu
 ==============================  ========  ===========
-``core_clk`` leaves             33        9
-``core_clk`` one level above    26        79
-``fabric_clk`` leaves           none      8
-``fabric_clk`` one level above  none      3
-``scan_en`` tree                1         5
+``core_clk`` leaves             33        543
+``core_clk`` one level above    26        90
+``fabric_clk`` leaves           none      13
+``fabric_clk`` one level above  none      4
+``scan_en`` tree                12        4
 ==============================  ========  ===========
 
 Where no such net is near, one sink of a full leaf moves behind the spare
@@ -728,8 +764,8 @@ timed again. The specification (section 12.4) gives the other rules of a
 metal-only change.
 
 Release 1.4 built CONTROL.stop_on_error from twelve of release 1.3's spares
-in metal; release 2.0 holds that logic in its base layers, and every spare
-of both levels is unused.
+in metal; releases 2.0 and 2.1 hold that logic in their base layers, and
+every spare of both levels is unused.
 
 7 Approved Cells
 ================
@@ -750,32 +786,30 @@ fill cells, must come from the same list.
 The items below are open or rest on estimates. The project status
 (Pegasus-TMU, section 2) keeps the full list.
 
-- Both levels gave SIGNOFF PASS at both grades in the release run R28, and
-  every own check passed but the spine-net check's margin: two nets of the
-  top exceed 80% of a Liberty limit at the slow corner with the limits met,
-  ``test_mode``'s net to ``u_pipe3`` at 86.0% of its slew limit and one
-  repair buffer's load at 81.1%. It stands in the pending list.
-- Hold in the mode shift at the fast corner is +0.007 ns at the top's
-  ``span_data`` inputs, against the budgets' 0 ns minimum delay; a tester
-  that drives those inputs with no delay after the clock keeps that margin.
+- Both levels gave SIGNOFF PASS at both grades in the release run R30, and
+  every own check passed. Hold is at least +0.083 ns in every mode and
+  corner at both levels and grades.
+- The top's layout varies with the draw of global placement: three draws of
+  the same scripts met 150 MHz in the flow with +0.128, +0.173 and +0.209
+  ns, and only the first was signed off.
 - The top's timing view holds no arc from the reset ports (section 4). An
   integrator holds their bound in its own constraints, and times the mode
   shift on the flat netlist. Every port group of the view is within 0.010 ns
-  of the sign-off in every mode and corner at both grades, once its clock
-  arcs are aligned.
+  of the sign-off in every mode and corner at both grades, scan inputs
+  included, once its clock arcs are aligned.
 - The top's DRC runs the kit's whole deck with the pipe as a black box,
   once the pipe's own sign-off run has passed on the same GDS.
 - Density was not checked at either level, and no metal fill is inserted
-  (section 2.5).
+  (section 2.6).
 - Flat timing of the top with the four pipes' netlists and parasitics
-  passes every mode and corner at both grades (150 MHz: setup +0.100 ns,
-  hold +0.017 ns; 137 MHz: setup +0.675 ns, hold +0.017 ns).
+  passes every mode and corner at both grades (150 MHz: setup +0.113 ns,
+  hold +0.083 ns; 137 MHz: setup +0.472 ns, hold +0.083 ns).
 - The top's pins, outline and obstructions equal release 1.4's; the
-  antenna figures of its pins are release 2.0's own (section 1.2).
+  antenna figures of its pins are release 2.1's own (section 1.2).
 - No MTBF figure is given for the synchronizers at either grade.
 - Equivalence is proved in the mode func only. The mode shift is covered by
   the scan shift simulation and by the benches' test-mode resets.
-- In the sign-off run R28 the static IR drop is 0.062% in the pipe and
-  0.108% in the top at 150 MHz (0.057% and 0.101% at 137 MHz), each with
+- In the sign-off run R30 the static IR drop is 0.050% in the pipe and
+  0.080% in the top at 150 MHz (0.045% and 0.073% at 137 MHz), each with
   the supply fed over its own pins. It leaves out the top's grid, the parent
   grid and the package, whose drops add to it.

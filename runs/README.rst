@@ -37,6 +37,8 @@ R25  both         37873d6  fold       -         -          -          -         
 R26  pegasus_tmu  8e8b015  flow       +0.132    0          +0.094     -              -       46,503 cells
 R27  both         25b5680  sign-off   +0.212    0          +0.007     -              0       47,581 cells
 R28  both         ea83128  sign-off   +0.212     0          +0.007     -              0       47,582 cells
+R29  pegasus_tmu  d2c25d5  flow       +0.128    0          +0.089     -              -       43,274 cells
+R30  both         d2c25d5  sign-off   +0.197    0          +0.083     -              0       44,327 cells
 ===  ===========  =======  =========  ========  =========  =========  =============  ======  =============
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option and
@@ -51,7 +53,10 @@ whose last state the clean build R24 repeated. From R26 on, the figures
 are those of release 2.0 at 150 MHz; R25 is the proof of the folded RTL,
 R26 the working builds of the 150 MHz layout, whose row gives its last
 flow figures, and R27 and R28 the release runs, the first of which failed
-one antenna rule at the top.
+one antenna rule at the top. From R29 on, the figures are those of release
+2.1: R29 the working builds of the west spine and of hold in both modes,
+whose row gives its last flow figures over both modes, and R30 the release
+run.
 
 The overflow of the top's global route counts tracks over the reserved
 capacity, on edges where the router still reports free tracks.

@@ -104,7 +104,7 @@ below.
 3 Pictures
 ==========
 
-.. image:: ../doc/images/pegasus_tmu_routed.png
+.. image:: ../doc/images/pegasus_tmu_routed_2_0.png
    :alt: Routed top of release 2.0
    :width: 285
 
