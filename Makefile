@@ -57,11 +57,12 @@ include tools/release14.mk
 # The 150 MHz configurations' lock, design files, benches, mutants and
 # coverage, the 137 MHz ones' lock, design files and benches, the pipe flow
 # through global placement at 150 MHz with equivalence, the early checks of
-# both levels and the floorplan check. The benches and the flow are
+# both levels, the floorplan check and the AHB-Lite slave's reset-release
+# test with its bad cases. The benches and the flow are
 # independent, so CI runs them side by side (make -j 3).
 .PHONY: ci early bench-ci
 ci: bench-ci ci-tmu_pipe early prove-fadd prove-fadd-bad check-floorplan check-floorplan-bad check-floorplan-spine-bad bench-checks \
-    check-cell-report check-cell-report-bad
+    check-cell-report check-cell-report-bad ahb-reset ahb-reset-bad
 
 bench-ci: bench-tmu_pipe_150 bench-pegasus_tmu_150
 	for config in tmu_pipe pegasus_tmu; do \

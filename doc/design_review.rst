@@ -82,8 +82,12 @@ D2    minor     the pipe latency at ``FILTER_TEXELS`` = 2 is  none: the bound ho
 D3    minor     the top's logic is 29,600 cells against the   spines sized from measured area                 top synthesis report; floorplan check
                 planned 17,500 (span setup 12,400 against
                 4,000)
-D4    minor     a transfer started right after HRESETn rises  HREADYOUT held low while the fabric side is     ``top: resets`` (access in the first cycle
-                meets a slave still in reset                  in reset, so the transfer waits                 after each reset)
+D4    minor     a transfer started right after HRESETn rises  an address phase sampled while the fabric side  ``top: resets`` (access in the first cycle
+                meets a slave still in reset                  is in reset is held, with HREADYOUT low in its  after each reset, and at edges 1 to 4 after a
+                                                              data phase, and served once the slave leaves    fabric reset on a shared segment); own AHB
+                                                              reset; where HREADY is the slave's own          reset test (``make ahb-reset``, both segment
+                                                              HREADYOUT the address phase waits instead, so   kinds, seven release phases, edges 1 to 6,
+                                                              the rule holds on any segment                   with two bad slaves)
 D5    minor     nets between the spines crossed a 1.6 mm      the first repair's buffers are admitted to      sign-off electrical check (slew 2.478 ns
                 channel with no repeater (slew 2.707 ns       the channels and fixed there, every other       against 2.507, run R07); floorplan check of
                 against 2.507 ns); about 420 merge cells      cell is kept out                                channel contents

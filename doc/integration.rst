@@ -567,10 +567,13 @@ Reset             Clears                                      Minimum   Alone, a
                                                                         owed across it. AHB accesses get an ERROR
                                                                         response while the fabric side sees it.
 ``fabric_rst_n``  the fabric domain (the AHB-Lite slave and   100 ns    ``ahb_hreadyout`` is high and the slave takes
-                  the bridge's fabric side), as the AHB                 no transfer. ``ahb_hreadyout`` is low from the
-                  segment's HRESETn                                     release until the slave leaves reset. The core
-                                                                        domain keeps running, keeps its registers and
-                                                                        goes on painting and loading.
+                  the bridge's fabric side), as the AHB                 no transfer. From the release on, every address
+                  segment's HRESETn                                     phase is taken on any segment: until the slave
+                                                                        leaves reset, ``ahb_hreadyout`` is low, and a
+                                                                        data phase that a shared segment opens waits
+                                                                        and then completes normally. The core domain
+                                                                        keeps running, keeps its registers and goes on
+                                                                        painting and loading.
 ================  ==========================================  ========  ==============================================
 
 Each minimum holds for a reset alone and for both together, and covers the

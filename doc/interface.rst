@@ -402,15 +402,25 @@ transfer whatever ``ahb_hsel`` and ``ahb_htrans`` show. The core domain keeps
 running and keeps its registers, ERROR_ADDRESS, CONTROL and ERROR among them,
 so a span port held by CONTROL.hold or by section 5.4's rule stays held
 through a fabric reset. Counting the first rising edge of
-``fabric_clk`` after ``fabric_rst_n`` rises as edge 1, ``ahb_hreadyout`` is
-low from the rise of ``fabric_rst_n`` until edge 3, or edge 4 when the
-release falls within the synchronizer's setup window, because the slave is
-still in reset until then. A transfer started in the first cycle after the
-reset therefore waits with HREADY low and then completes normally. With
-``test_mode`` = 1 the synchronizer is bypassed and ``ahb_hreadyout`` rises
-at edge 1. No register can hold ``ahb_hreadyout`` high in reset and low in
-the first cycle after it, since no clock edge passes between the two, so
-``fabric_rst_n`` drives it high through a gate.
+``fabric_clk`` after ``fabric_rst_n`` rises as edge 1, the slave's logic is
+in reset until edge 3, or edge 4 when the release falls within the
+synchronizer's setup window. An address phase sampled at edge 1 or later is
+taken on any segment, and its data phase holds ``ahb_hreadyout`` low until
+the slave has left reset and served the transfer, which then completes
+normally. On a segment where HREADY is this slave's ``ahb_hreadyout``, the
+address phase waits for it; on a segment shared with other slaves, whose
+default slave drives HREADY high while no data phase is open, it is sampled
+at once. While no data phase of the slave is open, ``ahb_hreadyout`` is low
+from the rise of ``fabric_rst_n`` until edge 3, or edge 4, and high from
+then on. With ``test_mode`` = 1 the synchronizer is bypassed and
+``ahb_hreadyout`` rises at edge 1. A release within the setup window of
+edge 1 may count from edge 2, and an address phase sampled at edge 1 is then
+ignored as one in reset; an AHB-Lite master drives HTRANS IDLE until an edge
+at which it sees HRESETn high, so its first address phase is sampled at edge
+2 at the earliest after such a release. No register can hold
+``ahb_hreadyout`` high in reset and low in the first cycle after it, since
+no clock edge passes between the two, so ``fabric_rst_n`` drives it high
+through a gate.
 
 A bridge request in flight when either side resets completes whole or not at
 all. The payload registers of both directions have no reset and change only
@@ -463,9 +473,10 @@ traffic                         not held after it, and an AHB access gets an
                                 ERROR response until the fabric side sees the
                                 release (section 6)
 Fabric reset alone during       CONTROL and ERROR keep their values, so a held
-traffic                         port stays held; an AHB transfer started in the
-                                first cycle after it waits with HREADY low and
-                                then completes normally (section 6)
+traffic                         port stays held; an AHB transfer whose address
+                                phase is sampled at any edge after it is taken
+                                and completes normally, on any segment
+                                (section 6)
 LOAD behind SPANs               the LOAD waits until every pipe is empty, and
                                 the SPANs paint with the old texture
 SPAN behind a LOAD              the SPAN waits for the last bank write and

@@ -238,6 +238,7 @@ module pegasus_tmu
     .clk                (fabric_clk),
     .rst_n              (fabric_reset_n),
     .ahb_hresetn        (fabric_rst_n),
+    .test_mode          (test_mode),
     .ahb_hsel           (ahb_hsel),
     .ahb_haddr          (ahb_haddr),
     .ahb_htrans         (ahb_htrans),

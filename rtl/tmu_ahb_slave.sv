@@ -7,6 +7,7 @@ module tmu_ahb_slave (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        ahb_hresetn,
+  input  logic        test_mode,
 
   // AHB-Lite
   input  logic        ahb_hsel,
@@ -45,6 +46,9 @@ module tmu_ahb_slave (
 
   state_t      state;
   logic        live;
+  logic        held;
+  logic        held_new;
+  logic        capture;
   logic        address_phase;
   logic [5:0]  phase_address;
   logic        phase_write;
@@ -80,6 +84,32 @@ module tmu_ahb_slave (
     end
   end
 
+  // Held address phase
+  // HRESETn is released asynchronously, and the reset synchronizer releases
+  // the transfer state two or three edges later. An address phase sampled
+  // in between, which HREADY high from the default slave of a shared segment
+  // lets through, is held here with HREADYOUT low in its data phase and
+  // served once the state is live. Neither register has a reset, since both
+  // sample while the synchronized reset is low. An address phase sampled at
+  // edge m was sampled with HRESETn high exactly when the synchronized reset
+  // is high after edge m + 1, unless the release met the synchronizer's setup
+  // window at edge m (interface document, section 6). So at the second edge
+  // after its capture a held phase is dropped if that reset is still low: it
+  // was sampled in reset, and it is never executed. A reset that falls while
+  // a phase is held drops it in the same way. With test_mode high the
+  // synchronizer is bypassed, the state is live from the first edge after
+  // the release, and rst_n is HRESETn itself, so a phase is held only if
+  // sampled with it high.
+  assign capture = ahb_hready && address_phase && !live && (rst_n || !test_mode);
+
+  always_ff @(posedge clk) begin
+    held_new <= capture;
+    if (ahb_hready)
+      held <= capture;
+    else if (live || (!held_new && !rst_n))
+      held <= 1'b0;
+  end
+
   // Transfer state
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -90,7 +120,7 @@ module tmu_ahb_slave (
       live <= 1'b1;
       case (state)
         IDLE, DONE, ERROR_SECOND: begin
-          state <= (live && address_phase) ? DECODE : IDLE;
+          state <= (live && (address_phase || held)) ? DECODE : IDLE;
         end
         DECODE: begin
           if (!phase_legal || !core_active_seen) begin
@@ -142,10 +172,12 @@ module tmu_ahb_slave (
   // Response
   // HRESETn itself drives HREADYOUT high while it is low, as AHB-Lite asks.
   // No register can do it: no clock edge passes between HRESETn low and the
-  // first cycle after it rises, and in that cycle and until the synchronizer
-  // has released this logic HREADYOUT must be low, so that no transfer is
-  // taken while the slave is in reset.
-  assign ahb_hreadyout = !ahb_hresetn || (live && ((state == IDLE) || (state == DONE) || (state == ERROR_SECOND)));
+  // first cycle after it rises. From then until the synchronizer has released
+  // this logic, and while a held address phase waits, HREADYOUT is low, so
+  // that a data phase of this slave completes only once the logic behind it
+  // serves the transfer.
+  assign ahb_hreadyout = !ahb_hresetn ||
+                         (live && !held && ((state == IDLE) || (state == DONE) || (state == ERROR_SECOND)));
   assign ahb_hresp     = (state == ERROR_FIRST) || (state == ERROR_SECOND);
 
 endmodule

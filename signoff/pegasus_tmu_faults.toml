@@ -114,3 +114,25 @@ fails = "bench:run/test=stop_on_error,seed=10"
 [[fault]]
 patch = "tests/cases/stop_on_error_clear_wins.patch"
 fails = "bench:run/test=stop_on_error,seed=10"
+
+# ----------------------------------------------------------------------------
+# AHB-Lite slave around the fabric reset's release
+# ----------------------------------------------------------------------------
+
+# Address phases sampled while the slave is still in reset dropped and
+# answered OKAY, as in releases up to 2.1
+[[fault]]
+patch = "tests/cases/ahb_reset_phase_dropped.patch"
+fails = "bench:run/test=resets,seed=5"
+
+# An address phase that the bus shows while HRESETn is low kept and
+# executed after the release
+[[fault]]
+patch = "tests/cases/ahb_reset_held_kept.patch"
+fails = "bench:run/test=resets,seed=5"
+
+# With test_mode high, an address phase held whatever HRESETn showed at its
+# edge
+[[fault]]
+patch = "tests/cases/ahb_reset_test_mode_capture.patch"
+fails = "bench:run/test=resets,seed=5"

@@ -95,8 +95,21 @@ module pegasus_tmu_tb;
   logic         scan_en;
   logic         test_mode;
 
-  // Single slave on the AHB segment
-  assign ahb_hready = ahb_hreadyout;
+  // AHB segment
+  // On its own the slave drives HREADY. A segment shared with other slaves
+  // takes HREADY from the slave of the open data phase, and after HRESETn,
+  // with no data phase open, its default slave drives it high.
+  logic segment_shared = 1'b0;
+  logic segment_data_phase;
+
+  always @(posedge fabric_clk or negedge fabric_rst_n) begin
+    if (!fabric_rst_n)
+      segment_data_phase <= 1'b0;
+    else if (ahb_hready)
+      segment_data_phase <= ahb_hsel;
+  end
+
+  assign ahb_hready = (segment_shared && !segment_data_phase) ? 1'b1 : ahb_hreadyout;
 
   pegasus_tmu dut (
     .core_clk      (core_clk),
@@ -416,7 +429,7 @@ module pegasus_tmu_tb;
                        fabric_edges, test_mode));
       if (read_phase_edge < 0 && ahb_hsel && ahb_htrans[1] && !ahb_hwrite)
         read_phase_edge <= fabric_edges;
-      if (ahb_hreadyout)
+      if (ahb_hready)
         ahb_data_phase <= ahb_hsel && ahb_htrans[1];
       fabric_edges <= fabric_edges + 1;
     end
@@ -1444,6 +1457,61 @@ module pegasus_tmu_tb;
                      control_expected));
   endtask
 
+  // Fabric reset on a shared segment, then one transfer with its address
+  // phase at the given edge after the release
+  // HREADY is high from the segment's default slave, so the address phase
+  // meets the slave before its own reset has left, and the transfer must be
+  // taken and complete normally (interface section 6).
+  task automatic fabric_reset_then_shared_access(input int edge_number, input int kind);
+    int          response;
+    logic [31:0] data;
+    logic [31:0] value;
+
+    value = random_word() | 32'd1;
+    ahb_write_okay(REG_PIXEL_COUNT, value);
+    pixel_count_expected = value;
+    ahb_write_okay(REG_CONTROL, 32'd2);
+    control_expected = 32'd2;
+
+    ahb_claim();
+    segment_shared = 1'b1;
+    fabric_rst_n   = 1'b0;
+    #(RESET_LENGTH);
+    @(posedge fabric_clk);
+    #(fabric_period / 4.0);
+    fabric_rst_n = 1'b1;
+    repeat (edge_number - 1) @(posedge fabric_clk);
+    case (kind)
+      0: begin
+        value = random_word() | 32'd1;
+        ahb_issue(1'b1, REG_PIXEL_COUNT, 3'd2, value, response, data);
+        pixel_count_expected = value;
+      end
+      1: begin
+        ahb_issue(1'b1, REG_CONTROL, 3'd2, 32'd0, response, data);
+        control_expected = 32'd0;
+      end
+      2:       ahb_issue(1'b0, REG_PIXEL_COUNT, 3'd2, 32'd0, response, data);
+      default: ahb_issue(1'b0, REG_CONTROL, 3'd2, 32'd0, response, data);
+    endcase
+    ahb_busy = 1'b0;
+
+    if (response != RESPONSE_OKAY)
+      fail($sformatf("transfer %0d at edge %0d after a fabric reset on a shared segment not answered OKAY", kind,
+                     edge_number));
+    else if (kind == 2 && data !== pixel_count_expected)
+      fail($sformatf("PIXEL_COUNT reads %h at edge %0d after a fabric reset on a shared segment, expected %h", data,
+                     edge_number, pixel_count_expected));
+    else if (kind == 3 && data !== control_expected)
+      fail($sformatf("CONTROL reads %h at edge %0d after a fabric reset on a shared segment, expected %h", data,
+                     edge_number, control_expected));
+    expect_register(REG_PIXEL_COUNT, pixel_count_expected, "PIXEL_COUNT after a transfer at the fabric reset release");
+    expect_register(REG_CONTROL, control_expected, "CONTROL after a transfer at the fabric reset release");
+    segment_shared = 1'b0;
+    ahb_write_okay(REG_CONTROL, 32'd0);
+    control_expected = 32'd0;
+  endtask
+
   // ==========================================================================
   // Test: workload
   // ==========================================================================
@@ -1874,6 +1942,12 @@ module pegasus_tmu_tb;
     end
     wait_quiet();
     stop_traffic();
+    check_registers();
+
+    // Fabric reset on a shared segment, a transfer at each edge of the release
+    for (int edge_number = 1; edge_number <= 4; edge_number++)
+      for (int kind = 0; kind < 4; kind++)
+        fabric_reset_then_shared_access(edge_number, kind);
     check_registers();
 
     // Core reset alone during transfers
