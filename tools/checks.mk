@@ -1,6 +1,7 @@
 # ============================================================================
 # checks.mk
-# Four-state reset, TopMetal2 spacing and flat timing checks
+# Four-state reset, AHB-Lite reset release, TopMetal2 spacing and flat
+# timing checks
 # ============================================================================
 
 # Included after tools.mk, pegasus_tmu.mk and spare.mk, whose variables it
@@ -10,8 +11,8 @@ POPPY      ?= poppy
 CHECKS_DIR := $(BUILD)/checks
 
 .PHONY: checks checks-bad
-checks: xprop tm2-spacing-pegasus_tmu flat-timing
-checks-bad: xprop-bad tm2-spacing-bad flat-timing-bad
+checks: xprop ahb-reset ahb-reset-bad tm2-spacing-pegasus_tmu flat-timing
+checks-bad: xprop-bad ahb-reset-bad tm2-spacing-bad flat-timing-bad
 
 # ----------------------------------------------------------------------------
 # Four-state reset check with poppy
@@ -58,6 +59,48 @@ xprop-bad:
 	@grep -q 'XPROP FAIL pegasus_tmu: [1-9]' $(XPROP_BAD)/pegasus_tmu.log \
 	    || { echo "xprop-bad: the run failed, but not on an unknown output"; exit 1; }
 	@echo "xprop-bad: the check failed on the flop without reset, as it must"
+
+# ----------------------------------------------------------------------------
+# AHB-Lite slave around the fabric reset's release, with poppy
+# ----------------------------------------------------------------------------
+
+# Directed test of the slave on a dedicated and on a shared segment
+# (tests/ahb/tmu_ahb_slave_reset_tb.sv). Its bad cases run it on three
+# build-time copies of the slave: the earlier releases' logic, which drops
+# an address phase sampled while the slave is in reset, one that keeps an
+# address phase that the bus showed while HRESETn was low, and one that
+# holds such a phase with test_mode high.
+AHB_DIR      := $(CHECKS_DIR)/ahb
+AHB_BAD      := $(AHB_DIR)/bad
+AHB_MUTANTS  := ahb_reset_phase_dropped ahb_reset_held_kept ahb_reset_test_mode_capture
+
+.PHONY: ahb-reset ahb-reset-bad
+ahb-reset:
+	mkdir -p $(AHB_DIR)
+	$(POPPY) sim -f tests/ahb/tmu_ahb_slave_reset.f --top tmu_ahb_slave_reset_tb --seed 1 --threads 1 \
+	    > $(AHB_DIR)/ahb_reset.log 2>&1; status=$$?; \
+	grep -E -m 10 'AHB RESET' $(AHB_DIR)/ahb_reset.log; \
+	if [ $$status -ne 0 ] || grep -q '^ERROR' $(AHB_DIR)/ahb_reset.log \
+	        || ! grep -q '^AHB RESET PASS:' $(AHB_DIR)/ahb_reset.log; then \
+	    echo "ahb-reset: failed (exit $$status), see $(AHB_DIR)/ahb_reset.log"; exit 1; fi
+
+ahb-reset-bad:
+	rm -rf $(AHB_BAD)
+	mkdir -p $(AHB_BAD)
+	@for mutant in $(AHB_MUTANTS); do \
+	    mkdir -p $(AHB_BAD)/$$mutant; \
+	    patch -s -r - -o - rtl/tmu_ahb_slave.sv tests/cases/$$mutant.patch > $(AHB_BAD)/$$mutant/tmu_ahb_slave.sv || exit 1; \
+	    ! cmp -s rtl/tmu_ahb_slave.sv $(AHB_BAD)/$$mutant/tmu_ahb_slave.sv || exit 1; \
+	    sed "s#^rtl/tmu_ahb_slave.sv\$$#$(AHB_BAD)/$$mutant/tmu_ahb_slave.sv#" tests/ahb/tmu_ahb_slave_reset.f \
+	        > $(AHB_BAD)/$$mutant/sources.f; \
+	    grep -q "^$(AHB_BAD)/$$mutant/tmu_ahb_slave.sv\$$" $(AHB_BAD)/$$mutant/sources.f || exit 1; \
+	    $(POPPY) sim -f $(AHB_BAD)/$$mutant/sources.f --top tmu_ahb_slave_reset_tb --seed 1 --threads 1 \
+	        > $(AHB_BAD)/$$mutant/run.log 2>&1 || { echo "ahb-reset-bad: $$mutant did not run"; exit 1; }; \
+	    grep -E -m 3 'AHB RESET' $(AHB_BAD)/$$mutant/run.log; \
+	    grep -q '^AHB RESET FAIL: [1-9]' $(AHB_BAD)/$$mutant/run.log \
+	        || { echo "ahb-reset-bad: the test passed $$mutant"; exit 1; }; \
+	done
+	@echo "ahb-reset-bad: the test failed on every bad slave, as it must"
 
 # ----------------------------------------------------------------------------
 # TopMetal2 spacing with KLayout

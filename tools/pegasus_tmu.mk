@@ -54,11 +54,11 @@ $(TOP_SYNTH)/inputs.stamp: FORCE | $(GRADE_FILE)
 TOP_LAYOUT_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 
 # Span setup's adders, whose loop from the operand registers through the
-# one-cycle add is the top's longest logic, are synthesized for 90% of the
-# period. Built to the bare period, the loop took 20 of the layout's repair
-# inverters and ended the top's ECO at +0.125 ns at 137 MHz (R16); 6.6 ns
-# served there, and 6.0 ns serves the 150 MHz grade that the layout is built
-# for.
+# one-cycle add is the top's longest logic, are synthesized for 5.7 ns, 85%
+# of the 150 MHz period that the layout is built for, which leaves the
+# loop's wires and repair the rest (R29: 5.4 ns ended worse on one of three
+# draws, and 6.0 ns, before the west spine regions, missed 150 MHz by
+# 0.196 ns in R26).
 TOP_SYNTH_ADDER_DELAY := 5.7
 
 $(TOP_NETLIST): $(TOP_SYNTH)/inputs.stamp $(DONT_USE) $(PIPE_HANDOFF) $(TOP_SOURCES)
@@ -132,9 +132,10 @@ TOP_CTS_OPTIONS := -max_skew 0.30 -useful_skew 0.30 -no_inverters
 # extraction.
 TOP_REPAIR_MARGIN := 20
 
-# The ECO aims for 0.20 ns of setup slack, which keeps the sign-off's 0.15 ns
-# target with room. Since the flow counts vias as the sign-off does, the
-# flow's final slack reads about 0.016 ns below the sign-off's (R16).
+# The ECO aims for 0.20 ns of setup slack at the 150 MHz period that the
+# layout is built for. The sign-off goals are 0.0 ns at 150 MHz and 0.20 ns
+# at 137 MHz, whose period is 0.632 ns longer, so the aim keeps both with
+# room.
 TOP_ECO_TARGET := 0.20
 # Behind the tree the stages time the mode shift beside func, so that hold
 # repair sees the chains' shift paths. test_mode, which both modes hold
