@@ -559,8 +559,8 @@ it. The resets and what each one does alone are listed below.
 ================  ==========================================  ========  ==============================================
 Reset             Clears                                      Minimum   Alone, at the ports
 ================  ==========================================  ========  ==============================================
-``core_rst_n``    the core domain of the top (span input,     100 ns    ``span_ready``, ``axi_arvalid`` and
-                  span setup, stepper, merge, registers,                ``axi_rready`` are low, every pipe and FIFO
+``core_rst_n``    the core domain of the top (span input,     100 ns    ``span_ready``, ``pix_valid``, ``axi_arvalid``
+                  span setup, stepper, merge, registers,                and ``axi_rready`` are low, every pipe and FIFO
                   AXI reader and the bridge's core side)                is emptied, the window turns invalid and the
                   and the four pipes through their reset                registers return to their reset values. It is
                   stages                                                also the AXI link's reset, so no read beat is
@@ -576,8 +576,10 @@ Reset             Clears                                      Minimum   Alone, a
                                                                         painting and loading.
 ================  ==========================================  ========  ==============================================
 
-Each minimum holds for a reset alone and for both together, and covers the
-synchronizer stages of the other domain and the bridge handshake. No order
+Each minimum holds for a reset alone and for both together at the clocks of
+section 3.1, and covers the synchronizer stages of the other domain and the
+bridge handshake; with slower clocks it is never less than three
+``core_clk`` cycles plus three ``fabric_clk`` cycles. No order
 is required between the two resets. A bridge request in flight when either
 side resets completes whole or not at all. The edges on which ``span_ready``
 and ``ahb_hreadyout`` rise after a release are given in the interface

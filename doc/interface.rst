@@ -184,8 +184,10 @@ previous texture is then unusable until another LOAD completes.
 2.3 Execution Order
 -------------------
 
-A LOAD waits until every pipe is empty and the stepper is idle. Its
-descriptor is then checked and latched, the window is marked invalid, and the
+A LOAD waits until the stepper is idle and every pixel ahead of it has
+reached the pixel port's output buffer, which holds two beats, so while
+``pix_ready`` is low a LOAD behind more than two beats waits for the pixel
+port. Its descriptor is then checked and latched, the window is marked invalid, and the
 AXI reader fills the window of all four pipes at once. The next beat
 executes after the last bank write. A SPAN then paints with the new texture.
 
@@ -262,7 +264,8 @@ changes neither. The next load that ends with a bus or burst error loads it
 again. A rejected descriptor sets ERROR.desc_rejected and leaves
 ERROR_ADDRESS as it was.
 
-``axi_rready`` is high from the AR handshake until the RLAST handshake. An AR
+``axi_rready`` is high from the AR handshake until the RLAST handshake, and
+low at other times. An AR
 handshake in the same cycle as the previous burst's RLAST counts as one burst
 outstanding.
 
@@ -305,9 +308,12 @@ CONTROL.stop_on_error is present from release 1.4 on; in earlier releases
 CONTROL bit 1 reads zero and a write to it has no effect. Writes to RO
 registers are ignored with an OKAY response. Size and alignment errors are
 decided in the fabric domain and unmapped offsets (0x24 and above) in the
-core domain. An ERROR response has no side effect, and a write returns zero
-on ``ahb_hrdata``. STATUS.busy is set while any pixel is in setup, the stepper, a
-pipe or the merge. STATUS.held is set while the span port is held (CONTROL.hold
+core domain. An ERROR response has no side effect. A write answered OKAY
+returns zero on ``ahb_hrdata``, which is undefined in an ERROR response.
+STATUS.busy is set only while any pixel, blank pixels included, is in setup,
+the stepper, a pipe or the merge. STATUS.loading is set from a LOAD's
+hand-off to the AXI reader until the load ends, for one cycle when its
+descriptor is rejected. STATUS.held is set while the span port is held (CONTROL.hold
 is 1, or the rule of section 5.4 stops the port) and the skid buffer holds no
 beat.
 
@@ -338,7 +344,10 @@ An AHB transfer is taken in its address phase and held in the data phase with
 HREADYOUT low. The fabric side raises a request level with the address, write
 flag and write data in payload registers. The core side sees the request
 through ``tmu_sync``, performs the access, loads the read data and an error
-flag into its own payload registers and raises the acknowledge. The fabric
+flag into its own payload registers and raises the acknowledge. The access
+takes effect at the core edge at which the acknowledge is raised, and a write
+of PIXEL_COUNT one core edge later, which can follow the end of the transfer
+when ``core_clk`` is slower than ``fabric_clk``. The fabric
 side sees the acknowledge through ``tmu_sync``, ends the transfer with OKAY or
 a two-cycle ERROR, and drops the request. The core drops the acknowledge when
 it sees the request low. A transfer takes about eight fabric cycles. While
@@ -378,10 +387,12 @@ the other by read-modify-write.
 6 Resets
 ========
 
-The minimum length of each reset, alone or with the other, is 100 ns.
+The minimum length of each reset, alone or with the other, is 100 ns with
+the clocks of the integration notes (section 3.1), and never less than three
+``core_clk`` cycles plus three ``fabric_clk`` cycles.
 
-While ``core_rst_n`` is low, ``span_ready``, ``axi_arvalid`` and
-``axi_rready`` are low, every pipe and FIFO is empty, the window is invalid,
+While ``core_rst_n`` is low, ``span_ready``, ``pix_valid``, ``axi_arvalid``
+and ``axi_rready`` are low, every pipe and FIFO is empty, the window is invalid,
 and the coefficients and registers return to their reset values. Counting
 the first rising edge of ``core_clk`` after ``core_rst_n`` rises as edge 1,
 ``span_ready`` rises at edge 4, or at edge 5 when the release falls within
@@ -477,8 +488,10 @@ traffic                         port stays held; an AHB transfer whose address
                                 phase is sampled at any edge after it is taken
                                 and completes normally, on any segment
                                 (section 6)
-LOAD behind SPANs               the LOAD waits until every pipe is empty, and
-                                the SPANs paint with the old texture
+LOAD behind SPANs               the LOAD waits until every pixel ahead of it
+                                has reached the pixel port's output buffer
+                                (section 2.3), and the SPANs paint with the
+                                old texture
 SPAN behind a LOAD              the SPAN waits for the last bank write and
                                 paints with the new texture
 SPAN on an invalid window       pixels return as transparent black, in order

@@ -527,8 +527,11 @@ the released core reset through one ``tmu_reset_stage`` in the top and
 registers it once more in its own ``tmu_reset_stage``. The released core
 reset reaches about 9,000 flops, so it is registered once more in the top
 before it reaches them: ``u_north_reset`` serves the AHB bridge's core side,
-the registers and the AXI reader, and ``u_span_reset`` the span input, setup,
-stepper and merge. The pipes' reset stages take ``u_span_reset``'s output, so
+the registers and the AXI reader, and ``u_span_reset`` the span input, setup
+and stepper. The merge takes the released core reset (``core_reset_n``) and
+registers it in reset stages of its own, one for each lane and one for its
+centre, which release at the same edge as ``u_span_reset``. The pipes' reset
+stages take ``u_span_reset``'s output, so
 a pipe leaves reset two cycles after the logic that feeds it. The minimum reset length of 100 ns (interface
 document, section 6) covers the two synchronizer stages of the other domain
 and the bridge handshake, which needs at most three fabric cycles and three
