@@ -151,7 +151,7 @@ TOP_ENV = LEVEL=pegasus_tmu STAGE_DIR=$(TOP_DIR) SDC=$(TOP_SDC) SHIFT_SDC=$(TOP_
 define top_stage
 $(TOP_DIR)/stamps/$(1).stamp: FORCE | $(GRADE_FILE)
 	@$(STAMP) $$@ $(TOP_SCRIPT_$(1)) $(TOP_SOURCED_$(1)) flow/pegasus_tmu/layers.tcl flow/pegasus_tmu/optimization.tcl \
-	    flow/common/libraries.tcl flow/common/corners.tcl $(TOP_SDC) $(TOP_SHIFT_SDC) $(GRADE_INPUTS) $(DONT_USE)
+	    flow/common/libraries.tcl $(ROUTER_HOOKS) flow/common/corners.tcl $(TOP_SDC) $(TOP_SHIFT_SDC) $(GRADE_INPUTS) $(DONT_USE)
 
 $(TOP_DIR)/$(1).odb: $(TOP_DIR)/stamps/$(1).stamp $(2) $(PIPE_HANDOFF)
 	mkdir -p $(TOP_DIR)/logs

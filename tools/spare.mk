@@ -10,7 +10,7 @@
 SPARE_DIR       := $(BUILD)/spare
 SPARE_PIPE      := $(SPARE_DIR)/tmu_pipe
 SPARE_TOP       := $(SPARE_DIR)/pegasus_tmu
-SPARE_SCRIPTS   := flow/common/spare_cells.tcl flow/common/libraries.tcl flow/common/corners.tcl
+SPARE_SCRIPTS   := flow/common/spare_cells.tcl flow/common/libraries.tcl $(ROUTER_HOOKS) flow/common/corners.tcl
 SPARE_PER_GROUP := 2000
 
 # Planned reach of a group, and every standard cell within reach of two

@@ -12,6 +12,11 @@ GATESYN ?= gatesyn
 LAYPNR  ?= laypnr
 EQCHECK ?= eqcheck
 
+# The router's own commands, which the layout scripts reach through the
+# procedures of this file (flow/common/libraries.tcl)
+ROUTER_HOOKS := tools/router_hooks.tcl
+export ROUTER_HOOKS
+
 BUILD       := build
 STAMP       := scripts/content_stamp.sh
 # The cell list comes from the kit's Liberty. Synthesis, layout and the
@@ -148,7 +153,7 @@ LAYPNR_FATAL := \[WARNING STA-[0-9]+\] .*(not found|does nothing)|^Error
 
 define pipe_stage
 $(PIPE_DIR)/stamps/$(1).stamp: FORCE | $(DONT_USE) $(GRADE_FILE)
-	@$(STAMP) $$@ $(PIPE_SCRIPT_$(1)) $(PIPE_SOURCED_$(1)) flow/common/libraries.tcl flow/common/corners.tcl flow/tmu_pipe/layers.tcl \
+	@$(STAMP) $$@ $(PIPE_SCRIPT_$(1)) $(PIPE_SOURCED_$(1)) flow/common/libraries.tcl $(ROUTER_HOOKS) flow/common/corners.tcl flow/tmu_pipe/layers.tcl \
 	    $(PIPE_FLOW_SDC) $(GRADE_INPUTS) $(DONT_USE)
 
 $(PIPE_DIR)/$(1).odb: $(PIPE_DIR)/stamps/$(1).stamp $(2)
