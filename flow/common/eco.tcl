@@ -215,7 +215,7 @@ while {$failing && $rounds < 3} {
     set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
     set tns_before   [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
     set hold_before  [sta::time_sta_ui [sta::worst_slack_cmd min]]
-    begin_trial
+    trial_begin
     repair_round
     incr rounds
     set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -223,13 +223,13 @@ while {$failing && $rounds < 3} {
     set worse [expr {$setup_after < $setup_before - 0.005
                      || ($setup_after < $setup_before && $tns_after <= $tns_before)}]
     if {$worse && $hold_before >= $hold_target} {
-        end_trial -undo
+        trial_undo
         puts [format "eco: round %d taken back, setup WNS %.3f ns after it against %.3f ns before" \
             $rounds $setup_after $setup_before]
         report_slack eco
         break
     }
-    end_trial -keep
+    trial_keep
     set failing [expr {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_target || [sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_target}]
 }
 

@@ -10,6 +10,17 @@ set bank_cell  RM_IHPSG13_1P_256x64_c2_bm_bist
 
 set_thread_count 4
 
+# The router's commands beside OpenROAD's (a trial that can be taken back,
+# repair effort) are reached through procedures of the file that ROUTER_HOOKS
+# names; without it each of them stops the stage.
+if {[info exists ::env(ROUTER_HOOKS)]} {
+    source $::env(ROUTER_HOOKS)
+} else {
+    foreach hook {repair_effort_high trial_begin trial_undo trial_keep} {
+        proc $hook {} "error {$hook: ROUTER_HOOKS names no file of the router's commands}"
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------

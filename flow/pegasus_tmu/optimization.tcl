@@ -11,4 +11,4 @@ set_opt_config -area_per_period 20
 # Span setup's one-cycle paths end within 0.1 to 0.5 ns of the period, by
 # the draw of global placement, where the normal effort's repair leaves
 # them (R29); the higher effort searches further in every repair.
-set_effort high
+repair_effort_high
