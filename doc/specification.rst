@@ -1617,7 +1617,10 @@ strip also holds the logic that feeds its registers alone, such as each
 register's enable multiplexer; held apart from it, every register's output
 ran to the stepper's region and back and global routing overflowed. Once
 the regions are removed, each such register that stands more than 50 um
-from its pin is moved beside the pin and legalized. A register that drives
+from its pin is moved beside the pin and legalized. Setup repair also moves
+cells along late paths, so behind the placement's last repair the registers
+are moved beside their pins once more, legalized and fixed there, and no
+later repair or legalization moves them. A register that drives
 a net across the pipe column takes the next size, since repair leaves the
 crossing's drivers and repeaters as they are. Span setup's one-cycle adders
 are synthesized for 5.7 ns, 85% of the period, as the strips narrow span

@@ -451,22 +451,36 @@ foreach bterm [$block getBTerms] {
 # Likewise each dispatch and load register stands beside the pipe pin that
 # it drives. Its strip only bounds it to the pins' whole span, and the
 # placer left some 470 um from their pins, pulled by the logic ahead.
-set dispatch_moved 0
-foreach index {0 1 2 3} {
-    foreach iterm [[$block findInst u_pipe$index] getITerms] {
-        if {![regexp {^(in_|ld_)} [[$iterm getMTerm] getName]]} continue
-        set register [register_behind $iterm]
-        if {$register eq ""} continue
+proc dispatch_registers {block} {
+    set registers {}
+    foreach index {0 1 2 3} {
+        foreach iterm [[$block findInst u_pipe$index] getITerms] {
+            if {![regexp {^(in_|ld_)} [[$iterm getMTerm] getName]]} continue
+            set register [register_behind $iterm]
+            if {$register ne ""} {
+                lappend registers [list $register $iterm]
+            }
+        }
+    }
+    return $registers
+}
+
+proc move_dispatch_registers {block} {
+    set count 0
+    foreach pair [dispatch_registers $block] {
+        lassign $pair register iterm
         lassign [pin_center $iterm] pin_x pin_y
         set box [$register getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        if {abs($x - $pin_x) + abs($y - $pin_y) < round(50 * $dbu)} continue
-        $register setLocation [expr {$pipe_west - ([$box xMax] - [$box xMin])}] \
+        if {abs($x - $pin_x) + abs($y - $pin_y) < round(50 * $::dbu)} continue
+        $register setLocation [expr {$::pipe_west - ([$box xMax] - [$box xMin])}] \
             [expr {$pin_y - ([$box yMax] - [$box yMin]) / 2}]
-        incr dispatch_moved
+        incr count
     }
+    return $count
 }
+set dispatch_moved [move_dispatch_registers $block]
 if {$moved || $dispatch_moved} {
     detailed_placement
 }
@@ -681,7 +695,25 @@ estimate_parasitics -placement
 # Legalization moves cells along the spines, so the paths that it
 # lengthened are repaired once more on the legal places.
 repair_timing -setup -setup_margin 0.0
+
+# Setup repair also moves cells along late paths: it pulled one load
+# register 200 um north of its pin, toward the logic of the AXI reader that
+# the register also feeds, 283 um from the pin against the 250 um of
+# specification section 15.2. Behind the last repair the dispatch and load
+# registers are moved beside their pins once more and fixed there, so that
+# no later repair or legalization moves them.
+if {$placed_before} {
+    set dispatch_again [move_dispatch_registers $block]
+}
 detailed_placement
+if {$placed_before} {
+    set dispatch_fixed 0
+    foreach pair [dispatch_registers $block] {
+        [lindex $pair 0] setPlacementStatus FIRM
+        incr dispatch_fixed
+    }
+    puts "place: $dispatch_again dispatch and load registers moved back beside their pipe pins after repair, $dispatch_fixed fixed"
+}
 check_placement -verbose
 estimate_parasitics -placement
 
