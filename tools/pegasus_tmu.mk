@@ -138,12 +138,14 @@ TOP_REPAIR_MARGIN := 20
 # room.
 TOP_ECO_TARGET := 0.20
 # Behind the tree the stages time the mode shift beside func, so that hold
-# repair sees the chains' shift paths. test_mode, which both modes hold
-# constant, is repaired as a switching net.
+# repair sees the chains' shift paths. test_mode and scan_en, which both
+# modes hold constant, are repaired as switching nets: held constant, the
+# scan enable tree kept a net of 2.42 ns of slew against 2.51 ns, 96% of
+# the limit (R31).
 TOP_SHIFT_SDC := constraints/pegasus_tmu_shift.sdc
 
 TOP_ENV = LEVEL=pegasus_tmu STAGE_DIR=$(TOP_DIR) SDC=$(TOP_SDC) SHIFT_SDC=$(TOP_SHIFT_SDC) \
-          SWITCHING_PORTS=test_mode PLACE_SEED=$(PLACE_SEED) DONT_USE=$(DONT_USE) \
+          SWITCHING_PORTS="test_mode scan_en" PLACE_SEED=$(PLACE_SEED) DONT_USE=$(DONT_USE) \
           NETLIST=$(TOP_NETLIST) MACRO_LEFS=$(PIPE_LEF) MACRO_LIBS=$(PIPE_LIBS) \
           CORNERS="slow fast" CTS_OPTIONS="$(TOP_CTS_OPTIONS)" \
           REPAIR_MARGIN=$(TOP_REPAIR_MARGIN) ECO_SETUP_TARGET=$(TOP_ECO_TARGET)
