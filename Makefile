@@ -353,10 +353,10 @@ channel-tracks-bad: $(SHIP_TOP_DIR)/final.odb $(SHIP_PIPE_HANDOFF)
 # Every standard cell of each shipped level lies within 250 um of a spare of
 # each kind in two groups (specification, section 12.2). The first bad case
 # drops the spares of one stretch of the top's west spine from a copy of its
-# DEF and must fail; the second keeps one group of that stretch, and must
-# fail on the second group alone. Its stretch follows the layout: release
-# 2.0's window of 300 um left cells of release 2.1 without a nearest spare
-# too (R30), so it spans 200 um.
+# DEF and must fail; the second keeps the group nearest a place of the west
+# spine and drops every other group within 270 um of it, and must fail on
+# the second group alone. It is drawn around the group that the layout put
+# there, since fixed windows had to follow each layout (R30, R31).
 SPARE_KINDS    := sg13g2_inv_1 sg13g2_buf_2 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_mux2_1 sg13g2_xor2_1 \
                   sg13g2_a21oi_1 sg13g2_sdfrbpq_1 sg13g2_buf_4 sg13g2_tielo sg13g2_tiehi
 SPARE_DISTANCE  = $(PYTHON_EXE) scripts/spare_distance.py --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
@@ -377,15 +377,15 @@ check-spare-distance-bad: $(SHIP_TOP_DIR)/final.odb $(SHIP_PIPE_HANDOFF)
 
 check-spare-distance-second-bad: $(SHIP_TOP_DIR)/final.odb $(SHIP_PIPE_HANDOFF)
 	$(PYTHON_EXE) tests/cases/spare_distance_drop.py $(SHIP_TOP_DIR)/final.def \
-	    $(SHIP_TOP_DIR)/spare_distance_second_bad.def --window 0 1100 270 1300 --keep 135 1200
+	    $(SHIP_TOP_DIR)/spare_distance_second_bad.def --around 135 2400 --radius 270
 	@if $(SPARE_DISTANCE) --def $(SHIP_TOP_DIR)/spare_distance_second_bad.def \
 	        --report $(SHIP_TOP_DIR)/spare_distance_second_bad.txt; then \
-	    echo "check-spare-distance-second-bad: the top with one group along a stretch passed"; exit 1; fi
+	    echo "check-spare-distance-second-bad: the top with one group in a stretch of 270 um passed"; exit 1; fi
 	@if grep -q 'from the nearest spare' $(SHIP_TOP_DIR)/spare_distance_second_bad.txt; then \
 	    echo "check-spare-distance-second-bad: the copy fails on the nearest spare too, so it tests nothing"; exit 1; fi
 	@grep -q 'from a spare of a second group' $(SHIP_TOP_DIR)/spare_distance_second_bad.txt || \
 	    { echo "check-spare-distance-second-bad: the copy failed without a second-group failure"; exit 1; }
-	@echo "check-spare-distance-second-bad: the top with one group along a stretch failed on the second group, as it must"
+	@echo "check-spare-distance-second-bad: the top with one group in a stretch of 270 um failed on the second group, as it must"
 
 # The pipe's spare stage keeps its abstract equal to the routed pipe's. The
 # bad case moves one pin shape of the pipe's abstract in a copy and must

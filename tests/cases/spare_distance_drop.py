@@ -5,11 +5,16 @@
 # ============================================================================
 #
 # Usage: $PYTHON_EXE tests/cases/spare_distance_drop.py SOURCE.def TARGET.def
-#            (--window X0 Y0 X1 Y1 [--keep X Y] | --kind MASTER)
+#            (--window X0 Y0 X1 Y1 [--keep X Y] | --around X Y --radius R
+#             | --kind MASTER)
 #
 # The window is in um and takes the spares whose origin lies in it. With
 # --keep it takes whole groups, those whose spares lie in it on average, and
-# the one of them nearest to X Y stays.
+# the one of them nearest to X Y stays. --around takes the group whose
+# spares lie nearest to X Y on average, and drops every other group within
+# R um of it (Manhattan, between the groups' mean places), so the cells
+# beside that group keep it as their nearest spares and lose their second
+# group, wherever the layout put the groups.
 
 import argparse
 import re
@@ -21,10 +26,14 @@ parser.add_argument("target")
 choice = parser.add_mutually_exclusive_group(required=True)
 choice.add_argument("--window", type=float, nargs=4)
 choice.add_argument("--kind")
+choice.add_argument("--around", type=float, nargs=2)
 parser.add_argument("--keep", type=float, nargs=2)
+parser.add_argument("--radius", type=float)
 args = parser.parse_args()
 if args.keep and not args.window:
     sys.exit("spare_distance_drop: --keep needs --window")
+if (args.around is None) != (args.radius is None):
+    sys.exit("spare_distance_drop: --around and --radius go together")
 
 text = open(args.source).read()
 units = re.search(r"^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text, flags=re.M)
@@ -50,8 +59,33 @@ def in_window(point):
     return x0 <= point[0] <= x1 and y0 <= point[1] <= y1
 
 
+def spare_groups():
+    groups = {}
+    for name, point in places.items():
+        group = re.match(r"^(spare_\d+)_", name)
+        if not group:
+            sys.exit(f"spare_distance_drop: {name} names no group")
+        groups.setdefault(group.group(1), []).append((name, point))
+    middles = {group: tuple(sum(point[axis] for _, point in members) / len(members) for axis in (0, 1))
+               for group, members in groups.items()}
+    return groups, middles
+
+
+kept_group = None
 if args.kind:
     inside = set()
+elif args.around:
+    groups, middles = spare_groups()
+    if not middles:
+        sys.exit(f"spare_distance_drop: no spare group in {args.source}")
+    kept_group = min(middles, key=lambda group: abs(middles[group][0] - args.around[0])
+                     + abs(middles[group][1] - args.around[1]))
+    centre = middles[kept_group]
+    taken = [group for group, middle in middles.items() if group != kept_group
+             and abs(middle[0] - centre[0]) + abs(middle[1] - centre[1]) <= args.radius]
+    if not taken:
+        sys.exit(f"spare_distance_drop: no group within {args.radius} um of {kept_group}")
+    inside = {name for group in taken for name, _ in groups[group]}
 elif not args.keep:
     inside = {name for name, point in places.items() if in_window(point)}
 else:
@@ -101,5 +135,5 @@ tail = connection.sub(lambda match: "" if match.group(1) in dropped else match.g
 
 with open(args.target, "w") as handle:
     handle.write(head + section.group(1) + str(len(kept)) + section.group(3) + body + tail)
-kept_text = f", {kept_group} kept" if args.keep else ""
+kept_text = f", {kept_group} kept" if kept_group else ""
 print(f"spare_distance_drop: {args.target} has {len(dropped)} spares fewer{kept_text}, {len(kept)} components")
