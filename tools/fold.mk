@@ -25,7 +25,11 @@ FOLD_COMMIT  := a407bc3
 FOLD_REF     := $(FOLD_DIR)/ref
 FOLD_PATCHES := eco/rtl.patch eco/stop/rtl.patch
 
-$(FOLD_REF)/patched.stamp:
+# Release 2.2 changed the AHB-Lite slave after the fold. The reference takes
+# that change too, from this tree, so that the proof judges the fold alone.
+FOLD_LATER := tests/fold/ahb_slave_2_2.patch
+
+$(FOLD_REF)/patched.stamp: $(FOLD_LATER)
 	@git cat-file -e '$(FOLD_COMMIT)^{commit}' 2>/dev/null \
 	    || { echo "fold-equiv: commit $(FOLD_COMMIT) is not in this clone"; exit 1; }
 	rm -rf $(FOLD_REF)
@@ -36,6 +40,10 @@ $(FOLD_REF)/patched.stamp:
 	for patch in $(FOLD_PATCHES); do \
 	    patch -d $(FOLD_REF) -p1 --forward --no-backup-if-mismatch --reject-file=- < $(FOLD_REF)/$$patch \
 	        || { echo "fold-equiv: $$patch does not apply to release 1.4's RTL"; exit 1; }; \
+	done
+	for patch in $(FOLD_LATER); do \
+	    patch -d $(FOLD_REF) -p1 --forward --no-backup-if-mismatch --reject-file=- < $$patch \
+	        || { echo "fold-equiv: $$patch does not apply to release 1.4's patched RTL"; exit 1; }; \
 	done
 	touch $@
 
@@ -95,8 +103,8 @@ $(FOLD_TOP_NETLIST): tools/fold.mk $(TOP_SOURCES) $(TOP_SDC) constraints/grade.t
 	grep -E 'FLOW-040' $(FOLD_TOP_SYNTH)/synth.log
 
 # A box stands for its module only while the module and all that it reads
-# are release 1.4's text, so every file but those that the fold changed
-# must equal release 1.4's. None of the changed files lies inside a box.
+# are the reference's text, so every file but those that the fold changed
+# must equal the reference's. None of the changed files lies inside a box.
 FOLD_CHANGED := rtl/pegasus_tmu.sv rtl/tmu_regs.sv rtl/tmu_axi_reader.sv
 
 fold_same_text = for file in $(filter-out $(FOLD_CHANGED),$(TOP_SOURCES)); do \
