@@ -730,11 +730,11 @@ T10   risk      The shift scene now repairs hold behind the   Answered: setup re
                 ahead of a flop's fork into its functional
                 loads adds its delay to paths that failed by
                 up to -0.416 ns in release 1.4
-T11   risk      15.1 finds that a net held constant in both   Not adopted: ``scan_en`` keeps its planned      check-spine-nets on the shipped top (R30)
-                modes is never judged by repair, and lifts    tree of fanout 8, which the clock tree stage
-                the case for ``test_mode`` alone.             builds, and is judged by the spine-net check
-                ``scan_en`` is constant in both of the top's  with every other net
-                scenes too (0 in func, 1 in shift). Its tree
+T11   risk      15.1 finds that a net held constant in both   Adopted in release 2.2: ``scan_en`` is          check-spine-nets on the shipped top (R31:
+                modes is never judged by repair, and lifts    repaired as a switching net beside              67.4% of the slew limit; a build without the
+                the case for ``test_mode`` alone.             ``test_mode`` (16.2), after a build of          change read 96.4%)
+                ``scan_en`` is constant in both of the top's  release 2.2 left one net of its tree at
+                scenes too (0 in func, 1 in shift). Its tree  96.4% of its slew limit
                 is planned at the clock tree stage (9), and
                 its nets across the column stay unbuffered
                 until the ECO round (8.2), the 1.6 mm case

@@ -423,8 +423,9 @@ address phase waits for it; on a segment shared with other slaves, whose
 default slave drives HREADY high while no data phase is open, it is sampled
 at once. While no data phase of the slave is open, ``ahb_hreadyout`` is low
 from the rise of ``fabric_rst_n`` until edge 3, or edge 4, and high from
-then on. With ``test_mode`` = 1 the synchronizer is bypassed and
-``ahb_hreadyout`` rises at edge 1. A release within the setup window of
+then on. Releases 2.1 and earlier hold this rule only where HREADY is
+this slave's ``ahb_hreadyout``. With ``test_mode`` = 1 the synchronizer is
+bypassed and ``ahb_hreadyout`` rises at edge 1. A release within the setup window of
 edge 1 may count from edge 2, and an address phase sampled at edge 1 is then
 ignored as one in reset; an AHB-Lite master drives HTRANS IDLE until an edge
 at which it sees HRESETn high, so its first address phase is sampled at edge

@@ -1692,3 +1692,43 @@ the flow in three draws of global placement, within 0.081 ns of each other,
 with every dispatch and load register within 215 um of its pin and span
 setup's registers within 1,520 um of height. The sign-off figures of both
 grades are in the README and the run record of the release run.
+
+16 Release 2.2
+==============
+
+Release 2.2 keeps release 2.1's function, ports, outlines and pipe layout,
+and mends the AHB-Lite slave after a fabric reset. The top is laid out
+again with the new RTL.
+
+16.1 Address Phases After HRESETn
+----------------------------------
+
+``fabric_rst_n`` is released asynchronously, and ``u_fabric_reset``
+releases the slave's transfer state two edges later (three when the
+release meets the synchronizer's setup window). An address phase can be
+sampled in between: on a segment shared with other slaves, the default
+slave drives HREADY high while no data phase is open. The slave holds such
+a phase in a register without reset and keeps HREADYOUT low while it is
+held, and the state takes it once live, as at any other edge. The register
+samples while the synchronized reset is low, so it must also tell a phase
+sampled in reset from one sampled after the release. The first stage of
+the synchronizer samples HRESETn at the same edge m as the phase, and the
+second stage shows that sample after edge m + 1. A held phase is therefore
+dropped at the second edge after its capture if the synchronized reset is
+still low, and a second register marks the edge of capture for that rule.
+With ``test_mode`` high the synchronizer is bypassed, the state is live
+from the first edge after the release, and a phase is held only if HRESETn
+was high at its edge. No other register of the slave changes, and the
+interface document (section 6) gives the rule at the ports.
+
+16.2 Layout
+-----------
+
+The top keeps release 2.1's floorplan, regions and scripts, with two
+changes. The dispatch and load registers are moved beside their pipe pins
+again behind the placement's last setup repair and fixed there (section
+15.2), because that repair moves cells along late paths and had pulled one
+register 283 um from its pin. ``scan_en`` is repaired as a switching net
+beside ``test_mode``, because both modes hold it constant and no repair
+had judged the scan enable tree's slew (96% of its limit on one net). The
+pipe's layout is release 2.1's.

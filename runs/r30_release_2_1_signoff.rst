@@ -115,7 +115,7 @@ this build's. Some lines of the logs are below.
 3 Pictures
 ==========
 
-.. image:: ../doc/images/pegasus_tmu_routed.png
+.. image:: ../doc/images/pegasus_tmu_routed_2_1.png
    :alt: Routed top of release 2.1
    :width: 285
 
