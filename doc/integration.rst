@@ -3,7 +3,7 @@ Pegasus-TMU Integration Notes
 =============================
 
 The Pegasus-TMU is delivered as two hardened levels on IHP SG13G2. The top
-``pegasus_tmu`` is the block that a chip integrator places. Release 2.1 is
+``pegasus_tmu`` is the block that a chip integrator places. Release 2.2 is
 the tape-out layout of both levels, all masks, with release 1.4's function
 (ERROR_ADDRESS and CONTROL.stop_on_error included), release 1.4's ports,
 outlines and top pin places, and spare cells in both levels. The
@@ -17,8 +17,8 @@ on them. The ports and their behaviour are given in the interface document,
 and the clocking and floorplan in the specification.
 
 The outline, pin, supply, obstruction and latency figures below were
-measured on the final layouts of release 2.1, which equal those of its
-release run R30, by ``scripts/measure_integration.tcl``. The script reads a level's
+measured on the final layouts of release 2.2, which equal those of its
+release run R31, by ``scripts/measure_integration.tcl``. The script reads a level's
 final database with the delivered SPEF and the constraints of one mode and
 grade, one corner a session.
 
@@ -114,15 +114,15 @@ no arc from ``core_rst_n`` or ``fabric_rst_n`` (section 4).
 The pipe's ``core_clk`` pin joins a port net of about 490 ohm and 89 fF
 (slow corner). A Liberty pin can hold only its lumped capacitance, so a
 driver on it sees the whole net, and the view then adds the net's wire
-delay again. Its clock arcs came out 17 ps late at slow, 12.5 ps at
-typical and 10.5 ps at fast against the same pipe timed flat with the
+delay again. Its clock arcs came out 16.8 ps late at slow, 11.8 ps at
+typical and 10.2 ps at fast against the same pipe timed flat with the
 budgets' ``sg13g2_buf_4`` on ``core_clk``. The hand-off moves every arc of
 the view's clock by that difference (``scripts/align_view_clock.py``), so
 the view matches flat timing with that driver. A stronger or weaker driver
 at the parent moves the error by a few picoseconds either way. The top's
 views are aligned in the same way for each of its clocks. Their outputs
-read ``core_clk`` 13.3 ps late at slow, 10.4 ps at typical and 9.2 ps at
-fast, spread over 7 ps across the outputs, and ``fabric_clk`` 1.4 to 2.4 ps
+read ``core_clk`` 3.1 ps late at slow, 2.0 ps at typical and 1.9 ps at
+fast, spread over 11 ps across the outputs, and ``fabric_clk`` 1.6 to 3.2 ps
 late.
 
 ``make check-views`` holds the views to the sign-off runs. The pipe's view,
@@ -167,11 +167,11 @@ The 150 MHz part is a drop-in for the 137 MHz part: its outline, its pins
 in name, direction, layer, shape and place, and its abstract's
 obstructions equal release 1.4's (``make check-pins-1.4``, which builds
 release 1.4's abstract from its commit). The antenna figures of the pins
-are release 2.1's own, and chip routing to the block must be checked
-against release 2.1's abstract.
+are release 2.2's own, and chip routing to the block must be checked
+against release 2.2's abstract.
 
 The power of each level in the bench's workload at each grade's clock,
-from the sign-off (run R30), is listed below. The top's figure is the
+from the sign-off (run R32), is listed below. The top's figure is the
 whole unit's, its four pipes included (66.5 mW at 150 MHz); each pipe's is
 that of one pipe. The leakage is each level's own cells' at 150 MHz's run.
 
@@ -179,7 +179,7 @@ that of one pipe. The leakage is each level's own cells' at 150 MHz's run.
 Level        137 MHz      150 MHz      Leakage
 ===========  ===========  ===========  ===========
 tmu_pipe     15.193 mW    16.621 mW    5.26 uW
-pegasus_tmu  100.650 mW   110.082 mW   11.02 uW
+pegasus_tmu  101.209 mW   110.688 mW   11.10 uW
 ===========  ===========  ===========  ===========
 
 2 Physical Data
@@ -225,8 +225,8 @@ west spine               452.16 um - 196.32 um                                25
 west spine density       369,561 um2 / (255.84 x 3,394.44 um)                 42.6%
 =======================  ===================================================  ==========
 
-The top holds 47,582 placed cells at its own level with its spare
-cells, and each pipe 22,093. The cell areas in the derivation above are
+The top holds 44,305 placed cells at its own level with its spare
+cells, and each pipe 22,273. The cell areas in the derivation above are
 those of release 1.1's build, with which the outline was fixed.
 
 2.2 Signal Pins
@@ -338,7 +338,7 @@ hard keep-out, so that the pipe pins stay reachable on Metal2 and Metal3.
 The channels between the pipes hold only repeaters and spare groups. Every
 signal net between the two spines passes through one repeater in a channel,
 and at the slow corner the project's spine-net check finds the worst slew at
-72.6% of its limit and the worst capacitance at 75.1%, within its own margin
+67.4% of its limit and the worst capacitance at 75.6%, within its own margin
 of 80%.
 
 2.5 Channel Routing Room
@@ -346,7 +346,7 @@ of 80%.
 
 The routing tracks that run along each channel on the horizontal layers,
 those that a signal or supply wire takes inside the channel, and the spare
-groups and repeaters that stand in it, on release 2.1's routed top, are
+groups and repeaters that stand in it, on release 2.2's routed top, are
 listed below (``make channel-tracks``). A track counts as taken where a
 wire or via covers its centre line anywhere between the column's west and
 east edges, so a free track is free over the whole 1,599 um; the supply
@@ -355,23 +355,25 @@ rails take the same 7 tracks on each layer.
 ===============  =========  ======  ======  ======  ====  ======  =========
 Channel          Layer      Tracks  Signal  Supply  Free  Spares  Repeaters
 ===============  =========  ======  ======  ======  ====  ======  =========
-u_pipe0/u_pipe1  Metal1     89      15      7       67    7 x 13  27
-u_pipe0/u_pipe1  Metal3     89      24      7       60
-u_pipe0/u_pipe1  Metal5     89      33      7       52
-u_pipe1/u_pipe2  Metal1     89      15      7       67    6 x 13  32
-u_pipe1/u_pipe2  Metal3     89      41      7       44
-u_pipe1/u_pipe2  Metal5     89      56      7       31
-u_pipe2/u_pipe3  Metal1     89      9       7       73    2 x 13  6
-u_pipe2/u_pipe3  Metal3     89      35      7       49
-u_pipe2/u_pipe3  Metal5     89      36      7       48
+u_pipe0/u_pipe1  Metal1     89      16      7       66    8 x 13  26
+u_pipe0/u_pipe1  Metal3     89      30      7       55
+u_pipe0/u_pipe1  Metal5     89      35      7       49
+u_pipe1/u_pipe2  Metal1     89      14      7       68    6 x 13  46
+u_pipe1/u_pipe2  Metal3     89      50      7       37
+u_pipe1/u_pipe2  Metal5     89      55      7       31
+u_pipe2/u_pipe3  Metal1     89      10      7       72    2 x 13  5
+u_pipe2/u_pipe3  Metal3     89      16      7       67
+u_pipe2/u_pipe3  Metal5     89      13      7       69
 ===============  =========  ======  ======  ======  ====  ======  =========
 
 The channel beside the span pins and the stepper, between ``u_pipe1`` and
-``u_pipe2``, is the fullest, with 31 free tracks on Metal5 and 44 on
-Metal3. On the vertical layers (Metal2, Metal4, TopMetal1) no more than 222
-of 3,330 Metal2 tracks carry a signal where they cross a channel. Spacing to
-a wire on a neighbouring track, and the cells' own Metal1 shapes, are not
-counted.
+``u_pipe2``, is the fullest, with 31 free tracks on Metal5 and 37 on
+Metal3. On the vertical layers (Metal2, Metal4, TopMetal1) no more than 253
+of 3,330 Metal2 tracks carry a signal where they cross a channel. The
+exception is Metal4 between ``u_pipe0`` and ``u_pipe1``, where one signal
+wire runs 717 um along the channel, so 1,511 of its 3,330 tracks count as
+taken. Spacing to a wire on a neighbouring track, and the cells' own Metal1
+shapes, are not counted.
 
 2.6 Fill and Density
 --------------------
@@ -423,55 +425,55 @@ The top was measured as listed below (ns).
 ==========  ======  =============  =====  =====  =====  =====  =====
 Clock       Corner  Registers      Count  Min    Max    Skew   Mean
 ==========  ======  =============  =====  =====  =====  =====  =====
-core_clk    slow    all registers  8257   2.562  2.935  0.373  2.675
-core_clk    slow    span           156    2.652  2.720  0.068
-core_clk    slow    pixel          336    2.566  2.662  0.096
-core_clk    slow    AXI4 read      123    2.643  2.720  0.077
-core_clk    slow    scan input     11     2.620  2.857  0.236
-core_clk    slow    scan output    19     2.572  2.864  0.292
-core_clk    slow    every port     644    2.566  2.864  0.298
-fabric_clk  slow    all registers  90     0.441  0.456  0.016  0.448
-fabric_clk  slow    AHB-Lite       76     0.441  0.456  0.015
-fabric_clk  slow    scan input     1      0.449  0.449  0.000
-fabric_clk  slow    scan output    1      0.445  0.445  0.000
-fabric_clk  slow    every port     77     0.441  0.456  0.015
-core_clk    typ     all registers  8257   1.582  1.800  0.218  1.646
-core_clk    typ     span           156    1.626  1.669  0.043
-core_clk    typ     pixel          336    1.582  1.636  0.054
-core_clk    typ     AXI4 read      123    1.617  1.664  0.047
-core_clk    typ     scan input     11     1.620  1.755  0.135
-core_clk    typ     scan output    19     1.588  1.758  0.170
-core_clk    typ     every port     644    1.582  1.758  0.176
-fabric_clk  typ     all registers  90     0.275  0.285  0.010  0.280
-fabric_clk  typ     AHB-Lite       76     0.275  0.285  0.010
-fabric_clk  typ     scan input     1      0.280  0.280  0.000
-fabric_clk  typ     scan output    1      0.277  0.277  0.000
-fabric_clk  typ     every port     77     0.275  0.285  0.010
-core_clk    fast    all registers  8257   1.030  1.161  0.130  1.069
-core_clk    fast    span           156    1.054  1.077  0.022
-core_clk    fast    pixel          336    1.031  1.061  0.030
-core_clk    fast    AXI4 read      123    1.046  1.073  0.027
-core_clk    fast    scan input     11     1.055  1.139  0.084
-core_clk    fast    scan output    19     1.035  1.137  0.102
-core_clk    fast    every port     644    1.031  1.139  0.108
-fabric_clk  fast    all registers  90     0.184  0.192  0.007  0.188
-fabric_clk  fast    AHB-Lite       76     0.184  0.192  0.007
-fabric_clk  fast    scan input     1      0.187  0.187  0.000
-fabric_clk  fast    scan output    1      0.185  0.185  0.000
-fabric_clk  fast    every port     77     0.184  0.192  0.007
+core_clk    slow    all registers  8257   2.481  2.874  0.394  2.680
+core_clk    slow    span           156    2.789  2.841  0.052
+core_clk    slow    pixel          336    2.495  2.642  0.147
+core_clk    slow    AXI4 read      122    2.695  2.725  0.030
+core_clk    slow    scan input     11     2.663  2.830  0.167
+core_clk    slow    scan output    19     2.501  2.839  0.338
+core_clk    slow    every port     639    2.495  2.841  0.346
+fabric_clk  slow    all registers  92     0.403  0.413  0.010  0.407
+fabric_clk  slow    AHB-Lite       78     0.404  0.413  0.009
+fabric_clk  slow    scan input     1      0.409  0.409  0.000
+fabric_clk  slow    scan output    1      0.407  0.407  0.000
+fabric_clk  slow    every port     79     0.404  0.413  0.009
+core_clk    typ     all registers  8257   1.542  1.794  0.252  1.657
+core_clk    typ     span           156    1.711  1.737  0.025
+core_clk    typ     pixel          336    1.548  1.631  0.083
+core_clk    typ     AXI4 read      122    1.647  1.665  0.018
+core_clk    typ     scan input     11     1.653  1.757  0.104
+core_clk    typ     scan output    19     1.548  1.775  0.227
+core_clk    typ     every port     639    1.548  1.775  0.227
+fabric_clk  typ     all registers  92     0.253  0.260  0.007  0.256
+fabric_clk  typ     AHB-Lite       78     0.254  0.260  0.006
+fabric_clk  typ     scan input     1      0.258  0.258  0.000
+fabric_clk  typ     scan output    1      0.256  0.256  0.000
+fabric_clk  typ     every port     79     0.254  0.260  0.006
+core_clk    fast    all registers  8257   1.006  1.182  0.177  1.076
+core_clk    fast    span           156    1.096  1.107  0.011
+core_clk    fast    pixel          336    1.006  1.056  0.051
+core_clk    fast    AXI4 read      122    1.052  1.060  0.008
+core_clk    fast    scan input     11     1.057  1.162  0.105
+core_clk    fast    scan output    19     1.006  1.177  0.171
+core_clk    fast    every port     639    1.006  1.177  0.171
+fabric_clk  fast    all registers  92     0.172  0.176  0.005  0.174
+fabric_clk  fast    AHB-Lite       78     0.172  0.176  0.004
+fabric_clk  fast    scan input     1      0.176  0.176  0.000
+fabric_clk  fast    scan output    1      0.173  0.173  0.000
+fabric_clk  fast    every port     79     0.172  0.176  0.004
 ==========  ======  =============  =====  =====  =====  =====  =====
 
 The top's ``core_clk`` tree is balanced against the pipes' registers, whose
 latency inside each pipe is added to that of the pipe's clock pin. This is
 why the top's core registers arrive about 2.7 ns behind the port at the slow
 corner, while the fabric registers, which share no tree with the pipes,
-arrive after 0.45 ns. The tree may spend up to 0.30 ns of skew on data
+arrive after 0.41 ns. The tree may spend up to 0.30 ns of skew on data
 paths within its 0.30 ns bound on the tree's own skew, so the top's
-registers spread over 0.373 ns at the slow corner in release 2.1 (0.586 ns
-in release 2.0, 0.301 ns in release 1.4), the scan output registers over
-0.292 ns. The figures are those of release 2.1's layouts, measured by
-``make measure-integration-ship`` on a working build whose final DEFs
-equal those of the release run R30.
+registers spread over 0.394 ns at the slow corner in release 2.2 (0.373 ns
+in release 2.1, 0.586 ns in release 2.0, 0.301 ns in release 1.4), the scan
+output registers over 0.338 ns. The figures are those of release 2.2's
+layouts, measured by ``make measure-integration-ship`` on a working build
+whose final DEFs equal those of the release run R31.
 
 The pipe was measured as listed below (ns), from its own ``core_clk`` pin.
 
@@ -614,18 +616,18 @@ the block, which the sign-off slack below leaves. The mode shift is timed on
 the flat netlist with the hand-off SPEF, because the view is written in the
 mode func alone, and the 100 ns minimum length is held in no view.
 
-The bounds and the top's sign-off slack at the slow corner (run R30, as
+The bounds and the top's sign-off slack at the slow corner (run R32, as
 the view check reads them) are listed below.
 
 =================  =====  =============================================  ==========  ==========
 Port               Mode   Bound                                          137 MHz     150 MHz
 =================  =====  =============================================  ==========  ==========
-``core_rst_n``     func   one core period to ``u_core_reset`` (7.299     +3.414 ns   +2.782 ns
+``core_rst_n``     func   one core period to ``u_core_reset`` (7.299     +3.760 ns   +3.128 ns
                           or 6.667 ns)
-``fabric_rst_n``   func   10.0 ns to ``u_fabric_reset``, and 10.0 ns     +4.608 ns   +4.608 ns
+``fabric_rst_n``   func   10.0 ns to ``u_fabric_reset``, and 10.0 ns     +4.546 ns   +4.546 ns
                           less the 5.0 ns budget to ``ahb_hreadyout``
-``core_rst_n``     shift  40 ns to every reset pin                       +33.631 ns  +33.631 ns
-``fabric_rst_n``   shift  40 ns to every reset pin                       +29.608 ns  +29.608 ns
+``core_rst_n``     shift  40 ns to every reset pin                       +32.883 ns  +32.883 ns
+``fabric_rst_n``   shift  40 ns to every reset pin                       +29.546 ns  +29.546 ns
 =================  =====  =============================================  ==========  ==========
 
 5 Test
@@ -646,7 +648,7 @@ through a buffer tree in both levels.
 ---------------
 
 Every chain is clocked by one domain and no chain ends on the first stage of
-a synchronizer. The chains of release 2.1's build are listed below.
+a synchronizer. The chains of release 2.2's build are listed below.
 The top's flops are counted as scan stitching reports them, and the pipe's
 chains are added to them. At the top, chain 4k + i passes through chain i of
 ``u_pipek``.
@@ -656,22 +658,22 @@ Level        Chains    Clock       Flops                            Ports
 ===========  ========  ==========  ===============================  ==================================
 tmu_pipe     0 to 3    core_clk    594, 596, 596, 596               ``scan_in[3:0]`` west,
                                                                     ``scan_out[3:0]`` east
-pegasus_tmu  0 to 3    core_clk    1,080, 1,082, 1,082, 1,082       ``scan_in[19:0]`` south under the
+pegasus_tmu  0 to 3    core_clk    1,087, 1,088, 1,089, 1,088       ``scan_in[19:0]`` south under the
                                    (through ``u_pipe0``)            west spine, ``scan_out[19:0]``
                                                                     south under the east spine
-pegasus_tmu  4 to 7    core_clk    794, 795, 796, 796
+pegasus_tmu  4 to 7    core_clk    790, 792, 793, 792
                                    (through ``u_pipe1``)
-pegasus_tmu  8 to 11   core_clk    802, 803, 804, 804
+pegasus_tmu  8 to 11   core_clk    799, 800, 801, 801
                                    (through ``u_pipe2``)
-pegasus_tmu  12 to 15  core_clk    1,059, 1,062, 1,062, 1,062
+pegasus_tmu  12 to 15  core_clk    1,060, 1,061, 1,062, 1,062
                                    (through ``u_pipe3``)
 pegasus_tmu  16 to 18  core_clk    939, 941, 940, top flops only
-pegasus_tmu  19        fabric_clk  90, top flops only
+pegasus_tmu  19        fabric_clk  92, top flops only
 ===========  ========  ==========  ===============================  ==================================
 
-The top's chains hold 17,875 flops in all, the 8,347 of the top and 2,382
-in each pipe. The longest chain has 1,082 flops, against a limit of 1,200,
-and a full load takes 1,082 cycles of 40 ns. The spare flops (70 in each
+The top's chains hold 17,877 flops in all, the 8,349 of the top and 2,382
+in each pipe. The longest chain has 1,089 flops, against a limit of 1,200,
+and a full load takes 1,089 cycles of 40 ns. The spare flops (70 in each
 pipe and 162 in the top) are in no chain (section 6).
 
 Each ``scan_in`` pin of the top drives one ``sg13g2_buf_4`` on the free row
@@ -680,7 +682,8 @@ sees one gate's input and the view lumps no long wire into the port. The
 scan stitch places these buffers fixed, and later repair may neither move
 nor resize them; the 16 of chains 0 to 15, whose pins lie within 4 um of
 each other, share the rows beside their pins. ``test_mode`` drives one
-buffer at its pin, and its nets are repaired as switching nets.
+buffer at its pin, and the nets of ``test_mode`` and ``scan_en`` are
+repaired as switching nets.
 
 5.3 Shift Simulation
 --------------------
@@ -694,8 +697,8 @@ falling edge before each rising edge. A chain passes when the zeros come out
 as zeros and the pattern comes out whole, which also gives its length, and
 the lengths must add up to the scan flops of the netlist.
 
-Both levels of release 2.1's build passed: the pipe's 4 chains of 2,382
-flops and the top's 20 chains of 17,875 flops, through the pipes' final
+Both levels of release 2.2's build passed: the pipe's 4 chains of 2,382
+flops and the top's 20 chains of 17,877 flops, through the pipes' final
 netlists. The spare flops are counted apart, 70 in the pipe and 442 in the
 top with its pipes. The simulation covers shift only, and no capture or
 ATPG patterns are delivered.
@@ -729,13 +732,13 @@ The instances are named ``spare_NN_KIND``, and their tie nets
 left open. The groups, placed as specification section 12.2 describes, are
 listed below, with the largest distance from a standard cell to the nearest
 spare of a kind and to the nearest spare of that kind in a second group
-(``make check-spare-distance``, release 2.1's layouts).
+(``make check-spare-distance``, release 2.2's layouts).
 
 ============  ======  ==================================  ==========  ==========
 Level         Groups  Where                               Nearest     Second
 ============  ======  ==================================  ==========  ==========
 tmu_pipe      35      logic band                          231.5 um    236.3 um
-pegasus_tmu   81      west and east spines and the        219.4 um    239.3 um
+pegasus_tmu   81      west and east spines and the        222.3 um    241.3 um
                       channels between the pipes
 ============  ======  ==================================  ==========  ==========
 
@@ -751,16 +754,16 @@ input to a net of its clock one level above the leaves that has a load to
 spare, which gives it the leaves' insertion delay, and joins a chain of its
 own clock nearby. The stage reports the nearest net of each kind for each
 group (``reports/spare_sources.txt`` beside each final database). The counts
-of such nets that the stage gives for release 2.1's build are listed below.
+of such nets that the stage gives for release 2.2's build are listed below.
 
 ==============================  ========  ===========
 Nets with a load to spare       tmu_pipe  pegasus_tmu
 ==============================  ========  ===========
-``core_clk`` leaves             33        543
-``core_clk`` one level above    26        90
-``fabric_clk`` leaves           none      13
+``core_clk`` leaves             33        23
+``core_clk`` one level above    26        72
+``fabric_clk`` leaves           none      4
 ``fabric_clk`` one level above  none      4
-``scan_en`` tree                12        4
+``scan_en`` tree                12        280
 ==============================  ========  ===========
 
 Where no such net is near, one sink of a full leaf moves behind the spare
@@ -769,7 +772,7 @@ timed again. The specification (section 12.4) gives the other rules of a
 metal-only change.
 
 Release 1.4 built CONTROL.stop_on_error from twelve of release 1.3's spares
-in metal; releases 2.0 and 2.1 hold that logic in their base layers, and
+in metal; releases 2.0 to 2.2 hold that logic in their base layers, and
 every spare of both levels is unused.
 
 7 Approved Cells
@@ -791,12 +794,13 @@ fill cells, must come from the same list.
 The items below are open or rest on estimates. The project status
 (Pegasus-TMU, section 2) keeps the full list.
 
-- Both levels gave SIGNOFF PASS at both grades in the release run R30, and
-  every own check passed. Hold is at least +0.083 ns in every mode and
+- Both levels gave SIGNOFF PASS at both grades in the release run R32, and
+  every own check passed. Hold is at least +0.092 ns in every mode and
   corner at both levels and grades.
-- The top's layout varies with the draw of global placement: three draws of
-  the same scripts met 150 MHz in the flow with +0.128, +0.173 and +0.209
-  ns, and only the first was signed off.
+- The top's layout varies with the draw of global placement and with small
+  changes of its scripts: release 2.2's three working builds from the same
+  RTL ended the flow's spare stage at 150 MHz with +0.121 to +0.195 ns of
+  setup, and only the last was signed off.
 - The top's timing view holds no arc from the reset ports (section 4). An
   integrator holds their bound in its own constraints, and times the mode
   shift on the flat netlist. Every port group of the view is within 0.010 ns
@@ -807,14 +811,14 @@ The items below are open or rest on estimates. The project status
 - Density was not checked at either level, and no metal fill is inserted
   (section 2.6).
 - Flat timing of the top with the four pipes' netlists and parasitics
-  passes every mode and corner at both grades (150 MHz: setup +0.113 ns,
-  hold +0.083 ns; 137 MHz: setup +0.472 ns, hold +0.083 ns).
+  passes every mode and corner at both grades (150 MHz: setup +0.110 ns,
+  hold +0.092 ns; 137 MHz: setup +0.331 ns, hold +0.092 ns).
 - The top's pins, outline and obstructions equal release 1.4's; the
-  antenna figures of its pins are release 2.1's own (section 1.2).
+  antenna figures of its pins are release 2.2's own (section 1.2).
 - No MTBF figure is given for the synchronizers at either grade.
 - Equivalence is proved in the mode func only. The mode shift is covered by
   the scan shift simulation and by the benches' test-mode resets.
-- In the sign-off run R30 the static IR drop is 0.050% in the pipe and
-  0.080% in the top at 150 MHz (0.045% and 0.073% at 137 MHz), each with
+- In the sign-off run R32 the static IR drop is 0.050% in the pipe and
+  0.095% in the top at 150 MHz (0.045% and 0.087% at 137 MHz), each with
   the supply fed over its own pins. It leaves out the top's grid, the parent
   grid and the package, whose drops add to it.

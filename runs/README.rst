@@ -40,6 +40,7 @@ R28  both         ea83128  sign-off   +0.212     0          +0.007     -        
 R29  pegasus_tmu  d2c25d5  flow       +0.128    0          +0.089     -              -       43,274 cells
 R30  both         d2c25d5  sign-off   +0.197    0          +0.083     -              0       44,327 cells
 R31  both         e08823b  sign-off   +0.107    0          +0.092     -              0       44,305 cells
+R32  both         76af7ce  sign-off   +0.107    0          +0.092     -              0       44,305 cells
 ===  ===========  =======  =========  ========  =========  =========  =============  ======  =============
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option and
@@ -58,7 +59,8 @@ one antenna rule at the top. From R29 on, the figures are those of release
 2.1: R29 the working builds of the west spine and of hold in both modes,
 whose row gives its last flow figures over both modes, and R30 the release
 run. R31 holds release 2.2's working builds of the top with the
-AHB-Lite slave's mend and its release run, whose figures its row gives.
+AHB-Lite slave's mend and its first release run, which stopped on the
+fold proof, and R32 the clean release run of the same layouts.
 
 The overflow of the top's global route counts tracks over the reserved
 capacity, on edges where the router still reports free tracks.
